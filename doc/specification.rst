@@ -1,0 +1,633 @@
+..
+   ----------------------------------------------------------------------
+   specification.rst    Muscovite-CE block specification
+   ----------------------------------------------------------------------
+
+##############################
+Muscovite-CE block specification
+##############################
+
+1. Design
+=========
+
+Muscovite-CE rebuilds the frequency-domain channel of a 5G NR carrier for the
+equalizer of a handset modem. On a high-speed train, TRP-based Doppler
+pre-compensation leaves two residual Doppler clusters, one per TRP. The block
+serves eight links (4 Rx, rank 2) of a 273-PRB carrier at 30 kHz subcarrier
+spacing. It takes the least-squares DMRS estimates of each occasion, turns
+them into a delay profile with a 1,024-point transform, finds and tracks the
+channel taps, and for every symbol rebuilds one coefficient per subcarrier and
+link from the tracked taps. The modem has one instance for each 100 MHz
+carrier, two in all.
+
+The level is ``muscovite``, one flat hard macro in ASAP7, closed at 1.0 GHz at
+the slow corner (SS, 0.63 V, 100 C) and held for hold at the fast corner (FF).
+It contains about 47,000 standard cells and five single-port SRAMs.
+
+The Python reference model in ``model/`` is the executable form of sections 4
+to 8. RTL and model agree bit for bit on every coefficient, register readback
+and status flag.
+
+1.1 Carrier figures
+-------------------
+
+The figures below follow from the carrier and are used throughout.
+
+======================================  ============  ==========================
+Figure                                  Value         Derivation
+======================================  ============  ==========================
+Subcarriers per symbol (K)              3,276         273 PRB x 12
+DMRS estimates per link and occasion    1,638         comb of every second
+                                                      subcarrier
+Transform points per link               819           pairs of estimates
+Transform length                        1,024         819 zero-padded
+Links (L)                               8             4 Rx x rank 2
+Coefficients per full symbol            26,208        3,276 x 8
+Symbol period                           35,714 cycles 35.7 us at 1.0 GHz
+Idle cycles per full symbol             9,506         35,714 - 26,208
+Delay per transform bin                 8.14 ns       1 / (1,024 x 120 kHz)
+Delay phase per bin and subcarrier      1/4,096 turn  30 kHz x 8.14 ns
+======================================  ============  ==========================
+
+2. Units and data flow
+======================
+
+Each unit is one module. SRAMs, clock gates and synchronizers are reached only
+through the wrappers ``sram_256x128``, ``sram_256x64``, ``clock_gate``,
+``sync_cell`` and ``reset_sync``.
+
+The units and their clock gates are listed in the table below.
+
+=====================  ==================================================  ===========
+Unit                   Function                                            Clock gate
+=====================  ==================================================  ===========
+``dmrs_loader``        input registers (free-running), pair average,       loader
+                       bit-reversed placement, zero fill, link count
+``fft_control``        buffer ownership, stage and address sequencing,     transform
+                       in-place schedule, readout
+``fft_butterfly``      one radix-2 complex butterfly, stage shift,         transform
+                       saturation with a sticky flag
+``twiddle_rom``        quarter-wave table at a scale of 2^12               transform
+``power_profile``      bin power, accumulation into the profile SRAM       profile
+``tap_detector``       peak search and peak list                           profile
+``tap_tracker``        capture, loop filters, slot states, history SRAMs   tracker
+``tap_state``          two banks of lane parameters                        tracker
+``tap_lane``           Doppler and delay phase, sine and cosine, complex   one per lane
+                       product (LANES copies)
+``lane_sum``           adder tree, round half up, saturation               output
+``coef_output``        credit-counted FIFO, skid and port registers        output
+``symbol_sequencer``   start handling, subcarrier and link counters        free-running
+``reg_port``           register-domain side of the handshake               free-running
+``reg_bank``           core-domain side, register map, readback            free-running
+=====================  ==================================================  ===========
+
+An occasion flows through the block as follows. The loader pair-averages each
+link's estimates and writes them in bit-reversed order into one of the two
+transform buffers while the other buffer is transformed and read out. The
+readout feeds the power profile, which accumulates the power of every enabled
+link, and the tracker, which captures the complex value at the bins of its
+tap slots. After the occasion's last link the detector searches the profile
+for peaks and the tracker closes its loop filters and writes the inactive bank
+of ``tap_state``. At the next symbol start the banks are swapped and the lanes
+rebuild the channel from the new taps.
+
+LANES is the sizing parameter of the top level, 4 by default and 3 to 8 by
+design. Lane ``i`` serves tracker slot ``i``, so slots ``LANES`` to 7 are
+tracked but not rebuilt.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other in function mode.
+
+=============  ==========  ===============  ==========================================
+Clock          Function    Shift            Use
+=============  ==========  ===============  ==========================================
+``clk_core``   1.0 GHz     100 MHz          datapath, register bank, both streams
+``clk_reg``    250 MHz     100 MHz          register-domain side of the port
+=============  ==========  ===============  ==========================================
+
+Every unit of section 2 has one architectural clock gate near the root of the
+tree, with its enable taken from a register. Synthesis adds fine gates on
+register enables. With no DMRS and no symbols only the sequencer, the register
+bank, the register port, the synchronizers and the DMRS input registers are
+clocked. The port registers of both streams are clocked without fine gates.
+
+3.2 Resets
+----------
+
+Both reset pins are asynchronous and active low. Each is sampled by a
+two-stage synchronizer in its own domain, and every register in the block uses
+a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+clocks must run while a reset is applied.
+
+A core reset alone clears the datapath, the configuration registers, the tap
+state, the history pointers and the status flags. The internal core reset is
+held for 4 cycles after the synchronizer releases, and while it is applied
+every clock-gate enable is forced on, so that every gated register sees it.
+``dmrs_ready``, ``coef_valid`` and the core side of the register handshake are
+low throughout. The exact cycle counts at the ports are given in the interface
+description (section 3 of the interface document).
+
+A register reset alone clears only ``reg_port``. The configuration in the core
+domain is kept. A core-side access in flight is completed by ``reg_bank`` and
+its result discarded. The acknowledge synchronizer resets to busy, so the port
+accepts a new request only after it has seen the core side's acknowledge low.
+
+3.3 Modes
+---------
+
+Two modes are timed. ``func`` runs the clocks of section 3.1. ``shift`` runs
+both clocks from one 100 MHz tester clock with ``scan_en`` high. During shift
+every SRAM chip enable is held off and every clock gate is open through its
+test enable, which is ``scan_en``.
+
+4. Transform
+============
+
+4.1 Input and pair average
+--------------------------
+
+Each link of an occasion delivers 1,638 estimates ``e[0]`` to ``e[1637]`` in
+ascending subcarrier order, estimate ``e[j]`` belonging to subcarrier ``2j``.
+Pairs are averaged with rounding half up, separately for I and Q:
+
+``p[n] = (e[2n] + e[2n+1] + 1) >>> 1``, for n = 0 to 818.
+
+The sum has 17 bits and the result always fits 16 bits. Point ``p[n]`` is
+centred on subcarrier ``4n + 1``.
+
+4.2 Buffer layout
+-----------------
+
+Each transform buffer holds 1,024 points ``x[0]`` to ``x[1023]`` of 16-bit I
+and Q, four points a word. Word ``w`` holds ``x[4w + j]`` in bits
+``32j + 31`` down to ``32j``, with I in the upper half. Before stage 0,
+
+``x[bitrev10(n)] = p[n]`` for n < 819, and ``x[i] = 0`` elsewhere.
+
+The loader writes point ``n`` as lane ``n >> 8`` of word ``bitrev8(n & 255)``.
+Points 0 to 255 are the first writes to their words, so they are written as a
+whole word with the other three lanes zero. Points 256 to 818 are placed by
+read-modify-write, since the SRAM has no write mask. A point arrives at most
+every second cycle, so the read and the write of one point fit the single
+port. Lanes that no point reaches keep the zeros of the first write, which is
+the zero fill.
+
+4.3 Butterfly and stage scaling
+-------------------------------
+
+The transform has ten stages. Stage ``s`` (0 to 9) has span ``h = 2^s`` and
+combines points ``i`` and ``i + h`` for every ``i`` with ``i mod 2h < h``,
+using twiddle index ``k = (i mod h) x 2^(9 - s)``.
+
+The twiddle ``W[k] = C[k] + jS[k]`` is taken from the quarter-wave table of
+section 4.5, with ``C[k] = cos(2 pi k / 1024)`` and ``S[k] = sin(2 pi k / 1024)``
+at a scale of 2^12. The positive sine makes this the inverse-direction
+transform of the reference document (Xilinx HLS block preview, FFT (compact),
+section Radix-2 DIT algorithm), so a tap of delay ``d`` bins appears at bin
+``d``.
+
+With ``a`` and ``b`` the two points, all values integers:
+
+==================================================  ==========================
+Step                                                Width
+==================================================  ==========================
+``pr = br x C - bi x S``, ``pi = br x S + bi x C``  31 bits signed
+``tr = pr >>> 12``, ``ti = pi >>> 12``              19 bits signed
+``a' = sat16((a + t) >>> 1)``                       16 bits signed
+``b' = sat16((a - t) >>> 1)``                       16 bits signed
+==================================================  ==========================
+
+``>>>`` is an arithmetic shift (rounding towards minus infinity) and
+``sat16`` clamps to -32,768 and 32,767. Any clamp during a link's transform
+sets the sticky flag ``STATUS.transform_saturated``.
+
+The 16-bit saturating stage departs from the reference document's scaled
+state of input width plus 4 bits, because 1,024 points of 20-bit I/Q would
+need 40,960 bits against the 32,768 bits of one buffer. For example, with
+``a = b = 32,767 + j32,767`` and ``W = 2,896 - j2,896`` the sum before the
+clamp is 39,550.
+
+4.4 Schedule
+------------
+
+A stage is 128 groups of four butterflies. Each group reads two words and
+writes them back in place, so the single SRAM port is busy in every cycle and
+a stage takes 512 cycles. In stages 0 and 1 a group is the words ``2g`` and
+``2g + 1`` with their butterflies inside each word. In stages 2 to 9 a group
+is word ``w`` and word ``w + h/4`` with the butterflies between them. Between
+stages the pipeline drains before the next stage reads, which adds fewer than
+16 cycles a stage. One link's transform therefore takes about 5,250 cycles.
+
+The readout then reads the 256 words of the transformed buffer in order, one
+word every second cycle, as the readout stream of section 5. Bin ``m`` of the
+link is ``X[m] = x[m]`` after stage 9.
+
+One buffer loads the next link while the other is transformed and read out.
+A buffer is given to the loader again once its readout has ended. The loader
+takes at most one estimate a cycle, and ``dmrs_ready`` is low while neither
+buffer is free.
+
+4.5 Sine table
+--------------
+
+The transform, the tracker and the lanes share one table definition, a
+quarter wave of 257 entries at a scale of 2^12:
+
+``Q[j] = floor(4096 x sin(pi j / 512) + 0.5)``, for j = 0 to 256.
+
+For a phase of ``1024 x q + j`` units of 1/1,024 turn, with quadrant
+``q`` (0 to 3) and ``j`` from 0 to 255, cosine and sine are:
+
+=========  ===============  ===============
+Quadrant   Cosine           Sine
+=========  ===============  ===============
+0          ``Q[256 - j]``   ``Q[j]``
+1          ``-Q[j]``        ``Q[256 - j]``
+2          ``-Q[256 - j]``  ``-Q[j]``
+3          ``Q[j]``         ``-Q[256 - j]``
+=========  ===============  ===============
+
+The values fit 14 bits signed. Each user keeps its own copy of the table.
+
+5. Power profile and detector
+=============================
+
+5.1 Profile
+-----------
+
+For each bin ``m`` of each link of the occasion the power is
+
+``P[m] = (Xr^2 + Xi^2) >> 3``,
+
+at most 2^28. The profile SRAM holds 1,024 unsigned 32-bit bins, four a word
+in the layout of section 4.2. The first link of an occasion writes its powers,
+and each later link adds its own by read-modify-write. Eight links at full
+scale stay below 2^31, so the sum never wraps.
+
+5.2 Peaks
+---------
+
+After the last link of a complete occasion the detector scans bins 0 to 1023.
+Bin ``m`` is a peak when
+
+``R[m] >= DETECT_THRESHOLD``, ``R[m] > R[m-1]`` and ``R[m] >= R[m+1]``,
+
+with ``R[-1] = R[1024] = 0``. The detector keeps the eight largest peaks in a
+list ordered by power, largest first. A peak is placed ahead of the first
+entry whose power is strictly smaller, so among equal powers the lower bin
+comes first, and a peak that is not larger than the last entry of a full list
+is dropped. The list, with its length, is handed to the tracker, which uses it
+at the start of the next occasion.
+
+6. Tracker
+==========
+
+6.1 Slots
+---------
+
+The tracker has eight tap slots. Each slot holds a state (``IDLE``, ``NEW``,
+``ACQUIRE`` or ``TRACK``), a cluster (0 or 1) and a delay ``d`` of 16 bits in
+units of 1/64 bin. Its bin is ``b = ((d + 32) >> 6) mod 1024`` and its
+fractional offset ``f = d - 64b`` taken mod 64 as a signed value from -32 to 31.
+Each cluster ``c`` has a Doppler ``F[c]`` of 16 bits signed, in units of
+2^-16 turn per symbol (0.427 Hz).
+
+The gains of a slot, one for each link, are 14-bit I and Q at a quarter of the
+transform's scale. They are kept in the history SRAMs, one row for each of 16
+occasions.
+
+=======================  ======================================================
+History item             Layout
+=======================  ======================================================
+Memory                   history 0 holds links 0 to 3, history 1 links 4 to 7
+Address                  ``{row[3:0], slot[2:0], link[1]}``
+Word                     link with ``link[0] = 0`` in bits 27 to 0, the other in
+                         bits 55 to 28, I in the upper 14 bits of each
+=======================  ======================================================
+
+6.2 Occasion start
+------------------
+
+At the first estimate of an occasion (``dmrs_first``) the tracker latches the
+loop gains and the link mask, and admits the peak list of the last complete
+occasion. For each peak in list order, it is skipped if its bin lies within
+one bin (cyclically) of the bin of any slot that is not ``IDLE``, slots admitted
+just before included. Otherwise the lowest ``IDLE`` slot becomes ``NEW`` with
+``d = bin x 64``. The list is then empty until the detector runs again.
+
+6.3 Capture
+-----------
+
+During each link's readout the tracker captures, for every slot that is not
+``IDLE``, the complex values ``M0 = X[b]``, ``M- = X[b-1]`` and ``M+ = X[b+1]``
+(bins taken mod 1,024).
+
+6.4 Per-link update
+-------------------
+
+After each link's readout the tracker handles every slot that is not ``IDLE``,
+in slot order. The window correction ``Cw`` of section 6.6 is applied to the
+centre value:
+
+``G = sat14((M0 x Cw[f]) >>> 14)`` (complex product, each part).
+
+The gain written to the current history row is:
+
+================  =========================================================
+Slot state        Gain written
+================  =========================================================
+``NEW``           ``G``
+``ACQUIRE``       ``G``
+``TRACK``         ``sat14(P + ((G - P) >>> KG))``, or ``G`` on a restart
+================  =========================================================
+
+Here ``P`` is the prediction, the slot's previous gain for that link from the
+previous row rotated by the cluster's phase ``phi = (F[c] x gap) mod 2^16``:
+``P = sat14((g_prev x (cos phi + j sin phi)) >>> 12)``. The table of section
+4.5 is read with quadrant ``phi[15:14]`` and index ``phi[13:6]``. ``gap`` is
+the symbol distance of section 6.5.
+
+The discriminators are summed over the links of the occasion:
+
+- delay, for ``TRACK``: ``E += (|M+|^2 >> 3) - (|M-|^2 >> 3)``;
+- level, for every state: ``A += |M0|^2 >> 3``;
+- Doppler, for ``TRACK`` without restart: ``D[c] += Im(G x conj(P))``;
+- phase step, for ``ACQUIRE`` without restart: ``S += G x conj(g_prev)``.
+
+The gains of slots below LANES are written into the inactive bank of
+``tap_state`` as well.
+
+6.5 Occasion end
+----------------
+
+``gap = (dmrs_symbol - previous dmrs_symbol) mod 256``, the symbol distance to
+the previous complete occasion. The occasion is a restart when there was no
+previous complete occasion, when ``gap`` is 0 or when it exceeds
+``GAP_LIMIT``. After the last link of a complete occasion, in this order:
+
+1. Every slot that is not ``IDLE`` with ``A < DROP_THRESHOLD`` becomes ``IDLE``.
+2. A ``TRACK`` slot moves its delay by ``KD`` with the sign of the delay
+   discriminator: ``d = d + KD`` when ``E > 0``, ``d - KD`` when ``E < 0``.
+3. Each cluster with at least one contribution moves its Doppler by ``KF``:
+   ``F[c] = F[c] + KF`` when ``D[c] > 0``, ``F[c] - KF`` when ``D[c] < 0``,
+   wrapping in 16 bits.
+4. An ``ACQUIRE`` slot without restart is assigned the cluster whose Doppler
+   best explains its phase step, the one with the larger
+   ``Re(S x conj(cos phi_c + j sin phi_c))`` (cluster 0 on a tie), and becomes
+   ``TRACK``. On a restart it stays ``ACQUIRE``.
+5. A ``NEW`` slot becomes ``ACQUIRE``.
+6. The history row advances, the symbol is kept as the previous one, and the
+   inactive bank receives each lane's delay, cluster, cluster Doppler, the
+   occasion's ``dmrs_symbol`` and a valid bit, set for ``TRACK`` slots. The
+   bank is then marked ready.
+
+The bank is marked not ready when the tracker first writes it in an occasion.
+A gain for a link that is not in the occasion is written as zero.
+
+6.6 Window correction
+---------------------
+
+A tap at delay ``b + f/64`` is seen at bin ``b`` scaled by the 819-point
+window:
+
+``Dw(f) = (1/1024) x sum over n < 819 of exp(-j 2 pi n f / 65536)``.
+
+Its magnitude is 0.800 at ``f = 0`` and 0.605 at ``f = -32``, with a phase of
+72 degrees there. The table ``Cw[f] = round(4096 / Dw(f))`` (each part, half
+away from zero) has 64 entries in 14 bits signed and is generated by the model.
+After the correction, ``G`` is the channel at subcarrier 1, the centre of the
+first point, at a quarter of the input's scale. The pair average also scales a
+tap by ``cos(2 pi d / 4096)`` (0.95 dB at the cyclic prefix's 288 bins), which
+is not corrected.
+
+7. Lanes and output
+===================
+
+7.1 Symbol start
+----------------
+
+``coef_start`` is a one-cycle strobe with the symbol number ``coef_symbol``.
+The sequencer holds one pending start. A start that arrives while one is
+pending is dropped and sets ``STATUS.start_dropped``. The pending start is
+taken when the previous symbol's last coefficient has left the lane pipeline
+and entered the output FIFO. Taking it swaps the banks of ``tap_state`` if the
+inactive bank is ready, and captures ``LANE_EN`` and the coefficient-side
+link mask. Because the lane pipeline has drained by then, no coefficient of
+the previous symbol reads the new bank or loses its lane clock. The tracker
+writes only the inactive bank, and a bank that the tracker is writing is not
+ready, so it is never swapped in half written.
+
+7.2 Coefficient order
+---------------------
+
+The order is two nested loops: subcarrier ``k`` from 0 to 3,275 outside, the
+enabled links in ascending order inside. With all eight links enabled, the
+first ten coefficients are (k, link) = (0,0), (0,1), ..., (0,7), (1,0), (1,1).
+``coef_first`` marks (0, first link) and ``coef_last`` (3275, last link). A
+start with no coefficient-side link enabled is taken and issues nothing.
+
+7.3 Phase
+---------
+
+For lane ``i`` with valid parameters, delay ``d``, Doppler ``F`` and reference
+symbol ``r``, the symbol's Doppler phase is
+
+``phiD = (F x ((coef_symbol - r) mod 256)) mod 2^16``,
+
+and the phase at subcarrier ``k``, in units of 2^-18 turn, is
+
+``theta(k) = (4 x phiD - d x (k - 1)) mod 2^18``.
+
+The table of section 4.5 is read with quadrant ``theta[17:16]`` and index
+``theta[15:8]``.
+
+7.4 Product, sum and output
+---------------------------
+
+Lane ``i`` multiplies the gain of the current link by ``cos theta + j sin
+theta`` at full precision (29 bits). A lane that is disabled or not valid
+contributes zero. The lane sum is
+
+``c = sat16((sum over lanes + 512) >>> 10)``
+
+for I and Q, which rounds half up and brings the gain's quarter scale back to
+the input's scale.
+
+7.5 Flow control
+----------------
+
+The lanes issue one coefficient a cycle against credits from the output
+FIFO, whose count includes the skid and output registers. No stall runs back
+into the lane pipeline. ``coef_ready`` reaches only the output register, the
+skid register and the FIFO pop. From a start taken without contention the
+first ``coef_valid`` rises within 16 cycles, and with ``coef_ready`` high a
+full symbol leaves in 26,208 consecutive cycles.
+
+8. Registers and status
+=======================
+
+The register map and the moments at which each setting takes effect are given
+in the interface document (section 4). Loop gains (``KG``, ``KD``, ``KF``) and
+the transform-side link mask are taken at ``dmrs_first``. ``LANE_EN`` and the
+coefficient-side link mask are taken when a start is taken. A write of a
+cluster Doppler loads the tracker's value at once, and wins over an occasion
+end in the same cycle.
+
+9. Memories
+===========
+
+Five single-port SRAMs are used, the kit's ``fakeram_256x128`` (16.72 x 84.0
+um) and ``fakeram_256x64`` (16.72 x 42.0 um). Their timing view is typical
+only, so every figure that rests on it is an estimate.
+
+=====================  ============  =================================  ==============
+Instance               Macro         Contents                           Owner
+=====================  ============  =================================  ==============
+transform buffer 0     256x128       1,024 points of 16-bit I/Q         fft_control
+transform buffer 1     256x128       1,024 points of 16-bit I/Q         fft_control
+power profile          256x128       1,024 bins of 32 bits              power_profile
+tap history 0          256x64        links 0 to 3                       tap_tracker
+tap history 1          256x64        links 4 to 7                       tap_tracker
+=====================  ============  =================================  ==============
+
+10. Timing budget
+=================
+
+A stage at the slow corner has about 750 ps of logic: 1,000 ps less a scan
+flop's clock-to-output (111 ps with derate), its setup (33 ps), 30 ps of
+uncertainty and about 25 ps of clock derate, with the 5% derate on the logic
+and some skew. The rules below follow from it.
+
+- Every port but ``coef_ready`` is registered at the boundary.
+- SRAM outputs go straight into a register, and SRAM inputs come from
+  registers.
+- Every multiplier has two pipeline stages.
+- Architectural clock-gate enables come from a register. A fine gate's enable
+  is held to about 680 ps, since the gate's setup (71 ps) and its early clock
+  take the rest.
+- No multicycle path is used.
+
+11. Floorplan, power grid and scan
+==================================
+
+The floorplan, power grid, clock tree and scan plan are derived from the
+first synthesis and given in this section once the outline is fixed.
+
+12. Unit connections
+====================
+
+The units meet at the signals below. All are synchronous to ``clk_core``.
+A unit behind a clock gate keeps its outputs while its clock is stopped, so
+every event output is one cycle wide and the unit keeps its own clock running
+in the cycle after it raises one. ``reset`` is the internal core reset, active
+high and synchronous.
+
+12.1 Occasion and readout
+-------------------------
+
+``dmrs_loader`` and ``fft_control`` announce each occasion and stream each
+transformed link, one word every second cycle at most.
+
+==========================  ======  =========  ==============================================
+Signal                      Width   From       Meaning
+==========================  ======  =========  ==============================================
+``occasion_start``          1       loader     event, ``dmrs_first`` accepted
+``occasion_symbol``         8       loader     ``dmrs_symbol`` of the occasion, held
+``occasion_links``          8       loader     transform-side link mask of the occasion, held
+``occasion_abandon``        1       loader     event, with ``occasion_start``, when the
+                                               previous occasion was incomplete
+``readout_valid``           1       control    word present
+``readout_word``            8       control    word address, bins ``4w`` to ``4w + 3``
+``readout_data``            128     control    word, layout of section 4.2
+``readout_link``            3       control    link number
+``readout_first_link``      1       control    link is the first of its occasion
+``readout_last_link``       1       control    link is the last of its occasion
+``saturation_event``        1       control    event, a butterfly clamped
+==========================  ======  =========  ==============================================
+
+12.2 Peaks
+----------
+
+==========================  ======  =========  ==============================================
+Signal                      Width   From       Meaning
+==========================  ======  =========  ==============================================
+``peak_done``               1       detector   event, the list of a complete occasion is ready
+``peak_count``              4       detector   entries in the list, 0 to 8, held
+``peak_bins``               80      detector   entry ``e`` in bits ``10e + 9`` to ``10e``,
+                                               largest first, held
+==========================  ======  =========  ==============================================
+
+12.3 Tap state
+--------------
+
+``tap_state`` shows the active bank to the lanes and to the register bank.
+Lane ``i`` of a field sits at the field's width times ``i``.
+
+==========================  ======================  =========  ==================================
+Signal                      Width                   From       Meaning
+==========================  ======================  =========  ==================================
+``bank_ready``              1                       state      inactive bank complete
+``bank_swap``               1                       sequencer  event, swap the banks
+``lane_valid``              LANES                   state      lane parameters valid (``TRACK``)
+``lane_cluster``            LANES                   state      cluster
+``lane_delay``              16 x LANES              state      delay ``d``
+``lane_doppler``            16 x LANES              state      Doppler ``F`` of the cluster
+``lane_reference``          8 x LANES               state      symbol of the gains' occasion
+``lane_gains``              28 x 8 x LANES          state      link ``l`` of lane ``i`` at
+                                                               ``28 x (8i + l)``, I upper
+==========================  ======================  =========  ==================================
+
+12.4 Symbol issue
+-----------------
+
+``symbol_sequencer`` issues one coefficient slot a cycle into the lanes,
+which have a fixed latency to ``lane_sum`` and ``coef_output``.
+
+==========================  ======  =========  ==============================================
+Signal                      Width   From       Meaning
+==========================  ======  =========  ==============================================
+``symbol_take``             1       sequencer  event, a start is taken
+``symbol_number``           8       sequencer  ``coef_symbol`` of the taken start, held
+``symbol_lanes``            LANES   sequencer  ``LANE_EN`` captured at the take, held
+``issue_valid``             1       sequencer  a coefficient enters the lanes
+``issue_link``              3       sequencer  its link
+``issue_next_subcarrier``   1       sequencer  first link of a subcarrier other than 0
+``issue_first``             1       sequencer  first coefficient of the symbol
+``issue_last``              1       sequencer  last coefficient of the symbol
+``fifo_pop``                1       output     a coefficient left the port
+==========================  ======  =========  ==============================================
+
+12.5 Configuration, status and readback
+---------------------------------------
+
+``reg_bank`` drives the configuration from registers of its own, gathers
+status events and reads back state.
+
+==========================  ======  =========  ==============================================
+Signal                      Width   From       Meaning
+==========================  ======  =========  ==============================================
+``config_links_transform``  8       reg bank   ``LINK_EN[7:0]``
+``config_links_coef``       8       reg bank   ``LINK_EN[15:8]``
+``config_lanes``            8       reg bank   ``LANE_EN[7:0]``
+``config_gain_shift``       3       reg bank   ``LOOP.KG``
+``config_delay_step``       8       reg bank   ``LOOP.KD``
+``config_doppler_step``     8       reg bank   ``LOOP.KF``
+``config_detect``           32      reg bank   ``DETECT_THRESHOLD``
+``config_drop``             32      reg bank   ``DROP_THRESHOLD``
+``config_gap_limit``        8       reg bank   ``GAP_LIMIT``
+``doppler_write``           2       reg bank   cluster Doppler load, held three cycles
+``doppler_data``            16      reg bank   value to load
+``start_dropped_event``     1       sequencer  event
+``readback_address``        8       reg bank   address being read
+``tracker_readback``        32      tracker    value at that address, or zero, unregistered
+``state_readback``          32      state      value at that address, or zero, unregistered
+==========================  ======  =========  ==============================================
+
+The readback values are combinational from the units' registers, so they are
+correct whether or not the unit's clock is running. ``reg_bank`` registers
+them.
