@@ -1,0 +1,465 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# make_cases.py    Testbench programs, estimates and expected coefficients
+# ----------------------------------------------------------------------
+
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+if __package__ in (None, ""):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model.channel import Channel, train_channel
+from model.muscovite import (
+    ADDRESS_DETECT, ADDRESS_DOPPLER0, ADDRESS_DOPPLER1, ADDRESS_DROP, ADDRESS_GAP_LIMIT, ADDRESS_ID,
+    ADDRESS_LANE, ADDRESS_LANE_EN, ADDRESS_LINK_EN, ADDRESS_LOOP, ADDRESS_SLOT_DELAY, ADDRESS_SLOTS,
+    ADDRESS_STATUS, ESTIMATES, TRACK, Muscovite,
+)
+
+RULE = "// " + "-" * 70
+
+OPCODE_END = 0x00
+OPCODE_WRITE = 0x01
+OPCODE_READ = 0x02
+OPCODE_OCCASION = 0x03
+OPCODE_SYMBOL = 0x04
+OPCODE_WAIT = 0x05
+OPCODE_SYNC = 0x06
+OPCODE_CORE_RESET = 0x07
+OPCODE_REG_RESET = 0x08
+OPCODE_START_ONLY = 0x09
+OPCODE_READ_FIRST = 0x0A
+
+LANES = 4
+DETECT_THRESHOLD = 0x00100000
+DOPPLER_OFFSET = 4
+
+# An occasion's processing ends at most this long after its last estimate
+LINK_CYCLES = 6000
+END_CYCLES = 4000
+
+
+def word(real, imag):
+    return ((real & 0xFFFF) << 16) | (imag & 0xFFFF)
+
+
+# ----------------------------------------------------------------------
+# Run builder
+# ----------------------------------------------------------------------
+
+class Run:
+    """Drives the model and records the same events as testbench commands."""
+
+    def __init__(self, name, channel):
+        self.name = name
+        self.channel = channel
+        self.model = Muscovite(lanes=LANES)
+        self.program = []
+        self.estimates = []
+        self.expected = []
+        self.symbols = []
+
+    def command(self, opcode, argument=0):
+        self.program.append((opcode << 24) | (argument & 0xFFFFFF))
+
+    def write(self, address, data):
+        self.command(OPCODE_WRITE, address)
+        self.program.append(data & 0xFFFFFFFF)
+        self.model.write(address, data)
+
+    def read(self, address, mask=0xFFFFFFFF, first=False):
+        self.command(OPCODE_READ_FIRST if first else OPCODE_READ, address)
+        value = self.model.read(address)
+        self.program.extend([value & mask, mask])
+        return value
+
+    def configure(self, link_enable=0xFFFF):
+        self.write(ADDRESS_DOPPLER0, self.channel.doppler_units(0) + DOPPLER_OFFSET)
+        self.write(ADDRESS_DOPPLER1, self.channel.doppler_units(1) - DOPPLER_OFFSET)
+        self.write(ADDRESS_DETECT, DETECT_THRESHOLD)
+        self.write(ADDRESS_LINK_EN, link_enable)
+
+    def occasion(self, symbol, count=None, settle=True, estimates=None):
+        mask = self.model.links_transform()
+        links = [link for link in range(8) if (mask >> link) & 1]
+        if estimates is None:
+            estimates = self.channel.estimates(symbol, links)
+        if count is not None and not 1 <= count <= 255:
+            raise ValueError("a short occasion sends 1 to 255 estimates")
+        self.command(OPCODE_OCCASION, ((count or 0) << 16) | (len(links) << 8) | (symbol & 0xFF))
+        flat = [pair for row in estimates for pair in row]
+        self.estimates.extend(word(real, imag) for real, imag in flat[: count or len(flat)])
+        self.model.occasion(symbol & 0xFF, estimates, count)
+        if settle and count is None:
+            self.sync()
+            self.wait(len(links) * LINK_CYCLES + END_CYCLES)
+
+    def symbol(self, symbol):
+        coefficients = self.model.start(symbol & 0xFF)
+        self.command(OPCODE_SYMBOL, symbol & 0xFF)
+        self.program.append(len(coefficients))
+        self.expected.extend(word(real, imag) for real, imag in coefficients)
+        self.symbols.append((symbol, coefficients))
+        return coefficients
+
+    def start_only(self, symbol):
+        self.command(OPCODE_START_ONLY, symbol & 0xFF)
+        self.model.drop_start(symbol & 0xFF)
+
+    def wait(self, cycles):
+        self.command(OPCODE_WAIT, cycles)
+
+    def sync(self):
+        self.command(OPCODE_SYNC)
+
+    def core_reset(self, cycles=8):
+        self.command(OPCODE_CORE_RESET, cycles)
+        self.model.reset_core()
+
+    def register_reset(self, cycles=4):
+        self.command(OPCODE_REG_RESET, cycles)
+        self.model.reset_register()
+
+    def tracked_lanes(self):
+        return [lane for lane in range(LANES) if self.model.slot_state[lane] == TRACK]
+
+    def lane_readback(self, lanes=range(LANES), links=range(8)):
+        for lane in lanes:
+            self.read(ADDRESS_LANE + 16 * lane)
+            self.read(ADDRESS_LANE + 16 * lane + 1)
+            for link in links:
+                self.read(ADDRESS_LANE + 16 * lane + 8 + link)
+
+    def slot_readback(self):
+        self.read(ADDRESS_SLOTS)
+        for slot in range(8):
+            self.read(ADDRESS_SLOT_DELAY + slot)
+        self.read(ADDRESS_DOPPLER0)
+        self.read(ADDRESS_DOPPLER1)
+
+    def finish(self):
+        self.sync()
+        self.command(OPCODE_END)
+
+    def save(self, root):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        files = [
+            ("program.hex", "Command words of the %s run" % self.name, self.program),
+            ("estimates.hex", "DMRS estimates of the %s run" % self.name, self.estimates),
+            ("expected.hex", "Expected coefficients of the %s run" % self.name, self.expected),
+        ]
+        for filename, description, words in files:
+            with open(os.path.join(folder, filename), "w") as handle:
+                handle.write(RULE + "\n")
+                handle.write("// %s    %s\n" % (filename, description))
+                handle.write("// Generated by model/make_cases.py, not to be edited by hand\n")
+                handle.write(RULE + "\n")
+                for value in words:
+                    handle.write("%08x\n" % value)
+
+
+# ----------------------------------------------------------------------
+# Checks on the generated runs
+# ----------------------------------------------------------------------
+
+def require(condition, message):
+    if not condition:
+        raise RuntimeError(message)
+
+
+def nonzero(coefficients):
+    return any(real or imag for real, imag in coefficients)
+
+
+def acquire(run, first_symbol=0, step=14):
+    for index in range(3):
+        run.occasion(first_symbol + step * index)
+    require(run.tracked_lanes(), "%s: no lane carries a TRACK tap after three occasions" % run.name)
+    return first_symbol + step * 2
+
+
+# ----------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------
+
+def workload():
+    run = Run("workload", train_channel(seed=1))
+    run.configure()
+    last = acquire(run)
+    require(nonzero(run.symbol(last + 5)), "workload: first symbol is zero")
+
+    # Third occasion while the symbol is output
+    run.occasion(last + 14, settle=False)
+    run.sync()
+    run.wait(8 * LINK_CYCLES + END_CYCLES)
+    require(nonzero(run.symbol(last + 19)), "workload: second symbol is zero")
+    run.sync()
+    run.read(ADDRESS_STATUS)
+    run.slot_readback()
+    run.finish()
+    return run
+
+
+def backpressure():
+    run = Run("backpressure", train_channel(seed=2))
+    run.configure(0x0F0F)
+    last = acquire(run)
+    require(nonzero(run.symbol(last + 5)), "backpressure: symbol is zero")
+
+    # Second start pending during the first symbol, third dropped
+    run.symbol(last + 6)
+    run.start_only(last + 7)
+    run.wait(200)
+    status = run.read(ADDRESS_STATUS)
+    require(status & 0x2, "backpressure: start_dropped not set")
+    run.write(ADDRESS_STATUS, 0x2)
+    require(run.read(ADDRESS_STATUS) == 0, "backpressure: STATUS not cleared")
+    run.finish()
+    return run
+
+
+def partial():
+    run = Run("partial", train_channel(seed=3))
+    run.configure(0x0F0F)
+    last = acquire(run)
+
+    # Two lanes of cluster 0
+    lanes = [lane for lane in run.tracked_lanes() if run.model.slot_cluster[lane] == 0]
+    require(len(lanes) >= 2, "partial: fewer than two cluster-0 taps in lanes")
+    lane_enable = (1 << lanes[0]) | (1 << lanes[1])
+    run.write(ADDRESS_LANE_EN, lane_enable)
+    run.read(ADDRESS_LANE_EN)
+    require(nonzero(run.symbol(last + 5)), "partial: symbol is zero")
+    run.sync()
+    run.lane_readback(lanes, range(4))
+    run.finish()
+    return run
+
+
+def idle():
+    run = Run("idle", train_channel(seed=4))
+    run.configure(0x0303)
+    run.wait(20000)
+    last = acquire(run)
+    run.symbol(last + 5)
+    run.sync()
+
+    run.wait(20000)
+    run.occasion(last + 14)
+    require(nonzero(run.symbol(last + 16)), "idle: symbol is zero")
+    run.finish()
+    return run
+
+
+def core_reset():
+    run = Run("core_reset", train_channel(seed=5))
+
+    # In the middle of an occasion
+    run.configure(0x0303)
+    run.occasion(0)
+    run.occasion(14, settle=False)
+    run.sync()
+    run.core_reset()
+    run.read(ADDRESS_ID, first=True)
+    run.read(ADDRESS_LINK_EN)
+    run.read(ADDRESS_SLOTS)
+
+    # In the middle of a symbol
+    run.configure(0x0303)
+    last = acquire(run)
+    require(nonzero(run.symbol(last + 5)), "core_reset: symbol is zero")
+    run.wait(3000)
+    run.core_reset()
+    run.read(ADDRESS_ID, first=True)
+
+    # While the units are gated
+    run.wait(10000)
+    run.core_reset()
+    run.read(ADDRESS_ID, first=True)
+    run.read(ADDRESS_DOPPLER0)
+    run.read(ADDRESS_STATUS)
+
+    # Traffic from the reset state
+    run.configure(0x0303)
+    last = acquire(run, 100)
+    require(nonzero(run.symbol(last + 5)), "core_reset: final symbol is zero")
+    run.sync()
+    run.lane_readback(range(LANES), range(2))
+    run.finish()
+    return run
+
+
+def reg_reset():
+    run = Run("reg_reset", train_channel(seed=6))
+    run.configure(0x0303)
+    run.write(ADDRESS_GAP_LIMIT, 0x20)
+    last = acquire(run)
+
+    # During a symbol and an occasion
+    run.symbol(last + 5)
+    run.occasion(last + 14, settle=False)
+    run.wait(2000)
+    run.register_reset()
+    run.read(ADDRESS_DETECT, first=True)
+    run.read(ADDRESS_GAP_LIMIT)
+    run.read(ADDRESS_LINK_EN)
+    run.sync()
+    run.wait(2 * LINK_CYCLES + END_CYCLES)
+    require(nonzero(run.symbol(last + 16)), "reg_reset: symbol is zero")
+
+    run.sync()
+    run.register_reset(12)
+    run.read(ADDRESS_DOPPLER0, first=True)
+    run.read(ADDRESS_ID)
+    run.finish()
+    return run
+
+
+def registers():
+    run = Run("registers", train_channel(seed=7))
+
+    # Reset values and field masks
+    for address in (ADDRESS_ID, ADDRESS_LINK_EN, ADDRESS_LANE_EN, ADDRESS_LOOP, ADDRESS_DETECT, ADDRESS_DROP,
+                    ADDRESS_GAP_LIMIT, ADDRESS_DOPPLER0, ADDRESS_DOPPLER1, ADDRESS_STATUS, ADDRESS_SLOTS):
+        run.read(address)
+    run.write(ADDRESS_LOOP, 0xFFFFFFFF)
+    run.read(ADDRESS_LOOP)
+    run.write(ADDRESS_LOOP, 0x00080402)
+    run.write(ADDRESS_GAP_LIMIT, 0x1234)
+    run.read(ADDRESS_GAP_LIMIT)
+    run.write(ADDRESS_GAP_LIMIT, 0x1C)
+    run.write(ADDRESS_LANE_EN, 0xFF)
+    run.read(ADDRESS_LANE_EN)
+    run.write(ADDRESS_ID, 0)
+    run.write(0x0B, 0xFFFFFFFF)
+    for address in (ADDRESS_ID, 0x0B, 0x0F, 0x18, 0x7F, 0x82, 0x87, ADDRESS_LANE + 16 * LANES,
+                    ADDRESS_LANE + 16 * 7 + 15):
+        run.read(address)
+
+    run.configure(0x0F0F)
+    last = acquire(run)
+    run.slot_readback()
+
+    # LINK_EN and LANE_EN written during a symbol
+    run.symbol(last + 5)
+    run.wait(1000)
+    run.lane_readback(range(LANES), range(4))
+    run.write(ADDRESS_LINK_EN, 0x050F)
+    run.write(ADDRESS_LANE_EN, 0x5)
+    run.sync()
+    require(nonzero(run.symbol(last + 6)), "registers: second symbol is zero")
+
+    # LINK_EN.transform written during an occasion
+    run.occasion(last + 14, settle=False)
+    run.wait(1000)
+    run.write(ADDRESS_LINK_EN, 0x0F03)
+    run.sync()
+    run.wait(4 * LINK_CYCLES + END_CYCLES)
+    run.occasion(last + 28)
+    run.slot_readback()
+
+    # Abandoned occasion
+    run.occasion(last + 42, count=200)
+    run.wait(1000)
+    run.occasion(last + 56)
+    status = run.read(ADDRESS_STATUS)
+    require(status & 0x4, "registers: occasion_abandoned not set")
+    run.write(ADDRESS_STATUS, 0x7)
+    run.read(ADDRESS_STATUS)
+
+    # A start with no coefficient-side link
+    run.write(ADDRESS_LINK_EN, 0x0003)
+    require(run.symbol(last + 60) == [], "registers: start without links issued coefficients")
+    run.wait(100)
+    run.lane_readback(range(LANES), range(4))
+    run.write(ADDRESS_LINK_EN, 0x0F03)
+    run.write(ADDRESS_LANE_EN, 0xF)
+    run.symbol(last + 61)
+    run.finish()
+    return run
+
+
+def saturation():
+    channel = train_channel(scale=3.0, seed=8)
+    run = Run("saturation", channel)
+    run.configure(0x0303)
+
+    # Taps whose sum exceeds the output range
+    last = acquire(run)
+    coefficients = run.symbol(last + 5)
+    clamped = sum(1 for real, imag in coefficients if max(abs(real), abs(imag)) >= 32767)
+    require(clamped > 0, "saturation: no coefficient saturates")
+    run.sync()
+
+    # Full-scale tone that clamps in the butterflies
+    tone = np.exp(-2j * math.pi * 2 * np.arange(ESTIMATES) / 4096) * 32767 * math.sqrt(2)
+    row = list(zip(np.clip(np.round(tone.real), -32768, 32767).astype(int).tolist(),
+                   np.clip(np.round(tone.imag), -32768, 32767).astype(int).tolist()))
+    run.occasion(last + 14, estimates=[row, row])
+    require(run.read(ADDRESS_STATUS) & 0x1, "saturation: transform_saturated not set")
+    run.write(ADDRESS_STATUS, 0x1)
+    run.read(ADDRESS_STATUS)
+    run.slot_readback()
+    run.symbol(last + 16)
+    run.finish()
+    return run
+
+
+def restart():
+    run = Run("restart", train_channel(seed=9))
+    run.configure(0x0303)
+
+    # Gaps of 14, 70 and 0 symbols, with the count wrapping
+    for symbol in (200, 214, 284, 284):
+        run.occasion(symbol)
+        run.read(ADDRESS_SLOTS)
+    run.occasion(298)
+    require(run.tracked_lanes(), "restart: no TRACK lane")
+    run.symbol(300)
+    run.sync()
+    run.slot_readback()
+
+    # A TRACK slot across a restart
+    run.occasion(368)
+    run.read(ADDRESS_SLOTS)
+    run.occasion(382)
+    require(nonzero(run.symbol(390)), "restart: symbol is zero")
+    run.sync()
+    run.slot_readback()
+    run.finish()
+    return run
+
+
+RUNS = {
+    "workload": workload,
+    "backpressure": backpressure,
+    "partial": partial,
+    "idle": idle,
+    "core_reset": core_reset,
+    "reg_reset": reg_reset,
+    "registers": registers,
+    "saturation": saturation,
+    "restart": restart,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench runs")
+    parser.add_argument("--output", default=os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases"))
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+    for name in arguments.runs:
+        run = RUNS[name]()
+        run.save(arguments.output)
+        occasions = sum(1 for value in run.program if value >> 24 == OPCODE_OCCASION)
+        print("%-13s %6d program words  %6d estimates  %6d coefficients  %d symbols" % (
+            name, len(run.program), len(run.estimates), len(run.expected), len(run.symbols)))
+
+
+if __name__ == "__main__":
+    main()
