@@ -235,10 +235,7 @@ class Muscovite:
         address &= 0xFF
         data &= 0xFFFFFFFF
         if address in REGISTER_FIELDS:
-            mask = REGISTER_FIELDS[address][0]
-            if address == ADDRESS_LANE_EN:
-                mask &= (1 << self.lanes) - 1
-            self.registers[address] = data & mask
+            self.registers[address] = data & REGISTER_FIELDS[address][0]
         elif address in (ADDRESS_DOPPLER0, ADDRESS_DOPPLER1):
             self.doppler[address - ADDRESS_DOPPLER0] = to_signed(data, 16)
         elif address == ADDRESS_STATUS:
@@ -248,6 +245,8 @@ class Muscovite:
         address &= 0xFF
         if address == ADDRESS_ID:
             return ID_VALUE
+        if address == ADDRESS_LANE_EN:
+            return self.registers[address] & ((1 << self.lanes) - 1)
         if address in REGISTER_FIELDS:
             return self.registers[address]
         if address in (ADDRESS_DOPPLER0, ADDRESS_DOPPLER1):
@@ -492,7 +491,7 @@ class Muscovite:
         if self.bank_ready:
             self.active = 1 - self.active
             self.bank_ready = False
-        lanes = self.registers[ADDRESS_LANE_EN]
+        lanes = self.registers[ADDRESS_LANE_EN] & ((1 << self.lanes) - 1)
         mask = self.links_coefficient()
         links = [link for link in range(LINKS) if (mask >> link) & 1]
         if not links:
