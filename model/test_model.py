@@ -3,15 +3,18 @@
 # ----------------------------------------------------------------------
 
 import cmath
+import filecmp
 import math
 import os
 import sys
+import tempfile
 
 import numpy as np
 
 if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
+from model import make_cases, make_tables
 from model.channel import Channel, Tap, link_gains
 from model.muscovite import (
     ACQUIRE, ADDRESS_DETECT, ADDRESS_DOPPLER0, ADDRESS_DOPPLER1, ADDRESS_LINK_EN, ADDRESS_LOOP,
@@ -197,6 +200,39 @@ def test_acquisition_sequence():
         block.occasion(symbol, channel.estimates(symbol))
         states.append([block.slot_state[slot] for slot in range(2)])
     assert states == [[IDLE, IDLE], [ACQUIRE, ACQUIRE], [TRACK, TRACK]], states
+
+
+# ----------------------------------------------------------------------
+# Generated files
+# ----------------------------------------------------------------------
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def stale_files(root):
+    stale = []
+    tables = {
+        "quarter_wave.vh": make_tables.quarter_wave_lines(),
+        "window_correction.vh": make_tables.window_correction_lines(),
+    }
+    for name, lines in tables.items():
+        path = os.path.join(root, "rtl", name)
+        if not os.path.exists(path) or open(path).read() != "\n".join(lines) + "\n":
+            stale.append(name)
+    with tempfile.TemporaryDirectory() as scratch:
+        for name, build in make_cases.RUNS.items():
+            build().save(scratch)
+            for filename in ("program.hex", "estimates.hex", "expected.hex"):
+                committed = os.path.join(root, "tests", "cases", name, filename)
+                fresh = os.path.join(scratch, name, filename)
+                if not os.path.exists(committed) or not filecmp.cmp(committed, fresh, shallow=False):
+                    stale.append(os.path.join(name, filename))
+    return stale
+
+
+def test_generated_files_are_current():
+    stale = stale_files(REPOSITORY)
+    assert stale == [], stale
 
 
 # ----------------------------------------------------------------------
