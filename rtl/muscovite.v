@@ -215,19 +215,13 @@ module muscovite #(
         .readout_valid      (readout_valid),
         .readout_word       (readout_word),
         .readout_data       (readout_data),
-        .readout_link       (readout_link),
         .readout_first_link (readout_first_link),
-        .readout_last_link  (readout_last_link)
-    );
-
-    tap_detector tap_detector (
-        .clk           (clk_core),
-        .reset         (reset),
-        .scan_en       (scan_en),
-        .config_detect (config_detect),
-        .peak_done     (peak_done),
-        .peak_count    (peak_count),
-        .peak_bins     (peak_bins)
+        .readout_last_link  (readout_last_link),
+        .readout_active     (readout_active),
+        .config_detect      (config_detect),
+        .peak_done          (peak_done),
+        .peak_count         (peak_count),
+        .peak_bins          (peak_bins)
     );
 
     // ------------------------------------------------------------------
