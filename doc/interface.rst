@@ -38,7 +38,8 @@ An occasion is sent link by link. Only the links enabled in
 ``LINK_EN.transform`` are sent, in ascending link order, each as 1,638
 estimates in ascending subcarrier order. The mask is taken from the register
 at the transfer that carries ``dmrs_first``, so the demodulator and the block
-agree on the number of links from that point on. ``dmrs_first`` always
+agree on the number of links from that point on. The mask must not be zero at
+``dmrs_first``. ``dmrs_first`` always
 restarts the link and estimate counts. An occasion that is cut short by a new
 ``dmrs_first`` is abandoned: its profile is discarded, the tracker does not
 advance, and ``STATUS.occasion_abandoned`` is set. A transfer that arrives

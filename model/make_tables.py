@@ -37,6 +37,19 @@ def window_correction():
     return table
 
 
+def delay_reference():
+    # Expected (late - early) / centre power of a tap that sits exactly at the
+    # slot's delay, indexed like the window correction
+    table = []
+    for offset in range(64):
+        fraction = offset - 64 if offset >= 32 else offset
+        centre = abs(window_response(fraction)) ** 2
+        late = abs(window_response(fraction - 64)) ** 2
+        early = abs(window_response(fraction + 64)) ** 2
+        table.append(round_half_away(4096 * (late - early) / centre))
+    return table
+
+
 def banner(name, description):
     return [
         RULE,
@@ -75,6 +88,14 @@ def window_correction_lines():
     return lines
 
 
+def delay_reference_lines():
+    lines = banner("delay_reference.vh", "Delay discriminator reference by fractional offset")
+    for offset, value in enumerate(delay_reference()):
+        lines.append("%-8s: reference = %s;" % ("6'd%d" % offset, signed_literal(value)))
+    lines.append("%-8s: reference = 14'sd0;" % "default")
+    return lines
+
+
 def write(path, lines):
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -87,6 +108,7 @@ def main():
     rtl = os.path.join(root, "rtl")
     write(os.path.join(rtl, "quarter_wave.vh"), quarter_wave_lines())
     write(os.path.join(rtl, "window_correction.vh"), window_correction_lines())
+    write(os.path.join(rtl, "delay_reference.vh"), delay_reference_lines())
 
 
 if __name__ == "__main__":

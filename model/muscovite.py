@@ -58,6 +58,7 @@ REGISTER_FIELDS = {
 
 QUARTER_WAVE = np.array(make_tables.quarter_wave(), dtype=np.int64)
 WINDOW_CORRECTION = make_tables.window_correction()
+DELAY_REFERENCE = make_tables.delay_reference()
 
 
 # ----------------------------------------------------------------------
@@ -415,6 +416,8 @@ class Muscovite:
 
         for slot in range(SLOTS):
             if self.slot_state[slot] == TRACK:
+                reference = DELAY_REFERENCE[self.slot_delay[slot] & 63]
+                delay_error[slot] -= (reference * level[slot]) >> 12
                 if delay_error[slot] > 0:
                     self.slot_delay[slot] = (self.slot_delay[slot] + delay_step) & 0xFFFF
                 elif delay_error[slot] < 0:

@@ -26,8 +26,7 @@ from model.muscovite import (
 #   12-bit sine tables and the 1/64-bin grid of the window correction lies
 #   near -38 dB;
 #   closed delay loop with KD = 1: EVM -20 dB, since the loop dithers by one
-#   step of 1/64 bin (0.08 rad at the band edge) and the on-bin tap wanders
-#   by a few steps.
+#   step of 1/64 bin (0.08 rad at the band edge) around the true delay.
 OPEN_LOOP_EVM_DB = -30.0
 CLOSED_LOOP_EVM_DB = -20.0
 UNCORRECTED_EVM_DB = -10.0
@@ -214,6 +213,7 @@ def stale_files(root):
     tables = {
         "quarter_wave.vh": make_tables.quarter_wave_lines(),
         "window_correction.vh": make_tables.window_correction_lines(),
+        "delay_reference.vh": make_tables.delay_reference_lines(),
     }
     for name, lines in tables.items():
         path = os.path.join(root, "rtl", name)
