@@ -1,0 +1,169 @@
+// ----------------------------------------------------------------------
+// fft_butterfly.v    Radix-2 complex butterfly with stage scaling
+// ----------------------------------------------------------------------
+
+module fft_butterfly (
+    input  wire               clk,
+    input  wire               reset,
+    input  wire               operand_valid,
+    input  wire signed [15:0] upper_real_in,
+    input  wire signed [15:0] upper_imag_in,
+    input  wire signed [15:0] lower_real_in,
+    input  wire signed [15:0] lower_imag_in,
+    input  wire signed [13:0] cosine,
+    input  wire signed [13:0] sine,
+    output reg  signed [15:0] upper_real,
+    output reg  signed [15:0] upper_imag,
+    output reg  signed [15:0] lower_real,
+    output reg  signed [15:0] lower_imag,
+    output reg                clamped
+);
+
+    // Operand registers
+    reg               valid_operand;
+    reg signed [15:0] upper_real_operand;
+    reg signed [15:0] upper_imag_operand;
+    reg signed [15:0] lower_real_operand;
+    reg signed [15:0] lower_imag_operand;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            valid_operand      <= 1'b0;
+            upper_real_operand <= 16'sd0;
+            upper_imag_operand <= 16'sd0;
+            lower_real_operand <= 16'sd0;
+            lower_imag_operand <= 16'sd0;
+        end else begin
+            valid_operand      <= operand_valid;
+            upper_real_operand <= upper_real_in;
+            upper_imag_operand <= upper_imag_in;
+            lower_real_operand <= lower_real_in;
+            lower_imag_operand <= lower_imag_in;
+        end
+    end
+
+    // Twiddle products, two stages
+    reg               valid_product;
+    reg               valid_delayed;
+    reg signed [29:0] real_cosine_first;
+    reg signed [29:0] imag_sine_first;
+    reg signed [29:0] real_sine_first;
+    reg signed [29:0] imag_cosine_first;
+    reg signed [29:0] real_cosine_second;
+    reg signed [29:0] imag_sine_second;
+    reg signed [29:0] real_sine_second;
+    reg signed [29:0] imag_cosine_second;
+    reg signed [15:0] upper_real_first;
+    reg signed [15:0] upper_imag_first;
+    reg signed [15:0] upper_real_second;
+    reg signed [15:0] upper_imag_second;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            valid_product      <= 1'b0;
+            valid_delayed      <= 1'b0;
+            real_cosine_first  <= 30'sd0;
+            imag_sine_first    <= 30'sd0;
+            real_sine_first    <= 30'sd0;
+            imag_cosine_first  <= 30'sd0;
+            real_cosine_second <= 30'sd0;
+            imag_sine_second   <= 30'sd0;
+            real_sine_second   <= 30'sd0;
+            imag_cosine_second <= 30'sd0;
+            upper_real_first   <= 16'sd0;
+            upper_imag_first   <= 16'sd0;
+            upper_real_second  <= 16'sd0;
+            upper_imag_second  <= 16'sd0;
+        end else begin
+            valid_product      <= valid_operand;
+            valid_delayed      <= valid_product;
+            real_cosine_first  <= lower_real_operand * cosine;
+            imag_sine_first    <= lower_imag_operand * sine;
+            real_sine_first    <= lower_real_operand * sine;
+            imag_cosine_first  <= lower_imag_operand * cosine;
+            real_cosine_second <= real_cosine_first;
+            imag_sine_second   <= imag_sine_first;
+            real_sine_second   <= real_sine_first;
+            imag_cosine_second <= imag_cosine_first;
+            upper_real_first   <= upper_real_operand;
+            upper_imag_first   <= upper_imag_operand;
+            upper_real_second  <= upper_real_first;
+            upper_imag_second  <= upper_imag_first;
+        end
+    end
+
+    // Rotated lower point, scaled back by 2^12
+    wire signed [30:0] rotated_real = real_cosine_second - imag_sine_second;
+    wire signed [30:0] rotated_imag = real_sine_second + imag_cosine_second;
+
+    reg               valid_turn;
+    reg signed [18:0] turn_real;
+    reg signed [18:0] turn_imag;
+    reg signed [15:0] upper_real_third;
+    reg signed [15:0] upper_imag_third;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            valid_turn       <= 1'b0;
+            turn_real        <= 19'sd0;
+            turn_imag        <= 19'sd0;
+            upper_real_third <= 16'sd0;
+            upper_imag_third <= 16'sd0;
+        end else begin
+            valid_turn       <= valid_delayed;
+            turn_real        <= rotated_real[30:12];
+            turn_imag        <= rotated_imag[30:12];
+            upper_real_third <= upper_real_second;
+            upper_imag_third <= upper_imag_second;
+        end
+    end
+
+    // Sum and difference, halved
+    wire signed [19:0] sum_real        = upper_real_third + turn_real;
+    wire signed [19:0] sum_imag        = upper_imag_third + turn_imag;
+    wire signed [19:0] difference_real = upper_real_third - turn_real;
+    wire signed [19:0] difference_imag = upper_imag_third - turn_imag;
+
+    wire signed [18:0] half_sum_real        = sum_real[19:1];
+    wire signed [18:0] half_sum_imag        = sum_imag[19:1];
+    wire signed [18:0] half_difference_real = difference_real[19:1];
+    wire signed [18:0] half_difference_imag = difference_imag[19:1];
+
+    // Saturation to 16 bits
+    function [16:0] saturate;
+        input [18:0] value;
+        begin
+            if (value[18:15] == 4'b0000 || value[18:15] == 4'b1111) begin
+                saturate = {1'b0, value[15:0]};
+            end else if (value[18]) begin
+                saturate = {1'b1, 16'h8000};
+            end else begin
+                saturate = {1'b1, 16'h7fff};
+            end
+        end
+    endfunction
+
+    wire [16:0] upper_real_saturated = saturate(half_sum_real);
+    wire [16:0] upper_imag_saturated = saturate(half_sum_imag);
+    wire [16:0] lower_real_saturated = saturate(half_difference_real);
+    wire [16:0] lower_imag_saturated = saturate(half_difference_imag);
+
+    wire any_clamp = upper_real_saturated[16] | upper_imag_saturated[16] | lower_real_saturated[16] | lower_imag_saturated[16];
+
+    always @(posedge clk) begin
+        if (reset) begin
+            upper_real <= 16'sd0;
+            upper_imag <= 16'sd0;
+            lower_real <= 16'sd0;
+            lower_imag <= 16'sd0;
+            clamped    <= 1'b0;
+        end else begin
+            upper_real <= upper_real_saturated[15:0];
+            upper_imag <= upper_imag_saturated[15:0];
+            lower_real <= lower_real_saturated[15:0];
+            lower_imag <= lower_imag_saturated[15:0];
+            clamped    <= valid_turn & any_clamp;
+        end
+    end
+
+endmodule

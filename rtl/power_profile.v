@@ -1,0 +1,299 @@
+// ----------------------------------------------------------------------
+// power_profile.v    Bin power accumulation into the profile SRAM
+// ----------------------------------------------------------------------
+
+module power_profile (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         scan_en,
+
+    // Readout stream
+    input  wire         readout_valid,
+    input  wire [7:0]   readout_word,
+    input  wire [127:0] readout_data,
+    input  wire         readout_first_link,
+    input  wire         readout_last_link,
+    input  wire         readout_active,
+
+    input  wire [31:0]  config_detect,
+
+    // Peak list
+    output wire         peak_done,
+    output wire [3:0]   peak_count,
+    output wire [79:0]  peak_bins
+);
+
+    // ------------------------------------------------------------------
+    // Clock gate
+    // ------------------------------------------------------------------
+
+    reg        word_valid;
+    reg  [6:0] stage_valid;
+    wire       detector_busy;
+    reg        gate_enable;
+    wire       gated_clk;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            gate_enable <= 1'b1;
+        end else begin
+            gate_enable <= readout_active | readout_valid | word_valid | (stage_valid != 7'd0) | detector_busy;
+        end
+    end
+
+    clock_gate gate (
+        .clk         (clk),
+        .enable      (gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    // ------------------------------------------------------------------
+    // Word capture and slot
+    // ------------------------------------------------------------------
+
+    // A word is processed in a cycle of phase 0, so that profile reads fall
+    // on one phase and writes on the other whatever the word spacing.
+    reg  [127:0] word;
+    reg  [7:0]   word_address;
+    reg          word_first;
+    reg          word_last;
+    reg          phase;
+
+    wire word_issue = word_valid & ~phase;
+
+    always @(posedge gated_clk) begin
+        if (reset) begin
+            word         <= 128'd0;
+            word_address <= 8'd0;
+            word_first   <= 1'b0;
+            word_last    <= 1'b0;
+            word_valid   <= 1'b0;
+            phase        <= 1'b0;
+        end else begin
+            phase <= ~phase;
+            if (readout_valid) begin
+                word         <= readout_data;
+                word_address <= readout_word;
+                word_first   <= readout_first_link;
+                word_last    <= readout_last_link;
+                word_valid   <= 1'b1;
+            end else if (word_issue) begin
+                word_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Slot tags: stage_valid[k] marks a word k + 1 cycles after its slot
+    reg [7:0] stage_address [0:5];
+    reg [5:0] stage_first;
+    reg [5:0] stage_last;
+
+    integer position;
+
+    always @(posedge gated_clk) begin
+        if (reset) begin
+            stage_valid <= 7'd0;
+            stage_first <= 6'd0;
+            stage_last  <= 6'd0;
+            for (position = 0; position < 6; position = position + 1) begin
+                stage_address[position] <= 8'd0;
+            end
+        end else begin
+            stage_valid      <= {stage_valid[5:0], word_issue};
+            stage_first      <= {stage_first[4:0], word_first};
+            stage_last       <= {stage_last[4:0], word_last};
+            stage_address[0] <= word_address;
+            for (position = 1; position < 6; position = position + 1) begin
+                stage_address[position] <= stage_address[position - 1];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Bin power
+    // ------------------------------------------------------------------
+
+    // Bins 0 and 1 enter the squarers in the slot cycle, bins 2 and 3 one
+    // cycle later from a copy, since the next word may already have arrived.
+    reg signed [15:0] real0;
+    reg signed [15:0] imag0;
+    reg signed [15:0] real1;
+    reg signed [15:0] imag1;
+    reg        [63:0] upper_bins;
+
+    always @(posedge gated_clk) begin
+        if (reset) begin
+            real0      <= 16'sd0;
+            imag0      <= 16'sd0;
+            real1      <= 16'sd0;
+            imag1      <= 16'sd0;
+            upper_bins <= 64'd0;
+        end else if (word_issue) begin
+            real0      <= word[31:16];
+            imag0      <= word[15:0];
+            real1      <= word[63:48];
+            imag1      <= word[47:32];
+            upper_bins <= word[127:64];
+        end else begin
+            real0 <= upper_bins[31:16];
+            imag0 <= upper_bins[15:0];
+            real1 <= upper_bins[63:48];
+            imag1 <= upper_bins[47:32];
+        end
+    end
+
+    reg signed [31:0] square_real0_first;
+    reg signed [31:0] square_imag0_first;
+    reg signed [31:0] square_real1_first;
+    reg signed [31:0] square_imag1_first;
+    reg signed [31:0] square_real0_second;
+    reg signed [31:0] square_imag0_second;
+    reg signed [31:0] square_real1_second;
+    reg signed [31:0] square_imag1_second;
+    reg        [28:0] power0;
+    reg        [28:0] power1;
+
+    wire [31:0] sum0 = square_real0_second + square_imag0_second;
+    wire [31:0] sum1 = square_real1_second + square_imag1_second;
+
+    always @(posedge gated_clk) begin
+        if (reset) begin
+            square_real0_first  <= 32'sd0;
+            square_imag0_first  <= 32'sd0;
+            square_real1_first  <= 32'sd0;
+            square_imag1_first  <= 32'sd0;
+            square_real0_second <= 32'sd0;
+            square_imag0_second <= 32'sd0;
+            square_real1_second <= 32'sd0;
+            square_imag1_second <= 32'sd0;
+            power0              <= 29'd0;
+            power1              <= 29'd0;
+        end else begin
+            square_real0_first  <= real0 * real0;
+            square_imag0_first  <= imag0 * imag0;
+            square_real1_first  <= real1 * real1;
+            square_imag1_first  <= imag1 * imag1;
+            square_real0_second <= square_real0_first;
+            square_imag0_second <= square_imag0_first;
+            square_real1_second <= square_real1_first;
+            square_imag1_second <= square_imag1_first;
+            power0              <= sum0[31:3];
+            power1              <= sum1[31:3];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Profile SRAM
+    // ------------------------------------------------------------------
+
+    // Read at slot + 2, powers of bins 0-1 at slot + 4 and of bins 2-3 at
+    // slot + 5. The write data register doubles as the accumulator: bins 0
+    // and 1 are summed at slot + 5 while the read word is still held, and
+    // bins 2 and 3 at slot + 6 onto their copy. The write lands at slot + 7.
+    wire        detector_read;
+    wire [7:0]  detector_address;
+
+    reg          profile_chip_enable;
+    reg          profile_write_enable;
+    reg  [7:0]   profile_address;
+    reg  [127:0] profile_write_data;
+    reg          profile_returned;
+    reg  [127:0] profile_read;
+    wire [127:0] profile_read_data;
+
+    wire read_now        = word_issue & ~word_first;
+    wire low_sum_now     = stage_valid[3];
+    wire high_sum_now    = stage_valid[4];
+    wire write_now       = stage_valid[4];
+    wire low_first       = stage_first[3];
+    wire high_first      = stage_first[4];
+
+    wire [31:0] low_sum0  = profile_read[31:0] + {3'd0, power0};
+    wire [31:0] low_sum1  = profile_read[63:32] + {3'd0, power1};
+    wire [31:0] high_sum0 = profile_write_data[95:64] + {3'd0, power0};
+    wire [31:0] high_sum1 = profile_write_data[127:96] + {3'd0, power1};
+
+    always @(posedge gated_clk) begin
+        if (reset) begin
+            profile_chip_enable  <= 1'b0;
+            profile_write_enable <= 1'b0;
+            profile_address      <= 8'd0;
+            profile_write_data   <= 128'd0;
+            profile_returned     <= 1'b0;
+        end else begin
+            profile_chip_enable  <= read_now | write_now | detector_read;
+            profile_write_enable <= write_now;
+            profile_returned     <= profile_chip_enable & ~profile_write_enable;
+            if (write_now) begin
+                profile_address <= stage_address[4];
+            end else if (read_now) begin
+                profile_address <= word_address;
+            end else begin
+                profile_address <= detector_address;
+            end
+            if (low_sum_now) begin
+                if (low_first) begin
+                    profile_write_data <= {64'd0, 3'd0, power1, 3'd0, power0};
+                end else begin
+                    profile_write_data <= {profile_read[127:64], low_sum1, low_sum0};
+                end
+            end else if (high_sum_now) begin
+                if (high_first) begin
+                    profile_write_data[127:64] <= {3'd0, power1, 3'd0, power0};
+                end else begin
+                    profile_write_data[127:64] <= {high_sum1, high_sum0};
+                end
+            end
+        end
+    end
+
+    sram_256x128 profile (
+        .clk          (gated_clk),
+        .scan_en      (scan_en),
+        .chip_enable  (profile_chip_enable),
+        .write_enable (profile_write_enable),
+        .address      (profile_address),
+        .write_data   (profile_write_data),
+        .read_data    (profile_read_data)
+    );
+
+    always @(posedge gated_clk) begin
+        if (reset) begin
+            profile_read <= 128'd0;
+        end else if (profile_returned) begin
+            profile_read <= profile_read_data;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Detector
+    // ------------------------------------------------------------------
+
+    // The scan starts once the last word of the occasion's last link has
+    // been handed to the SRAM, so its first read follows that write.
+    reg scan_start;
+
+    always @(posedge gated_clk) begin
+        if (reset) begin
+            scan_start <= 1'b0;
+        end else begin
+            scan_start <= write_now & stage_last[4] & (stage_address[4] == 8'd255);
+        end
+    end
+
+    tap_detector detector (
+        .clk           (gated_clk),
+        .reset         (reset),
+        .scan_start    (scan_start),
+        .config_detect (config_detect),
+        .read_request  (detector_read),
+        .read_address  (detector_address),
+        .read_data     (profile_read),
+        .busy          (detector_busy),
+        .peak_done     (peak_done),
+        .peak_count    (peak_count),
+        .peak_bins     (peak_bins)
+    );
+
+endmodule
