@@ -130,6 +130,8 @@ module muscovite_tb;
     bit          backpressure;
     bit          workload;
     bit          failed;
+    bit          power_up;
+    bit          power_up_reg;
 
     function automatic logic [31:0] shuffle(input logic [31:0] state);
         logic [31:0] value;
@@ -204,8 +206,11 @@ module muscovite_tb;
         expected_needed  = 0;
         program_length   = -1;
         while (program_length < 0) begin
-            if (position >= PROGRAM_WORDS - 1)
+            if (position >= PROGRAM_WORDS - 4) begin
                 fail("program.hex has no END");
+                program_length = 0;
+                break;
+            end
             opcode   = program_words[position][31:24];
             argument = program_words[position][23:0];
             case (opcode)
@@ -552,6 +557,7 @@ module muscovite_tb;
                     fail($sformatf("dmrs_ready low at rising edge %0d with rst_core_n high", CORE_READY_AT));
                 reset_state     = RESET_IDLE;
                 core_reset_done = 1'b1;
+                power_up        = 1'b0;
             end
 
             // DMRS transfer
@@ -595,7 +601,7 @@ module muscovite_tb;
                 segment_ready_high = 1'b0;
 
             // Coefficient compare
-            transfer = sample_valid && coef_ready && !in_low_window;
+            transfer = sample_valid && coef_ready && !in_low_window && !(power_up && in_reset_span);
             if (transfer) begin
                 last_progress = edge_index;
                 if (collect_symbol >= symbols_queued) begin
@@ -745,11 +751,15 @@ module muscovite_tb;
                     reg_reset_done = 1'b1;
                     access_gap     = 0;
                 end
-                if (edge_index == reg_release_edge + REG_LOW_UNTIL - 1)
-                    reg_state = RESET_IDLE;
+                if (edge_index == reg_release_edge + REG_LOW_UNTIL - 1) begin
+                    reg_state    = RESET_IDLE;
+                    power_up_reg = 1'b0;
+                end
             end
 
             // Acknowledge rules
+            if (reg_state == RESET_HOLD && edge_index < reg_fall_edge + REG_LOW_FROM - 1 && power_up_reg)
+                sample_ack = 1'b0;
             if (sample_ack && in_low_window)
                 fail("reg_ack high during register reset");
             if (sample_ack && !reg_req)
@@ -817,6 +827,40 @@ module muscovite_tb;
 
     bit          settle_pending;
     logic [31:0] program_random;
+
+    // A read raised while the core is in reset is performed after the
+    // reset ends, on the reset configuration
+    task automatic read_across_core_reset();
+        logic [31:0] rdata;
+        int          cycles;
+        wait (core_reset_applied);
+        register_access(1'b0, ADDRESS_LINK_EN, 32'h0, 1'b0, rdata, cycles);
+        if (access_ack_time <= core_release_time)
+            fail("reg_ack for a read raised during core reset came before the reset ended");
+        if (rdata != RESET_LINK_EN)
+            fail($sformatf("LINK_EN read across core reset returned %08h", rdata));
+    endtask
+
+    // A read held by the host across a register reset is answered once,
+    // after the reset, with the value of the read
+    task automatic read_across_reg_reset(input int cycles);
+        access_first   = 1'b0;
+        access_write   = 1'b0;
+        access_address = ADDRESS_ID;
+        access_done    = 1'b0;
+        access_request = 1'b1;
+        wait (access_busy);
+        repeat (pick(program_random, 0, 6))
+            @(posedge clk_reg);
+        reg_reset_cycles  = cycles;
+        reg_reset_done    = 1'b0;
+        reg_reset_request = 1'b1;
+        wait (access_done);
+        access_done = 1'b0;
+        if (access_rdata != VALUE_ID)
+            fail($sformatf("ID read across register reset returned %08h", access_rdata));
+        wait (reg_reset_done);
+    endtask
 
     task automatic run_program();
         int          position;
@@ -914,15 +958,8 @@ module muscovite_tb;
                     core_reset_done    = 1'b0;
                     core_reset_applied = 1'b0;
                     core_reset_request = 1'b1;
-                    if (check_held_access) begin
-                        // A read raised during the reset is answered after it, from the reset configuration
-                        wait (core_reset_applied);
-                        register_access(1'b0, ADDRESS_LINK_EN, 32'h0, 1'b0, rdata, cycles);
-                        if (access_ack_time <= core_release_time)
-                            fail("reg_ack for an access raised during core reset came before the reset ended");
-                        if (rdata != RESET_LINK_EN)
-                            fail($sformatf("LINK_EN read across core reset returned %08h", rdata));
-                    end
+                    if (check_held_access)
+                        read_across_core_reset();
                     wait (core_reset_done);
                     position += 1;
                 end
@@ -930,27 +967,14 @@ module muscovite_tb;
                 OP_REG_RESET: begin
                     bit check_held_access;
                     check_held_access = program_words[position+1][31:24] != OP_READ_FIRST;
-                    reg_reset_cycles = int'(argument);
-                    reg_reset_done   = 1'b0;
                     if (check_held_access) begin
-                        // A read held across the reset is answered once, after it
-                        access_first   = 1'b0;
-                        access_write   = 1'b0;
-                        access_address = ADDRESS_ID;
-                        access_done    = 1'b0;
-                        access_request = 1'b1;
-                        wait (access_busy);
-                        repeat (pick(program_random, 0, 6))
-                            @(posedge clk_reg);
-                        reg_reset_request = 1'b1;
-                        wait (access_done);
-                        access_done = 1'b0;
-                        if (access_rdata != VALUE_ID)
-                            fail($sformatf("ID read across register reset returned %08h", access_rdata));
+                        read_across_reg_reset(int'(argument));
                     end else begin
+                        reg_reset_cycles  = int'(argument);
+                        reg_reset_done    = 1'b0;
                         reg_reset_request = 1'b1;
+                        wait (reg_reset_done);
                     end
-                    wait (reg_reset_done);
                     settle_pending = !check_held_access;
                     position += 1;
                 end
@@ -1062,17 +1086,21 @@ module muscovite_tb;
         reg_reset_request  = 1'b0;
         reg_reset_done     = 1'b0;
 
-        // Both resets start applied, the register domain released last
+        // Both resets start applied, the register domain released first.
+        // Outputs are judged only once the reset has reached them, so the
+        // power-up windows start a few edges late.
+        power_up           = 1'b1;
+        power_up_reg       = 1'b1;
         core_reset_request = 1'b0;
         core_reset_applied = 1'b0;
         core_reset_done    = 1'b0;
-        fall_edge          = 0;
+        fall_edge          = 4;
         release_edge       = 0;
-        reset_hold_left    = 16;
+        reset_hold_left    = 64;
         reset_state        = RESET_HOLD;
-        reg_fall_edge      = 0;
+        reg_fall_edge      = 2;
         reg_release_edge   = 0;
-        reg_hold_left      = 10;
+        reg_hold_left      = 6;
         reg_state          = RESET_HOLD;
 
         // Vectors
@@ -1086,6 +1114,15 @@ module muscovite_tb;
         $display("BENCH test %s seed %0d: %0d program words, %0d estimates, %0d coefficients",
                  test_name, seed, program_length, estimates_needed, expected_needed);
 
+        // Power-up accesses across both resets, unless the program opens
+        // with a READ_FIRST of its own
+        wait (reg_reset_done);
+        if (program_words[0][31:24] != OP_READ_FIRST) begin
+            read_across_core_reset();
+            wait (core_reset_done);
+            read_across_reg_reset(pick(program_random, 1, 6));
+            settle_pending = 1'b0;
+        end
         wait (core_reset_done && reg_reset_done);
         run_program();
 
