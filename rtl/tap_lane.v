@@ -1,0 +1,193 @@
+// ----------------------------------------------------------------------
+// tap_lane.v    Phase rotation and gain product of one tap
+// ----------------------------------------------------------------------
+
+module tap_lane #(
+    parameter LANES = 4,
+    parameter INDEX = 0
+) (
+    input  wire                 clk,
+    input  wire                 reset,
+    input  wire                 scan_en,
+
+    input  wire                 symbol_take,
+    input  wire [7:0]           symbol_number,
+    input  wire [LANES-1:0]     symbol_lanes,
+    input  wire                 symbol_busy,
+
+    input  wire                 issue_valid,
+    input  wire [2:0]           issue_link,
+    input  wire                 issue_next_subcarrier,
+
+    input  wire [LANES-1:0]     lane_valid,
+    input  wire [16*LANES-1:0]  lane_delay,
+    input  wire [16*LANES-1:0]  lane_doppler,
+    input  wire [8*LANES-1:0]   lane_reference,
+    input  wire [224*LANES-1:0] lane_gains,
+
+    output reg  signed [28:0]   product_i,
+    output reg  signed [28:0]   product_q
+);
+
+    // ------------------------------------------------------------------
+    // Lane parameters
+    // ------------------------------------------------------------------
+
+    wire        active;
+    wire [15:0] delay;
+    wire [15:0] doppler;
+    wire [7:0]  reference;
+
+    assign active    = symbol_lanes[INDEX] & lane_valid[INDEX];
+    assign delay     = lane_delay[16*INDEX +: 16];
+    assign doppler   = lane_doppler[16*INDEX +: 16];
+    assign reference = lane_reference[8*INDEX +: 8];
+
+    // ------------------------------------------------------------------
+    // Clock gate
+    // ------------------------------------------------------------------
+
+    reg  take_seen;
+    reg  gate_enable;
+    reg  phase_start;
+    reg  phase_ready;
+    wire lane_clock;
+
+    // The gate opens for the phase pipeline at every take, since the lane
+    // parameters of the new bank are only visible in the cycle after it.
+    always @(posedge clk) begin
+        if (reset) begin
+            take_seen   <= 1'b0;
+            gate_enable <= 1'b1;
+        end else begin
+            take_seen   <= symbol_take;
+            gate_enable <= symbol_take | take_seen | phase_start | phase_ready | (symbol_busy & active);
+        end
+    end
+
+    clock_gate gate (
+        .clk         (clk),
+        .enable      (gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clock)
+    );
+
+    // ------------------------------------------------------------------
+    // Doppler phase
+    // ------------------------------------------------------------------
+
+    reg [7:0]  symbol_distance;
+    reg [15:0] doppler_operand;
+    reg [15:0] doppler_phase;
+    reg [17:0] theta;
+
+    always @(posedge lane_clock) begin
+        if (reset) begin
+            phase_start     <= 1'b0;
+            symbol_distance <= 8'd0;
+            doppler_operand <= 16'd0;
+        end else begin
+            phase_start     <= take_seen & active;
+            symbol_distance <= symbol_number - reference;
+            doppler_operand <= doppler;
+        end
+    end
+
+    always @(posedge lane_clock) begin
+        if (reset) begin
+            phase_ready   <= 1'b0;
+            doppler_phase <= 16'd0;
+        end else begin
+            phase_ready   <= phase_start;
+            doppler_phase <= doppler_operand * symbol_distance;
+        end
+    end
+
+    // Subcarrier phase
+    always @(posedge lane_clock) begin
+        if (reset) begin
+            theta <= 18'd0;
+        end else if (phase_ready) begin
+            theta <= {doppler_phase, 2'b00} + {2'b00, delay};
+        end else if (issue_valid & issue_next_subcarrier) begin
+            theta <= theta - {2'b00, delay};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Sine, cosine and gain
+    // ------------------------------------------------------------------
+
+    reg                issue_held;
+    reg  [2:0]         link_held;
+    reg  signed [13:0] gain_i;
+    reg  signed [13:0] gain_q;
+    wire signed [13:0] cosine;
+    wire signed [13:0] sine;
+    wire [27:0]        gain_word;
+
+    twiddle_rom twiddle (
+        .clk    (lane_clock),
+        .reset  (reset),
+        .phase  (theta[17:8]),
+        .cosine (cosine),
+        .sine   (sine)
+    );
+
+    always @(posedge lane_clock) begin
+        if (reset) begin
+            issue_held <= 1'b0;
+            link_held  <= 3'd0;
+        end else begin
+            issue_held <= issue_valid & active;
+            link_held  <= issue_link;
+        end
+    end
+
+    assign gain_word = lane_gains[224*INDEX + 28*link_held +: 28];
+
+    // Zero gain
+    always @(posedge lane_clock) begin
+        if (reset | ~issue_held) begin
+            gain_i <= 14'sd0;
+            gain_q <= 14'sd0;
+        end else begin
+            gain_i <= gain_word[27:14];
+            gain_q <= gain_word[13:0];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Complex product
+    // ------------------------------------------------------------------
+
+    reg signed [27:0] cosine_gain_i;
+    reg signed [27:0] sine_gain_q;
+    reg signed [27:0] sine_gain_i;
+    reg signed [27:0] cosine_gain_q;
+
+    always @(posedge lane_clock) begin
+        if (reset) begin
+            cosine_gain_i <= 28'sd0;
+            sine_gain_q   <= 28'sd0;
+            sine_gain_i   <= 28'sd0;
+            cosine_gain_q <= 28'sd0;
+        end else begin
+            cosine_gain_i <= gain_i * cosine;
+            sine_gain_q   <= gain_q * sine;
+            sine_gain_i   <= gain_i * sine;
+            cosine_gain_q <= gain_q * cosine;
+        end
+    end
+
+    always @(posedge lane_clock) begin
+        if (reset) begin
+            product_i <= 29'sd0;
+            product_q <= 29'sd0;
+        end else begin
+            product_i <= cosine_gain_i - sine_gain_q;
+            product_q <= sine_gain_i + cosine_gain_q;
+        end
+    end
+
+endmodule
