@@ -74,10 +74,26 @@ module muscovite #(
     wire [3:0]            peak_count;
     wire [79:0]           peak_bins;
 
+    wire                  tracker_clock;
+    wire                  bank_claim;
+    wire                  bank_complete;
+    wire                  bank_gain_write;
+    wire                  bank_param_write;
+    wire [2:0]            bank_lane;
+    wire [7:0]            bank_links;
+    wire [27:0]           bank_gain;
+    wire                  bank_valid;
+    wire                  bank_cluster;
+    wire [15:0]           bank_delay;
+    wire [15:0]           bank_doppler;
+    wire [7:0]            bank_reference;
     wire                  bank_ready;
     wire                  bank_swap;
     wire [LANES-1:0]      lane_valid;
+    // The lanes use the cluster's Doppler, so the cluster itself has no load here
+    // verilator lint_off UNUSEDSIGNAL
     wire [LANES-1:0]      lane_cluster;
+    // verilator lint_on UNUSEDSIGNAL
     wire [16*LANES-1:0]   lane_delay;
     wire [16*LANES-1:0]   lane_doppler;
     wire [8*LANES-1:0]    lane_reference;
@@ -255,7 +271,20 @@ module muscovite #(
         .doppler_write       (doppler_write),
         .doppler_data        (doppler_data),
         .readback_address    (readback_address),
-        .tracker_readback    (tracker_readback)
+        .tracker_readback    (tracker_readback),
+        .tracker_clock       (tracker_clock),
+        .bank_claim          (bank_claim),
+        .bank_complete       (bank_complete),
+        .bank_gain_write     (bank_gain_write),
+        .bank_param_write    (bank_param_write),
+        .bank_lane           (bank_lane),
+        .bank_links          (bank_links),
+        .bank_gain           (bank_gain),
+        .bank_valid          (bank_valid),
+        .bank_cluster        (bank_cluster),
+        .bank_delay          (bank_delay),
+        .bank_doppler        (bank_doppler),
+        .bank_reference      (bank_reference)
     );
 
     tap_state #(
@@ -263,9 +292,21 @@ module muscovite #(
     ) tap_state (
         .clk              (clk_core),
         .reset            (reset),
-        .scan_en          (scan_en),
-        .bank_ready       (bank_ready),
+        .tracker_clock    (tracker_clock),
+        .bank_claim       (bank_claim),
+        .bank_complete    (bank_complete),
+        .bank_gain_write  (bank_gain_write),
+        .bank_param_write (bank_param_write),
+        .bank_lane        (bank_lane),
+        .bank_links       (bank_links),
+        .bank_gain        (bank_gain),
+        .bank_valid       (bank_valid),
+        .bank_cluster     (bank_cluster),
+        .bank_delay       (bank_delay),
+        .bank_doppler     (bank_doppler),
+        .bank_reference   (bank_reference),
         .bank_swap        (bank_swap),
+        .bank_ready       (bank_ready),
         .lane_valid       (lane_valid),
         .lane_cluster     (lane_cluster),
         .lane_delay       (lane_delay),
