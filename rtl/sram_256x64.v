@@ -8,8 +8,8 @@ module sram_256x64 (
     input  wire         chip_enable,
     input  wire         write_enable,
     input  wire [7:0]   address,
-    input  wire [63:0] write_data,
-    output wire [63:0] read_data
+    input  wire [63:0]  write_data,
+    output wire [63:0]  read_data
 );
 
     // Chip enable held off during shift so that scan patterns never touch the array
