@@ -1,0 +1,187 @@
+// ----------------------------------------------------------------------
+// tap_state.v    Two banks of lane parameters for the tap lanes
+// ----------------------------------------------------------------------
+
+module tap_state #(
+    parameter LANES = 4
+) (
+    input  wire                    clk,
+    input  wire                    reset,
+    input  wire                    tracker_clock,
+
+    input  wire                    bank_claim,
+    input  wire                    bank_complete,
+    input  wire                    bank_gain_write,
+    input  wire                    bank_param_write,
+    input  wire [2:0]              bank_lane,
+    input  wire [7:0]              bank_links,
+    input  wire [27:0]             bank_gain,
+    input  wire                    bank_valid,
+    input  wire                    bank_cluster,
+    input  wire [15:0]             bank_delay,
+    input  wire [15:0]             bank_doppler,
+    input  wire [7:0]              bank_reference,
+
+    input  wire                    bank_swap,
+    output reg                     bank_ready,
+
+    output wire [LANES-1:0]        lane_valid,
+    output wire [LANES-1:0]        lane_cluster,
+    output wire [16*LANES-1:0]     lane_delay,
+    output wire [16*LANES-1:0]     lane_doppler,
+    output wire [8*LANES-1:0]      lane_reference,
+    output wire [224*LANES-1:0]    lane_gains,
+
+    input  wire [7:0]              readback_address,
+    output reg  [31:0]             state_readback
+);
+
+    // ------------------------------------------------------------------
+    // Bank select and ready
+    // ------------------------------------------------------------------
+
+    // Both run on the free-running clock, so a swap is taken while the
+    // tracker's clock is stopped.
+    reg  bank_select;
+    wire swap_taken = bank_swap & bank_ready;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            bank_select <= 1'b0;
+        end else if (swap_taken) begin
+            bank_select <= ~bank_select;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            bank_ready <= 1'b0;
+        end else if (bank_complete) begin
+            bank_ready <= 1'b1;
+        end else if (bank_claim | swap_taken) begin
+            bank_ready <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Bank registers
+    // ------------------------------------------------------------------
+
+    // The tracker claims the inactive bank a cycle or more before it
+    // writes, so the bank select is settled whenever a write arrives.
+    wire [2*LANES-1:0]     valid_all;
+    wire [2*LANES-1:0]     cluster_all;
+    wire [32*LANES-1:0]    delay_all;
+    wire [32*LANES-1:0]    doppler_all;
+    wire [16*LANES-1:0]    reference_all;
+    wire [448*LANES-1:0]   gains_all;
+
+    genvar bank;
+    genvar lane;
+    genvar link;
+    generate
+        for (bank = 0; bank < 2; bank = bank + 1) begin : banks
+            wire target = (bank_select != bank);
+
+            for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
+                wire       lane_hit = target & (bank_lane == lane);
+                reg        valid;
+                reg        cluster;
+                reg [15:0] delay;
+                reg [15:0] doppler;
+                reg [7:0]  reference;
+
+                always @(posedge tracker_clock) begin
+                    if (reset) begin
+                        valid     <= 1'b0;
+                        cluster   <= 1'b0;
+                        delay     <= 16'd0;
+                        doppler   <= 16'd0;
+                        reference <= 8'd0;
+                    end else if (bank_param_write & lane_hit) begin
+                        valid     <= bank_valid;
+                        cluster   <= bank_cluster;
+                        delay     <= bank_delay;
+                        doppler   <= bank_doppler;
+                        reference <= bank_reference;
+                    end
+                end
+
+                assign valid_all[LANES*bank+lane]               = valid;
+                assign cluster_all[LANES*bank+lane]             = cluster;
+                assign delay_all[16*(LANES*bank+lane) +: 16]    = delay;
+                assign doppler_all[16*(LANES*bank+lane) +: 16]  = doppler;
+                assign reference_all[8*(LANES*bank+lane) +: 8]  = reference;
+
+                for (link = 0; link < 8; link = link + 1) begin : links
+                    reg [27:0] gain;
+
+                    always @(posedge tracker_clock) begin
+                        if (reset) begin
+                            gain <= 28'd0;
+                        end else if (bank_gain_write & lane_hit & bank_links[link]) begin
+                            gain <= bank_gain;
+                        end
+                    end
+
+                    assign gains_all[28*(8*(LANES*bank+lane)+link) +: 28] = gain;
+                end
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Active bank
+    // ------------------------------------------------------------------
+
+    assign lane_valid     = bank_select ? valid_all[LANES +: LANES]             : valid_all[0 +: LANES];
+    assign lane_cluster   = bank_select ? cluster_all[LANES +: LANES]           : cluster_all[0 +: LANES];
+    assign lane_delay     = bank_select ? delay_all[16*LANES +: 16*LANES]       : delay_all[0 +: 16*LANES];
+    assign lane_doppler   = bank_select ? doppler_all[16*LANES +: 16*LANES]     : doppler_all[0 +: 16*LANES];
+    assign lane_reference = bank_select ? reference_all[8*LANES +: 8*LANES]     : reference_all[0 +: 8*LANES];
+    assign lane_gains     = bank_select ? gains_all[224*LANES +: 224*LANES]     : gains_all[0 +: 224*LANES];
+
+    // ------------------------------------------------------------------
+    // Readback
+    // ------------------------------------------------------------------
+
+    wire [2:0]         read_lane = readback_address[6:4];
+    wire [3:0]         read_item = readback_address[3:0];
+    wire [32*LANES-1:0] lane_read;
+    integer            gather;
+
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : reads
+            reg     [31:0] value;
+            integer        entry;
+
+            always @(*) begin
+                value = 32'd0;
+                if (readback_address[7] && (read_lane == lane)) begin
+                    if (read_item == 4'd0) begin
+                        value = {lane_valid[lane], lane_cluster[lane], 6'd0,
+                                 lane_reference[8*lane +: 8], lane_delay[16*lane +: 16]};
+                    end else if (read_item == 4'd1) begin
+                        value = {16'd0, lane_doppler[16*lane +: 16]};
+                    end else if (read_item[3]) begin
+                        for (entry = 0; entry < 8; entry = entry + 1) begin
+                            if (read_item[2:0] == entry[2:0]) begin
+                                value = {4'd0, lane_gains[28*(8*lane+entry) +: 28]};
+                            end
+                        end
+                    end
+                end
+            end
+
+            assign lane_read[32*lane +: 32] = value;
+        end
+    endgenerate
+
+    always @(*) begin
+        state_readback = 32'd0;
+        for (gather = 0; gather < LANES; gather = gather + 1) begin
+            state_readback = state_readback | lane_read[32*gather +: 32];
+        end
+    end
+
+endmodule

@@ -1,0 +1,1299 @@
+// ----------------------------------------------------------------------
+// tap_tracker.v    Tap capture, loop filters, slot states and history
+// ----------------------------------------------------------------------
+
+module tap_tracker #(
+    parameter LANES = 4
+) (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         scan_en,
+
+    input  wire         occasion_start,
+    input  wire [7:0]   occasion_symbol,
+    input  wire [7:0]   occasion_links,
+    input  wire         occasion_abandon,
+    input  wire         readout_valid,
+    input  wire [7:0]   readout_word,
+    input  wire [127:0] readout_data,
+    input  wire [2:0]   readout_link,
+    input  wire         readout_first_link,
+    input  wire         readout_last_link,
+
+    input  wire         peak_done,
+    input  wire [3:0]   peak_count,
+    input  wire [79:0]  peak_bins,
+
+    input  wire [2:0]   config_gain_shift,
+    input  wire [7:0]   config_delay_step,
+    input  wire [7:0]   config_doppler_step,
+    input  wire [31:0]  config_drop,
+    input  wire [7:0]   config_gap_limit,
+    input  wire [1:0]   doppler_write,
+    input  wire [15:0]  doppler_data,
+
+    input  wire [7:0]   readback_address,
+    output reg  [31:0]  tracker_readback,
+
+    output wire         tracker_clock,
+    output reg          bank_claim,
+    output reg          bank_complete,
+    output reg          bank_gain_write,
+    output reg          bank_param_write,
+    output reg  [2:0]   bank_lane,
+    output reg  [7:0]   bank_links,
+    output reg  [27:0]  bank_gain,
+    output reg          bank_valid,
+    output reg          bank_cluster,
+    output reg  [15:0]  bank_delay,
+    output reg  [15:0]  bank_doppler,
+    output reg  [7:0]   bank_reference
+);
+
+    localparam [1:0] IDLE    = 2'd0;
+    localparam [1:0] NEW     = 2'd1;
+    localparam [1:0] ACQUIRE = 2'd2;
+    localparam [1:0] TRACK   = 2'd3;
+
+    // Controller states
+    localparam [3:0] STATE_IDLE        = 4'd0;
+    localparam [3:0] STATE_ADMIT_LOAD  = 4'd1;
+    localparam [3:0] STATE_ADMIT_CHECK = 4'd2;
+    localparam [3:0] STATE_CLEAR       = 4'd3;
+    localparam [3:0] STATE_LINK_SLOT   = 4'd4;
+    localparam [3:0] STATE_LINK_READ   = 4'd5;
+    localparam [3:0] STATE_OPERATE     = 4'd6;
+    localparam [3:0] STATE_DIFFERENCE  = 4'd7;
+    localparam [3:0] STATE_GAIN        = 4'd8;
+    localparam [3:0] STATE_LINK_WRITE  = 4'd9;
+    localparam [3:0] STATE_END_DOPPLER = 4'd10;
+    localparam [3:0] STATE_END_SLOT    = 4'd11;
+    localparam [3:0] STATE_END_APPLY   = 4'd12;
+    localparam [3:0] STATE_END_BANK    = 4'd13;
+    localparam [3:0] STATE_END_DONE    = 4'd14;
+
+    // Arithmetic operations, each two products over eight cycles
+    localparam [4:0] OP_PHASE0          = 5'd0;
+    localparam [4:0] OP_PHASE1          = 5'd1;
+    localparam [4:0] OP_GAIN_REAL       = 5'd2;
+    localparam [4:0] OP_GAIN_IMAG       = 5'd3;
+    localparam [4:0] OP_LEVEL           = 5'd4;
+    localparam [4:0] OP_LATE            = 5'd5;
+    localparam [4:0] OP_EARLY           = 5'd6;
+    localparam [4:0] OP_PREDICT_REAL    = 5'd7;
+    localparam [4:0] OP_PREDICT_IMAG    = 5'd8;
+    localparam [4:0] OP_DOPPLER         = 5'd9;
+    localparam [4:0] OP_STEP_REAL       = 5'd10;
+    localparam [4:0] OP_STEP_IMAG       = 5'd11;
+    localparam [4:0] OP_SCORE_LOW0      = 5'd12;
+    localparam [4:0] OP_SCORE_LOW1      = 5'd13;
+    localparam [4:0] OP_SCORE_HIGH0     = 5'd14;
+    localparam [4:0] OP_SCORE_HIGH1     = 5'd15;
+    localparam [4:0] OP_REFERENCE_LOW   = 5'd16;
+    localparam [4:0] OP_REFERENCE_HIGH  = 5'd17;
+
+    function [13:0] saturate14;
+        input [19:0] value;
+        begin
+            if (value[19] && !(&value[18:13])) begin
+                saturate14 = 14'h2000;
+            end else if (!value[19] && (|value[18:13])) begin
+                saturate14 = 14'h1FFF;
+            end else begin
+                saturate14 = value[13:0];
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Free-running input registers and clock gate
+    // ------------------------------------------------------------------
+
+    // Events and the readout word are taken on the free-running clock, so
+    // the gated logic sees each of them one cycle later with its clock on.
+    reg         start_event;
+    reg         abandon_event;
+    reg         peak_event;
+    reg         readout_event;
+    reg [7:0]   readout_word_held;
+    reg [127:0] readout_data_held;
+    reg [2:0]   readout_link_held;
+    reg         readout_first_held;
+    reg         readout_last_held;
+    reg         gate_enable;
+    wire        busy;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            start_event   <= 1'b0;
+            abandon_event <= 1'b0;
+            peak_event    <= 1'b0;
+            readout_event <= 1'b0;
+        end else begin
+            start_event   <= occasion_start;
+            abandon_event <= occasion_start & occasion_abandon;
+            peak_event    <= peak_done;
+            readout_event <= readout_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            readout_word_held  <= 8'd0;
+            readout_data_held  <= 128'd0;
+            readout_link_held  <= 3'd0;
+            readout_first_held <= 1'b0;
+            readout_last_held  <= 1'b0;
+        end else if (readout_valid) begin
+            readout_word_held  <= readout_word;
+            readout_data_held  <= readout_data;
+            readout_link_held  <= readout_link;
+            readout_first_held <= readout_first_link;
+            readout_last_held  <= readout_last_link;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            gate_enable <= 1'b1;
+        end else begin
+            gate_enable <= occasion_start | readout_valid | peak_done | (|doppler_write) |
+                           start_event | readout_event | peak_event | busy;
+        end
+    end
+
+    clock_gate tracker_gate (
+        .clk         (clk),
+        .enable      (gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (tracker_clock)
+    );
+
+    // ------------------------------------------------------------------
+    // Controller registers
+    // ------------------------------------------------------------------
+
+    reg [3:0]  state;
+    reg [2:0]  slot;
+    reg [4:0]  operation;
+    reg [2:0]  operation_phase;
+    reg        finishing;
+    reg [2:0]  peak_index;
+    reg [3:0]  clear_count;
+
+    // Occasion
+    reg        start_pending;
+    reg [7:0]  pending_symbol;
+    reg [7:0]  pending_links;
+    reg [2:0]  pending_gain_shift;
+    reg [7:0]  pending_delay_step;
+    reg [7:0]  pending_doppler_step;
+    reg [7:0]  pending_gap_limit;
+    reg        occasion_open;
+    reg [7:0]  current_symbol;
+    reg [7:0]  current_links;
+    reg [2:0]  gain_shift;
+    reg [7:0]  delay_step;
+    reg [7:0]  doppler_step;
+    reg [7:0]  gap;
+    reg        restart;
+    reg [7:0]  previous_symbol;
+    reg        previous_valid;
+    reg [3:0]  history_row;
+    reg        peaks_expected;
+    reg        peaks_available;
+    reg        clear_request;
+    reg        link_request;
+    reg [2:0]  link_number;
+    reg        link_final;
+
+    // Slot registers, gathered from the slot blocks below
+    wire [15:0]  slot_state_all;
+    wire [7:0]   slot_cluster_all;
+    wire [127:0] slot_delay_all;
+    wire [79:0]  slot_bin_all;
+    wire [255:0] capture_centre_all;
+    wire [255:0] capture_early_all;
+    wire [255:0] capture_late_all;
+    wire [255:0] slot_level_all;
+    wire [263:0] slot_real_all;
+    wire [255:0] slot_imag_all;
+
+    reg  [15:0]  doppler_zero;
+    reg  [15:0]  doppler_one;
+    reg  [34:0]  doppler_error_zero;
+    reg  [34:0]  doppler_error_one;
+
+    // ------------------------------------------------------------------
+    // Current slot
+    // ------------------------------------------------------------------
+
+    wire [1:0]  slot_mode      = slot_state_all[2*slot +: 2];
+    wire        slot_group     = slot_cluster_all[slot];
+    wire [15:0] slot_delay     = slot_delay_all[16*slot +: 16];
+    wire [31:0] slot_centre    = capture_centre_all[32*slot +: 32];
+    wire [31:0] slot_early     = capture_early_all[32*slot +: 32];
+    wire [31:0] slot_late      = capture_late_all[32*slot +: 32];
+    wire [31:0] slot_level     = slot_level_all[32*slot +: 32];
+    wire [32:0] slot_real      = slot_real_all[33*slot +: 33];
+    wire [31:0] slot_imag      = slot_imag_all[32*slot +: 32];
+    wire        slot_active    = (slot_mode != IDLE);
+    wire        slot_tracking  = (slot_mode == TRACK);
+    wire        slot_acquiring = (slot_mode == ACQUIRE);
+    wire        slot_is_lane   = ({1'b0, slot} < LANES);
+    wire        slot_dropping  = slot_active & (slot_level < config_drop);
+    wire        slot_last      = (slot == 3'd7);
+    wire        needs_previous = (slot_tracking | slot_acquiring) & ~restart;
+
+    wire [15:0] cluster_doppler       = slot_group ? doppler_one : doppler_zero;
+    wire [34:0] cluster_doppler_error = slot_group ? doppler_error_one : doppler_error_zero;
+
+    // ------------------------------------------------------------------
+    // Readout capture
+    // ------------------------------------------------------------------
+
+    wire readout_accepted = readout_event & occasion_open & current_links[readout_link_held];
+    wire occasion_clear   = readout_accepted & readout_first_held & (readout_word_held == 8'd0);
+    wire link_complete    = readout_accepted & (readout_word_held == 8'd255);
+
+    // ------------------------------------------------------------------
+    // Arithmetic
+    // ------------------------------------------------------------------
+
+    reg  signed [16:0] operand_a;
+    reg  signed [15:0] operand_b;
+    reg                operand_negate;
+    wire signed [33:0] accumulator;
+
+    reg  [13:0] window_i;
+    reg  [13:0] window_q;
+    reg  [13:0] previous_i;
+    reg  [13:0] previous_q;
+    reg  [13:0] measured_i;
+    reg  [13:0] measured_q;
+    reg  [13:0] predicted_i;
+    reg  [13:0] predicted_q;
+    reg  [14:0] difference_i;
+    reg  [14:0] difference_q;
+    reg  [13:0] written_i;
+    reg  [13:0] written_q;
+    reg  [9:0]  twiddle_phase;
+    reg  [13:0] rotation_zero_cos;
+    reg  [13:0] rotation_zero_sin;
+    reg  [13:0] rotation_one_cos;
+    reg  [13:0] rotation_one_sin;
+    reg  [33:0] increment;
+    reg  [34:0] accumulate_base;
+    reg         accumulate_subtract;
+    reg         cluster_choice;
+    wire [13:0] twiddle_cos;
+    wire [13:0] twiddle_sin;
+
+    wire        operating     = (state == STATE_OPERATE);
+    wire        issue         = operating & (operation_phase[2:1] == 2'b00);
+    wire        second_pair   = operation_phase[0];
+    wire        result_cycle  = operating & (operation_phase == 3'd5);
+    wire        sum_cycle     = operating & (operation_phase == 3'd6);
+    wire        rotation_cycle = operating & (operation_phase == 3'd7);
+    wire        continues     = (operation == OP_SCORE_LOW1) | (operation == OP_SCORE_HIGH0) |
+                                (operation == OP_SCORE_HIGH1) | (operation == OP_REFERENCE_HIGH);
+    wire        issue_clear   = issue & ~second_pair & ~continues;
+
+    wire [13:0] rotation_cos  = slot_group ? rotation_one_cos : rotation_zero_cos;
+    wire [13:0] rotation_sin  = slot_group ? rotation_one_sin : rotation_zero_sin;
+
+    // Operand selection
+    always @(*) begin
+        operand_a      = 17'sd0;
+        operand_b      = 16'sd0;
+        operand_negate = 1'b0;
+        case (operation)
+            OP_PHASE0: begin
+                if (!second_pair) begin
+                    operand_a = {doppler_zero[15], doppler_zero};
+                    operand_b = {8'd0, gap};
+                end
+            end
+            OP_PHASE1: begin
+                if (!second_pair) begin
+                    operand_a = {doppler_one[15], doppler_one};
+                    operand_b = {8'd0, gap};
+                end
+            end
+            OP_GAIN_REAL: begin
+                operand_a      = second_pair ? {slot_centre[15], slot_centre[15:0]} : {slot_centre[31], slot_centre[31:16]};
+                operand_b      = second_pair ? {{2{window_q[13]}}, window_q} : {{2{window_i[13]}}, window_i};
+                operand_negate = second_pair;
+            end
+            OP_GAIN_IMAG: begin
+                operand_a = second_pair ? {slot_centre[15], slot_centre[15:0]} : {slot_centre[31], slot_centre[31:16]};
+                operand_b = second_pair ? {{2{window_i[13]}}, window_i} : {{2{window_q[13]}}, window_q};
+            end
+            OP_LEVEL: begin
+                operand_a = second_pair ? {slot_centre[15], slot_centre[15:0]} : {slot_centre[31], slot_centre[31:16]};
+                operand_b = second_pair ? slot_centre[15:0] : slot_centre[31:16];
+            end
+            OP_LATE: begin
+                operand_a = second_pair ? {slot_late[15], slot_late[15:0]} : {slot_late[31], slot_late[31:16]};
+                operand_b = second_pair ? slot_late[15:0] : slot_late[31:16];
+            end
+            OP_EARLY: begin
+                operand_a = second_pair ? {slot_early[15], slot_early[15:0]} : {slot_early[31], slot_early[31:16]};
+                operand_b = second_pair ? slot_early[15:0] : slot_early[31:16];
+            end
+            OP_PREDICT_REAL: begin
+                operand_a      = second_pair ? {{3{previous_q[13]}}, previous_q} : {{3{previous_i[13]}}, previous_i};
+                operand_b      = second_pair ? {{2{rotation_sin[13]}}, rotation_sin} : {{2{rotation_cos[13]}}, rotation_cos};
+                operand_negate = second_pair;
+            end
+            OP_PREDICT_IMAG: begin
+                operand_a = second_pair ? {{3{previous_q[13]}}, previous_q} : {{3{previous_i[13]}}, previous_i};
+                operand_b = second_pair ? {{2{rotation_cos[13]}}, rotation_cos} : {{2{rotation_sin[13]}}, rotation_sin};
+            end
+            OP_DOPPLER: begin
+                operand_a      = second_pair ? {{3{measured_i[13]}}, measured_i} : {{3{measured_q[13]}}, measured_q};
+                operand_b      = second_pair ? {{2{predicted_q[13]}}, predicted_q} : {{2{predicted_i[13]}}, predicted_i};
+                operand_negate = second_pair;
+            end
+            OP_STEP_REAL: begin
+                operand_a = second_pair ? {{3{measured_q[13]}}, measured_q} : {{3{measured_i[13]}}, measured_i};
+                operand_b = second_pair ? {{2{previous_q[13]}}, previous_q} : {{2{previous_i[13]}}, previous_i};
+            end
+            OP_STEP_IMAG: begin
+                operand_a      = second_pair ? {{3{measured_i[13]}}, measured_i} : {{3{measured_q[13]}}, measured_q};
+                operand_b      = second_pair ? {{2{previous_q[13]}}, previous_q} : {{2{previous_i[13]}}, previous_i};
+                operand_negate = second_pair;
+            end
+            OP_SCORE_LOW0: begin
+                operand_a = second_pair ? {1'b0, slot_imag[15:0]} : {1'b0, slot_real[15:0]};
+                operand_b = second_pair ? {{2{rotation_zero_sin[13]}}, rotation_zero_sin} : {{2{rotation_zero_cos[13]}}, rotation_zero_cos};
+            end
+            OP_SCORE_LOW1: begin
+                operand_a      = second_pair ? {1'b0, slot_imag[15:0]} : {1'b0, slot_real[15:0]};
+                operand_b      = second_pair ? {{2{rotation_one_sin[13]}}, rotation_one_sin} : {{2{rotation_one_cos[13]}}, rotation_one_cos};
+                operand_negate = 1'b1;
+            end
+            OP_SCORE_HIGH0: begin
+                operand_a = second_pair ? {slot_imag[31], slot_imag[31:16]} : {slot_real[31], slot_real[31:16]};
+                operand_b = second_pair ? {{2{rotation_zero_sin[13]}}, rotation_zero_sin} : {{2{rotation_zero_cos[13]}}, rotation_zero_cos};
+            end
+            OP_REFERENCE_LOW: begin
+                if (!second_pair) begin
+                    operand_a = {1'b0, slot_level[15:0]};
+                    operand_b = {{2{reference_value[13]}}, reference_value};
+                end
+            end
+            OP_REFERENCE_HIGH: begin
+                if (!second_pair) begin
+                    operand_a = {1'b0, slot_level[31:16]};
+                    operand_b = {{2{reference_value[13]}}, reference_value};
+                end
+            end
+            default: begin
+                operand_a      = second_pair ? {slot_imag[31], slot_imag[31:16]} : {slot_real[31], slot_real[31:16]};
+                operand_b      = second_pair ? {{2{rotation_one_sin[13]}}, rotation_one_sin} : {{2{rotation_one_cos[13]}}, rotation_one_cos};
+                operand_negate = 1'b1;
+            end
+        endcase
+    end
+
+    tracker_arithmetic arithmetic (
+        .clk           (tracker_clock),
+        .reset         (reset),
+        .issue         (issue),
+        .issue_clear   (issue_clear),
+        .issue_negate  (operand_negate),
+        .issue_scale   (operation == OP_REFERENCE_HIGH),
+        .operand_a     (operand_a),
+        .operand_b     (operand_b),
+        .shift_twelve  (result_cycle & (operation == OP_REFERENCE_LOW)),
+        .shift_sixteen (result_cycle & (operation == OP_SCORE_LOW1)),
+        .accumulator   (accumulator)
+    );
+
+    twiddle_rom rotation_table (
+        .clk    (tracker_clock),
+        .reset  (reset),
+        .phase  (twiddle_phase),
+        .cosine (twiddle_cos),
+        .sine   (twiddle_sin)
+    );
+
+    // Window correction of the current slot
+    reg [13:0] correction_i;
+    reg [13:0] correction_q;
+
+    always @(*) begin
+        case (slot_delay[5:0])
+            `include "window_correction.vh"
+        endcase
+    end
+
+    // Delay discriminator reference of the current slot
+    reg [13:0] reference;
+    reg [13:0] reference_value;
+
+    always @(*) begin
+        case (slot_delay[5:0])
+            `include "delay_reference.vh"
+        endcase
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            reference_value <= 14'd0;
+        end else if (state == STATE_END_SLOT) begin
+            reference_value <= reference;
+        end
+    end
+
+    // Results that leave the accumulator
+    wire [13:0] gain_result    = saturate14(accumulator[33:14]);
+    wire [13:0] predict_result = saturate14(accumulator[31:12]);
+    wire        level_kind     = (operation == OP_LEVEL) | (operation == OP_LATE) | (operation == OP_EARLY);
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            measured_i <= 14'd0;
+            measured_q <= 14'd0;
+        end else if (result_cycle & (operation == OP_GAIN_REAL)) begin
+            measured_i <= gain_result;
+        end else if (result_cycle & (operation == OP_GAIN_IMAG)) begin
+            measured_q <= gain_result;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            predicted_i <= 14'd0;
+            predicted_q <= 14'd0;
+        end else if (result_cycle & (operation == OP_PREDICT_REAL)) begin
+            predicted_i <= predict_result;
+        end else if (result_cycle & (operation == OP_PREDICT_IMAG)) begin
+            predicted_q <= predict_result;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            twiddle_phase <= 10'd0;
+        end else if (result_cycle & ((operation == OP_PHASE0) | (operation == OP_PHASE1))) begin
+            twiddle_phase <= accumulator[15:6];
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            rotation_zero_cos <= 14'd0;
+            rotation_zero_sin <= 14'd0;
+        end else if (rotation_cycle & (operation == OP_PHASE0)) begin
+            rotation_zero_cos <= twiddle_cos;
+            rotation_zero_sin <= twiddle_sin;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            rotation_one_cos <= 14'd0;
+            rotation_one_sin <= 14'd0;
+        end else if (rotation_cycle & (operation == OP_PHASE1)) begin
+            rotation_one_cos <= twiddle_cos;
+            rotation_one_sin <= twiddle_sin;
+        end
+    end
+
+    // Negative score difference selects cluster 1, a tie keeps cluster 0
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            cluster_choice <= 1'b0;
+        end else if (result_cycle & (operation == OP_SCORE_HIGH1)) begin
+            cluster_choice <= accumulator[33];
+        end
+    end
+
+    // Discriminator sums, in two steps: operands registered, then added
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            increment           <= 34'd0;
+            accumulate_base     <= 35'd0;
+            accumulate_subtract <= 1'b0;
+        end else if (result_cycle) begin
+            increment           <= level_kind ? {3'd0, accumulator[33:3]} : accumulator;
+            accumulate_subtract <= (operation == OP_EARLY) | (operation == OP_REFERENCE_HIGH);
+            if (operation == OP_LEVEL) begin
+                accumulate_base <= {3'd0, slot_level};
+            end else if (operation == OP_STEP_IMAG) begin
+                accumulate_base <= {{3{slot_imag[31]}}, slot_imag};
+            end else if (operation == OP_DOPPLER) begin
+                accumulate_base <= cluster_doppler_error;
+            end else begin
+                accumulate_base <= {{2{slot_real[32]}}, slot_real};
+            end
+        end
+    end
+
+    wire [34:0] increment_wide   = {increment[33], increment};
+    wire [34:0] accumulate_sum   = accumulate_subtract ? accumulate_base - increment_wide : accumulate_base + increment_wide;
+    wire        level_write      = sum_cycle & (operation == OP_LEVEL);
+    wire        real_write       = sum_cycle & ((((operation == OP_LATE) | (operation == OP_EARLY)) & slot_tracking) |
+                                                ((operation == OP_STEP_REAL) & slot_acquiring & ~restart));
+    wire        imag_write       = sum_cycle & (operation == OP_STEP_IMAG) & slot_acquiring & ~restart;
+    wire        doppler_sum      = sum_cycle & (operation == OP_DOPPLER) & slot_tracking & ~restart;
+
+    // Sign of the referred delay discriminator, kept for the slot update
+    reg move_later;
+    reg move_earlier;
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            move_later   <= 1'b0;
+            move_earlier <= 1'b0;
+        end else if (state == STATE_END_SLOT) begin
+            move_later   <= 1'b0;
+            move_earlier <= 1'b0;
+        end else if (sum_cycle & (operation == OP_REFERENCE_HIGH)) begin
+            move_later   <= ~accumulate_sum[34] & (|accumulate_sum[33:0]);
+            move_earlier <= accumulate_sum[34];
+        end
+    end
+
+    // Written gain
+    wire [14:0] gain_step_i = {measured_i[13], measured_i} - {predicted_i[13], predicted_i};
+    wire [14:0] gain_step_q = {measured_q[13], measured_q} - {predicted_q[13], predicted_q};
+    wire [19:0] blended_i   = {{6{predicted_i[13]}}, predicted_i} + {{5{difference_i[14]}}, difference_i};
+    wire [19:0] blended_q   = {{6{predicted_q[13]}}, predicted_q} + {{5{difference_q[14]}}, difference_q};
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            difference_i <= 15'd0;
+            difference_q <= 15'd0;
+        end else if (state == STATE_DIFFERENCE) begin
+            difference_i <= $signed(gain_step_i) >>> gain_shift;
+            difference_q <= $signed(gain_step_q) >>> gain_shift;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            written_i <= 14'd0;
+            written_q <= 14'd0;
+        end else if (state == STATE_GAIN) begin
+            if (slot_tracking & ~restart) begin
+                written_i <= saturate14(blended_i);
+                written_q <= saturate14(blended_q);
+            end else begin
+                written_i <= measured_i;
+                written_q <= measured_q;
+            end
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            window_i <= 14'd0;
+            window_q <= 14'd0;
+        end else if (state == STATE_LINK_READ) begin
+            window_i <= correction_i;
+            window_q <= correction_q;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // History memories
+    // ------------------------------------------------------------------
+
+    reg         history_enable_zero;
+    reg         history_enable_one;
+    reg         history_write;
+    reg  [7:0]  history_address;
+    reg  [63:0] history_data;
+    reg         history_loaded_zero;
+    reg         history_loaded_one;
+    reg  [63:0] history_read_zero;
+    reg  [63:0] history_read_one;
+    wire [63:0] history_out_zero;
+    wire [63:0] history_out_one;
+
+    wire [3:0]  previous_row = history_row - 4'd1;
+    wire [63:0] history_word = link_number[2] ? history_read_one : history_read_zero;
+    wire [63:0] merged_word  = link_number[0] ? {8'd0, written_i, written_q, history_word[27:0]} :
+                                                {8'd0, history_word[55:28], written_i, written_q};
+
+    sram_256x64 history_zero (
+        .clk          (tracker_clock),
+        .scan_en      (scan_en),
+        .chip_enable  (history_enable_zero),
+        .write_enable (history_write),
+        .address      (history_address),
+        .write_data   (history_data),
+        .read_data    (history_out_zero)
+    );
+
+    sram_256x64 history_one (
+        .clk          (tracker_clock),
+        .scan_en      (scan_en),
+        .chip_enable  (history_enable_one),
+        .write_enable (history_write),
+        .address      (history_address),
+        .write_data   (history_data),
+        .read_data    (history_out_one)
+    );
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            history_enable_zero <= 1'b0;
+            history_enable_one  <= 1'b0;
+            history_write       <= 1'b0;
+            history_address     <= 8'd0;
+            history_data        <= 64'd0;
+        end else if (state == STATE_CLEAR) begin
+            history_enable_zero <= 1'b1;
+            history_enable_one  <= 1'b1;
+            history_write       <= 1'b1;
+            history_address     <= {history_row, clear_count};
+            history_data        <= 64'd0;
+        end else if ((state == STATE_LINK_SLOT) & slot_active) begin
+            history_enable_zero <= needs_previous & ~link_number[2];
+            history_enable_one  <= needs_previous & link_number[2];
+            history_write       <= 1'b0;
+            history_address     <= {previous_row, slot, link_number[1]};
+        end else if (state == STATE_LINK_READ) begin
+            history_enable_zero <= ~link_number[2];
+            history_enable_one  <= link_number[2];
+            history_write       <= 1'b0;
+            history_address     <= {history_row, slot, link_number[1]};
+        end else if (state == STATE_LINK_WRITE) begin
+            history_enable_zero <= ~link_number[2];
+            history_enable_one  <= link_number[2];
+            history_write       <= 1'b1;
+            history_address     <= {history_row, slot, link_number[1]};
+            history_data        <= merged_word;
+        end else begin
+            history_enable_zero <= 1'b0;
+            history_enable_one  <= 1'b0;
+            history_write       <= 1'b0;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            history_loaded_zero <= 1'b0;
+            history_loaded_one  <= 1'b0;
+        end else begin
+            history_loaded_zero <= history_enable_zero & ~history_write;
+            history_loaded_one  <= history_enable_one & ~history_write;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            history_read_zero <= 64'd0;
+        end else if (history_loaded_zero) begin
+            history_read_zero <= history_out_zero;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            history_read_one <= 64'd0;
+        end else if (history_loaded_one) begin
+            history_read_one <= history_out_one;
+        end
+    end
+
+    // The previous row's word is in the read register for this one cycle
+    // only, before the current row's word replaces it.
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            previous_i <= 14'd0;
+            previous_q <= 14'd0;
+        end else if (operating & (operation == OP_GAIN_REAL) & (operation_phase == 3'd1)) begin
+            previous_i <= link_number[0] ? history_word[55:42] : history_word[27:14];
+            previous_q <= link_number[0] ? history_word[41:28] : history_word[13:0];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Admission
+    // ------------------------------------------------------------------
+
+    reg  [9:0] candidate;
+    reg  [9:0] candidate_below;
+    reg  [9:0] candidate_above;
+    reg  [7:0] occupied_by;
+    reg  [7:0] idle_slots;
+    reg        idle_found;
+    reg  [2:0] idle_slot;
+    wire [9:0] listed_bin  = peak_bins[10*peak_index +: 10];
+    wire       peaks_left  = ({1'b0, peak_index} + 4'd1) < peak_count;
+    wire       admit_write = (state == STATE_ADMIT_CHECK) & ~(|occupied_by) & idle_found;
+    integer    search;
+
+    always @(*) begin
+        for (search = 0; search < 8; search = search + 1) begin
+            idle_slots[search]  = (slot_state_all[2*search +: 2] == IDLE);
+            occupied_by[search] = ~idle_slots[search] &
+                                  ((slot_bin_all[10*search +: 10] == candidate) |
+                                   (slot_bin_all[10*search +: 10] == candidate_below) |
+                                   (slot_bin_all[10*search +: 10] == candidate_above));
+        end
+        idle_found = |idle_slots;
+        idle_slot  = 3'd0;
+        for (search = 7; search >= 0; search = search - 1) begin
+            if (idle_slots[search]) begin
+                idle_slot = search[2:0];
+            end
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            candidate       <= 10'd0;
+            candidate_below <= 10'd0;
+            candidate_above <= 10'd0;
+        end else if (state == STATE_ADMIT_LOAD) begin
+            candidate       <= listed_bin;
+            candidate_below <= listed_bin - 10'd1;
+            candidate_above <= listed_bin + 10'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Occasion end
+    // ------------------------------------------------------------------
+
+    reg        drop_flag;
+    reg        slot_was_active;
+    reg [1:0]  next_mode;
+    reg        next_group;
+    reg [15:0] next_delay;
+
+    wire       apply_write    = (state == STATE_END_APPLY);
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            drop_flag       <= 1'b0;
+            slot_was_active <= 1'b0;
+        end else if (state == STATE_END_SLOT) begin
+            drop_flag       <= slot_dropping;
+            slot_was_active <= slot_active;
+        end
+    end
+
+    always @(*) begin
+        next_mode  = slot_mode;
+        next_group = slot_group;
+        next_delay = slot_delay;
+        if (drop_flag) begin
+            next_mode = IDLE;
+        end else if (slot_tracking) begin
+            if (move_later) begin
+                next_delay = slot_delay + {8'd0, delay_step};
+            end else if (move_earlier) begin
+                next_delay = slot_delay - {8'd0, delay_step};
+            end
+        end else if (slot_acquiring) begin
+            if (!restart) begin
+                next_mode  = TRACK;
+                next_group = cluster_choice;
+            end
+        end else if (slot_mode == NEW) begin
+            next_mode = ACQUIRE;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Slots
+    // ------------------------------------------------------------------
+
+    genvar index;
+    generate
+        for (index = 0; index < 8; index = index + 1) begin : slots
+            reg  [1:0]  mode;
+            reg         group;
+            reg  [15:0] delay;
+            reg  [31:0] centre;
+            reg  [31:0] early;
+            reg  [31:0] late;
+            reg  [31:0] level;
+            reg  [32:0] real_sum;
+            reg  [31:0] imag_sum;
+
+            wire        selected    = (slot == index);
+            wire [9:0]  bin         = delay[15:6] + {9'd0, delay[5]};
+            wire [9:0]  bin_below   = bin - 10'd1;
+            wire [9:0]  bin_above   = bin + 10'd1;
+            wire        centre_hit  = readout_accepted & (readout_word_held == bin[9:2]);
+            wire        early_hit   = readout_accepted & (readout_word_held == bin_below[9:2]);
+            wire        late_hit    = readout_accepted & (readout_word_held == bin_above[9:2]);
+
+            always @(posedge tracker_clock) begin
+                if (reset) begin
+                    mode  <= IDLE;
+                    group <= 1'b0;
+                    delay <= 16'd0;
+                end else if (admit_write & (idle_slot == index)) begin
+                    mode  <= NEW;
+                    group <= 1'b0;
+                    delay <= {candidate, 6'd0};
+                end else if (apply_write & selected) begin
+                    mode  <= next_mode;
+                    group <= next_group;
+                    delay <= next_delay;
+                end
+            end
+
+            always @(posedge tracker_clock) begin
+                if (reset) begin
+                    centre <= 32'd0;
+                end else if (centre_hit) begin
+                    centre <= readout_data_held[32*bin[1:0] +: 32];
+                end
+            end
+
+            always @(posedge tracker_clock) begin
+                if (reset) begin
+                    early <= 32'd0;
+                end else if (early_hit) begin
+                    early <= readout_data_held[32*bin_below[1:0] +: 32];
+                end
+            end
+
+            always @(posedge tracker_clock) begin
+                if (reset) begin
+                    late <= 32'd0;
+                end else if (late_hit) begin
+                    late <= readout_data_held[32*bin_above[1:0] +: 32];
+                end
+            end
+
+            always @(posedge tracker_clock) begin
+                if (reset | occasion_clear) begin
+                    level <= 32'd0;
+                end else if (level_write & selected) begin
+                    level <= accumulate_sum[31:0];
+                end
+            end
+
+            always @(posedge tracker_clock) begin
+                if (reset | occasion_clear) begin
+                    real_sum <= 33'd0;
+                end else if (real_write & selected) begin
+                    real_sum <= accumulate_sum[32:0];
+                end
+            end
+
+            always @(posedge tracker_clock) begin
+                if (reset | occasion_clear) begin
+                    imag_sum <= 32'd0;
+                end else if (imag_write & selected) begin
+                    imag_sum <= accumulate_sum[31:0];
+                end
+            end
+
+            assign slot_state_all[2*index +: 2]       = mode;
+            assign slot_cluster_all[index]            = group;
+            assign slot_delay_all[16*index +: 16]     = delay;
+            assign slot_bin_all[10*index +: 10]       = bin;
+            assign capture_centre_all[32*index +: 32] = centre;
+            assign capture_early_all[32*index +: 32]  = early;
+            assign capture_late_all[32*index +: 32]   = late;
+            assign slot_level_all[32*index +: 32]     = level;
+            assign slot_real_all[33*index +: 33]      = real_sum;
+            assign slot_imag_all[32*index +: 32]      = imag_sum;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Cluster Dopplers
+    // ------------------------------------------------------------------
+
+    // A register load wins over the occasion end in the same cycle.
+    wire doppler_update = (state == STATE_END_DOPPLER) & ~restart;
+    wire error_zero_up   = ~doppler_error_zero[34] & (|doppler_error_zero[33:0]);
+    wire error_one_up    = ~doppler_error_one[34] & (|doppler_error_one[33:0]);
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            doppler_zero <= 16'd0;
+        end else if (doppler_write[0]) begin
+            doppler_zero <= doppler_data;
+        end else if (doppler_update & error_zero_up) begin
+            doppler_zero <= doppler_zero + {8'd0, doppler_step};
+        end else if (doppler_update & doppler_error_zero[34]) begin
+            doppler_zero <= doppler_zero - {8'd0, doppler_step};
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            doppler_one <= 16'd0;
+        end else if (doppler_write[1]) begin
+            doppler_one <= doppler_data;
+        end else if (doppler_update & error_one_up) begin
+            doppler_one <= doppler_one + {8'd0, doppler_step};
+        end else if (doppler_update & doppler_error_one[34]) begin
+            doppler_one <= doppler_one - {8'd0, doppler_step};
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset | occasion_clear) begin
+            doppler_error_zero <= 35'd0;
+        end else if (doppler_sum & ~slot_group) begin
+            doppler_error_zero <= accumulate_sum;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset | occasion_clear) begin
+            doppler_error_one <= 35'd0;
+        end else if (doppler_sum & slot_group) begin
+            doppler_error_one <= accumulate_sum;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Occasion bookkeeping
+    // ------------------------------------------------------------------
+
+    wire [7:0] next_gap    = pending_symbol - previous_symbol;
+    wire       start_ready = start_pending & ~occasion_open & ~peaks_expected & ~start_event;
+    wire       idle        = (state == STATE_IDLE);
+    wire       admit_start = idle & ~clear_request & ~link_request & start_ready;
+    wire       lanes_busy  = |(~idle_slots & ((8'd1 << LANES) - 8'd1));
+
+    // A start that arrives before the previous one was taken replaces it,
+    // and its abandon then refers to that pending start.
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            start_pending        <= 1'b0;
+            pending_symbol       <= 8'd0;
+            pending_links        <= 8'd0;
+            pending_gain_shift   <= 3'd0;
+            pending_delay_step   <= 8'd0;
+            pending_doppler_step <= 8'd0;
+            pending_gap_limit    <= 8'd0;
+        end else if (start_event) begin
+            start_pending        <= 1'b1;
+            pending_symbol       <= occasion_symbol;
+            pending_links        <= occasion_links;
+            pending_gain_shift   <= config_gain_shift;
+            pending_delay_step   <= config_delay_step;
+            pending_doppler_step <= config_doppler_step;
+            pending_gap_limit    <= config_gap_limit;
+        end else if (admit_start) begin
+            start_pending        <= 1'b0;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            occasion_open <= 1'b0;
+        end else if (abandon_event & ~start_pending) begin
+            occasion_open <= 1'b0;
+        end else if (admit_start) begin
+            occasion_open <= |pending_links;
+        end else if (state == STATE_END_DONE) begin
+            occasion_open <= 1'b0;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            current_symbol <= 8'd0;
+            current_links  <= 8'd0;
+            gain_shift     <= 3'd0;
+            delay_step     <= 8'd0;
+            doppler_step   <= 8'd0;
+            gap            <= 8'd0;
+            restart        <= 1'b1;
+        end else if (admit_start) begin
+            current_symbol <= pending_symbol;
+            current_links  <= pending_links;
+            gain_shift     <= pending_gain_shift;
+            delay_step     <= pending_delay_step;
+            doppler_step   <= pending_doppler_step;
+            gap            <= previous_valid ? next_gap : 8'd0;
+            restart        <= ~previous_valid | (next_gap == 8'd0) | (next_gap > pending_gap_limit);
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            previous_symbol <= 8'd0;
+            previous_valid  <= 1'b0;
+            history_row     <= 4'd0;
+        end else if (state == STATE_END_DONE) begin
+            previous_symbol <= current_symbol;
+            previous_valid  <= 1'b1;
+            history_row     <= history_row + 4'd1;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            peaks_expected <= 1'b0;
+        end else if (link_complete & readout_last_held) begin
+            peaks_expected <= 1'b1;
+        end else if (peak_event) begin
+            peaks_expected <= 1'b0;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            peaks_available <= 1'b0;
+        end else if (peak_event) begin
+            peaks_available <= 1'b1;
+        end else if (admit_start) begin
+            peaks_available <= 1'b0;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            clear_request <= 1'b0;
+        end else if (occasion_clear) begin
+            clear_request <= 1'b1;
+        end else if (idle) begin
+            clear_request <= 1'b0;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            link_request <= 1'b0;
+            link_number  <= 3'd0;
+            link_final   <= 1'b0;
+        end else if (link_complete) begin
+            link_request <= 1'b1;
+            link_number  <= readout_link_held;
+            link_final   <= readout_last_held;
+        end else if (idle & ~clear_request) begin
+            link_request <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Controller
+    // ------------------------------------------------------------------
+
+    wire operation_done = operating & (operation_phase == 3'd7);
+    wire sequence_done  = operation_done & ((operation == OP_PHASE1) | (operation == OP_STEP_IMAG) |
+                                            (operation == OP_SCORE_HIGH1) | (operation == OP_REFERENCE_HIGH));
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            state           <= STATE_IDLE;
+            slot            <= 3'd0;
+            operation       <= OP_PHASE0;
+            operation_phase <= 3'd0;
+            finishing       <= 1'b0;
+            peak_index      <= 3'd0;
+            clear_count     <= 4'd0;
+        end else begin
+            case (state)
+                STATE_IDLE: begin
+                    slot        <= 3'd0;
+                    peak_index  <= 3'd0;
+                    clear_count <= 4'd0;
+                    if (clear_request) begin
+                        state <= STATE_CLEAR;
+                    end else if (link_request) begin
+                        state <= STATE_LINK_SLOT;
+                    end else if (admit_start) begin
+                        finishing <= 1'b0;
+                        if (peaks_available & (peak_count != 4'd0)) begin
+                            state <= STATE_ADMIT_LOAD;
+                        end else begin
+                            operation <= OP_PHASE0;
+                            state     <= STATE_OPERATE;
+                        end
+                    end
+                end
+
+                STATE_ADMIT_LOAD: begin
+                    state <= STATE_ADMIT_CHECK;
+                end
+
+                STATE_ADMIT_CHECK: begin
+                    peak_index <= peak_index + 3'd1;
+                    if (peaks_left & (peak_index != 3'd7)) begin
+                        state <= STATE_ADMIT_LOAD;
+                    end else begin
+                        operation <= OP_PHASE0;
+                        state     <= STATE_OPERATE;
+                    end
+                end
+
+                STATE_CLEAR: begin
+                    clear_count <= clear_count + 4'd1;
+                    if (clear_count == 4'd15) begin
+                        state <= STATE_IDLE;
+                    end
+                end
+
+                STATE_LINK_SLOT: begin
+                    if (slot_active) begin
+                        state <= STATE_LINK_READ;
+                    end else if (slot_last) begin
+                        finishing <= link_final;
+                        state     <= link_final ? STATE_END_DOPPLER : STATE_IDLE;
+                    end else begin
+                        slot <= slot + 3'd1;
+                    end
+                end
+
+                STATE_LINK_READ: begin
+                    operation <= OP_GAIN_REAL;
+                    state     <= STATE_OPERATE;
+                end
+
+                STATE_OPERATE: begin
+                    operation_phase <= operation_phase + 3'd1;
+                    if (sequence_done) begin
+                        if (operation == OP_STEP_IMAG) begin
+                            state <= STATE_DIFFERENCE;
+                        end else if ((operation == OP_SCORE_HIGH1) | (operation == OP_REFERENCE_HIGH)) begin
+                            state <= STATE_END_APPLY;
+                        end else if (finishing) begin
+                            state <= STATE_END_SLOT;
+                        end else begin
+                            state <= STATE_IDLE;
+                        end
+                    end else if (operation_done) begin
+                        operation <= operation + 5'd1;
+                    end
+                end
+
+                STATE_DIFFERENCE: begin
+                    state <= STATE_GAIN;
+                end
+
+                STATE_GAIN: begin
+                    state <= STATE_LINK_WRITE;
+                end
+
+                STATE_LINK_WRITE: begin
+                    if (slot_last) begin
+                        finishing <= link_final;
+                        state     <= link_final ? STATE_END_DOPPLER : STATE_IDLE;
+                    end else begin
+                        slot  <= slot + 3'd1;
+                        state <= STATE_LINK_SLOT;
+                    end
+                end
+
+                STATE_END_DOPPLER: begin
+                    slot      <= 3'd0;
+                    operation <= OP_PHASE0;
+                    state     <= STATE_OPERATE;
+                end
+
+                STATE_END_SLOT: begin
+                    if (slot_tracking & ~slot_dropping) begin
+                        operation <= OP_REFERENCE_LOW;
+                        state     <= STATE_OPERATE;
+                    end else if (slot_acquiring & ~restart & ~slot_dropping) begin
+                        operation <= OP_SCORE_LOW0;
+                        state     <= STATE_OPERATE;
+                    end else begin
+                        state <= STATE_END_APPLY;
+                    end
+                end
+
+                STATE_END_APPLY: begin
+                    state <= STATE_END_BANK;
+                end
+
+                STATE_END_BANK: begin
+                    if (slot_last) begin
+                        state <= STATE_END_DONE;
+                    end else begin
+                        slot  <= slot + 3'd1;
+                        state <= STATE_END_SLOT;
+                    end
+                end
+
+                default: begin
+                    finishing <= 1'b0;
+                    state     <= STATE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Tap state writes
+    // ------------------------------------------------------------------
+
+    // The claim comes at least a cycle ahead of the first write, so a swap
+    // taken at the same time has settled before any write lands.
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            bank_claim       <= 1'b0;
+            bank_complete    <= 1'b0;
+            bank_gain_write  <= 1'b0;
+            bank_param_write <= 1'b0;
+        end else begin
+            bank_claim       <= (idle & ~clear_request & link_request & lanes_busy) | (state == STATE_END_DOPPLER);
+            bank_complete    <= (state == STATE_END_DONE);
+            bank_gain_write  <= ((state == STATE_LINK_WRITE) & slot_is_lane) |
+                                ((state == STATE_END_BANK) & slot_is_lane & slot_was_active);
+            bank_param_write <= (state == STATE_END_BANK) & slot_is_lane;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            bank_lane      <= 3'd0;
+            bank_links     <= 8'd0;
+            bank_gain      <= 28'd0;
+            bank_valid     <= 1'b0;
+            bank_cluster   <= 1'b0;
+            bank_delay     <= 16'd0;
+            bank_doppler   <= 16'd0;
+            bank_reference <= 8'd0;
+        end else if (state == STATE_LINK_WRITE) begin
+            bank_lane      <= slot;
+            bank_links     <= 8'd1 << link_number;
+            bank_gain      <= {written_i, written_q};
+        end else if (state == STATE_END_BANK) begin
+            bank_lane      <= slot;
+            bank_links     <= ~current_links;
+            bank_gain      <= 28'd0;
+            bank_valid     <= slot_tracking;
+            bank_cluster   <= slot_group;
+            bank_delay     <= slot_delay;
+            bank_doppler   <= cluster_doppler;
+            bank_reference <= current_symbol;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Clock gate hold
+    // ------------------------------------------------------------------
+
+    assign busy = ~idle | clear_request | link_request | start_ready |
+                  bank_claim | bank_complete | bank_gain_write | bank_param_write |
+                  history_enable_zero | history_enable_one | history_loaded_zero | history_loaded_one;
+
+    // ------------------------------------------------------------------
+    // Readback
+    // ------------------------------------------------------------------
+
+    always @(*) begin
+        tracker_readback = 32'd0;
+        if (readback_address == 8'h07) begin
+            tracker_readback = {16'd0, doppler_zero};
+        end else if (readback_address == 8'h08) begin
+            tracker_readback = {16'd0, doppler_one};
+        end else if (readback_address == 8'h0A) begin
+            tracker_readback = {8'd0, slot_cluster_all, slot_state_all};
+        end else if (readback_address[7:3] == 5'b00010) begin
+            tracker_readback = {16'd0, slot_delay_all[16*readback_address[2:0] +: 16]};
+        end
+    end
+
+endmodule
