@@ -43,58 +43,82 @@ module fft_butterfly (
     end
 
     // Twiddle products, two stages
+    // Each product is split on the lower point's high and low bytes, so the
+    // first stage holds two 8-bit-wide products and the second adds them.
+    wire signed [7:0] lower_real_high = lower_real_operand[15:8];
+    wire signed [8:0] lower_real_low  = {1'b0, lower_real_operand[7:0]};
+    wire signed [7:0] lower_imag_high = lower_imag_operand[15:8];
+    wire signed [8:0] lower_imag_low  = {1'b0, lower_imag_operand[7:0]};
+
     reg               valid_product;
     reg               valid_delayed;
-    reg signed [29:0] real_cosine_first;
-    reg signed [29:0] imag_sine_first;
-    reg signed [29:0] real_sine_first;
-    reg signed [29:0] imag_cosine_first;
-    reg signed [29:0] real_cosine_second;
-    reg signed [29:0] imag_sine_second;
-    reg signed [29:0] real_sine_second;
-    reg signed [29:0] imag_cosine_second;
+    reg signed [21:0] real_cosine_high;
+    reg signed [22:0] real_cosine_low;
+    reg signed [21:0] imag_sine_high;
+    reg signed [22:0] imag_sine_low;
+    reg signed [21:0] real_sine_high;
+    reg signed [22:0] real_sine_low;
+    reg signed [21:0] imag_cosine_high;
+    reg signed [22:0] imag_cosine_low;
+    reg signed [29:0] real_cosine;
+    reg signed [29:0] imag_sine;
+    reg signed [29:0] real_sine;
+    reg signed [29:0] imag_cosine;
     reg signed [15:0] upper_real_first;
     reg signed [15:0] upper_imag_first;
     reg signed [15:0] upper_real_second;
     reg signed [15:0] upper_imag_second;
 
+    wire signed [29:0] real_cosine_shifted = {real_cosine_high, 8'd0};
+    wire signed [29:0] imag_sine_shifted   = {imag_sine_high, 8'd0};
+    wire signed [29:0] real_sine_shifted   = {real_sine_high, 8'd0};
+    wire signed [29:0] imag_cosine_shifted = {imag_cosine_high, 8'd0};
+
     always @(posedge clk) begin
         if (reset) begin
-            valid_product      <= 1'b0;
-            valid_delayed      <= 1'b0;
-            real_cosine_first  <= 30'sd0;
-            imag_sine_first    <= 30'sd0;
-            real_sine_first    <= 30'sd0;
-            imag_cosine_first  <= 30'sd0;
-            real_cosine_second <= 30'sd0;
-            imag_sine_second   <= 30'sd0;
-            real_sine_second   <= 30'sd0;
-            imag_cosine_second <= 30'sd0;
-            upper_real_first   <= 16'sd0;
-            upper_imag_first   <= 16'sd0;
-            upper_real_second  <= 16'sd0;
-            upper_imag_second  <= 16'sd0;
+            valid_product     <= 1'b0;
+            valid_delayed     <= 1'b0;
+            real_cosine_high  <= 22'sd0;
+            real_cosine_low   <= 23'sd0;
+            imag_sine_high    <= 22'sd0;
+            imag_sine_low     <= 23'sd0;
+            real_sine_high    <= 22'sd0;
+            real_sine_low     <= 23'sd0;
+            imag_cosine_high  <= 22'sd0;
+            imag_cosine_low   <= 23'sd0;
+            real_cosine       <= 30'sd0;
+            imag_sine         <= 30'sd0;
+            real_sine         <= 30'sd0;
+            imag_cosine       <= 30'sd0;
+            upper_real_first  <= 16'sd0;
+            upper_imag_first  <= 16'sd0;
+            upper_real_second <= 16'sd0;
+            upper_imag_second <= 16'sd0;
         end else begin
-            valid_product      <= valid_operand;
-            valid_delayed      <= valid_product;
-            real_cosine_first  <= lower_real_operand * cosine;
-            imag_sine_first    <= lower_imag_operand * sine;
-            real_sine_first    <= lower_real_operand * sine;
-            imag_cosine_first  <= lower_imag_operand * cosine;
-            real_cosine_second <= real_cosine_first;
-            imag_sine_second   <= imag_sine_first;
-            real_sine_second   <= real_sine_first;
-            imag_cosine_second <= imag_cosine_first;
-            upper_real_first   <= upper_real_operand;
-            upper_imag_first   <= upper_imag_operand;
-            upper_real_second  <= upper_real_first;
-            upper_imag_second  <= upper_imag_first;
+            valid_product     <= valid_operand;
+            valid_delayed     <= valid_product;
+            real_cosine_high  <= lower_real_high * cosine;
+            real_cosine_low   <= lower_real_low * cosine;
+            imag_sine_high    <= lower_imag_high * sine;
+            imag_sine_low     <= lower_imag_low * sine;
+            real_sine_high    <= lower_real_high * sine;
+            real_sine_low     <= lower_real_low * sine;
+            imag_cosine_high  <= lower_imag_high * cosine;
+            imag_cosine_low   <= lower_imag_low * cosine;
+            real_cosine       <= real_cosine_shifted + real_cosine_low;
+            imag_sine         <= imag_sine_shifted + imag_sine_low;
+            real_sine         <= real_sine_shifted + real_sine_low;
+            imag_cosine       <= imag_cosine_shifted + imag_cosine_low;
+            upper_real_first  <= upper_real_operand;
+            upper_imag_first  <= upper_imag_operand;
+            upper_real_second <= upper_real_first;
+            upper_imag_second <= upper_imag_first;
         end
     end
 
     // Rotated lower point, scaled back by 2^12
-    wire signed [30:0] rotated_real = real_cosine_second - imag_sine_second;
-    wire signed [30:0] rotated_imag = real_sine_second + imag_cosine_second;
+    wire signed [30:0] rotated_real = real_cosine - imag_sine;
+    wire signed [30:0] rotated_imag = real_sine + imag_cosine;
 
     reg               valid_turn;
     reg signed [18:0] turn_real;

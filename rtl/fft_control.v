@@ -426,10 +426,19 @@ module fft_control (
         end
     end
 
-    // Twiddle index k = ((4g + j) << (9 - s)) mod 512
-    wire [8:0]  point_index   = operand_position[8:0];
-    wire [17:0] twiddle_wide  = {9'd0, point_index} << (4'd9 - stage);
-    wire [9:0]  twiddle_phase = {1'b0, twiddle_wide[8:0]};
+    // Twiddle index k = ((4g + j) << (9 - s)) mod 512, registered one cycle
+    // ahead of the operands so that the table lookup starts from a flop
+    wire [9:0]  twiddle_position = cycle - 10'd4;
+    wire [17:0] twiddle_wide     = {9'd0, twiddle_position[8:0]} << (4'd9 - stage);
+    reg  [9:0]  twiddle_phase;
+
+    always @(posedge gated_clk) begin
+        if (reset) begin
+            twiddle_phase <= 10'd0;
+        end else begin
+            twiddle_phase <= {1'b0, twiddle_wide[8:0]};
+        end
+    end
 
     wire signed [13:0] twiddle_cosine;
     wire signed [13:0] twiddle_sine;

@@ -86,23 +86,23 @@ module power_profile (
 
     // Slot tags: stage_valid[k] marks a word k + 1 cycles after its slot
     reg [7:0] stage_address [0:5];
-    reg [5:0] stage_first;
-    reg [5:0] stage_last;
+    reg [4:0] stage_first;
+    reg [4:0] stage_last;
 
     integer position;
 
     always @(posedge gated_clk) begin
         if (reset) begin
             stage_valid <= 7'd0;
-            stage_first <= 6'd0;
-            stage_last  <= 6'd0;
+            stage_first <= 5'd0;
+            stage_last  <= 5'd0;
             for (position = 0; position < 6; position = position + 1) begin
                 stage_address[position] <= 8'd0;
             end
         end else begin
             stage_valid      <= {stage_valid[5:0], word_issue};
-            stage_first      <= {stage_first[4:0], word_first};
-            stage_last       <= {stage_last[4:0], word_last};
+            stage_first      <= {stage_first[3:0], word_first};
+            stage_last       <= {stage_last[3:0], word_last};
             stage_address[0] <= word_address;
             for (position = 1; position < 6; position = position + 1) begin
                 stage_address[position] <= stage_address[position - 1];
@@ -143,43 +143,71 @@ module power_profile (
         end
     end
 
-    reg signed [31:0] square_real0_first;
-    reg signed [31:0] square_imag0_first;
-    reg signed [31:0] square_real1_first;
-    reg signed [31:0] square_imag1_first;
-    reg signed [31:0] square_real0_second;
-    reg signed [31:0] square_imag0_second;
-    reg signed [31:0] square_real1_second;
-    reg signed [31:0] square_imag1_second;
+    // Each square is split on the operand's high and low bytes, so the
+    // first stage holds two 8-bit-wide products and the second adds them.
+    wire signed [7:0] real0_high = real0[15:8];
+    wire signed [8:0] real0_low  = {1'b0, real0[7:0]};
+    wire signed [7:0] imag0_high = imag0[15:8];
+    wire signed [8:0] imag0_low  = {1'b0, imag0[7:0]};
+    wire signed [7:0] real1_high = real1[15:8];
+    wire signed [8:0] real1_low  = {1'b0, real1[7:0]};
+    wire signed [7:0] imag1_high = imag1[15:8];
+    wire signed [8:0] imag1_low  = {1'b0, imag1[7:0]};
+
+    reg signed [23:0] real0_high_product;
+    reg signed [24:0] real0_low_product;
+    reg signed [23:0] imag0_high_product;
+    reg signed [24:0] imag0_low_product;
+    reg signed [23:0] real1_high_product;
+    reg signed [24:0] real1_low_product;
+    reg signed [23:0] imag1_high_product;
+    reg signed [24:0] imag1_low_product;
+    reg signed [31:0] square_real0;
+    reg signed [31:0] square_imag0;
+    reg signed [31:0] square_real1;
+    reg signed [31:0] square_imag1;
     reg        [28:0] power0;
     reg        [28:0] power1;
 
-    wire [31:0] sum0 = square_real0_second + square_imag0_second;
-    wire [31:0] sum1 = square_real1_second + square_imag1_second;
+    wire signed [31:0] real0_shifted = {real0_high_product, 8'd0};
+    wire signed [31:0] imag0_shifted = {imag0_high_product, 8'd0};
+    wire signed [31:0] real1_shifted = {real1_high_product, 8'd0};
+    wire signed [31:0] imag1_shifted = {imag1_high_product, 8'd0};
+
+    wire [31:0] sum0 = square_real0 + square_imag0;
+    wire [31:0] sum1 = square_real1 + square_imag1;
 
     always @(posedge gated_clk) begin
         if (reset) begin
-            square_real0_first  <= 32'sd0;
-            square_imag0_first  <= 32'sd0;
-            square_real1_first  <= 32'sd0;
-            square_imag1_first  <= 32'sd0;
-            square_real0_second <= 32'sd0;
-            square_imag0_second <= 32'sd0;
-            square_real1_second <= 32'sd0;
-            square_imag1_second <= 32'sd0;
-            power0              <= 29'd0;
-            power1              <= 29'd0;
+            real0_high_product <= 24'sd0;
+            real0_low_product  <= 25'sd0;
+            imag0_high_product <= 24'sd0;
+            imag0_low_product  <= 25'sd0;
+            real1_high_product <= 24'sd0;
+            real1_low_product  <= 25'sd0;
+            imag1_high_product <= 24'sd0;
+            imag1_low_product  <= 25'sd0;
+            square_real0       <= 32'sd0;
+            square_imag0       <= 32'sd0;
+            square_real1       <= 32'sd0;
+            square_imag1       <= 32'sd0;
+            power0             <= 29'd0;
+            power1             <= 29'd0;
         end else begin
-            square_real0_first  <= real0 * real0;
-            square_imag0_first  <= imag0 * imag0;
-            square_real1_first  <= real1 * real1;
-            square_imag1_first  <= imag1 * imag1;
-            square_real0_second <= square_real0_first;
-            square_imag0_second <= square_imag0_first;
-            square_real1_second <= square_real1_first;
-            square_imag1_second <= square_imag1_first;
-            power0              <= sum0[31:3];
-            power1              <= sum1[31:3];
+            real0_high_product <= real0_high * real0;
+            real0_low_product  <= real0_low * real0;
+            imag0_high_product <= imag0_high * imag0;
+            imag0_low_product  <= imag0_low * imag0;
+            real1_high_product <= real1_high * real1;
+            real1_low_product  <= real1_low * real1;
+            imag1_high_product <= imag1_high * imag1;
+            imag1_low_product  <= imag1_low * imag1;
+            square_real0       <= real0_shifted + real0_low_product;
+            square_imag0       <= imag0_shifted + imag0_low_product;
+            square_real1       <= real1_shifted + real1_low_product;
+            square_imag1       <= imag1_shifted + imag1_low_product;
+            power0             <= sum0[31:3];
+            power1             <= sum1[31:3];
         end
     end
 

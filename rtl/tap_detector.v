@@ -137,11 +137,8 @@ module tap_detector (
     reg [31:0] insert_power;
     reg [9:0]  insert_bin;
 
-    integer entry;
-
     always @(posedge clk) begin
         if (reset) begin
-            smaller      <= 8'd0;
             insert_valid <= 1'b0;
             insert_power <= 32'd0;
             insert_bin   <= 10'd0;
@@ -149,58 +146,82 @@ module tap_detector (
             insert_valid <= candidate_valid;
             insert_power <= candidate_power;
             insert_bin   <= candidate_bin;
-            for (entry = 0; entry < 8; entry = entry + 1) begin
-                smaller[entry] <= ~list_used[entry] | (list_power[entry] < candidate_power);
-            end
         end
     end
 
-    always @(posedge clk) begin
-        if (reset | scan_start) begin
-            list_used <= 8'd0;
-            for (entry = 0; entry < 8; entry = entry + 1) begin
-                list_power[entry] <= 32'd0;
-                list_bin[entry]   <= 10'd0;
-            end
-        end else if (insert_valid & smaller[7]) begin
-            if (smaller[0]) begin
-                list_power[0] <= insert_power;
-                list_bin[0]   <= insert_bin;
-                list_used[0]  <= 1'b1;
-            end
-            for (entry = 1; entry < 8; entry = entry + 1) begin
-                if (smaller[entry - 1]) begin
-                    list_power[entry] <= list_power[entry - 1];
-                    list_bin[entry]   <= list_bin[entry - 1];
-                    list_used[entry]  <= list_used[entry - 1];
-                end else if (smaller[entry]) begin
-                    list_power[entry] <= insert_power;
-                    list_bin[entry]   <= insert_bin;
-                    list_used[entry]  <= 1'b1;
+    wire insert_now = insert_valid & smaller[7];
+
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : list_entry
+
+            // Entry compare
+            always @(posedge clk) begin
+                if (reset) begin
+                    smaller[entry] <= 1'b0;
+                end else begin
+                    smaller[entry] <= ~list_used[entry] | (list_power[entry] < candidate_power);
                 end
             end
+
+            // Entry update: shift down behind the insertion point
+            if (entry == 0) begin : head
+                always @(posedge clk) begin
+                    if (reset | scan_start) begin
+                        list_power[entry] <= 32'd0;
+                        list_bin[entry]   <= 10'd0;
+                        list_used[entry]  <= 1'b0;
+                    end else if (insert_now & smaller[entry]) begin
+                        list_power[entry] <= insert_power;
+                        list_bin[entry]   <= insert_bin;
+                        list_used[entry]  <= 1'b1;
+                    end
+                end
+            end else begin : tail
+                always @(posedge clk) begin
+                    if (reset | scan_start) begin
+                        list_power[entry] <= 32'd0;
+                        list_bin[entry]   <= 10'd0;
+                        list_used[entry]  <= 1'b0;
+                    end else if (insert_now & smaller[entry - 1]) begin
+                        list_power[entry] <= list_power[entry - 1];
+                        list_bin[entry]   <= list_bin[entry - 1];
+                        list_used[entry]  <= list_used[entry - 1];
+                    end else if (insert_now & smaller[entry]) begin
+                        list_power[entry] <= insert_power;
+                        list_bin[entry]   <= insert_bin;
+                        list_used[entry]  <= 1'b1;
+                    end
+                end
+            end
+
         end
-    end
+    endgenerate
 
     // ------------------------------------------------------------------
     // Hand-over
     // ------------------------------------------------------------------
 
-    wire [3:0] used_count = list_used[0] + list_used[1] + list_used[2] + list_used[3]
-                          + list_used[4] + list_used[5] + list_used[6] + list_used[7];
+    wire [3:0] used_count = {3'd0, list_used[0]} + {3'd0, list_used[1]} + {3'd0, list_used[2]} + {3'd0, list_used[3]}
+                          + {3'd0, list_used[4]} + {3'd0, list_used[5]} + {3'd0, list_used[6]} + {3'd0, list_used[7]};
 
+    wire [79:0] list_bins = {list_bin[7], list_bin[6], list_bin[5], list_bin[4],
+                             list_bin[3], list_bin[2], list_bin[1], list_bin[0]};
+
+    wire scan_end = scanning & (step == LAST_STEP);
+
+    // Unused entries keep the zero bin of the clear at the scan start
     always @(posedge clk) begin
         if (reset) begin
             peak_done  <= 1'b0;
             peak_count <= 4'd0;
             peak_bins  <= 80'd0;
         end else begin
-            peak_done <= scanning & (step == LAST_STEP);
-            if (scanning & (step == LAST_STEP)) begin
+            peak_done <= scan_end;
+            if (scan_end) begin
                 peak_count <= used_count;
-                for (entry = 0; entry < 8; entry = entry + 1) begin
-                    peak_bins[10 * entry +: 10] <= list_used[entry] ? list_bin[entry] : 10'd0;
-                end
+                peak_bins  <= list_bins;
             end
         end
     end
