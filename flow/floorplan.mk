@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------
+# floorplan.mk    Floorplan settings of muscovite
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Outline and scan
+# ----------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan.tcl
+export FLOORPLAN_UTILIZATION   = 0.54
+export FLOORPLAN_ASPECT        = 1.6
+export FLOORPLAN_MARGIN        = 2.16
+
+export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_replace.tcl
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macro_place.tcl
+export TRANSFORM_MEMORIES      = fft_control.buffer0.* fft_control.buffer1.*
+export PROFILE_MEMORY          = power_profile.profile.*
+export HISTORY_MEMORIES        = tap_tracker.history_zero.* tap_tracker.history_one.*
+export TRANSFORM_CHANNEL       = 27.0
+
+export MACRO_HALO              = 2.0
+export MACRO_ROWS_HALO_X       = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y       = $(MACRO_HALO)
+export MACRO_SLIVER            = 5.0
+export MACRO_PIN_STRIP         = 6.0
+export MACRO_PIN_STRIP_DENSITY = 40
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+export POST_MACRO_PLACE_TCL    = $(FLOW_DIR)/pin_place.tcl
+export PIN_PITCH_STREAM        = 0.48
+
+# ----------------------------------------------------------------------
+# Power grid and layers
+# ----------------------------------------------------------------------
+
+export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
