@@ -105,8 +105,9 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and holds all four until it sees ``reg_ack`` high for one cycle.
 The access is then complete. A request still high in the cycle after
 ``reg_ack`` is a new request. The block crosses the request into the core
-domain with a four-phase handshake, and an access takes between 8 and 16
-``clk_reg`` cycles with both clocks at their function-mode frequency.
+domain with a four-phase handshake. From ``reg_req`` to ``reg_ack`` an access
+takes 5 to 8 ``clk_reg`` cycles with both clocks at their function-mode
+frequency, and back-to-back accesses repeat every 6 to 8 cycles.
 
 1.4 Clocks, resets and scan
 ---------------------------
@@ -164,11 +165,12 @@ south  ``dmrs_valid``, ``dmrs_ready``, ``dmrs_first``,
 3.1 Core reset alone
 --------------------
 
-``rst_core_n`` is synchronized by two stages. The internal core reset is
-applied from the second rising edge of ``clk_core`` after ``rst_core_n``
-falls, and released 4 cycles after the synchronizer sees it high, that is on
-the sixth rising edge at which ``rst_core_n`` is high. ``dmrs_ready`` can rise
-on the next edge, the seventh, and a transfer in that cycle is accepted.
+``rst_core_n`` is synchronized by two stages and a stretch register. Edges
+are counted as the rising edges of ``clk_core`` that sample the pin at its new
+level. After ``rst_core_n`` falls, the internal core reset is applied at edge
+3, and ``dmrs_ready`` and ``coef_valid`` are low from edge 4. After
+``rst_core_n`` rises, the internal reset is released at edge 7, ``dmrs_ready``
+rises at edge 8, and a transfer presented for edge 9 is accepted.
 
 While the internal core reset is applied, ``dmrs_ready`` and ``coef_valid``
 are low, and the core side of the register handshake does not acknowledge.
@@ -187,8 +189,9 @@ performs it on the reset configuration and acknowledges.
 ------------------------
 
 ``rst_reg_n`` is synchronized by two stages in the ``clk_reg`` domain, and the
-register-domain reset is released on the third rising edge of ``clk_reg`` at
-which ``rst_reg_n`` is high. It clears ``reg_port`` only: ``reg_ack`` is low,
+register-domain reset is released at the third rising edge of ``clk_reg`` that
+samples ``rst_reg_n`` high. A request held from the next cycle is accepted at
+edge 6 when no access is in flight. It clears ``reg_port`` only: ``reg_ack`` is low,
 a request held by the host is not accepted, and the configuration in the core
 domain is kept. A core-side access in flight is completed by the core side and
 its result discarded. The acknowledge synchronizer resets to busy, so the port
