@@ -162,13 +162,16 @@ module dmrs_loader (
     reg  gate_enable;
     wire gated_clk;
 
-    assign load_busy = input_take | point_valid | merge1_valid | merge2_valid | merge3_valid | load_request;
+    wire placing = input_take | point_valid | merge1_valid | merge2_valid | merge3_valid;
 
+    assign load_busy = placing | load_request;
+
+    // A full buffer waits with the clock stopped, and the grant wakes it
     always @(posedge clk) begin
         if (reset) begin
             gate_enable <= 1'b1;
         end else begin
-            gate_enable <= transfer | input_start | load_busy | occasion_start;
+            gate_enable <= transfer | input_start | placing | occasion_start | load_grant;
         end
     end
 

@@ -66,6 +66,7 @@ module fft_control (
     // ------------------------------------------------------------------
 
     reg        load_select;
+    reg        grant_first;
     reg [3:0]  stage;
     reg [9:0]  cycle;
     reg        link_saturated;
@@ -84,13 +85,17 @@ module fft_control (
             stage              <= 4'd0;
             cycle              <= 10'd0;
             load_grant         <= 1'b0;
+            grant_first        <= 1'b0;
             link_saturated     <= 1'b0;
             saturation_event   <= 1'b0;
             readout_link       <= 3'd0;
             readout_first_link <= 1'b0;
             readout_last_link  <= 1'b0;
         end else begin
-            load_grant       <= engine_take;
+            // The grant is held two cycles so that it can wake the loader,
+            // whose clock is stopped while it waits for a buffer.
+            grant_first      <= engine_take;
+            load_grant       <= engine_take | grant_first;
             saturation_event <= 1'b0;
 
             if (butterfly_clamped) begin
