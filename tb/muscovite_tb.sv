@@ -18,26 +18,27 @@ module muscovite_tb;
     localparam int FULL_SYMBOL       = 26208;
     localparam int LINK_ESTIMATES    = 1638;
     localparam int START_LATENCY_MAX = 16;
-    localparam int ACCESS_MIN        = 8;
-    localparam int ACCESS_MAX        = 16;
-    localparam int ACCESS_SETTLE     = 4;
+    localparam int ACCESS_MIN        = 5;
+    localparam int ACCESS_MAX        = 8;
+    localparam int CHAINED_MIN       = 6;
+    localparam int ACCESS_SETTLE     = 2;
     localparam int ACCESS_TIMEOUT    = 4000;
     localparam int STALL_LIMIT       = 200000;
     localparam int RUN_LIMIT         = 6000000;
 
-    // Reset windows, as the number of the rising edge that samples the
-    // reset pin low (after the fall) or high (after the release). The
-    // core reset is applied at edge 2 and released at edge 6, so the
-    // registered ports are low from the sample at edge 4 to the one at
-    // edge 7 and dmrs_ready is high at edge 8. The register reset is
-    // released at edge 3 and a request is first sampled at edge 4.
-    localparam int CORE_LOW_FROM     = 4;
-    localparam int CORE_LOW_UNTIL    = 7;
-    localparam int CORE_READY_AT     = 8;
-    localparam int REG_LOW_FROM      = 4;
+    // Reset windows, numbered as the rising edges that sample the reset
+    // pin at its new level. A port register that changes at edge n is
+    // first seen by the sample at edge n + 1, so the core ports that go
+    // low at edge 4 are checked from sample 5, and dmrs_ready, which rises
+    // at edge 8, is checked low up to sample 8 and high at sample 9. A
+    // request presented in the cycle after the register reset ends is
+    // first sampled at edge 4 and accepted at edge 6.
+    localparam int CORE_LOW_FROM     = 5;
+    localparam int CORE_LOW_UNTIL    = 8;
+    localparam int CORE_READY_AT     = 9;
+    localparam int REG_LOW_FROM      = 5;
     localparam int REG_LOW_UNTIL     = 4;
     localparam int REG_FIRST_AT      = 4;
-    localparam int POWER_UP_READY_LIMIT = 16;
 
     // Program opcodes
     localparam logic [7:0] OP_END        = 8'h00;
@@ -130,7 +131,6 @@ module muscovite_tb;
     int unsigned seed;
     bit          backpressure;
     bit          workload;
-    bit          access_floor;
     bit          failed;
     bit          power_up;
     bit          power_up_reg;
@@ -554,17 +554,12 @@ module muscovite_tb;
                 fail("coef_valid high during core reset");
             if (reset_state == RESET_RELEASE && edge_index == release_edge + CORE_LOW_UNTIL - 1)
                 core_release_time = $realtime;
-            // The exact release edge is held to the CORE_RESET commands
-            // of a program. At power-up dmrs_ready is only required to
-            // rise soon after, so that every run does not stop on it.
-            if (reset_state == RESET_RELEASE && edge_index >= release_edge + CORE_READY_AT - 1) begin
-                if (sample_dmrs_ready) begin
-                    reset_state     = RESET_IDLE;
-                    core_reset_done = 1'b1;
-                    power_up        = 1'b0;
-                end else if (!power_up || edge_index >= release_edge + POWER_UP_READY_LIMIT - 1) begin
-                    fail($sformatf("dmrs_ready low at rising edge %0d with rst_core_n high", edge_index - release_edge + 1));
-                end
+            if (reset_state == RESET_RELEASE && edge_index == release_edge + CORE_READY_AT - 1) begin
+                if (!sample_dmrs_ready)
+                    fail($sformatf("dmrs_ready low at rising edge %0d with rst_core_n high", CORE_READY_AT));
+                reset_state     = RESET_IDLE;
+                core_reset_done = 1'b1;
+                power_up        = 1'b0;
             end
 
             // DMRS transfer
@@ -686,6 +681,7 @@ module muscovite_tb;
     int          reg_hold_left;
     int          reg_state;
     int          access_start_edge;
+    bit          access_chained;
     int          access_gap;
     bit          last_ack;
     logic [31:0] reg_random;
@@ -734,6 +730,7 @@ module muscovite_tb;
             end else if (access_request && (access_gap == 0 || access_first)) begin
                 access_request    = 1'b0;
                 access_busy       = 1'b1;
+                access_chained    = reg_req;
                 access_start_edge = edge_index;
                 reg_req           = 1'b1;
                 reg_write         = access_write;
@@ -806,19 +803,25 @@ module muscovite_tb;
         cycles = access_cycles;
     endtask
 
-    // The first access after a register reset may wait for the
-    // acknowledge synchronizer to settle. The shortest access is held
-    // only in the registers run, where a short access is the finding
-    // itself and no other check is masked by it.
+    // A request held on from the previous acknowledge waits for the
+    // four-phase return. The first request after a register reset waits
+    // for the acknowledge synchronizer to settle, exactly when it was
+    // raised in the first cycle after the reset.
     task automatic check_access_time(input int cycles, input logic [7:0] address);
+        int shortest;
         int longest;
-        longest = settle_pending ? ACCESS_MAX + ACCESS_SETTLE : ACCESS_MAX;
-        settle_pending = 1'b0;
+        shortest = access_chained ? CHAINED_MIN : ACCESS_MIN;
+        longest  = ACCESS_MAX;
+        if (settle_pending != SETTLE_NONE)
+            longest = ACCESS_MAX + ACCESS_SETTLE;
+        if (settle_pending == SETTLE_EXACT)
+            shortest = ACCESS_MIN + ACCESS_SETTLE;
+        settle_pending = SETTLE_NONE;
         if (cycles < access_min_seen)
             access_min_seen = cycles;
         if (cycles > access_max_seen)
             access_max_seen = cycles;
-        if ((cycles < ACCESS_MIN && access_floor) || cycles > longest)
+        if (cycles < shortest || cycles > longest)
             fail($sformatf("register access to %02h took %0d clk_reg cycles", address, cycles));
     endtask
 
@@ -837,7 +840,10 @@ module muscovite_tb;
             @(posedge clk_core);
     endtask
 
-    bit          settle_pending;
+    int          settle_pending;
+    localparam int SETTLE_NONE  = 0;
+    localparam int SETTLE_LOOSE = 1;
+    localparam int SETTLE_EXACT = 2;
     logic [31:0] program_random;
 
     // A read raised while the core is in reset is performed after the
@@ -987,7 +993,7 @@ module muscovite_tb;
                         reg_reset_request = 1'b1;
                         wait (reg_reset_done);
                     end
-                    settle_pending = !check_held_access;
+                    settle_pending = check_held_access ? SETTLE_NONE : SETTLE_EXACT;
                     position += 1;
                 end
 
@@ -1017,7 +1023,6 @@ module muscovite_tb;
             seed = 1;
         backpressure  = (test_name == "backpressure");
         workload      = (test_name == "workload");
-        access_floor  = (test_name == "registers");
 
         // Pins in reset
         rst_core_n  = 1'b0;
@@ -1083,6 +1088,7 @@ module muscovite_tb;
         access_address     = 8'h0;
         access_wdata       = 32'h0;
         access_first       = 1'b0;
+        access_chained     = 1'b0;
         access_gap         = 0;
         access_rdata       = 32'h0;
         access_cycles      = 0;
@@ -1091,7 +1097,7 @@ module muscovite_tb;
         access_min_seen    = 1 << 30;
         access_max_seen    = 0;
         last_ack           = 1'b0;
-        settle_pending     = 1'b1;
+        settle_pending     = SETTLE_LOOSE;
         program_random     = 32'h3C3C_9876 ^ (seed * 32'h1656_67B1);
         core_cycle         = 0;
         reg_cycle          = 0;
@@ -1134,7 +1140,7 @@ module muscovite_tb;
             read_across_core_reset();
             wait (core_reset_done);
             read_across_reg_reset(pick(program_random, 1, 6));
-            settle_pending = 1'b0;
+            settle_pending = SETTLE_NONE;
         end
         wait (core_reset_done && reg_reset_done);
         run_program();
