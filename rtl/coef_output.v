@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module coef_output #(
-    parameter FIFO_DEPTH = 10
+    parameter FIFO_DEPTH = 8
 ) (
     input  wire        clk,
     input  wire        reset,

@@ -29,23 +29,21 @@ module lane_sum #(
     // Tree figures
     // ------------------------------------------------------------------
 
-    localparam LEVELS       = (LANES > 4) ? 3 : (LANES > 2) ? 2 : (LANES > 1) ? 1 : 0;
-    localparam LEAVES       = 1 << LEVELS;
-    localparam WIDTH        = 29 + LEVELS;
-    localparam LANE_LATENCY = 4;
-    localparam MARKERS      = LANE_LATENCY + LEVELS;
+    localparam GROUPS       = (LANES + 3) / 4;
+    localparam LANE_LATENCY = 5;
+    localparam MARKERS      = LANE_LATENCY + 1;
 
     // Round half up, scale and clamp
     function [15:0] round_saturate;
-        input signed [WIDTH-1:0] total;
-        reg   signed [WIDTH:0]   rounded;
-        reg   signed [WIDTH-10:0] scaled;
+        input signed [31:0] total;
+        reg   signed [32:0] rounded;
+        reg   signed [22:0] scaled;
         begin
-            rounded = total + 512;
-            scaled  = rounded[WIDTH:10];
-            if (scaled > 32767) begin
+            rounded = total + 33'sd512;
+            scaled  = rounded[32:10];
+            if (scaled > 23'sd32767) begin
                 round_saturate = 16'h7FFF;
-            end else if (scaled < -32768) begin
+            end else if (scaled < -23'sd32768) begin
                 round_saturate = 16'h8000;
             end else begin
                 round_saturate = scaled[15:0];
@@ -98,47 +96,62 @@ module lane_sum #(
     end
 
     // ------------------------------------------------------------------
-    // Adder tree
+    // Group sums
     // ------------------------------------------------------------------
 
-    // Node 1 is the root, nodes LEAVES and above are the lane products.
-    wire signed [WIDTH-1:0] node_i [1:2*LEAVES-1];
-    wire signed [WIDTH-1:0] node_q [1:2*LEAVES-1];
+    // Four lanes are added in one stage, which synthesis builds as a
+    // carry-save tree with a single carry-propagate adder.
+    wire signed [30:0] product_i [0:4*GROUPS-1];
+    wire signed [30:0] product_q [0:4*GROUPS-1];
+    wire signed [30:0] group_i   [0:GROUPS-1];
+    wire signed [30:0] group_q   [0:GROUPS-1];
 
-    genvar node;
+    genvar lane;
+    genvar group;
     generate
-        for (node = LEAVES; node < 2 * LEAVES; node = node + 1) begin : leaf
-            if (node - LEAVES < LANES) begin : lane
-                wire [28:0] lane_i = lane_product_i[29*(node-LEAVES) +: 29];
-                wire [28:0] lane_q = lane_product_q[29*(node-LEAVES) +: 29];
-                assign node_i[node] = {{LEVELS{lane_i[28]}}, lane_i};
-                assign node_q[node] = {{LEVELS{lane_q[28]}}, lane_q};
-            end else begin : pad
-                assign node_i[node] = {WIDTH{1'b0}};
-                assign node_q[node] = {WIDTH{1'b0}};
+        for (lane = 0; lane < 4 * GROUPS; lane = lane + 1) begin : operand
+            if (lane < LANES) begin : present
+                assign product_i[lane] = {{2{lane_product_i[29*lane+28]}}, lane_product_i[29*lane +: 29]};
+                assign product_q[lane] = {{2{lane_product_q[29*lane+28]}}, lane_product_q[29*lane +: 29]};
+            end else begin : absent
+                assign product_i[lane] = 31'sd0;
+                assign product_q[lane] = 31'sd0;
             end
         end
 
-        for (node = 1; node < LEAVES; node = node + 1) begin : adder
-            reg signed [WIDTH-1:0] total_i;
-            reg signed [WIDTH-1:0] total_q;
+        for (group = 0; group < GROUPS; group = group + 1) begin : adder
+            reg signed [30:0] partial_i;
+            reg signed [30:0] partial_q;
             always @(posedge sum_clock) begin
                 if (reset) begin
-                    total_i <= {WIDTH{1'b0}};
-                    total_q <= {WIDTH{1'b0}};
+                    partial_i <= 31'sd0;
+                    partial_q <= 31'sd0;
                 end else begin
-                    total_i <= node_i[2*node] + node_i[2*node+1];
-                    total_q <= node_q[2*node] + node_q[2*node+1];
+                    partial_i <= product_i[4*group] + product_i[4*group+1] + product_i[4*group+2] + product_i[4*group+3];
+                    partial_q <= product_q[4*group] + product_q[4*group+1] + product_q[4*group+2] + product_q[4*group+3];
                 end
             end
-            assign node_i[node] = total_i;
-            assign node_q[node] = total_q;
+            assign group_i[group] = partial_i;
+            assign group_q[group] = partial_q;
         end
     endgenerate
 
     // ------------------------------------------------------------------
-    // Rounding and saturation
+    // Total, rounding and saturation
     // ------------------------------------------------------------------
+
+    wire signed [31:0] total_i;
+    wire signed [31:0] total_q;
+
+    generate
+        if (GROUPS > 1) begin : two_groups
+            assign total_i = {group_i[0][30], group_i[0]} + {group_i[1][30], group_i[1]};
+            assign total_q = {group_q[0][30], group_q[0]} + {group_q[1][30], group_q[1]};
+        end else begin : one_group
+            assign total_i = {group_i[0][30], group_i[0]};
+            assign total_q = {group_q[0][30], group_q[0]};
+        end
+    endgenerate
 
     always @(posedge sum_clock) begin
         if (reset) begin
@@ -151,8 +164,8 @@ module lane_sum #(
             sum_valid <= marker_valid[MARKERS-1];
             sum_first <= marker_first[MARKERS-1];
             sum_last  <= marker_last[MARKERS-1];
-            sum_i     <= round_saturate(node_i[1]);
-            sum_q     <= round_saturate(node_q[1]);
+            sum_i     <= round_saturate(total_i);
+            sum_q     <= round_saturate(total_q);
         end
     end
 

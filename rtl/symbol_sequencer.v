@@ -4,7 +4,7 @@
 
 module symbol_sequencer #(
     parameter LANES      = 4,
-    parameter FIFO_DEPTH = 10
+    parameter FIFO_DEPTH = 8
 ) (
     input  wire             clk,
     input  wire             reset,
@@ -39,14 +39,15 @@ module symbol_sequencer #(
 
     localparam LAST_SUBCARRIER = 12'd3275;
     localparam CREDITS         = FIFO_DEPTH + 2;
-    localparam SUM_LEVELS      = (LANES > 4) ? 3 : (LANES > 2) ? 2 : (LANES > 1) ? 1 : 0;
+    localparam LANE_LATENCY    = 5;
+    localparam SUM_LATENCY     = 2;
 
-    // A take opens the lanes' phase pipeline, which needs two cycles
-    // before the first issue. The last coefficient has entered the output
-    // FIFO once it has passed the lane (4 stages), the adder tree and the
-    // rounding stage.
+    // The first issue waits for the lanes' phase pipeline, which starts in
+    // the cycle after the take, when the swapped bank is visible. The
+    // last coefficient has entered the output FIFO once it has passed the
+    // lane and the two stages of the lane sum.
     localparam [3:0] WAIT_CYCLES  = 4'd1;
-    localparam [3:0] DRAIN_CYCLES = SUM_LEVELS + 5;
+    localparam [3:0] DRAIN_CYCLES = LANE_LATENCY + SUM_LATENCY;
 
     localparam [1:0] STATE_IDLE  = 2'd0;
     localparam [1:0] STATE_WAIT  = 2'd1;

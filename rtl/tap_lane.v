@@ -161,22 +161,47 @@ module tap_lane #(
     // Complex product
     // ------------------------------------------------------------------
 
-    reg signed [27:0] cosine_gain_i;
-    reg signed [27:0] sine_gain_q;
-    reg signed [27:0] sine_gain_i;
-    reg signed [27:0] cosine_gain_q;
+    // Three real products instead of four (Gauss):
+    //   I = gi (c + s) - s (gi + gq),  Q = gi (c + s) + c (gq - gi).
+    // The sums are exact, so I and Q equal gi c - gq s and gi s + gq c.
+    reg signed [13:0] gain_operand;
+    reg signed [14:0] gain_sum;
+    reg signed [14:0] gain_difference;
+    reg signed [13:0] cosine_operand;
+    reg signed [13:0] sine_operand;
+    reg signed [14:0] twiddle_sum;
 
     always @(posedge lane_clock) begin
         if (reset) begin
-            cosine_gain_i <= 28'sd0;
-            sine_gain_q   <= 28'sd0;
-            sine_gain_i   <= 28'sd0;
-            cosine_gain_q <= 28'sd0;
+            gain_operand    <= 14'sd0;
+            gain_sum        <= 15'sd0;
+            gain_difference <= 15'sd0;
+            cosine_operand  <= 14'sd0;
+            sine_operand    <= 14'sd0;
+            twiddle_sum     <= 15'sd0;
         end else begin
-            cosine_gain_i <= gain_i * cosine;
-            sine_gain_q   <= gain_q * sine;
-            sine_gain_i   <= gain_i * sine;
-            cosine_gain_q <= gain_q * cosine;
+            gain_operand    <= gain_i;
+            gain_sum        <= gain_i + gain_q;
+            gain_difference <= gain_q - gain_i;
+            cosine_operand  <= cosine;
+            sine_operand    <= sine;
+            twiddle_sum     <= cosine + sine;
+        end
+    end
+
+    reg signed [28:0] common_product;
+    reg signed [28:0] sine_product;
+    reg signed [28:0] cosine_product;
+
+    always @(posedge lane_clock) begin
+        if (reset) begin
+            common_product <= 29'sd0;
+            sine_product   <= 29'sd0;
+            cosine_product <= 29'sd0;
+        end else begin
+            common_product <= gain_operand * twiddle_sum;
+            sine_product   <= sine_operand * gain_sum;
+            cosine_product <= cosine_operand * gain_difference;
         end
     end
 
@@ -185,8 +210,8 @@ module tap_lane #(
             product_i <= 29'sd0;
             product_q <= 29'sd0;
         end else begin
-            product_i <= cosine_gain_i - sine_gain_q;
-            product_q <= sine_gain_i + cosine_gain_q;
+            product_i <= common_product - sine_product;
+            product_q <= common_product + cosine_product;
         end
     end
 
