@@ -56,23 +56,32 @@ module tap_tracker #(
     localparam [1:0] TRACK   = 2'd3;
 
     // Controller states
-    localparam [3:0] STATE_IDLE        = 4'd0;
-    localparam [3:0] STATE_ADMIT_LOAD  = 4'd1;
-    localparam [3:0] STATE_ADMIT_CHECK = 4'd2;
-    localparam [3:0] STATE_CLEAR       = 4'd3;
-    localparam [3:0] STATE_LINK_SLOT   = 4'd4;
-    localparam [3:0] STATE_LINK_READ   = 4'd5;
-    localparam [3:0] STATE_OPERATE     = 4'd6;
-    localparam [3:0] STATE_DIFFERENCE  = 4'd7;
-    localparam [3:0] STATE_GAIN        = 4'd8;
-    localparam [3:0] STATE_LINK_WRITE  = 4'd9;
-    localparam [3:0] STATE_END_DOPPLER = 4'd10;
-    localparam [3:0] STATE_END_SLOT    = 4'd11;
-    localparam [3:0] STATE_END_APPLY   = 4'd12;
-    localparam [3:0] STATE_END_BANK    = 4'd13;
-    localparam [3:0] STATE_END_DONE    = 4'd14;
+    localparam [4:0] STATE_IDLE          = 5'd0;
+    localparam [4:0] STATE_ADMIT_LOAD    = 5'd1;
+    localparam [4:0] STATE_ADMIT_COMPARE = 5'd2;
+    localparam [4:0] STATE_ADMIT_WRITE   = 5'd3;
+    localparam [4:0] STATE_CLEAR         = 5'd4;
+    localparam [4:0] STATE_LINK_SLOT     = 5'd5;
+    localparam [4:0] STATE_LINK_READ     = 5'd6;
+    localparam [4:0] STATE_OPERATE       = 5'd7;
+    localparam [4:0] STATE_DIFFERENCE    = 5'd8;
+    localparam [4:0] STATE_GAIN          = 5'd9;
+    localparam [4:0] STATE_LINK_WRITE    = 5'd10;
+    localparam [4:0] STATE_END_DOPPLER   = 5'd11;
+    localparam [4:0] STATE_END_SLOT      = 5'd12;
+    localparam [4:0] STATE_END_DROP      = 5'd13;
+    localparam [4:0] STATE_END_CHOOSE    = 5'd14;
+    localparam [4:0] STATE_END_APPLY     = 5'd15;
+    localparam [4:0] STATE_END_BANK      = 5'd16;
+    localparam [4:0] STATE_END_DONE      = 5'd17;
 
-    // Arithmetic operations, each two products over eight cycles
+    // Operation cycles: two serial products, then results
+    localparam [4:0] PHASE_SECOND   = 5'd9;
+    localparam [4:0] PHASE_RESULT   = 5'd18;
+    localparam [4:0] PHASE_SUM      = 5'd19;
+    localparam [4:0] PHASE_ROTATION = 5'd20;
+
+    // Arithmetic operations, each two products and a result
     localparam [4:0] OP_PHASE0          = 5'd0;
     localparam [4:0] OP_PHASE1          = 5'd1;
     localparam [4:0] OP_GAIN_REAL       = 5'd2;
@@ -173,10 +182,10 @@ module tap_tracker #(
     // Controller registers
     // ------------------------------------------------------------------
 
-    reg [3:0]  state;
+    reg [4:0]  state;
     reg [2:0]  slot;
     reg [4:0]  operation;
-    reg [2:0]  operation_phase;
+    reg [4:0]  operation_phase;
     reg        finishing;
     reg [2:0]  peak_index;
     reg [3:0]  clear_count;
@@ -241,7 +250,6 @@ module tap_tracker #(
     wire        slot_tracking  = (slot_mode == TRACK);
     wire        slot_acquiring = (slot_mode == ACQUIRE);
     wire        slot_is_lane   = ({1'b0, slot} < LANES);
-    wire        slot_dropping  = slot_active & (slot_level < config_drop);
     wire        slot_last      = (slot == 3'd7);
     wire        needs_previous = (slot_tracking | slot_acquiring) & ~restart;
 
@@ -289,12 +297,12 @@ module tap_tracker #(
     wire [13:0] twiddle_cos;
     wire [13:0] twiddle_sin;
 
-    wire        operating     = (state == STATE_OPERATE);
-    wire        issue         = operating & (operation_phase[2:1] == 2'b00);
-    wire        second_pair   = operation_phase[0];
-    wire        result_cycle  = operating & (operation_phase == 3'd5);
-    wire        sum_cycle     = operating & (operation_phase == 3'd6);
-    wire        rotation_cycle = operating & (operation_phase == 3'd7);
+    wire        operating      = (state == STATE_OPERATE);
+    wire        second_pair    = (operation_phase == PHASE_SECOND);
+    wire        issue          = operating & ((operation_phase == 5'd0) | second_pair);
+    wire        result_cycle   = operating & (operation_phase == PHASE_RESULT);
+    wire        sum_cycle      = operating & (operation_phase == PHASE_SUM);
+    wire        rotation_cycle = operating & (operation_phase == PHASE_ROTATION);
     wire        continues     = (operation == OP_SCORE_LOW1) | (operation == OP_SCORE_HIGH0) |
                                 (operation == OP_SCORE_HIGH1) | (operation == OP_REFERENCE_HIGH);
     wire        issue_clear   = issue & ~second_pair & ~continues;
@@ -400,10 +408,10 @@ module tap_tracker #(
     tracker_arithmetic arithmetic (
         .clk           (tracker_clock),
         .reset         (reset),
-        .issue         (issue),
-        .issue_clear   (issue_clear),
-        .issue_negate  (operand_negate),
-        .issue_scale   (operation == OP_REFERENCE_HIGH),
+        .load          (issue),
+        .load_clear    (issue_clear),
+        .load_negate   (operand_negate),
+        .load_scale    (operation == OP_REFERENCE_HIGH),
         .operand_a     (operand_a),
         .operand_b     (operand_b),
         .shift_twelve  (result_cycle & (operation == OP_REFERENCE_LOW)),
@@ -519,7 +527,7 @@ module tap_tracker #(
             accumulate_subtract <= 1'b0;
         end else if (result_cycle) begin
             increment           <= level_kind ? {3'd0, accumulator[33:3]} : accumulator;
-            accumulate_subtract <= (operation == OP_EARLY) | (operation == OP_REFERENCE_HIGH);
+            accumulate_subtract <= (operation == OP_EARLY);
             if (operation == OP_LEVEL) begin
                 accumulate_base <= {3'd0, slot_level};
             end else if (operation == OP_STEP_IMAG) begin
@@ -533,16 +541,20 @@ module tap_tracker #(
     end
 
     wire [34:0] increment_wide   = {increment[33], increment};
-    wire [34:0] accumulate_sum   = accumulate_subtract ? accumulate_base - increment_wide : accumulate_base + increment_wide;
+    wire [34:0] increment_term   = accumulate_subtract ? ~increment_wide : increment_wide;
+    wire [34:0] accumulate_sum   = accumulate_base + increment_term + {34'd0, accumulate_subtract};
     wire        level_write      = sum_cycle & (operation == OP_LEVEL);
     wire        real_write       = sum_cycle & ((((operation == OP_LATE) | (operation == OP_EARLY)) & slot_tracking) |
                                                 ((operation == OP_STEP_REAL) & slot_acquiring & ~restart));
     wire        imag_write       = sum_cycle & (operation == OP_STEP_IMAG) & slot_acquiring & ~restart;
     wire        doppler_sum      = sum_cycle & (operation == OP_DOPPLER) & slot_tracking & ~restart;
 
-    // Sign of the referred delay discriminator, kept for the slot update
-    reg move_later;
-    reg move_earlier;
+    // Sign of the referred delay discriminator, kept for the slot update.
+    // It is taken as a compare of E with the reference term, both from
+    // registers, rather than from the sum.
+    reg  move_later;
+    reg  move_earlier;
+    wire reference_sum = sum_cycle & (operation == OP_REFERENCE_HIGH);
 
     always @(posedge tracker_clock) begin
         if (reset) begin
@@ -551,9 +563,9 @@ module tap_tracker #(
         end else if (state == STATE_END_SLOT) begin
             move_later   <= 1'b0;
             move_earlier <= 1'b0;
-        end else if (sum_cycle & (operation == OP_REFERENCE_HIGH)) begin
-            move_later   <= ~accumulate_sum[34] & (|accumulate_sum[33:0]);
-            move_earlier <= accumulate_sum[34];
+        end else if (reference_sum) begin
+            move_later   <= ($signed(accumulate_base) > $signed(increment_wide));
+            move_earlier <= ($signed(accumulate_base) < $signed(increment_wide));
         end
     end
 
@@ -707,7 +719,7 @@ module tap_tracker #(
         if (reset) begin
             previous_i <= 14'd0;
             previous_q <= 14'd0;
-        end else if (operating & (operation == OP_GAIN_REAL) & (operation_phase == 3'd1)) begin
+        end else if (operating & (operation == OP_GAIN_REAL) & (operation_phase == 5'd1)) begin
             previous_i <= link_number[0] ? history_word[55:42] : history_word[27:14];
             previous_q <= link_number[0] ? history_word[41:28] : history_word[13:0];
         end
@@ -726,7 +738,9 @@ module tap_tracker #(
     reg  [2:0] idle_slot;
     wire [9:0] listed_bin  = peak_bins[10*peak_index +: 10];
     wire       peaks_left  = ({1'b0, peak_index} + 4'd1) < peak_count;
-    wire       admit_write = (state == STATE_ADMIT_CHECK) & ~(|occupied_by) & idle_found;
+    reg        admit_pending;
+    reg  [2:0] admit_slot;
+    wire       admit_write = (state == STATE_ADMIT_WRITE) & admit_pending;
     integer    search;
 
     always @(*) begin
@@ -748,6 +762,16 @@ module tap_tracker #(
 
     always @(posedge tracker_clock) begin
         if (reset) begin
+            admit_pending <= 1'b0;
+            admit_slot    <= 3'd0;
+        end else if (state == STATE_ADMIT_COMPARE) begin
+            admit_pending <= ~(|occupied_by) & idle_found;
+            admit_slot    <= idle_slot;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
             candidate       <= 10'd0;
             candidate_below <= 10'd0;
             candidate_above <= 10'd0;
@@ -764,33 +788,47 @@ module tap_tracker #(
 
     reg        drop_flag;
     reg        slot_was_active;
+    reg [31:0] end_level;
+    reg [15:0] end_delay;
     reg [1:0]  next_mode;
     reg        next_group;
     reg [15:0] next_delay;
 
     wire       apply_write    = (state == STATE_END_APPLY);
 
+    // The slot's level and delay are copied to registers first, so that the
+    // threshold compare and the delay step do not follow the slot select.
     always @(posedge tracker_clock) begin
         if (reset) begin
-            drop_flag       <= 1'b0;
+            end_level       <= 32'd0;
+            end_delay       <= 16'd0;
             slot_was_active <= 1'b0;
         end else if (state == STATE_END_SLOT) begin
-            drop_flag       <= slot_dropping;
+            end_level       <= slot_level;
+            end_delay       <= slot_delay;
             slot_was_active <= slot_active;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            drop_flag <= 1'b0;
+        end else if (state == STATE_END_DROP) begin
+            drop_flag <= slot_was_active & (end_level < config_drop);
         end
     end
 
     always @(*) begin
         next_mode  = slot_mode;
         next_group = slot_group;
-        next_delay = slot_delay;
+        next_delay = end_delay;
         if (drop_flag) begin
             next_mode = IDLE;
         end else if (slot_tracking) begin
             if (move_later) begin
-                next_delay = slot_delay + {8'd0, delay_step};
+                next_delay = end_delay + {8'd0, delay_step};
             end else if (move_earlier) begin
-                next_delay = slot_delay - {8'd0, delay_step};
+                next_delay = end_delay - {8'd0, delay_step};
             end
         end else if (slot_acquiring) begin
             if (!restart) begin
@@ -832,7 +870,7 @@ module tap_tracker #(
                     mode  <= IDLE;
                     group <= 1'b0;
                     delay <= 16'd0;
-                end else if (admit_write & (idle_slot == index)) begin
+                end else if (admit_write & (admit_slot == index)) begin
                     mode  <= NEW;
                     group <= 1'b0;
                     delay <= {candidate, 6'd0};
@@ -1079,7 +1117,7 @@ module tap_tracker #(
     // Controller
     // ------------------------------------------------------------------
 
-    wire operation_done = operating & (operation_phase == 3'd7);
+    wire operation_done = rotation_cycle;
     wire sequence_done  = operation_done & ((operation == OP_PHASE1) | (operation == OP_STEP_IMAG) |
                                             (operation == OP_SCORE_HIGH1) | (operation == OP_REFERENCE_HIGH));
 
@@ -1088,7 +1126,7 @@ module tap_tracker #(
             state           <= STATE_IDLE;
             slot            <= 3'd0;
             operation       <= OP_PHASE0;
-            operation_phase <= 3'd0;
+            operation_phase <= 5'd0;
             finishing       <= 1'b0;
             peak_index      <= 3'd0;
             clear_count     <= 4'd0;
@@ -1114,10 +1152,14 @@ module tap_tracker #(
                 end
 
                 STATE_ADMIT_LOAD: begin
-                    state <= STATE_ADMIT_CHECK;
+                    state <= STATE_ADMIT_COMPARE;
                 end
 
-                STATE_ADMIT_CHECK: begin
+                STATE_ADMIT_COMPARE: begin
+                    state <= STATE_ADMIT_WRITE;
+                end
+
+                STATE_ADMIT_WRITE: begin
                     peak_index <= peak_index + 3'd1;
                     if (peaks_left & (peak_index != 3'd7)) begin
                         state <= STATE_ADMIT_LOAD;
@@ -1151,7 +1193,7 @@ module tap_tracker #(
                 end
 
                 STATE_OPERATE: begin
-                    operation_phase <= operation_phase + 3'd1;
+                    operation_phase <= operation_done ? 5'd0 : operation_phase + 5'd1;
                     if (sequence_done) begin
                         if (operation == OP_STEP_IMAG) begin
                             state <= STATE_DIFFERENCE;
@@ -1192,10 +1234,18 @@ module tap_tracker #(
                 end
 
                 STATE_END_SLOT: begin
-                    if (slot_tracking & ~slot_dropping) begin
+                    state <= STATE_END_DROP;
+                end
+
+                STATE_END_DROP: begin
+                    state <= STATE_END_CHOOSE;
+                end
+
+                STATE_END_CHOOSE: begin
+                    if (slot_tracking & ~drop_flag) begin
                         operation <= OP_REFERENCE_LOW;
                         state     <= STATE_OPERATE;
-                    end else if (slot_acquiring & ~restart & ~slot_dropping) begin
+                    end else if (slot_acquiring & ~restart & ~drop_flag) begin
                         operation <= OP_SCORE_LOW0;
                         state     <= STATE_OPERATE;
                     end else begin

@@ -1,14 +1,14 @@
 // ----------------------------------------------------------------------
-// tracker_arithmetic.v    Tracker multiply-accumulate with two product stages
+// tracker_arithmetic.v    Serial radix-4 multiply-accumulate of the tracker
 // ----------------------------------------------------------------------
 
 module tracker_arithmetic (
     input  wire               clk,
     input  wire               reset,
-    input  wire               issue,
-    input  wire               issue_clear,
-    input  wire               issue_negate,
-    input  wire               issue_scale,
+    input  wire               load,
+    input  wire               load_clear,
+    input  wire               load_negate,
+    input  wire               load_scale,
     input  wire signed [16:0] operand_a,
     input  wire signed [15:0] operand_b,
     input  wire               shift_twelve,
@@ -16,80 +16,70 @@ module tracker_arithmetic (
     output reg  signed [33:0] accumulator
 );
 
+    // The product is formed over eight cycles, two multiplier bits at a
+    // time, because a 17 x 16 product in one cycle exceeds the stage budget
+    // at the slow corner. The tracker has thousands of cycles per link.
+
     // ------------------------------------------------------------------
     // Operands
     // ------------------------------------------------------------------
 
-    reg signed [16:0] factor_a;
-    reg signed [15:0] factor_b;
-    reg [3:0]         control_operand;
+    reg [33:0] multiplicand;
+    reg [16:0] multiplier;
+    reg        negate;
+    reg [3:0]  steps_left;
+
+    wire [33:0] loaded_multiplicand = load_scale ? {{13{operand_a[16]}}, operand_a, 4'd0} :
+                                                   {{17{operand_a[16]}}, operand_a};
 
     always @(posedge clk) begin
         if (reset) begin
-            factor_a <= 17'sd0;
-            factor_b <= 16'sd0;
-        end else if (issue) begin
-            factor_a <= operand_a;
-            factor_b <= operand_b;
+            multiplicand <= 34'd0;
+            multiplier   <= 17'd0;
+            negate       <= 1'b0;
+            steps_left   <= 4'd0;
+        end else if (load) begin
+            multiplicand <= loaded_multiplicand;
+            multiplier   <= {operand_b, 1'b0};
+            negate       <= load_negate;
+            steps_left   <= 4'd8;
+        end else if (steps_left != 4'd0) begin
+            multiplicand <= {multiplicand[31:0], 2'b00};
+            multiplier   <= {{2{multiplier[16]}}, multiplier[16:2]};
+            steps_left   <= steps_left - 4'd1;
         end
     end
 
     // ------------------------------------------------------------------
-    // Product stages
+    // Booth digit
     // ------------------------------------------------------------------
 
-    reg signed [32:0] product_first;
-    reg signed [32:0] product_second;
-    reg [3:0]         control_first;
-    reg [3:0]         control_second;
-
-    always @(posedge clk) begin
-        if (reset) begin
-            product_first  <= 33'sd0;
-            product_second <= 33'sd0;
-        end else begin
-            product_first  <= factor_a * factor_b;
-            product_second <= product_first;
-        end
-    end
-
-    // Valid, clear, negate and scale travel with the product
-    always @(posedge clk) begin
-        if (reset) begin
-            control_operand <= 4'b0000;
-            control_first   <= 4'b0000;
-            control_second  <= 4'b0000;
-        end else begin
-            control_operand <= {issue, issue_clear, issue_negate, issue_scale};
-            control_first   <= control_operand;
-            control_second  <= control_first;
-        end
-    end
+    // Digit from multiplier bits 2k+1, 2k and 2k-1: 0, +-1 or +-2 times
+    // the multiplicand, with the sign turned for a subtracted product.
+    wire [2:0]  digit         = multiplier[2:0];
+    wire        digit_double  = (digit == 3'b011) | (digit == 3'b100);
+    wire        digit_zero    = (digit == 3'b000) | (digit == 3'b111);
+    wire        digit_minus   = digit[2] ^ negate;
+    wire [33:0] digit_value   = digit_zero   ? 34'd0 :
+                                digit_double ? {multiplicand[32:0], 1'b0} : multiplicand;
+    wire [33:0] digit_term    = (digit_minus & ~digit_zero) ? ~digit_value : digit_value;
+    wire [33:0] digit_carry   = {33'd0, digit_minus & ~digit_zero};
 
     // ------------------------------------------------------------------
     // Accumulator
     // ------------------------------------------------------------------
 
-    wire               add_valid  = control_second[3];
-    wire               add_clear  = control_second[2];
-    wire               add_negate = control_second[1];
-    wire               add_scale  = control_second[0];
-    wire signed [33:0] add_product = add_scale ? {product_second[29:0], 4'd0} : {product_second[32], product_second};
-    wire signed [33:0] add_base   = add_clear ? 34'sd0 : accumulator;
-    wire signed [33:0] add_term   = add_negate ? ~add_product : add_product;
-    wire signed [33:0] add_carry  = {33'd0, add_negate};
-
-    // The shifts and the scale let a product wider than the multiplier be
-    // formed from a high and a low half, with the low half rounded down.
     always @(posedge clk) begin
         if (reset) begin
+            accumulator <= 34'sd0;
+        end else if (load & load_clear) begin
             accumulator <= 34'sd0;
         end else if (shift_twelve) begin
             accumulator <= accumulator >>> 12;
         end else if (shift_sixteen) begin
             accumulator <= accumulator >>> 16;
-        end else if (add_valid) begin
-            accumulator <= add_base + add_term + add_carry;
+        end else if (steps_left != 4'd0) begin
+            accumulator <= accumulator + digit_term + digit_carry;
         end
     end
 
