@@ -23,8 +23,9 @@ module muscovite_tb;
     localparam int CHAINED_MIN       = 6;
     localparam int ACCESS_SETTLE     = 2;
     localparam int ACCESS_TIMEOUT    = 4000;
-    localparam int STALL_LIMIT       = 200000;
-    localparam int RUN_LIMIT         = 6000000;
+    localparam int STALL_LIMIT       = 100000;
+    localparam int RUN_MARGIN        = 200000;
+    localparam int OCCASION_SETTLE   = 8 * 6000 + 4000;
 
     // Reset windows, numbered as the rising edges that sample the reset
     // pin at its new level. A port register that changes at edge n is
@@ -163,6 +164,7 @@ module muscovite_tb;
     int program_length;
     int estimates_needed;
     int expected_needed;
+    int run_limit;
 
     // The last word that the program needs, and the one after it, are
     // loaded over two different fill patterns, because $readmemh leaves
@@ -207,6 +209,7 @@ module muscovite_tb;
         estimates_needed = 0;
         expected_needed  = 0;
         program_length   = -1;
+        run_limit        = RUN_MARGIN;
         while (program_length < 0) begin
             if (position >= PROGRAM_WORDS - 4) begin
                 fail("program.hex has no END");
@@ -229,7 +232,11 @@ module muscovite_tb;
                     expected_needed += int'(program_words[position+1]);
                     position += 2;
                 end
-                OP_WAIT, OP_SYNC, OP_CORE_RESET, OP_REG_RESET, OP_START_ONLY: position += 1;
+                OP_WAIT: begin
+                    run_limit += 2 * int'(argument);
+                    position += 1;
+                end
+                OP_SYNC, OP_CORE_RESET, OP_REG_RESET, OP_START_ONLY: position += 1;
                 default: begin
                     fail($sformatf("program.hex word %0d has unknown opcode %02h", position, opcode));
                     program_length = 0;
@@ -359,6 +366,7 @@ module muscovite_tb;
     bit          dmrs_first_pending;
     int          dmrs_gap_left;
     int          dmrs_gap_percent;
+    int          last_dmrs_edge;
     logic [31:0] dmrs_random;
 
     int          collect_symbol;
@@ -419,6 +427,8 @@ module muscovite_tb;
         int          length;
         int          index;
 
+        // Step off time zero, where a clock may start from either level
+        #(0.25);
         forever begin
             @(negedge clk_core);
             core_cycle        = core_cycle + 1;
@@ -560,10 +570,16 @@ module muscovite_tb;
                 reset_state     = RESET_IDLE;
                 core_reset_done = 1'b1;
                 power_up        = 1'b0;
+                last_dmrs_edge  = edge_index;
             end
+
+            // Both buffers are free once an occasion has been processed
+            if (!in_reset_span && !sample_dmrs_ready && edge_index - last_dmrs_edge > OCCASION_SETTLE)
+                fail($sformatf("dmrs_ready low %0d cycles after the last estimate", edge_index - last_dmrs_edge));
 
             // DMRS transfer
             if (dmrs_valid && sample_dmrs_ready) begin
+                last_dmrs_edge     = edge_index;
                 last_progress      = edge_index;
                 dmrs_waiting       = 1'b0;
                 dmrs_left          = dmrs_left - 1;
@@ -667,8 +683,8 @@ module muscovite_tb;
                 last_progress = edge_index;
             if (edge_index - last_progress > STALL_LIMIT)
                 fail($sformatf("no transfer for %0d cycles with work outstanding", STALL_LIMIT));
-            if (edge_index > RUN_LIMIT)
-                fail($sformatf("run longer than %0d cycles", RUN_LIMIT));
+            if (edge_index > run_limit)
+                fail($sformatf("run longer than %0d cycles", run_limit));
         end
     end
 
@@ -692,6 +708,7 @@ module muscovite_tb;
         int          edge_index;
         bit          in_low_window;
 
+        #(0.25);
         forever begin
             @(negedge clk_reg);
             reg_cycle    = reg_cycle + 1;
@@ -1057,6 +1074,7 @@ module muscovite_tb;
         dmrs_first_pending = 1'b0;
         dmrs_gap_left      = 0;
         dmrs_gap_percent   = 0;
+        last_dmrs_edge     = 0;
         dmrs_idle          = 1'b1;
         collect_symbol     = 0;
         collect_position   = 0;
@@ -1130,6 +1148,7 @@ module muscovite_tb;
         scan_program();
         load_checked({folder, "estimates.hex"}, estimates_needed, ESTIMATE_WORDS, 1'b0);
         load_checked({folder, "expected.hex"}, expected_needed, EXPECTED_WORDS, 1'b1);
+        run_limit += 6 * (estimates_needed + expected_needed) + 1000 * program_length;
         $display("BENCH test %s seed %0d: %0d program words, %0d estimates, %0d coefficients",
                  test_name, seed, program_length, estimates_needed, expected_needed);
 
