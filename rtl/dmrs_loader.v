@@ -43,26 +43,26 @@ module dmrs_loader (
     // Port side, free-running
     // ------------------------------------------------------------------
 
-    reg        ready;
-    reg        space;
-    reg        active;
-    reg [10:0] index;
-    reg        index_last;
-    reg [7:0]  pending;
-    reg        first_link;
+    reg               ready;
+    reg               space;
+    reg               active;
+    reg        [10:0] index;
+    reg               index_last;
+    reg        [7:0]  pending;
+    reg               first_link;
 
-    reg        input_take;
-    reg        input_start;
-    reg        input_abandon;
+    reg               input_take;
+    reg               input_start;
+    reg               input_abandon;
     reg signed [15:0] input_i;
     reg signed [15:0] input_q;
-    reg [7:0]  input_symbol;
-    reg [7:0]  input_links;
-    reg [10:0] input_index;
-    reg [2:0]  input_link;
-    reg        input_link_first;
-    reg        input_link_last;
-    reg        input_link_end;
+    reg        [7:0]  input_symbol;
+    reg        [7:0]  input_links;
+    reg        [10:0] input_index;
+    reg        [2:0]  input_link;
+    reg               input_link_first;
+    reg               input_link_last;
+    reg               input_link_end;
 
     function [2:0] lowest_link;
         input [7:0] mask;
@@ -260,8 +260,9 @@ module dmrs_loader (
     // ------------------------------------------------------------------
 
     // Point n goes to word bitrev8(n[7:0]), lane bitrev2(n[9:8]), so that
-    // x[bitrev10(n)] = p[n]. Points below 256 write a whole word, the rest
-    // read the word at slot 0 and write it back merged three cycles later.
+    // x[bitrev10(n)] = p[n]. Points below 256 write a whole word with lane 0,
+    // the rest read the word at slot 0 and write it back merged three cycles
+    // later into lane 1, 2 or 3.
     wire [7:0] point_word = {point_number[0], point_number[1], point_number[2], point_number[3],
                              point_number[4], point_number[5], point_number[6], point_number[7]};
     wire [1:0] point_lane = {point_number[8], point_number[9]};
@@ -337,7 +338,6 @@ module dmrs_loader (
             load_address = merge3_word;
             load_data    = load_read_data;
             case (merge3_lane)
-                2'd0:    load_data[31:0]   = merge3_point;
                 2'd1:    load_data[63:32]  = merge3_point;
                 2'd2:    load_data[95:64]  = merge3_point;
                 default: load_data[127:96] = merge3_point;

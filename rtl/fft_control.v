@@ -50,7 +50,7 @@ module fft_control (
         if (reset) begin
             gate_enable <= 1'b1;
         end else begin
-            gate_enable <= load_busy | load_request | (state != IDLE) | load_grant | readout_valid | saturation_event;
+            gate_enable <= load_busy | (state != IDLE) | load_grant | readout_valid | saturation_event;
         end
     end
 
@@ -128,16 +128,13 @@ module fft_control (
                         cycle <= cycle + 10'd1;
                     end
                 end
-                READOUT: begin
+                default: begin
                     if (readout_end) begin
                         state <= IDLE;
                         cycle <= 10'd0;
                     end else begin
                         cycle <= cycle + 10'd1;
                     end
-                end
-                default: begin
-                    state <= IDLE;
                 end
             endcase
         end
@@ -152,7 +149,8 @@ module fft_control (
     // Each group of four butterflies spans four cycles: first word read at
     // slot 0, second at slot 2, results written at slots 1 and 3 three
     // groups later. Positions below are the stage cycle less each step's
-    // latency behind the first read.
+    // latency behind the first read. A position below zero wraps to one
+    // with bit 9 set, so bit 9 bounds each window at both ends.
     wire [9:0] hold_position    = cycle - 10'd3;
     wire [9:0] operand_position = cycle - 10'd5;
     wire [9:0] first_position   = cycle - 10'd13;
@@ -161,15 +159,15 @@ module fft_control (
 
     wire read_first_now   = transforming & ~cycle[9] & (cycle[1:0] == 2'd0);
     wire read_second_now  = transforming & ~cycle[9] & (cycle[1:0] == 2'd2);
-    wire hold_now         = transforming & ~hold_position[9] & (hold_position[1:0] == 2'd0) & (cycle >= 10'd3);
-    wire operand_now      = transforming & ~operand_position[9] & (cycle >= 10'd5);
-    wire write_first_now  = transforming & ~first_position[9] & (first_position[1:0] == 2'd0) & (cycle >= 10'd13);
-    wire data_second_now  = transforming & ~data_position[9] & (data_position[1:0] == 2'd0) & (cycle >= 10'd14);
-    wire write_second_now = transforming & ~second_position[9] & (second_position[1:0] == 2'd0) & (cycle >= 10'd15);
+    wire hold_now         = transforming & ~hold_position[9] & (hold_position[1:0] == 2'd0);
+    wire operand_now      = transforming & ~operand_position[9];
+    wire write_first_now  = transforming & ~first_position[9] & (first_position[1:0] == 2'd0);
+    wire data_second_now  = transforming & ~data_position[9] & (data_position[1:0] == 2'd0);
+    wire write_second_now = transforming & ~second_position[9] & (second_position[1:0] == 2'd0);
 
     wire       readout_read_now = reading_out & ~cycle[9] & ~cycle[0];
     wire [9:0] readout_position = cycle - 10'd3;
-    wire       readout_data_now = reading_out & ~readout_position[9] & ~readout_position[0] & (cycle >= 10'd3);
+    wire       readout_data_now = reading_out & ~readout_position[9] & ~readout_position[0];
 
     // ------------------------------------------------------------------
     // Word addresses of a group

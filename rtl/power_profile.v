@@ -28,7 +28,7 @@ module power_profile (
     // ------------------------------------------------------------------
 
     reg        word_valid;
-    reg  [6:0] stage_valid;
+    reg  [4:0] stage_valid;
     wire       detector_busy;
     reg        gate_enable;
     wire       gated_clk;
@@ -37,7 +37,7 @@ module power_profile (
         if (reset) begin
             gate_enable <= 1'b1;
         end else begin
-            gate_enable <= readout_active | readout_valid | word_valid | (stage_valid != 7'd0) | detector_busy;
+            gate_enable <= readout_active | readout_valid | word_valid | (stage_valid != 5'd0) | detector_busy;
         end
     end
 
@@ -84,31 +84,26 @@ module power_profile (
         end
     end
 
-    // Slot tags: stage_valid[k] marks a word k + 1 cycles after its slot
-    reg [7:0] stage_address [0:5];
-    reg [4:0] stage_first;
-    reg [4:0] stage_last;
-
-    integer position;
+    // Slot tags: bit k marks a word k + 1 cycles after its slot
+    reg [4:0]  stage_first;
+    reg [4:0]  stage_last;
+    reg [39:0] stage_address;
 
     always @(posedge gated_clk) begin
         if (reset) begin
-            stage_valid <= 7'd0;
-            stage_first <= 5'd0;
-            stage_last  <= 5'd0;
-            for (position = 0; position < 6; position = position + 1) begin
-                stage_address[position] <= 8'd0;
-            end
+            stage_valid   <= 5'd0;
+            stage_first   <= 5'd0;
+            stage_last    <= 5'd0;
+            stage_address <= 40'd0;
         end else begin
-            stage_valid      <= {stage_valid[5:0], word_issue};
-            stage_first      <= {stage_first[3:0], word_first};
-            stage_last       <= {stage_last[3:0], word_last};
-            stage_address[0] <= word_address;
-            for (position = 1; position < 6; position = position + 1) begin
-                stage_address[position] <= stage_address[position - 1];
-            end
+            stage_valid   <= {stage_valid[3:0], word_issue};
+            stage_first   <= {stage_first[3:0], word_first};
+            stage_last    <= {stage_last[3:0], word_last};
+            stage_address <= {stage_address[31:0], word_address};
         end
     end
+
+    wire [7:0] write_address = stage_address[39:32];
 
     // ------------------------------------------------------------------
     // Bin power
@@ -254,7 +249,7 @@ module power_profile (
             profile_write_enable <= write_now;
             profile_returned     <= profile_chip_enable & ~profile_write_enable;
             if (write_now) begin
-                profile_address <= stage_address[4];
+                profile_address <= write_address;
             end else if (read_now) begin
                 profile_address <= word_address;
             end else begin
@@ -306,7 +301,7 @@ module power_profile (
         if (reset) begin
             scan_start <= 1'b0;
         end else begin
-            scan_start <= write_now & stage_last[4] & (stage_address[4] == 8'd255);
+            scan_start <= write_now & stage_last[4] & (write_address == 8'd255);
         end
     end
 
