@@ -270,8 +270,6 @@ module muscovite_tb;
         end
     end
 
-
-    // The register clock keeps an odd phase to the core clock, so that
     // no edge of one meets an edge of the other.
     initial begin
         int unsigned phase_seed;
@@ -295,6 +293,7 @@ module muscovite_tb;
     logic [7:0]  occasion_symbol [0:QUEUE_DEPTH-1];
     int          occasion_base   [0:QUEUE_DEPTH-1];
     int          occasion_length [0:QUEUE_DEPTH-1];
+    bit          occasion_full   [0:QUEUE_DEPTH-1];
     int          occasions_queued;
 
     // Symbols expected by the collector
@@ -362,6 +361,7 @@ module muscovite_tb;
     int          dmrs_occasion;
     bit          dmrs_waiting;
     int          dmrs_left;
+    int          dmrs_extra;
     int          dmrs_position;
     bit          dmrs_first_pending;
     int          dmrs_gap_left;
@@ -470,8 +470,13 @@ module muscovite_tb;
             endcase
 
             // DMRS driver
+            // A complete occasion may be followed by a few estimates
+            // without dmrs_first, which the block accepts and ignores
             if (reset_state == RESET_IDLE && dmrs_left == 0 && occasions_taken < occasions_queued) begin
-                dmrs_left          = occasion_length[occasions_taken];
+                dmrs_extra         = 0;
+                if (occasion_full[occasions_taken] && occasion_length[occasions_taken] > 0 && pick(dmrs_random, 0, 1) == 1)
+                    dmrs_extra = pick(dmrs_random, 1, 4);
+                dmrs_left          = occasion_length[occasions_taken] + dmrs_extra;
                 dmrs_position      = occasion_base[occasions_taken];
                 dmrs_first_pending = 1'b1;
                 dmrs_occasion      = occasions_taken;
@@ -488,6 +493,10 @@ module muscovite_tb;
                 dmrs_symbol = dmrs_first_pending ? occasion_symbol[dmrs_occasion] : dmrs_random[7:0];
                 dmrs_i      = estimate_words[dmrs_position][31:16];
                 dmrs_q      = estimate_words[dmrs_position][15:0];
+                if (dmrs_left <= dmrs_extra) begin
+                    dmrs_i = dmrs_random[31:16];
+                    dmrs_q = dmrs_random[23:8];
+                end
                 if (backpressure && pick(dmrs_random, 1, 100) <= dmrs_gap_percent)
                     dmrs_gap_left = (pick(dmrs_random, 1, 20) == 1) ? pick(dmrs_random, 20, 300) : pick(dmrs_random, 1, 3);
             end else begin
@@ -945,6 +954,7 @@ module muscovite_tb;
                     occasion_symbol[occasions_queued] = argument[7:0];
                     occasion_base[occasions_queued]   = estimates_next;
                     occasion_length[occasions_queued] = occasion_count(argument);
+                    occasion_full[occasions_queued]   = argument[23:16] == 0;
                     estimates_next += occasion_count(argument);
                     occasions_queued += 1;
                     position += 1;
@@ -1070,6 +1080,7 @@ module muscovite_tb;
         starts_given       = 0;
         occasions_taken    = 0;
         dmrs_left          = 0;
+        dmrs_extra         = 0;
         dmrs_position      = 0;
         dmrs_first_pending = 1'b0;
         dmrs_gap_left      = 0;
