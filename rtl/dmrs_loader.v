@@ -218,8 +218,8 @@ module dmrs_loader (
 
     wire signed [16:0] pair_sum_i = even_i + input_i + 17'sd1;
     wire signed [16:0] pair_sum_q = even_q + input_q + 17'sd1;
-    wire signed [15:0] average_i  = pair_sum_i >>> 1;
-    wire signed [15:0] average_q  = pair_sum_q >>> 1;
+    wire signed [15:0] average_i  = pair_sum_i[16:1];
+    wire signed [15:0] average_q  = pair_sum_q[16:1];
 
     wire point_issue = point_valid & ~phase;
 

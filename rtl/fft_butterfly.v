@@ -105,10 +105,10 @@ module fft_butterfly (
             real_sine_low     <= lower_real_low * sine;
             imag_cosine_high  <= lower_imag_high * cosine;
             imag_cosine_low   <= lower_imag_low * cosine;
-            real_cosine       <= real_cosine_shifted + real_cosine_low;
-            imag_sine         <= imag_sine_shifted + imag_sine_low;
-            real_sine         <= real_sine_shifted + real_sine_low;
-            imag_cosine       <= imag_cosine_shifted + imag_cosine_low;
+            real_cosine       <= real_cosine_shifted + {{7{real_cosine_low[22]}}, real_cosine_low};
+            imag_sine         <= imag_sine_shifted + {{7{imag_sine_low[22]}}, imag_sine_low};
+            real_sine         <= real_sine_shifted + {{7{real_sine_low[22]}}, real_sine_low};
+            imag_cosine       <= imag_cosine_shifted + {{7{imag_cosine_low[22]}}, imag_cosine_low};
             upper_real_first  <= upper_real_operand;
             upper_imag_first  <= upper_imag_operand;
             upper_real_second <= upper_real_first;
@@ -143,10 +143,15 @@ module fft_butterfly (
     end
 
     // Sum and difference, halved
-    wire signed [19:0] sum_real        = upper_real_third + turn_real;
-    wire signed [19:0] sum_imag        = upper_imag_third + turn_imag;
-    wire signed [19:0] difference_real = upper_real_third - turn_real;
-    wire signed [19:0] difference_imag = upper_imag_third - turn_imag;
+    wire signed [19:0] upper_real_wide = {{4{upper_real_third[15]}}, upper_real_third};
+    wire signed [19:0] upper_imag_wide = {{4{upper_imag_third[15]}}, upper_imag_third};
+    wire signed [19:0] turn_real_wide  = {turn_real[18], turn_real};
+    wire signed [19:0] turn_imag_wide  = {turn_imag[18], turn_imag};
+
+    wire signed [19:0] sum_real        = upper_real_wide + turn_real_wide;
+    wire signed [19:0] sum_imag        = upper_imag_wide + turn_imag_wide;
+    wire signed [19:0] difference_real = upper_real_wide - turn_real_wide;
+    wire signed [19:0] difference_imag = upper_imag_wide - turn_imag_wide;
 
     wire signed [18:0] half_sum_real        = sum_real[19:1];
     wire signed [18:0] half_sum_imag        = sum_imag[19:1];

@@ -197,10 +197,10 @@ module power_profile (
             real1_low_product  <= real1_low * real1;
             imag1_high_product <= imag1_high * imag1;
             imag1_low_product  <= imag1_low * imag1;
-            square_real0       <= real0_shifted + real0_low_product;
-            square_imag0       <= imag0_shifted + imag0_low_product;
-            square_real1       <= real1_shifted + real1_low_product;
-            square_imag1       <= imag1_shifted + imag1_low_product;
+            square_real0       <= real0_shifted + {{7{real0_low_product[24]}}, real0_low_product};
+            square_imag0       <= imag0_shifted + {{7{imag0_low_product[24]}}, imag0_low_product};
+            square_real1       <= real1_shifted + {{7{real1_low_product[24]}}, real1_low_product};
+            square_imag1       <= imag1_shifted + {{7{imag1_low_product[24]}}, imag1_low_product};
             power0             <= sum0[31:3];
             power1             <= sum1[31:3];
         end
