@@ -230,6 +230,8 @@ module tap_tracker #(
 
     reg  [15:0]  doppler_zero;
     reg  [15:0]  doppler_one;
+    reg  [15:0]  end_doppler_zero;
+    reg  [15:0]  end_doppler_one;
     reg  [34:0]  doppler_error_zero;
     reg  [34:0]  doppler_error_one;
 
@@ -253,7 +255,7 @@ module tap_tracker #(
     wire        slot_last      = (slot == 3'd7);
     wire        needs_previous = (slot_tracking | slot_acquiring) & ~restart;
 
-    wire [15:0] cluster_doppler       = slot_group ? doppler_one : doppler_zero;
+    wire [15:0] cluster_doppler       = slot_group ? end_doppler_one : end_doppler_zero;
     wire [34:0] cluster_doppler_error = slot_group ? doppler_error_one : doppler_error_zero;
 
     // ------------------------------------------------------------------
@@ -275,6 +277,8 @@ module tap_tracker #(
 
     reg  [13:0] window_i;
     reg  [13:0] window_q;
+    reg  [13:0] reference;
+    reg  [13:0] reference_value;
     reg  [13:0] previous_i;
     reg  [13:0] previous_q;
     reg  [13:0] measured_i;
@@ -318,13 +322,13 @@ module tap_tracker #(
         case (operation)
             OP_PHASE0: begin
                 if (!second_pair) begin
-                    operand_a = {doppler_zero[15], doppler_zero};
+                    operand_a = {end_doppler_zero[15], end_doppler_zero};
                     operand_b = {8'd0, gap};
                 end
             end
             OP_PHASE1: begin
                 if (!second_pair) begin
-                    operand_a = {doppler_one[15], doppler_one};
+                    operand_a = {end_doppler_one[15], end_doppler_one};
                     operand_b = {8'd0, gap};
                 end
             end
@@ -438,8 +442,6 @@ module tap_tracker #(
     end
 
     // Delay discriminator reference of the current slot
-    reg [13:0] reference;
-    reg [13:0] reference_value;
 
     always @(*) begin
         case (slot_delay[5:0])
@@ -943,55 +945,6 @@ module tap_tracker #(
     endgenerate
 
     // ------------------------------------------------------------------
-    // Cluster Dopplers
-    // ------------------------------------------------------------------
-
-    // A register load wins over the occasion end in the same cycle.
-    wire doppler_update = (state == STATE_END_DOPPLER) & ~restart;
-    wire error_zero_up   = ~doppler_error_zero[34] & (|doppler_error_zero[33:0]);
-    wire error_one_up    = ~doppler_error_one[34] & (|doppler_error_one[33:0]);
-
-    always @(posedge tracker_clock) begin
-        if (reset) begin
-            doppler_zero <= 16'd0;
-        end else if (doppler_write[0]) begin
-            doppler_zero <= doppler_data;
-        end else if (doppler_update & error_zero_up) begin
-            doppler_zero <= doppler_zero + {8'd0, doppler_step};
-        end else if (doppler_update & doppler_error_zero[34]) begin
-            doppler_zero <= doppler_zero - {8'd0, doppler_step};
-        end
-    end
-
-    always @(posedge tracker_clock) begin
-        if (reset) begin
-            doppler_one <= 16'd0;
-        end else if (doppler_write[1]) begin
-            doppler_one <= doppler_data;
-        end else if (doppler_update & error_one_up) begin
-            doppler_one <= doppler_one + {8'd0, doppler_step};
-        end else if (doppler_update & doppler_error_one[34]) begin
-            doppler_one <= doppler_one - {8'd0, doppler_step};
-        end
-    end
-
-    always @(posedge tracker_clock) begin
-        if (reset | occasion_clear) begin
-            doppler_error_zero <= 35'd0;
-        end else if (doppler_sum & ~slot_group) begin
-            doppler_error_zero <= accumulate_sum;
-        end
-    end
-
-    always @(posedge tracker_clock) begin
-        if (reset | occasion_clear) begin
-            doppler_error_one <= 35'd0;
-        end else if (doppler_sum & slot_group) begin
-            doppler_error_one <= accumulate_sum;
-        end
-    end
-
-    // ------------------------------------------------------------------
     // Occasion bookkeeping
     // ------------------------------------------------------------------
 
@@ -1110,6 +1063,80 @@ module tap_tracker #(
             link_final   <= readout_last_held;
         end else if (idle & ~clear_request) begin
             link_request <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Cluster Dopplers
+    // ------------------------------------------------------------------
+
+    // A register load wins over the occasion end in the same cycle. The
+    // end itself works on its own copy, so that a load during the end acts
+    // as if it came after it, and the bank gets the stepped values.
+    wire        doppler_update  = (state == STATE_END_DOPPLER) & ~restart;
+    wire        error_zero_up   = ~doppler_error_zero[34] & (|doppler_error_zero[33:0]);
+    wire        error_one_up    = ~doppler_error_one[34] & (|doppler_error_one[33:0]);
+    reg  [15:0] stepped_zero;
+    reg  [15:0] stepped_one;
+
+    always @(*) begin
+        stepped_zero = doppler_zero;
+        stepped_one  = doppler_one;
+        if (doppler_update & error_zero_up) begin
+            stepped_zero = doppler_zero + {8'd0, doppler_step};
+        end else if (doppler_update & doppler_error_zero[34]) begin
+            stepped_zero = doppler_zero - {8'd0, doppler_step};
+        end
+        if (doppler_update & error_one_up) begin
+            stepped_one = doppler_one + {8'd0, doppler_step};
+        end else if (doppler_update & doppler_error_one[34]) begin
+            stepped_one = doppler_one - {8'd0, doppler_step};
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            doppler_zero <= 16'd0;
+        end else if (doppler_write[0]) begin
+            doppler_zero <= doppler_data;
+        end else if (doppler_update) begin
+            doppler_zero <= stepped_zero;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            doppler_one <= 16'd0;
+        end else if (doppler_write[1]) begin
+            doppler_one <= doppler_data;
+        end else if (doppler_update) begin
+            doppler_one <= stepped_one;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            end_doppler_zero <= 16'd0;
+            end_doppler_one  <= 16'd0;
+        end else if (admit_start | (state == STATE_END_DOPPLER)) begin
+            end_doppler_zero <= stepped_zero;
+            end_doppler_one  <= stepped_one;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset | occasion_clear) begin
+            doppler_error_zero <= 35'd0;
+        end else if (doppler_sum & ~slot_group) begin
+            doppler_error_zero <= accumulate_sum;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset | occasion_clear) begin
+            doppler_error_one <= 35'd0;
+        end else if (doppler_sum & slot_group) begin
+            doppler_error_one <= accumulate_sum;
         end
     end
 
