@@ -255,6 +255,9 @@ module muscovite_tb;
     // Clocks
     // ------------------------------------------------------------------
 
+    real core_rise_time;
+    real reg_rise_time;
+
     initial begin
         real half;
         if (!$value$plusargs("period_ns=%f", half))
@@ -263,7 +266,8 @@ module muscovite_tb;
         clk_core = 1'b0;
         #(half);
         forever begin
-            clk_core = 1'b1;
+            clk_core       = 1'b1;
+            core_rise_time = $realtime;
             #(half);
             clk_core = 1'b0;
             #(half);
@@ -278,12 +282,22 @@ module muscovite_tb;
         clk_reg = 1'b0;
         #(0.37 + 0.41 * real'(phase_seed % 7));
         forever begin
-            clk_reg = 1'b1;
+            clk_reg       = 1'b1;
+            reg_rise_time = $realtime;
             #(2.0);
             clk_reg = 1'b0;
             #(2.0);
         end
     end
+
+    // Registered outputs change only at a rising edge of their clock
+    always @(dmrs_ready, coef_valid, coef_first, coef_last, coef_i, coef_q)
+        if ($realtime > 0.0 && $realtime != core_rise_time)
+            fail("core output changed between rising edges of clk_core");
+
+    always @(reg_ack, reg_rdata)
+        if ($realtime > 0.0 && $realtime != reg_rise_time)
+            fail("register output changed between rising edges of clk_reg");
 
     // ------------------------------------------------------------------
     // Shared state between the program and the two domains
