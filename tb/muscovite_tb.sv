@@ -161,18 +161,18 @@ module muscovite_tb;
     logic [31:0] estimate_words [0:ESTIMATE_WORDS-1];
     logic [31:0] expected_words [0:EXPECTED_WORDS-1];
 
-    int program_length;
-    int estimates_needed;
-    int expected_needed;
-    int run_limit;
+    int          program_length;
+    int          estimates_needed;
+    int          expected_needed;
+    int          run_limit;
 
     // The last word that the program needs, and the one after it, are
     // loaded over two different fill patterns, because $readmemh leaves
     // missing lines untouched and every data value is legal.
     task automatic load_checked(input string path, input int needed, input int capacity, input bit expected_file);
-        logic [31:0] fill     [0:1];
-        logic [31:0] last     [0:1];
-        logic [31:0] beyond   [0:1];
+        logic [31:0] fill   [0:1];
+        logic [31:0] last   [0:1];
+        logic [31:0] beyond [0:1];
         fill[0] = 32'hA5C3_0F69;
         fill[1] = 32'h5A3C_F096;
         if (needed > capacity - 1)
@@ -202,8 +202,8 @@ module muscovite_tb;
 
     // Walk the program once to size the data files
     task automatic scan_program();
-        int position;
-        logic [7:0] opcode;
+        int          position;
+        logic [7:0]  opcode;
         logic [23:0] argument;
         position         = 0;
         estimates_needed = 0;
@@ -255,8 +255,8 @@ module muscovite_tb;
     // Clocks
     // ------------------------------------------------------------------
 
-    real core_rise_time;
-    real reg_rise_time;
+    real         core_rise_time;
+    real         reg_rise_time;
 
     initial begin
         real half;
@@ -1084,69 +1084,69 @@ module muscovite_tb;
         reg_wdata   = 32'h0;
 
         // Bench state
-        dmrs_random        = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
-        ready_random       = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
-        start_random       = 32'h0F1E_2D3C ^ (seed * 32'hC2B2_AE35);
-        reg_random         = 32'h5A5A_1234 ^ (seed * 32'h27D4_EB2F);
-        occasions_queued   = 0;
-        symbols_queued     = 0;
-        starts_queued      = 0;
-        starts_given       = 0;
-        occasions_taken    = 0;
-        dmrs_left          = 0;
-        dmrs_extra         = 0;
-        dmrs_position      = 0;
-        dmrs_first_pending = 1'b0;
-        dmrs_gap_left      = 0;
-        dmrs_gap_percent   = 0;
-        last_dmrs_edge     = 0;
-        dmrs_idle          = 1'b1;
-        collect_symbol     = 0;
-        collect_position   = 0;
-        collector_idle     = 1'b1;
-        after_internal_last = 1'b0;
-        segment_open       = 1'b0;
-        segment_ready_high = 1'b0;
-        segment_start_edge = 0;
-        segment_start_count = 0;
+        dmrs_random           = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
+        ready_random          = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
+        start_random          = 32'h0F1E_2D3C ^ (seed * 32'hC2B2_AE35);
+        reg_random            = 32'h5A5A_1234 ^ (seed * 32'h27D4_EB2F);
+        occasions_queued      = 0;
+        symbols_queued        = 0;
+        starts_queued         = 0;
+        starts_given          = 0;
+        occasions_taken       = 0;
+        dmrs_left             = 0;
+        dmrs_extra            = 0;
+        dmrs_position         = 0;
+        dmrs_first_pending    = 1'b0;
+        dmrs_gap_left         = 0;
+        dmrs_gap_percent      = 0;
+        last_dmrs_edge        = 0;
+        dmrs_idle             = 1'b1;
+        collect_symbol        = 0;
+        collect_position      = 0;
+        collector_idle        = 1'b1;
+        after_internal_last   = 1'b0;
+        segment_open          = 1'b0;
+        segment_ready_high    = 1'b0;
+        segment_start_edge    = 0;
+        segment_start_count   = 0;
         coefficients_received = 0;
-        latency_open       = 1'b0;
-        latency_symbol     = 0;
-        latency_start_edge = 0;
-        last_valid         = 1'b0;
-        last_ready         = 1'b0;
-        last_payload       = '0;
-        ready_mode         = 0;
-        ready_left         = 0;
-        ready_low_until    = 0;
-        last_progress      = 0;
-        symbol_cycles_max  = 0;
-        symbol_cycles_seen = 0;
-        start_latency_max  = 0;
-        start_latency_seen = 0;
-        access_request     = 1'b0;
-        access_busy        = 1'b0;
-        access_done        = 1'b0;
-        access_write       = 1'b0;
-        access_address     = 8'h0;
-        access_wdata       = 32'h0;
-        access_first       = 1'b0;
-        access_chained     = 1'b0;
-        access_gap         = 0;
-        access_rdata       = 32'h0;
-        access_cycles      = 0;
-        access_ack_time    = 0.0;
-        access_start_edge  = 0;
-        access_min_seen    = 1 << 30;
-        access_max_seen    = 0;
-        last_ack           = 1'b0;
-        settle_pending     = SETTLE_LOOSE;
-        program_random     = 32'h3C3C_9876 ^ (seed * 32'h1656_67B1);
-        core_cycle         = 0;
-        reg_cycle          = 0;
-        core_release_time  = 0.0;
-        reg_reset_request  = 1'b0;
-        reg_reset_done     = 1'b0;
+        latency_open          = 1'b0;
+        latency_symbol        = 0;
+        latency_start_edge    = 0;
+        last_valid            = 1'b0;
+        last_ready            = 1'b0;
+        last_payload          = '0;
+        ready_mode            = 0;
+        ready_left            = 0;
+        ready_low_until       = 0;
+        last_progress         = 0;
+        symbol_cycles_max     = 0;
+        symbol_cycles_seen    = 0;
+        start_latency_max     = 0;
+        start_latency_seen    = 0;
+        access_request        = 1'b0;
+        access_busy           = 1'b0;
+        access_done           = 1'b0;
+        access_write          = 1'b0;
+        access_address        = 8'h0;
+        access_wdata          = 32'h0;
+        access_first          = 1'b0;
+        access_chained        = 1'b0;
+        access_gap            = 0;
+        access_rdata          = 32'h0;
+        access_cycles         = 0;
+        access_ack_time       = 0.0;
+        access_start_edge     = 0;
+        access_min_seen       = 1 << 30;
+        access_max_seen       = 0;
+        last_ack              = 1'b0;
+        settle_pending        = SETTLE_LOOSE;
+        program_random        = 32'h3C3C_9876 ^ (seed * 32'h1656_67B1);
+        core_cycle            = 0;
+        reg_cycle             = 0;
+        core_release_time     = 0.0;
+        reg_reset_request     = 1'b0;
+        reg_reset_done        = 1'b0;
 
         // Both resets start applied, the register domain released first.
         // Outputs are judged only once the reset has reached them, so the
