@@ -61,7 +61,7 @@ module tap_lane #(
             gate_enable <= 1'b1;
         end else begin
             take_seen   <= symbol_take;
-            gate_enable <= symbol_take | take_seen | phase_start | phase_ready | (symbol_busy & active);
+            gate_enable <= symbol_take | phase_start | phase_ready | (symbol_busy & active);
         end
     end
 
