@@ -69,6 +69,8 @@ module tap_state #(
 
     // The tracker claims the inactive bank a cycle or more before it
     // writes, so the bank select is settled whenever a write arrives.
+    // The reset is folded into each load, because synthesis gates the clock
+    // of a register only when its enable also covers the reset.
     wire [2*LANES-1:0]     valid_all;
     wire [2*LANES-1:0]     cluster_all;
     wire [32*LANES-1:0]    delay_all;
@@ -84,7 +86,8 @@ module tap_state #(
             wire target = (bank_select != bank);
 
             for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
-                wire       lane_hit = target & (bank_lane == lane);
+                wire       lane_hit   = target & (bank_lane == lane);
+                wire       param_load = reset | (bank_param_write & lane_hit);
                 reg        valid;
                 reg        cluster;
                 reg [15:0] delay;
@@ -92,18 +95,12 @@ module tap_state #(
                 reg [7:0]  reference;
 
                 always @(posedge tracker_clock) begin
-                    if (reset) begin
-                        valid     <= 1'b0;
-                        cluster   <= 1'b0;
-                        delay     <= 16'd0;
-                        doppler   <= 16'd0;
-                        reference <= 8'd0;
-                    end else if (bank_param_write & lane_hit) begin
-                        valid     <= bank_valid;
-                        cluster   <= bank_cluster;
-                        delay     <= bank_delay;
-                        doppler   <= bank_doppler;
-                        reference <= bank_reference;
+                    if (param_load) begin
+                        valid     <= bank_valid & ~reset;
+                        cluster   <= bank_cluster & ~reset;
+                        delay     <= reset ? 16'd0 : bank_delay;
+                        doppler   <= reset ? 16'd0 : bank_doppler;
+                        reference <= reset ? 8'd0 : bank_reference;
                     end
                 end
 
@@ -114,13 +111,12 @@ module tap_state #(
                 assign reference_all[8*(LANES*bank+lane) +: 8]  = reference;
 
                 for (link = 0; link < 8; link = link + 1) begin : links
+                    wire       gain_load = reset | (bank_gain_write & lane_hit & bank_links[link]);
                     reg [27:0] gain;
 
                     always @(posedge tracker_clock) begin
-                        if (reset) begin
-                            gain <= 28'd0;
-                        end else if (bank_gain_write & lane_hit & bank_links[link]) begin
-                            gain <= bank_gain;
+                        if (gain_load) begin
+                            gain <= reset ? 28'd0 : bank_gain;
                         end
                     end
 

@@ -149,16 +149,22 @@ module tap_tracker #(
     always @(posedge clk) begin
         if (reset) begin
             readout_word_held  <= 8'd0;
-            readout_data_held  <= 128'd0;
             readout_link_held  <= 3'd0;
             readout_first_held <= 1'b0;
             readout_last_held  <= 1'b0;
         end else if (readout_valid) begin
             readout_word_held  <= readout_word;
-            readout_data_held  <= readout_data;
             readout_link_held  <= readout_link;
             readout_first_held <= readout_first_link;
             readout_last_held  <= readout_last_link;
+        end
+    end
+
+    // Wide registers fold the reset into their load, because synthesis
+    // gates the clock of a register only when its enable covers the reset.
+    always @(posedge clk) begin
+        if (reset | readout_valid) begin
+            readout_data_held <= reset ? 128'd0 : readout_data;
         end
     end
 
@@ -265,6 +271,7 @@ module tap_tracker #(
     wire readout_accepted = readout_event & occasion_open & current_links[readout_link_held];
     wire occasion_clear   = readout_accepted & readout_first_held & (readout_word_held == 8'd0);
     wire link_complete    = readout_accepted & (readout_word_held == 8'd255);
+    wire sum_clear        = reset | occasion_clear;
 
     // ------------------------------------------------------------------
     // Arithmetic
@@ -431,20 +438,29 @@ module tap_tracker #(
         .sine   (twiddle_sin)
     );
 
-    // Window correction of the current slot
+    // Fractional delay of the current slot, taken a cycle before its tables
+    reg [5:0]  slot_fraction;
     reg [13:0] correction_i;
     reg [13:0] correction_q;
 
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            slot_fraction <= 6'd0;
+        end else if ((state == STATE_LINK_SLOT) | (state == STATE_END_SLOT)) begin
+            slot_fraction <= slot_delay[5:0];
+        end
+    end
+
+    // Window correction
     always @(*) begin
-        case (slot_delay[5:0])
+        case (slot_fraction)
             `include "window_correction.vh"
         endcase
     end
 
-    // Delay discriminator reference of the current slot
-
+    // Delay discriminator reference
     always @(*) begin
-        case (slot_delay[5:0])
+        case (slot_fraction)
             `include "delay_reference.vh"
         endcase
     end
@@ -452,7 +468,7 @@ module tap_tracker #(
     always @(posedge tracker_clock) begin
         if (reset) begin
             reference_value <= 14'd0;
-        end else if (state == STATE_END_SLOT) begin
+        end else if (state == STATE_END_DROP) begin
             reference_value <= reference;
         end
     end
@@ -544,7 +560,8 @@ module tap_tracker #(
 
     wire [34:0] increment_wide   = {increment[33], increment};
     wire [34:0] increment_term   = accumulate_subtract ? ~increment_wide : increment_wide;
-    wire [34:0] accumulate_sum   = accumulate_base + increment_term + {34'd0, accumulate_subtract};
+    wire [35:0] accumulate_carry = {accumulate_base, 1'b1} + {increment_term, accumulate_subtract};
+    wire [34:0] accumulate_sum   = accumulate_carry[35:1];
     wire        level_write      = sum_cycle & (operation == OP_LEVEL);
     wire        real_write       = sum_cycle & ((((operation == OP_LATE) | (operation == OP_EARLY)) & slot_tracking) |
                                                 ((operation == OP_STEP_REAL) & slot_acquiring & ~restart));
@@ -700,18 +717,14 @@ module tap_tracker #(
     end
 
     always @(posedge tracker_clock) begin
-        if (reset) begin
-            history_read_zero <= 64'd0;
-        end else if (history_loaded_zero) begin
-            history_read_zero <= history_out_zero;
+        if (reset | history_loaded_zero) begin
+            history_read_zero <= reset ? 64'd0 : history_out_zero;
         end
     end
 
     always @(posedge tracker_clock) begin
-        if (reset) begin
-            history_read_one <= 64'd0;
-        end else if (history_loaded_one) begin
-            history_read_one <= history_out_one;
+        if (reset | history_loaded_one) begin
+            history_read_one <= reset ? 64'd0 : history_out_one;
         end
     end
 
@@ -884,50 +897,38 @@ module tap_tracker #(
             end
 
             always @(posedge tracker_clock) begin
-                if (reset) begin
-                    centre <= 32'd0;
-                end else if (centre_hit) begin
-                    centre <= readout_data_held[32*bin[1:0] +: 32];
+                if (reset | centre_hit) begin
+                    centre <= reset ? 32'd0 : readout_data_held[32*bin[1:0] +: 32];
                 end
             end
 
             always @(posedge tracker_clock) begin
-                if (reset) begin
-                    early <= 32'd0;
-                end else if (early_hit) begin
-                    early <= readout_data_held[32*bin_below[1:0] +: 32];
+                if (reset | early_hit) begin
+                    early <= reset ? 32'd0 : readout_data_held[32*bin_below[1:0] +: 32];
                 end
             end
 
             always @(posedge tracker_clock) begin
-                if (reset) begin
-                    late <= 32'd0;
-                end else if (late_hit) begin
-                    late <= readout_data_held[32*bin_above[1:0] +: 32];
+                if (reset | late_hit) begin
+                    late <= reset ? 32'd0 : readout_data_held[32*bin_above[1:0] +: 32];
                 end
             end
 
             always @(posedge tracker_clock) begin
-                if (reset | occasion_clear) begin
-                    level <= 32'd0;
-                end else if (level_write & selected) begin
-                    level <= accumulate_sum[31:0];
+                if (sum_clear | (level_write & selected)) begin
+                    level <= sum_clear ? 32'd0 : accumulate_sum[31:0];
                 end
             end
 
             always @(posedge tracker_clock) begin
-                if (reset | occasion_clear) begin
-                    real_sum <= 33'd0;
-                end else if (real_write & selected) begin
-                    real_sum <= accumulate_sum[32:0];
+                if (sum_clear | (real_write & selected)) begin
+                    real_sum <= sum_clear ? 33'd0 : accumulate_sum[32:0];
                 end
             end
 
             always @(posedge tracker_clock) begin
-                if (reset | occasion_clear) begin
-                    imag_sum <= 32'd0;
-                end else if (imag_write & selected) begin
-                    imag_sum <= accumulate_sum[31:0];
+                if (sum_clear | (imag_write & selected)) begin
+                    imag_sum <= sum_clear ? 32'd0 : accumulate_sum[31:0];
                 end
             end
 
@@ -1125,18 +1126,14 @@ module tap_tracker #(
     end
 
     always @(posedge tracker_clock) begin
-        if (reset | occasion_clear) begin
-            doppler_error_zero <= 35'd0;
-        end else if (doppler_sum & ~slot_group) begin
-            doppler_error_zero <= accumulate_sum;
+        if (sum_clear | (doppler_sum & ~slot_group)) begin
+            doppler_error_zero <= sum_clear ? 35'd0 : accumulate_sum;
         end
     end
 
     always @(posedge tracker_clock) begin
-        if (reset | occasion_clear) begin
-            doppler_error_one <= 35'd0;
-        end else if (doppler_sum & slot_group) begin
-            doppler_error_one <= accumulate_sum;
+        if (sum_clear | (doppler_sum & slot_group)) begin
+            doppler_error_one <= sum_clear ? 35'd0 : accumulate_sum;
         end
     end
 

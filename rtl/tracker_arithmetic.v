@@ -62,8 +62,12 @@ module tracker_arithmetic (
     wire        digit_minus   = digit[2] ^ negate;
     wire [33:0] digit_value   = digit_zero   ? 34'd0 :
                                 digit_double ? {multiplicand[32:0], 1'b0} : multiplicand;
-    wire [33:0] digit_term    = (digit_minus & ~digit_zero) ? ~digit_value : digit_value;
-    wire [33:0] digit_carry   = {33'd0, digit_minus & ~digit_zero};
+    wire        digit_carry   = digit_minus & ~digit_zero;
+    wire [33:0] digit_term    = digit_carry ? ~digit_value : digit_value;
+
+    // One adder with the carry in its lowest bit, so that synthesis maps a
+    // single carry tree rather than two chained adders
+    wire [34:0] digit_sum     = {accumulator, 1'b1} + {digit_term, digit_carry};
 
     // ------------------------------------------------------------------
     // Accumulator
@@ -79,7 +83,7 @@ module tracker_arithmetic (
         end else if (shift_sixteen) begin
             accumulator <= accumulator >>> 16;
         end else if (steps_left != 4'd0) begin
-            accumulator <= accumulator + digit_term + digit_carry;
+            accumulator <= digit_sum[34:1];
         end
     end
 
