@@ -37,8 +37,8 @@ R5     Flat channel at -4 dBFS: eight links sum to     medium    each link's bin
 R6     Complex bin values gone when the profile is     high      the tracker captures each link's values at its  ``workload``, model test
        complete, so no unit can measure gains                    slots' bins during readout; a new peak enters
                                                                  tracking one occasion after detection
-R7     a = b = 32,767 + j32,767, W = 2,896 - j2,896    low       16-bit saturating stage stated as a departure,  ``saturation``
-       gives 39,550, beyond the 16-bit state                     with a sticky flag read back
+R7     a = 32,767 + j32,767, b = 32,767 - j32,767,     low       16-bit saturating stage stated as a departure,  ``saturation``
+       W[128] gives 39,550, beyond the 16-bit state              with a sticky flag read back
 R8     Stage budget of 850 ps: scan flop, setup,       high      750 ps of logic a stage                         placed timing, runs/
        uncertainty and clock derate leave 763 ps
 R9     DMRS input registers behind the closed loader   medium-   input registers free-running; fine-gate         ``idle``; placed timing
@@ -68,7 +68,7 @@ S1     The captured bin value is the gain scaled by    high      window correcti
        the 819-point window: 0.80 on a bin, 0.605 and            delay in the tracker, and the lanes refer the   analytic channel
        72 degrees half a bin off, and referred to                delay phase to subcarrier 1, the centre of the
        subcarrier 1                                              first point; the pair average's
-                                                                 ``cos(2 pi d/4096)`` (0.95 dB at 288 bins) is
+                                                                 ``cos(2 pi d/4096)`` (0.88 dB at 288 bins) is
                                                                  left uncorrected and stated; the delay
                                                                  discriminator is referred to the slot's own
                                                                  fraction (``Rd``), without which the loop

@@ -153,6 +153,9 @@ test enable, which is ``scan_en``.
 
 Each link of an occasion delivers 1,638 estimates ``e[0]`` to ``e[1637]`` in
 ascending subcarrier order, estimate ``e[j]`` belonging to subcarrier ``2j``.
+Every link must be given on the even comb. The demodulator moves a layer of
+the odd comb to even subcarriers before it sends it, because the lanes refer
+every gain to subcarrier 1.
 Pairs are averaged with rounding half up, separately for I and Q:
 
 ``p[n] = (e[2n] + e[2n+1] + 1) >>> 1``, for n = 0 to 818.
@@ -169,7 +172,8 @@ and Q, four points a word. Word ``w`` holds ``x[4w + j]`` in bits
 
 ``x[bitrev10(n)] = p[n]`` for n < 819, and ``x[i] = 0`` elsewhere.
 
-The loader writes point ``n`` as lane ``n >> 8`` of word ``bitrev8(n & 255)``.
+The loader writes point ``n`` as lane ``2 n[8] + n[9]`` of word
+``bitrev8(n & 255)``, which is the same placement bit by bit.
 Points 0 to 255 are the first writes to their words, so they are written as a
 whole word with the other three lanes zero. Points 256 to 818 are placed by
 read-modify-write, since the SRAM has no write mask. A point arrives at most
@@ -209,8 +213,8 @@ sets the sticky flag ``STATUS.transform_saturated``.
 The 16-bit saturating stage departs from the reference document's scaled
 state of input width plus 4 bits, because 1,024 points of 20-bit I/Q would
 need 40,960 bits against the 32,768 bits of one buffer. For example, with
-``a = b = 32,767 + j32,767`` and ``W = 2,896 - j2,896`` the sum before the
-clamp is 39,550.
+``a = 32,767 + j32,767``, ``b = 32,767 - j32,767`` and ``W[128] = 2,896 +
+j2,896`` the sum before the clamp is 39,550.
 
 4.4 Schedule
 ------------
@@ -267,7 +271,7 @@ For each bin ``m`` of each link of the occasion the power is
 at most 2^28. The profile SRAM holds 1,024 unsigned 32-bit bins, four a word
 in the layout of section 4.2. The first link of an occasion writes its powers,
 and each later link adds its own by read-modify-write. Eight links at full
-scale stay below 2^31, so the sum never wraps.
+scale reach at most 2^31, so the 32-bit sum never wraps.
 
 5.2 Peaks
 ---------
@@ -435,7 +439,7 @@ a second generated table of 64 entries in 14 bits signed (from -3,923 at
 inside a bin and drives the delay to a bin edge.
 After the correction, ``G`` is the channel at subcarrier 1, the centre of the
 first point, at a quarter of the input's scale. The pair average also scales a
-tap by ``cos(2 pi d / 4096)`` (0.95 dB at the cyclic prefix's 288 bins), which
+tap by ``cos(2 pi d / 4096)`` (0.88 dB at the cyclic prefix's 288 bins), which
 is not corrected.
 
 7. Lanes and output
