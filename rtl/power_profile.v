@@ -27,7 +27,6 @@ module power_profile (
     // Clock gate
     // ------------------------------------------------------------------
 
-    reg        word_valid;
     reg  [4:0] stage_valid;
     wire       detector_busy;
     reg        gate_enable;
@@ -37,7 +36,7 @@ module power_profile (
         if (reset) begin
             gate_enable <= 1'b1;
         end else begin
-            gate_enable <= readout_active | readout_valid | word_valid | (stage_valid != 5'd0) | detector_busy;
+            gate_enable <= readout_active | readout_valid | (stage_valid != 5'd0) | detector_busy;
         end
     end
 
@@ -49,40 +48,16 @@ module power_profile (
     );
 
     // ------------------------------------------------------------------
-    // Word capture and slot
+    // Word slot
     // ------------------------------------------------------------------
 
-    // A word is processed in a cycle of phase 0, so that profile reads fall
-    // on one phase and writes on the other whatever the word spacing.
-    reg  [127:0] word;
-    reg  [7:0]   word_address;
-    reg          word_first;
-    reg          word_last;
-    reg          phase;
-
-    wire word_issue = word_valid & ~phase;
-
-    always @(posedge gated_clk) begin
-        if (reset) begin
-            word         <= 128'd0;
-            word_address <= 8'd0;
-            word_first   <= 1'b0;
-            word_last    <= 1'b0;
-            word_valid   <= 1'b0;
-            phase        <= 1'b0;
-        end else begin
-            phase <= ~phase;
-            if (readout_valid) begin
-                word         <= readout_data;
-                word_address <= readout_word;
-                word_first   <= readout_first_link;
-                word_last    <= readout_last_link;
-                word_valid   <= 1'b1;
-            end else if (word_issue) begin
-                word_valid <= 1'b0;
-            end
-        end
-    end
+    // Readout words come exactly two cycles apart and are held for both, so
+    // each is processed in its arrival cycle, its profile read falls two
+    // cycles later and its write seven, and reads and writes alternate.
+    wire       word_issue   = readout_valid;
+    wire       word_first   = readout_first_link;
+    wire       word_last    = readout_last_link;
+    wire [7:0] word_address = readout_word;
 
     // Slot tags: bit k marks a word k + 1 cycles after its slot
     reg [4:0]  stage_first;
@@ -109,8 +84,8 @@ module power_profile (
     // Bin power
     // ------------------------------------------------------------------
 
-    // Bins 0 and 1 enter the squarers in the slot cycle, bins 2 and 3 one
-    // cycle later from a copy, since the next word may already have arrived.
+    // Bins 0 and 1 enter the squarers after the slot cycle, bins 2 and 3 one
+    // cycle later from a copy, since the next word may then be arriving.
     reg signed [15:0] real0;
     reg signed [15:0] imag0;
     reg signed [15:0] real1;
@@ -125,11 +100,11 @@ module power_profile (
             imag1      <= 16'sd0;
             upper_bins <= 64'd0;
         end else if (word_issue) begin
-            real0      <= word[31:16];
-            imag0      <= word[15:0];
-            real1      <= word[63:48];
-            imag1      <= word[47:32];
-            upper_bins <= word[127:64];
+            real0      <= readout_data[31:16];
+            imag0      <= readout_data[15:0];
+            real1      <= readout_data[63:48];
+            imag1      <= readout_data[47:32];
+            upper_bins <= readout_data[127:64];
         end else begin
             real0 <= upper_bins[31:16];
             imag0 <= upper_bins[15:0];
