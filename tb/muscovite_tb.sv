@@ -376,6 +376,7 @@ module muscovite_tb;
     bit          dmrs_waiting;
     int          dmrs_left;
     int          dmrs_extra;
+    bit          dmrs_orphan;
     int          dmrs_position;
     bit          dmrs_first_pending;
     int          dmrs_gap_left;
@@ -467,8 +468,13 @@ module muscovite_tb;
                         reset_state        = RESET_HOLD;
                         occasions_taken    = occasions_queued;
                         dmrs_left          = 0;
-                        dmrs_waiting       = 1'b0;
                         dmrs_gap_left      = 0;
+
+                        // An estimate without dmrs_first stays on the input
+                        // across the reset, to be accepted and ignored after
+                        // it. One with dmrs_first is withdrawn.
+                        dmrs_orphan  = dmrs_valid && !dmrs_first;
+                        dmrs_waiting = dmrs_orphan;
                     end
                 end
                 RESET_HOLD: begin
@@ -486,7 +492,7 @@ module muscovite_tb;
             // DMRS driver
             // A complete occasion may be followed by a few estimates
             // without dmrs_first, which the block accepts and ignores
-            if (reset_state == RESET_IDLE && dmrs_left == 0 && occasions_taken < occasions_queued) begin
+            if (reset_state == RESET_IDLE && dmrs_left == 0 && !dmrs_orphan && occasions_taken < occasions_queued) begin
                 dmrs_extra         = 0;
                 if (occasion_full[occasions_taken] && occasion_length[occasions_taken] > 0 && pick(dmrs_random, 0, 1) == 1)
                     dmrs_extra = pick(dmrs_random, 1, 4);
@@ -580,6 +586,12 @@ module muscovite_tb;
             if (in_reset_span && edge_index == fall_edge + CORE_LOW_FROM - 1) begin
                 discard_expectations();
                 core_reset_applied = 1'b1;
+                if (!dmrs_orphan && !power_up && pick(dmrs_random, 0, 1) == 1) begin
+                    dmrs_orphan  = 1'b1;
+                    dmrs_waiting = 1'b1;
+                    dmrs_valid   = 1'b1;
+                    dmrs_first   = 1'b0;
+                end
             end
             if (in_low_window && sample_dmrs_ready)
                 fail("dmrs_ready high during core reset");
@@ -601,7 +613,10 @@ module muscovite_tb;
                 fail($sformatf("dmrs_ready low %0d cycles after the last estimate", edge_index - last_dmrs_edge));
 
             // DMRS transfer
-            if (dmrs_valid && sample_dmrs_ready) begin
+            if (dmrs_valid && sample_dmrs_ready && dmrs_orphan) begin
+                dmrs_orphan  = 1'b0;
+                dmrs_waiting = 1'b0;
+            end else if (dmrs_valid && sample_dmrs_ready) begin
                 last_dmrs_edge     = edge_index;
                 last_progress      = edge_index;
                 dmrs_waiting       = 1'b0;
@@ -920,6 +935,8 @@ module muscovite_tb;
         wait (reg_reset_done);
     endtask
 
+    string read_name [0:1] = '{"READ", "READ_FIRST"};
+
     task automatic run_program();
         int          position;
         logic [7:0]  opcode;
@@ -957,7 +974,7 @@ module muscovite_tb;
                     check_access_time(cycles, argument[7:0]);
                     if ((rdata & mask) != (expected & mask))
                         fail($sformatf("%s of %02h at word %0d returned %08h, expected %08h under mask %08h",
-                                       opcode == OP_READ ? "READ" : "READ_FIRST", argument[7:0], position,
+                                       read_name[opcode == OP_READ_FIRST], argument[7:0], position,
                                        rdata, expected, mask));
                     position += 3;
                 end
@@ -1095,6 +1112,7 @@ module muscovite_tb;
         occasions_taken       = 0;
         dmrs_left             = 0;
         dmrs_extra            = 0;
+        dmrs_orphan           = 1'b0;
         dmrs_position         = 0;
         dmrs_first_pending    = 1'b0;
         dmrs_gap_left         = 0;
