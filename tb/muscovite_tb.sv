@@ -586,6 +586,7 @@ module muscovite_tb;
             if (in_reset_span && edge_index == fall_edge + CORE_LOW_FROM - 1) begin
                 discard_expectations();
                 core_reset_applied = 1'b1;
+                // Stray estimate held through the reset
                 if (!dmrs_orphan && !power_up && pick(dmrs_random, 0, 1) == 1) begin
                     dmrs_orphan  = 1'b1;
                     dmrs_waiting = 1'b1;
