@@ -314,12 +314,12 @@ module tap_tracker #(
     wire        result_cycle   = operating & (operation_phase == PHASE_RESULT);
     wire        sum_cycle      = operating & (operation_phase == PHASE_SUM);
     wire        rotation_cycle = operating & (operation_phase == PHASE_ROTATION);
-    wire        continues     = (operation == OP_SCORE_LOW1) | (operation == OP_SCORE_HIGH0) |
-                                (operation == OP_SCORE_HIGH1) | (operation == OP_REFERENCE_HIGH);
-    wire        issue_clear   = issue & ~second_pair & ~continues;
+    wire        continues      = (operation == OP_SCORE_LOW1) | (operation == OP_SCORE_HIGH0) |
+                                 (operation == OP_SCORE_HIGH1) | (operation == OP_REFERENCE_HIGH);
+    wire        issue_clear    = issue & ~second_pair & ~continues;
 
-    wire [13:0] rotation_cos  = slot_group ? rotation_one_cos : rotation_zero_cos;
-    wire [13:0] rotation_sin  = slot_group ? rotation_one_sin : rotation_zero_sin;
+    wire [13:0] rotation_cos   = slot_group ? rotation_one_cos : rotation_zero_cos;
+    wire [13:0] rotation_sin   = slot_group ? rotation_one_sin : rotation_zero_sin;
 
     // Operand selection
     always @(*) begin
@@ -408,6 +408,7 @@ module tap_tracker #(
                     operand_b = {{2{reference_value[13]}}, reference_value};
                 end
             end
+            // OP_SCORE_HIGH1, the last of the codes in use
             default: begin
                 operand_a      = second_pair ? {slot_imag[31], slot_imag[31:16]} : {slot_real[31], slot_real[31:16]};
                 operand_b      = second_pair ? {{2{rotation_one_sin[13]}}, rotation_one_sin} : {{2{rotation_one_cos[13]}}, rotation_one_cos};
