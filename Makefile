@@ -49,17 +49,21 @@ SYNTH_IN   := design.json $(RTL_FILES) $(wildcard rtl/*.vh) flow/config.mk flow/
               constraints/muscovite_func.sdc
 FLOOR_IN   := flow/floorplan.mk flow/floorplan.tcl flow/scan_replace.tcl flow/macro_place.tcl \
               flow/pin_place.tcl flow/pdn.tcl
-PLACE_IN   := flow/place.mk flow/place_connect.tcl flow/place_repair.tcl flow/flow_check.tcl \
-              constraints/muscovite_shift.sdc scripts/check_floorplan.tcl
+GLOBAL_IN  := flow/place.mk flow/place_connect.tcl
+PLACE_IN   := flow/place_repair.tcl
+CHECK_IN   := flow/flow_check.tcl scripts/check_floorplan.tcl constraints/muscovite_shift.sdc
 
-SYNTH_HASH := $(call hash_of,,$(SYNTH_IN))
-FLOOR_HASH := $(call hash_of,$(SYNTH_HASH),$(FLOOR_IN))
-PLACE_HASH := $(call hash_of,$(FLOOR_HASH),$(PLACE_IN))
+SYNTH_HASH  := $(call hash_of,,$(SYNTH_IN))
+FLOOR_HASH  := $(call hash_of,$(SYNTH_HASH),$(FLOOR_IN))
+GLOBAL_HASH := $(call hash_of,$(FLOOR_HASH),$(GLOBAL_IN))
+PLACE_HASH  := $(call hash_of,$(GLOBAL_HASH),$(PLACE_IN))
+CHECK_HASH  := $(call hash_of,$(PLACE_HASH),$(CHECK_IN))
 
 # A stamp without its result does not count
 $(if $(wildcard $(RESULTS)/1_synth.odb),,$(shell rm -f $(STAMPS)/synth.*))
 $(if $(wildcard $(RESULTS)/2_floorplan.odb),,$(shell rm -f $(STAMPS)/floorplan.*))
-$(if $(wildcard $(RESULTS)/3_place.odb),,$(shell rm -f $(STAMPS)/place.*))
+$(if $(wildcard $(RESULTS)/3_3_place_gp.odb),,$(shell rm -f $(STAMPS)/global.*))
+$(if $(wildcard $(RESULTS)/3_place.odb),,$(shell rm -f $(STAMPS)/place.* $(STAMPS)/checks.*))
 
 # ----------------------------------------------------------------------
 # Memory views
@@ -81,26 +85,36 @@ $(WORK_HOME)/views/%_fast.lib: $(MEMORY_LIBS)/%.lib
 .PHONY: synth floorplan place
 synth:     $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOOR_HASH)
-place:     $(STAMPS)/place.$(PLACE_HASH)
+place:     $(STAMPS)/checks.$(CHECK_HASH)
 
 $(STAMPS)/synth.$(SYNTH_HASH): | $(FAST_VIEWS)
 	mkdir -p $(STAMPS)
-	rm -f $(STAMPS)/synth.* $(STAMPS)/floorplan.* $(STAMPS)/place.*
+	rm -f $(STAMPS)/*
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	@echo "$(SYNTH_IN)" > $@
 
 $(STAMPS)/floorplan.$(FLOOR_HASH): $(STAMPS)/synth.$(SYNTH_HASH) | $(FAST_VIEWS)
-	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.*
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/global.* $(STAMPS)/place.* $(STAMPS)/checks.*
 	$(ORFS) do-floorplan
 	@echo "$(FLOOR_IN)" > $@
 
-$(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOOR_HASH) | $(FAST_VIEWS)
-	rm -f $(STAMPS)/place.*
+# The flow check stops the stage as soon as global placement is done
+$(STAMPS)/global.$(GLOBAL_HASH): $(STAMPS)/floorplan.$(FLOOR_HASH) | $(FAST_VIEWS)
+	rm -f $(STAMPS)/global.* $(STAMPS)/place.* $(STAMPS)/checks.*
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(MAKE) --no-print-directory flow-check
+	@echo "$(GLOBAL_IN)" > $@
+
+$(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/global.$(GLOBAL_HASH) | $(FAST_VIEWS)
+	rm -f $(STAMPS)/place.* $(STAMPS)/checks.*
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(MAKE) --no-print-directory check-floorplan
 	@echo "$(PLACE_IN)" > $@
+
+$(STAMPS)/checks.$(CHECK_HASH): $(STAMPS)/place.$(PLACE_HASH) | $(FAST_VIEWS)
+	rm -f $(STAMPS)/checks.*
+	$(MAKE) --no-print-directory flow-check
+	$(MAKE) --no-print-directory check-floorplan
+	@echo "$(CHECK_IN)" > $@
 
 # ----------------------------------------------------------------------
 # Checks

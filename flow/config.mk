@@ -38,6 +38,14 @@ export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) \
                               $(WORK_HOME)/views/fakeram_256x64_fast.lib
 
 # ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+# The stock per-stage metrics take minutes at this size; the placement
+# report covers what is needed
+export SKIP_REPORT_METRICS  = 1
+
+# ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 

@@ -23,12 +23,12 @@ export PROFILE_MEMORY          = power_profile.profile.*
 export HISTORY_MEMORIES        = tap_tracker.history_zero.* tap_tracker.history_one.*
 export TRANSFORM_CHANNEL       = 27.0
 
+# Rows stop 4 um short of the long SRAM edges, which leaves room for the
+# escape of up to 267 M4 pins, and 2 um short of the short edges
 export MACRO_HALO              = 2.0
-export MACRO_ROWS_HALO_X       = $(MACRO_HALO)
+export MACRO_ROWS_HALO_X       = 4.0
 export MACRO_ROWS_HALO_Y       = $(MACRO_HALO)
 export MACRO_SLIVER            = 5.0
-export MACRO_PIN_STRIP         = 6.0
-export MACRO_PIN_STRIP_DENSITY = 40
 
 # ----------------------------------------------------------------------
 # Pins

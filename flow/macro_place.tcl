@@ -95,9 +95,7 @@ proc block_gap {x1 y1 x2 y2} {
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
 
-set sliver  $::env(MACRO_SLIVER)
-set strip   $::env(MACRO_PIN_STRIP)
-set density $::env(MACRO_PIN_STRIP_DENSITY)
+set sliver $::env(MACRO_SLIVER)
 
 set memories [list $transform0 $transform1 $profile $history0 $history1]
 foreach inst $memories {
@@ -111,20 +109,6 @@ foreach inst $memories {
     if {$core_right - $right < $sliver} { block_gap $right $bottom $core_right $top }
     if {$bottom - $core_bottom < $sliver} { block_gap $left $core_bottom $right $bottom }
     if {$core_top - $top < $sliver} { block_gap $left $top $right $core_top }
-
-    # The pin edge carries up to 267 M4 pins, so cells are thinned out in
-    # front of it to leave room for their escape
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    if {[$inst getOrient] in {MY R180}} {
-        set pin_x1 $right
-        set pin_x2 [expr {$right + $strip}]
-    } else {
-        set pin_x1 [expr {$left - $strip}]
-        set pin_x2 $left
-    }
-    set thinned [odb::dbBlockage_create $block \
-        [expr {round($pin_x1 * $dbu)}] [expr {round($bottom * $dbu)}] [expr {round($pin_x2 * $dbu)}] [expr {round($top * $dbu)}]]
-    $thinned setMaxDensity $density
 }
 
 foreach first $memories {

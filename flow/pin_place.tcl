@@ -70,7 +70,7 @@ proc centred {pins low high pitch} {
 set transform [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} [memory_box $::env(TRANSFORM_MEMORIES)]]
 set channel_low  [ord::dbu_to_microns [[lindex $transform 0] xMax]]
 set channel_high [ord::dbu_to_microns [[lindex $transform 1] xMin]]
-set east_low     [expr {[ord::dbu_to_microns [[lindex $transform 1] xMax]] + $::env(MACRO_PIN_STRIP)}]
+set east_low     [expr {[ord::dbu_to_microns [[lindex $transform 1] xMax]] + $::env(MACRO_ROWS_HALO_X)}]
 
 set dmrs_pins [concat dmrs_valid dmrs_ready dmrs_first [bus dmrs_symbol 8] [bus dmrs_i 16] [bus dmrs_q 16]]
 set coef_pins [concat coef_start [bus coef_symbol 8] coef_valid coef_ready coef_first coef_last [bus coef_i 16] [bus coef_q 16]]
@@ -101,4 +101,4 @@ place_row $register_pins west [centred $register_pins $west_low $west_high $pitc
 # Chain ports west of the profile SRAM
 set profile_left [ord::dbu_to_microns [[lindex [memory_box $::env(PROFILE_MEMORY)] 0] xMin]]
 set scan_pins [concat [bus scan_in 16] [bus scan_out 16]]
-place_row $scan_pins north [centred $scan_pins 2.0 [expr {$profile_left - $::env(MACRO_PIN_STRIP)}] 0.96] 0.96
+place_row $scan_pins north [centred $scan_pins 2.0 [expr {$profile_left - $::env(MACRO_ROWS_HALO_X)}] 0.96] 0.96
