@@ -113,8 +113,9 @@ module power_profile (
         end
     end
 
-    // Each square is split on the operand's high and low bytes, so the
-    // first stage holds two 8-bit-wide products and the second adds them.
+    // Each square is split on the operand's signed high byte h and unsigned
+    // low byte l, x^2 = h^2 2^16 + h l 2^9 + l^2, so the first stage holds
+    // three byte-wide products and the second adds them.
     wire signed [7:0] real0_high = real0[15:8];
     wire signed [8:0] real0_low  = {1'b0, real0[7:0]};
     wire signed [7:0] imag0_high = imag0[15:8];
@@ -124,14 +125,18 @@ module power_profile (
     wire signed [7:0] imag1_high = imag1[15:8];
     wire signed [8:0] imag1_low  = {1'b0, imag1[7:0]};
 
-    reg signed [23:0] real0_high_product;
-    reg signed [24:0] real0_low_product;
-    reg signed [23:0] imag0_high_product;
-    reg signed [24:0] imag0_low_product;
-    reg signed [23:0] real1_high_product;
-    reg signed [24:0] real1_low_product;
-    reg signed [23:0] imag1_high_product;
-    reg signed [24:0] imag1_low_product;
+    reg signed [15:0] real0_high_square;
+    reg signed [16:0] real0_cross;
+    reg        [15:0] real0_low_square;
+    reg signed [15:0] imag0_high_square;
+    reg signed [16:0] imag0_cross;
+    reg        [15:0] imag0_low_square;
+    reg signed [15:0] real1_high_square;
+    reg signed [16:0] real1_cross;
+    reg        [15:0] real1_low_square;
+    reg signed [15:0] imag1_high_square;
+    reg signed [16:0] imag1_cross;
+    reg        [15:0] imag1_low_square;
     reg signed [31:0] square_real0;
     reg signed [31:0] square_imag0;
     reg signed [31:0] square_real1;
@@ -139,45 +144,61 @@ module power_profile (
     reg        [28:0] power0;
     reg        [28:0] power1;
 
-    wire signed [31:0] real0_shifted = {real0_high_product, 8'd0};
-    wire signed [31:0] imag0_shifted = {imag0_high_product, 8'd0};
-    wire signed [31:0] real1_shifted = {real1_high_product, 8'd0};
-    wire signed [31:0] imag1_shifted = {imag1_high_product, 8'd0};
+    wire [31:0] real0_high_term  = {real0_high_square, 16'd0};
+    wire [31:0] real0_cross_term = {{6{real0_cross[16]}}, real0_cross, 9'd0};
+    wire [31:0] real0_low_term   = {16'd0, real0_low_square};
+    wire [31:0] imag0_high_term  = {imag0_high_square, 16'd0};
+    wire [31:0] imag0_cross_term = {{6{imag0_cross[16]}}, imag0_cross, 9'd0};
+    wire [31:0] imag0_low_term   = {16'd0, imag0_low_square};
+    wire [31:0] real1_high_term  = {real1_high_square, 16'd0};
+    wire [31:0] real1_cross_term = {{6{real1_cross[16]}}, real1_cross, 9'd0};
+    wire [31:0] real1_low_term   = {16'd0, real1_low_square};
+    wire [31:0] imag1_high_term  = {imag1_high_square, 16'd0};
+    wire [31:0] imag1_cross_term = {{6{imag1_cross[16]}}, imag1_cross, 9'd0};
+    wire [31:0] imag1_low_term   = {16'd0, imag1_low_square};
 
     wire [31:0] sum0 = square_real0 + square_imag0;
     wire [31:0] sum1 = square_real1 + square_imag1;
 
     always @(posedge gated_clk) begin
         if (reset) begin
-            real0_high_product <= 24'sd0;
-            real0_low_product  <= 25'sd0;
-            imag0_high_product <= 24'sd0;
-            imag0_low_product  <= 25'sd0;
-            real1_high_product <= 24'sd0;
-            real1_low_product  <= 25'sd0;
-            imag1_high_product <= 24'sd0;
-            imag1_low_product  <= 25'sd0;
-            square_real0       <= 32'sd0;
-            square_imag0       <= 32'sd0;
-            square_real1       <= 32'sd0;
-            square_imag1       <= 32'sd0;
-            power0             <= 29'd0;
-            power1             <= 29'd0;
+            real0_high_square <= 16'sd0;
+            real0_cross       <= 17'sd0;
+            real0_low_square  <= 16'd0;
+            imag0_high_square <= 16'sd0;
+            imag0_cross       <= 17'sd0;
+            imag0_low_square  <= 16'd0;
+            real1_high_square <= 16'sd0;
+            real1_cross       <= 17'sd0;
+            real1_low_square  <= 16'd0;
+            imag1_high_square <= 16'sd0;
+            imag1_cross       <= 17'sd0;
+            imag1_low_square  <= 16'd0;
+            square_real0      <= 32'sd0;
+            square_imag0      <= 32'sd0;
+            square_real1      <= 32'sd0;
+            square_imag1      <= 32'sd0;
+            power0            <= 29'd0;
+            power1            <= 29'd0;
         end else begin
-            real0_high_product <= real0_high * real0;
-            real0_low_product  <= real0_low * real0;
-            imag0_high_product <= imag0_high * imag0;
-            imag0_low_product  <= imag0_low * imag0;
-            real1_high_product <= real1_high * real1;
-            real1_low_product  <= real1_low * real1;
-            imag1_high_product <= imag1_high * imag1;
-            imag1_low_product  <= imag1_low * imag1;
-            square_real0       <= real0_shifted + {{7{real0_low_product[24]}}, real0_low_product};
-            square_imag0       <= imag0_shifted + {{7{imag0_low_product[24]}}, imag0_low_product};
-            square_real1       <= real1_shifted + {{7{real1_low_product[24]}}, real1_low_product};
-            square_imag1       <= imag1_shifted + {{7{imag1_low_product[24]}}, imag1_low_product};
-            power0             <= sum0[31:3];
-            power1             <= sum1[31:3];
+            real0_high_square <= real0_high * real0_high;
+            real0_cross       <= real0_high * real0_low;
+            real0_low_square  <= real0[7:0] * real0[7:0];
+            imag0_high_square <= imag0_high * imag0_high;
+            imag0_cross       <= imag0_high * imag0_low;
+            imag0_low_square  <= imag0[7:0] * imag0[7:0];
+            real1_high_square <= real1_high * real1_high;
+            real1_cross       <= real1_high * real1_low;
+            real1_low_square  <= real1[7:0] * real1[7:0];
+            imag1_high_square <= imag1_high * imag1_high;
+            imag1_cross       <= imag1_high * imag1_low;
+            imag1_low_square  <= imag1[7:0] * imag1[7:0];
+            square_real0      <= real0_high_term + real0_cross_term + real0_low_term;
+            square_imag0      <= imag0_high_term + imag0_cross_term + imag0_low_term;
+            square_real1      <= real1_high_term + real1_cross_term + real1_low_term;
+            square_imag1      <= imag1_high_term + imag1_cross_term + imag1_low_term;
+            power0            <= sum0[31:3];
+            power1            <= sum1[31:3];
         end
     end
 
