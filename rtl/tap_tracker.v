@@ -77,9 +77,10 @@ module tap_tracker #(
 
     // Operation cycles: two serial products, then results
     localparam [4:0] PHASE_SECOND   = 5'd9;
-    localparam [4:0] PHASE_RESULT   = 5'd18;
-    localparam [4:0] PHASE_SUM      = 5'd19;
-    localparam [4:0] PHASE_ROTATION = 5'd20;
+    localparam [4:0] PHASE_RESULT   = 5'd19;
+    localparam [4:0] PHASE_SUM      = 5'd20;
+    localparam [4:0] PHASE_WRITE    = 5'd21;
+    localparam [4:0] PHASE_ROTATION = 5'd21;
 
     // Arithmetic operations, each two products and a result
     localparam [4:0] OP_PHASE0          = 5'd0;
@@ -313,6 +314,7 @@ module tap_tracker #(
     wire        issue          = operating & ((operation_phase == 5'd0) | second_pair);
     wire        result_cycle   = operating & (operation_phase == PHASE_RESULT);
     wire        sum_cycle      = operating & (operation_phase == PHASE_SUM);
+    wire        write_cycle    = operating & (operation_phase == PHASE_WRITE);
     wire        rotation_cycle = operating & (operation_phase == PHASE_ROTATION);
     wire        continues      = (operation == OP_SCORE_LOW1) | (operation == OP_SCORE_HIGH0) |
                                  (operation == OP_SCORE_HIGH1) | (operation == OP_REFERENCE_HIGH);
@@ -559,15 +561,31 @@ module tap_tracker #(
         end
     end
 
+    // The 35-bit sum is formed as an 18-bit low half and, a cycle later, a
+    // 17-bit high half with the carry held between.
+    reg  [17:0] sum_low;
+    reg         sum_carry;
+
     wire [34:0] increment_wide   = {increment[33], increment};
     wire [34:0] increment_term   = accumulate_subtract ? ~increment_wide : increment_wide;
-    wire [35:0] accumulate_carry = {accumulate_base, 1'b1} + {increment_term, accumulate_subtract};
-    wire [34:0] accumulate_sum   = accumulate_carry[35:1];
-    wire        level_write      = sum_cycle & (operation == OP_LEVEL);
-    wire        real_write       = sum_cycle & ((((operation == OP_LATE) | (operation == OP_EARLY)) & slot_tracking) |
-                                                ((operation == OP_STEP_REAL) & slot_acquiring & ~restart));
-    wire        imag_write       = sum_cycle & (operation == OP_STEP_IMAG) & slot_acquiring & ~restart;
-    wire        doppler_sum      = sum_cycle & (operation == OP_DOPPLER) & slot_tracking & ~restart;
+    wire [19:0] low_add          = {1'b0, accumulate_base[17:0], 1'b1} + {1'b0, increment_term[17:0], accumulate_subtract};
+    wire [17:0] high_add         = {accumulate_base[34:18], 1'b1} + {increment_term[34:18], sum_carry};
+    wire [34:0] accumulate_sum   = {high_add[17:1], sum_low};
+    wire        level_write      = write_cycle & (operation == OP_LEVEL);
+    wire        real_write       = write_cycle & ((((operation == OP_LATE) | (operation == OP_EARLY)) & slot_tracking) |
+                                                  ((operation == OP_STEP_REAL) & slot_acquiring & ~restart));
+    wire        imag_write       = write_cycle & (operation == OP_STEP_IMAG) & slot_acquiring & ~restart;
+    wire        doppler_sum      = write_cycle & (operation == OP_DOPPLER) & slot_tracking & ~restart;
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            sum_low   <= 18'd0;
+            sum_carry <= 1'b0;
+        end else if (sum_cycle) begin
+            sum_low   <= low_add[18:1];
+            sum_carry <= low_add[19];
+        end
+    end
 
     // Sign of the referred delay discriminator, kept for the slot update.
     // It is taken as a compare of E with the reference term, both from
@@ -595,13 +613,17 @@ module tap_tracker #(
     wire [19:0] blended_i   = {{6{predicted_i[13]}}, predicted_i} + {{5{difference_i[14]}}, difference_i};
     wire [19:0] blended_q   = {{6{predicted_q[13]}}, predicted_q} + {{5{difference_q[14]}}, difference_q};
 
+    reg blend;
+
     always @(posedge tracker_clock) begin
         if (reset) begin
             difference_i <= 15'd0;
             difference_q <= 15'd0;
+            blend        <= 1'b0;
         end else if (state == STATE_DIFFERENCE) begin
             difference_i <= $signed(gain_step_i) >>> gain_shift;
             difference_q <= $signed(gain_step_q) >>> gain_shift;
+            blend        <= slot_tracking & ~restart;
         end
     end
 
@@ -610,7 +632,7 @@ module tap_tracker #(
             written_i <= 14'd0;
             written_q <= 14'd0;
         end else if (state == STATE_GAIN) begin
-            if (slot_tracking & ~restart) begin
+            if (blend) begin
                 written_i <= saturate14(blended_i);
                 written_q <= saturate14(blended_q);
             end else begin

@@ -13,12 +13,13 @@ module tracker_arithmetic (
     input  wire signed [15:0] operand_b,
     input  wire               shift_twelve,
     input  wire               shift_sixteen,
-    output reg  signed [33:0] accumulator
+    output wire signed [33:0] accumulator
 );
 
     // The product is formed over eight cycles, two multiplier bits at a
     // time, because a 17 x 16 product in one cycle exceeds the stage budget
     // at the slow corner. The tracker has thousands of cycles per link.
+    // The accumulator holds its final value two cycles after the last step.
 
     // ------------------------------------------------------------------
     // Operands
@@ -65,26 +66,61 @@ module tracker_arithmetic (
     wire        digit_carry   = digit_minus & ~digit_zero;
     wire [33:0] digit_term    = digit_carry ? ~digit_value : digit_value;
 
-    // One adder with the carry in its lowest bit, so that synthesis maps a
-    // single carry tree rather than two chained adders
-    wire [34:0] digit_sum     = {accumulator, 1'b1} + {digit_term, digit_carry};
-
     // ------------------------------------------------------------------
     // Accumulator
     // ------------------------------------------------------------------
 
+    // The sum is kept as two 17-bit halves. The high half of each step is
+    // added one cycle after its low half, with the carry held between, so
+    // that no cycle has more than a 17-bit add.
+    reg  [16:0] accumulator_low;
+    reg  [16:0] accumulator_high;
+    reg  [16:0] term_high;
+    reg         carry_low;
+    reg         high_pending;
+
+    wire [18:0] low_sum  = {1'b0, accumulator_low, 1'b1} + {1'b0, digit_term[16:0], digit_carry};
+    wire [17:0] high_sum = {accumulator_high, 1'b1} + {term_high, carry_low};
+    wire [33:0] shifted_twelve  = {{12{accumulator_high[16]}}, accumulator_high, accumulator_low[16:12]};
+    wire [33:0] shifted_sixteen = {{16{accumulator_high[16]}}, accumulator_high, accumulator_low[16]};
+    wire        stepping = (steps_left != 4'd0);
+
     always @(posedge clk) begin
-        if (reset) begin
-            accumulator <= 34'sd0;
-        end else if (load & load_clear) begin
-            accumulator <= 34'sd0;
+        if (reset | (load & load_clear)) begin
+            accumulator_low <= 17'd0;
         end else if (shift_twelve) begin
-            accumulator <= accumulator >>> 12;
+            accumulator_low <= shifted_twelve[16:0];
         end else if (shift_sixteen) begin
-            accumulator <= accumulator >>> 16;
-        end else if (steps_left != 4'd0) begin
-            accumulator <= digit_sum[34:1];
+            accumulator_low <= shifted_sixteen[16:0];
+        end else if (stepping) begin
+            accumulator_low <= low_sum[17:1];
         end
     end
+
+    always @(posedge clk) begin
+        if (reset | (load & load_clear)) begin
+            accumulator_high <= 17'd0;
+        end else if (shift_twelve) begin
+            accumulator_high <= shifted_twelve[33:17];
+        end else if (shift_sixteen) begin
+            accumulator_high <= shifted_sixteen[33:17];
+        end else if (high_pending) begin
+            accumulator_high <= high_sum[17:1];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            term_high    <= 17'd0;
+            carry_low    <= 1'b0;
+            high_pending <= 1'b0;
+        end else begin
+            term_high    <= digit_term[33:17];
+            carry_low    <= low_sum[18];
+            high_pending <= stepping;
+        end
+    end
+
+    assign accumulator = {accumulator_high, accumulator_low};
 
 endmodule
