@@ -51,8 +51,9 @@ same count that ``coef_symbol`` uses. The symbol distance between two
 occasions is therefore known for gaps of up to 255 symbols (18 slots), and a
 gap beyond ``GAP_LIMIT`` restarts the Doppler estimate.
 
-``dmrs_ready`` is low while neither transform buffer is free, and while the
-core is in reset. The demodulator can hold ``dmrs_valid`` high with the same
+``dmrs_ready`` is low while neither transform buffer is free, for 8 cycles at
+each hand-over of a full buffer to the transform, and while the core is in
+reset. The demodulator can hold ``dmrs_valid`` high with the same
 estimate for as long as ``dmrs_ready`` is low.
 
 1.2 Coefficient output

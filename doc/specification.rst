@@ -224,8 +224,10 @@ writes them back in place, so the single SRAM port is busy in every cycle and
 a stage takes 512 cycles. In stages 0 and 1 a group is the words ``2g`` and
 ``2g + 1`` with their butterflies inside each word. In stages 2 to 9 a group
 is word ``w`` and word ``w + h/4`` with the butterflies between them. Between
-stages the pipeline drains before the next stage reads, which adds fewer than
-16 cycles a stage. One link's transform therefore takes about 5,250 cycles.
+stages the pipeline drains before the next stage reads, which adds 12 cycles
+a stage. One link's transform therefore takes 5,240 cycles, and one link
+follows another every 5,757 cycles with its readout. An occasion of eight
+links takes 48,737 cycles from its first estimate to the peak list.
 
 The readout then reads the 256 words of the transformed buffer in order, one
 word every second cycle, as the readout stream of section 5. Bin ``m`` of the
@@ -546,7 +548,9 @@ and some skew. The rules below follow from it.
 - Every port but ``coef_ready`` is registered at the boundary.
 - SRAM outputs go straight into a register, and SRAM inputs come from
   registers.
-- Every multiplier has two pipeline stages.
+- Every multiplier has two pipeline stages. The partial products on one
+  operand's bytes are formed in the first and added in the second, because
+  a whole 16 x 14 product takes about 1.05 ns at the slow corner.
 - Architectural clock-gate enables come from a register. A fine gate's enable
   is held to about 680 ps, since the gate's setup (71 ps) and its early clock
   take the rest.
@@ -581,7 +585,10 @@ Signal                      Width   From       Meaning
 ``occasion_links``          8       loader     transform-side link mask of the occasion, held
 ``occasion_abandon``        1       loader     event, with ``occasion_start``, when the
                                                previous occasion was incomplete
-``readout_valid``           1       control    word present
+``readout_active``          1       control    a readout starts within two cycles or is in
+                                               progress, to wake the receivers' clocks
+``readout_valid``           1       control    word present, every second cycle, the word
+                                               held until the next
 ``readout_word``            8       control    word address, bins ``4w`` to ``4w + 3``
 ``readout_data``            128     control    word, layout of section 4.2
 ``readout_link``            3       control    link number
