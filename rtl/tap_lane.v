@@ -189,29 +189,72 @@ module tap_lane #(
         end
     end
 
-    reg signed [28:0] common_product;
-    reg signed [28:0] sine_product;
-    reg signed [28:0] cosine_product;
+    // Each product is split into three partial products on five-bit slices
+    // of its 15-bit operand, which the next stage adds together with the
+    // sum or difference of the two products. This keeps the multiplier
+    // stage short and lets synthesis build one carry-save tree per output.
+    wire signed [5:0]  twiddle_low       = {1'b0, twiddle_sum[4:0]};
+    wire signed [5:0]  twiddle_middle    = {1'b0, twiddle_sum[9:5]};
+    wire signed [4:0]  twiddle_high      = twiddle_sum[14:10];
+    wire signed [5:0]  sum_low           = {1'b0, gain_sum[4:0]};
+    wire signed [5:0]  sum_middle        = {1'b0, gain_sum[9:5]};
+    wire signed [4:0]  sum_high          = gain_sum[14:10];
+    wire signed [5:0]  difference_low    = {1'b0, gain_difference[4:0]};
+    wire signed [5:0]  difference_middle = {1'b0, gain_difference[9:5]};
+    wire signed [4:0]  difference_high   = gain_difference[14:10];
+
+    reg signed [19:0] common_low;
+    reg signed [19:0] common_middle;
+    reg signed [18:0] common_high;
+    reg signed [19:0] sine_low;
+    reg signed [19:0] sine_middle;
+    reg signed [18:0] sine_high;
+    reg signed [19:0] cosine_low;
+    reg signed [19:0] cosine_middle;
+    reg signed [18:0] cosine_high;
 
     always @(posedge lane_clock) begin
         if (reset) begin
-            common_product <= 29'sd0;
-            sine_product   <= 29'sd0;
-            cosine_product <= 29'sd0;
+            common_low    <= 20'sd0;
+            common_middle <= 20'sd0;
+            common_high   <= 19'sd0;
+            sine_low      <= 20'sd0;
+            sine_middle   <= 20'sd0;
+            sine_high     <= 19'sd0;
+            cosine_low    <= 20'sd0;
+            cosine_middle <= 20'sd0;
+            cosine_high   <= 19'sd0;
         end else begin
-            common_product <= gain_operand * twiddle_sum;
-            sine_product   <= sine_operand * gain_sum;
-            cosine_product <= cosine_operand * gain_difference;
+            common_low    <= gain_operand * twiddle_low;
+            common_middle <= gain_operand * twiddle_middle;
+            common_high   <= gain_operand * twiddle_high;
+            sine_low      <= sine_operand * sum_low;
+            sine_middle   <= sine_operand * sum_middle;
+            sine_high     <= sine_operand * sum_high;
+            cosine_low    <= cosine_operand * difference_low;
+            cosine_middle <= cosine_operand * difference_middle;
+            cosine_high   <= cosine_operand * difference_high;
         end
     end
+
+    // Weighted partial products
+    wire signed [28:0] common_term_low    = {{9{common_low[19]}}, common_low};
+    wire signed [28:0] common_term_middle = {{4{common_middle[19]}}, common_middle, 5'd0};
+    wire signed [28:0] common_term_high   = {common_high, 10'd0};
+    wire signed [28:0] sine_term_low      = {{9{sine_low[19]}}, sine_low};
+    wire signed [28:0] sine_term_middle   = {{4{sine_middle[19]}}, sine_middle, 5'd0};
+    wire signed [28:0] sine_term_high     = {sine_high, 10'd0};
+    wire signed [28:0] cosine_term_low    = {{9{cosine_low[19]}}, cosine_low};
+    wire signed [28:0] cosine_term_middle = {{4{cosine_middle[19]}}, cosine_middle, 5'd0};
+    wire signed [28:0] cosine_term_high   = {cosine_high, 10'd0};
 
     always @(posedge lane_clock) begin
         if (reset) begin
             product_i <= 29'sd0;
             product_q <= 29'sd0;
         end else begin
-            product_i <= common_product - sine_product;
-            product_q <= common_product + cosine_product;
+            product_i <= common_term_high + common_term_middle + common_term_low - sine_term_high - sine_term_middle - sine_term_low;
+            product_q <= common_term_high + common_term_middle + common_term_low + cosine_term_high + cosine_term_middle + cosine_term_low;
         end
     end
 
