@@ -26,27 +26,28 @@ module tracker_arithmetic (
     // ------------------------------------------------------------------
 
     reg [33:0] multiplicand;
-    reg [16:0] multiplier;
+    reg [14:0] multiplier;
     reg        negate;
     reg [3:0]  steps_left;
 
     wire [33:0] loaded_multiplicand = load_scale ? {{13{operand_a[16]}}, operand_a, 4'd0} :
                                                    {{17{operand_a[16]}}, operand_a};
+    wire        stepping            = (steps_left != 4'd0);
 
     always @(posedge clk) begin
         if (reset) begin
             multiplicand <= 34'd0;
-            multiplier   <= 17'd0;
+            multiplier   <= 15'd0;
             negate       <= 1'b0;
             steps_left   <= 4'd0;
         end else if (load) begin
             multiplicand <= loaded_multiplicand;
-            multiplier   <= {operand_b, 1'b0};
+            multiplier   <= operand_b[15:1];
             negate       <= load_negate;
             steps_left   <= 4'd8;
-        end else if (steps_left != 4'd0) begin
+        end else if (stepping) begin
             multiplicand <= {multiplicand[31:0], 2'b00};
-            multiplier   <= {{2{multiplier[16]}}, multiplier[16:2]};
+            multiplier   <= {{2{multiplier[14]}}, multiplier[14:2]};
             steps_left   <= steps_left - 4'd1;
         end
     end
@@ -56,15 +57,35 @@ module tracker_arithmetic (
     // ------------------------------------------------------------------
 
     // Digit from multiplier bits 2k+1, 2k and 2k-1: 0, +-1 or +-2 times
-    // the multiplicand, with the sign turned for a subtracted product.
-    wire [2:0]  digit         = multiplier[2:0];
-    wire        digit_double  = (digit == 3'b011) | (digit == 3'b100);
-    wire        digit_zero    = (digit == 3'b000) | (digit == 3'b111);
-    wire        digit_minus   = digit[2] ^ negate;
-    wire [33:0] digit_value   = digit_zero   ? 34'd0 :
-                                digit_double ? {multiplicand[32:0], 1'b0} : multiplicand;
-    wire        digit_carry   = digit_minus & ~digit_zero;
-    wire [33:0] digit_term    = digit_carry ? ~digit_value : digit_value;
+    // the multiplicand, with the sign turned for a subtracted product. The
+    // digit is decoded a cycle ahead, so that the adder starts from
+    // registers, and the multiplier register holds only the bits still to
+    // come.
+    reg        digit_zero;
+    reg        digit_double;
+    reg        digit_carry;
+
+    wire [2:0] next_digit    = load ? {operand_b[1:0], 1'b0} : multiplier[2:0];
+    wire       next_negate   = load ? load_negate : negate;
+    wire       next_zero     = (next_digit == 3'b000) | (next_digit == 3'b111);
+    wire       next_double   = (next_digit == 3'b011) | (next_digit == 3'b100);
+    wire       next_carry    = (next_digit[2] ^ next_negate) & ~next_zero;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            digit_zero   <= 1'b1;
+            digit_double <= 1'b0;
+            digit_carry  <= 1'b0;
+        end else if (load | stepping) begin
+            digit_zero   <= next_zero;
+            digit_double <= next_double;
+            digit_carry  <= next_carry;
+        end
+    end
+
+    wire [33:0] digit_value = digit_zero   ? 34'd0 :
+                              digit_double ? {multiplicand[32:0], 1'b0} : multiplicand;
+    wire [33:0] digit_term  = digit_carry ? ~digit_value : digit_value;
 
     // ------------------------------------------------------------------
     // Accumulator
@@ -83,7 +104,6 @@ module tracker_arithmetic (
     wire [17:0] high_sum = {accumulator_high, 1'b1} + {term_high, carry_low};
     wire [33:0] shifted_twelve  = {{12{accumulator_high[16]}}, accumulator_high, accumulator_low[16:12]};
     wire [33:0] shifted_sixteen = {{16{accumulator_high[16]}}, accumulator_high, accumulator_low[16]};
-    wire        stepping = (steps_left != 4'd0);
 
     always @(posedge clk) begin
         if (reset | (load & load_clear)) begin
