@@ -161,9 +161,9 @@ module tap_lane #(
     // Complex product
     // ------------------------------------------------------------------
 
-    // Three real products instead of four (Gauss):
-    //   I = gi (c + s) - s (gi + gq),  Q = gi (c + s) + c (gq - gi).
-    // The sums are exact, so I and Q equal gi c - gq s and gi s + gq c.
+    // Three real products replace four. I is gi (c + s) - s (gi + gq) and
+    // Q is gi (c + s) + c (gq - gi), which equal gi c - gq s and gi s + gq c
+    // exactly, since no sum is rounded.
     reg signed [13:0] gain_operand;
     reg signed [14:0] gain_sum;
     reg signed [14:0] gain_difference;
