@@ -77,14 +77,10 @@ def quarter_wave_lines():
 def window_correction_lines():
     lines = banner("window_correction.vh", "Window correction Cw by fractional offset")
     for offset, (real, imag) in enumerate(window_correction()):
-        lines.append("%-8s: begin" % ("6'd%d" % offset))
-        lines.append("    correction_i = %s;" % signed_literal(real))
-        lines.append("    correction_q = %s;" % signed_literal(imag))
-        lines.append("end")
-    lines.append("%-8s: begin" % "default")
-    lines.append("    correction_i = 14'sd0;")
-    lines.append("    correction_q = 14'sd0;")
-    lines.append("end")
+        lines.append("%-8s: begin correction_i = %-10s correction_q = %-10s end" % (
+            "6'd%d" % offset, signed_literal(real) + ";", signed_literal(imag) + ";"))
+    lines.append("%-8s: begin correction_i = %-10s correction_q = %-10s end" % (
+        "default", "14'sd0;", "14'sd0;"))
     return lines
 
 
