@@ -77,10 +77,10 @@ module tap_tracker #(
 
     // Operation cycles: two serial products, then results
     localparam [4:0] PHASE_SECOND   = 5'd9;
-    localparam [4:0] PHASE_RESULT   = 5'd19;
-    localparam [4:0] PHASE_SUM      = 5'd20;
-    localparam [4:0] PHASE_WRITE    = 5'd21;
-    localparam [4:0] PHASE_ROTATION = 5'd21;
+    localparam [4:0] PHASE_RESULT   = 5'd20;
+    localparam [4:0] PHASE_SUM      = 5'd21;
+    localparam [4:0] PHASE_WRITE    = 5'd22;
+    localparam [4:0] PHASE_ROTATION = 5'd22;
 
     // Arithmetic operations, each two products and a result
     localparam [4:0] OP_PHASE0          = 5'd0;
@@ -312,6 +312,7 @@ module tap_tracker #(
     wire        operating      = (state == STATE_OPERATE);
     wire        second_pair    = (operation_phase == PHASE_SECOND);
     wire        issue          = operating & ((operation_phase == 5'd0) | second_pair);
+    wire        load           = operating & ((operation_phase == 5'd1) | (operation_phase == 5'd10));
     wire        result_cycle   = operating & (operation_phase == PHASE_RESULT);
     wire        sum_cycle      = operating & (operation_phase == PHASE_SUM);
     wire        write_cycle    = operating & (operation_phase == PHASE_WRITE);
@@ -419,15 +420,39 @@ module tap_tracker #(
         endcase
     end
 
+    // Operands are registered before the multiply starts, so that the
+    // operand selection and the multiplier's load have a cycle each.
+    reg  signed [16:0] factor_a;
+    reg  signed [15:0] factor_b;
+    reg                factor_negate;
+    reg                factor_clear;
+    reg                factor_scale;
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            factor_a      <= 17'sd0;
+            factor_b      <= 16'sd0;
+            factor_negate <= 1'b0;
+            factor_clear  <= 1'b0;
+            factor_scale  <= 1'b0;
+        end else if (issue) begin
+            factor_a      <= operand_a;
+            factor_b      <= operand_b;
+            factor_negate <= operand_negate;
+            factor_clear  <= issue_clear;
+            factor_scale  <= (operation == OP_REFERENCE_HIGH);
+        end
+    end
+
     tracker_arithmetic arithmetic (
         .clk           (tracker_clock),
         .reset         (reset),
-        .load          (issue),
-        .load_clear    (issue_clear),
-        .load_negate   (operand_negate),
-        .load_scale    (operation == OP_REFERENCE_HIGH),
-        .operand_a     (operand_a),
-        .operand_b     (operand_b),
+        .load          (load),
+        .load_clear    (factor_clear),
+        .load_negate   (factor_negate),
+        .load_scale    (factor_scale),
+        .operand_a     (factor_a),
+        .operand_b     (factor_b),
         .shift_twelve  (result_cycle & (operation == OP_REFERENCE_LOW)),
         .shift_sixteen (result_cycle & (operation == OP_SCORE_LOW1)),
         .accumulator   (accumulator)
