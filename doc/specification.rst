@@ -548,9 +548,10 @@ and some skew. The rules below follow from it.
 - Every port but ``coef_ready`` is registered at the boundary.
 - SRAM outputs go straight into a register, and SRAM inputs come from
   registers.
-- Every multiplier has two pipeline stages. The partial products on one
-  operand's bytes are formed in the first and added in the second, because
-  a whole 16 x 14 product takes about 1.05 ns at the slow corner.
+- Every multiplier has two pipeline stages. The partial products on slices
+  of one operand (bytes in the transform, five bits in the lanes) are formed
+  in the first and added in the second, because a whole 16 x 14 product
+  takes about 1.05 ns at the slow corner.
 - Architectural clock-gate enables come from a register. A fine gate's enable
   is held to about 680 ps, since the gate's setup (71 ps) and its early clock
   take the rest.
