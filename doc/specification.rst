@@ -91,9 +91,11 @@ for peaks and the tracker closes its loop filters and writes the inactive bank
 of ``tap_state``. At the next symbol start the banks are swapped and the lanes
 rebuild the channel from the new taps.
 
-LANES is the sizing parameter of the top level, 4 by default and 3 to 8 by
-design. Lane ``i`` serves tracker slot ``i``, so slots ``LANES`` to 7 are
-tracked but not rebuilt.
+LANES is the sizing parameter of the top level, from 3 to 8 by design. It is
+set to 3, the value nearest the planned 47,000 cells, since the first
+synthesis at 4 lanes gave about 100,000 cells (runs/ holds the counts). Lane
+``i`` serves tracker slot ``i``, so slots ``LANES`` to 7 are tracked but not
+rebuilt.
 
 3. Clocks, resets and modes
 ===========================

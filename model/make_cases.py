@@ -6,6 +6,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 
 import numpy as np
@@ -34,7 +35,9 @@ OPCODE_REG_RESET = 0x08
 OPCODE_START_ONLY = 0x09
 OPCODE_READ_FIRST = 0x0A
 
-LANES = 4
+# The lane count is the top level's parameter, read from its RTL
+LANES = int(re.search(r"parameter\s+LANES\s*=\s*(\d+)",
+                      open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "muscovite.v")).read()).group(1))
 DETECT_THRESHOLD = 0x00100000
 DOPPLER_OFFSET = 4
 
@@ -228,9 +231,12 @@ def partial():
     run.configure(0x0F0F)
     last = acquire(run)
 
-    # Two lanes of cluster 0
-    lanes = [lane for lane in run.tracked_lanes() if run.model.slot_cluster[lane] == 0]
-    require(len(lanes) >= 2, "partial: fewer than two cluster-0 taps in lanes")
+    # Two lanes of one cluster
+    for cluster in (0, 1):
+        lanes = [lane for lane in run.tracked_lanes() if run.model.slot_cluster[lane] == cluster]
+        if len(lanes) >= 2:
+            break
+    require(len(lanes) >= 2, "partial: no cluster with two taps in lanes")
     lane_enable = (1 << lanes[0]) | (1 << lanes[1])
     run.write(ADDRESS_LANE_EN, lane_enable)
     run.read(ADDRESS_LANE_EN)
@@ -385,7 +391,7 @@ def registers():
 
 
 def saturation():
-    channel = train_channel(scale=3.0, seed=8)
+    channel = train_channel(scale=4.0, seed=8)
     run = Run("saturation", channel)
     run.configure(0x0303)
 
