@@ -86,3 +86,62 @@ S5     The plan does not say whether disabled links    medium    only enabled li
        are sent, so the loader can wait for a link               order; ``dmrs_first`` restarts the counts; a
        that never comes                                          cut-short occasion is abandoned and flagged
 =====  ==============================================  ========  ==============================================  ==========================
+
+3. Review of the revised plan
+=============================
+
+The revised specification and interface were reviewed again by a reviewer
+who had no part in them and read only the requirements and the two documents.
+The failing cases below were worked out in numbers. Rows marked open are
+listed as weaknesses in the README and stay for the next architecture change.
+
+=====  ==============================================  ========  ==============================================  ==========================
+ID     Failing case                                    Severity  Fix or reason for none                          Cover
+=====  ==============================================  ========  ==============================================  ==========================
+T1     With DOPPLER0 = DOPPLER1 = 0 after reset,       high      partly: the host must seed the two clusters     every bench run seeds
+       both clusters score alike, every tap goes to              with the residual Dopplers that the TRP         them; open for a
+       cluster 0 and stays there                                 pre-compensation leaves (section 6.5); seeding  self-seeding block
+                                                                 from the measured phase step is not built
+T2     A tap half a bin off has window sidelobes at    high      open: no sidelobe rejection in the detector     none
+       -4 and +5 bins only 19.1 dB down, which pass
+       the threshold and fill all eight slots
+T3     With LANES below 8 the lanes follow slot        high      open: lanes are not assigned by tap strength    none
+       numbers, so a strong tap admitted to slot 4
+       is tracked but never rebuilt
+T4     Two slots converge on one tap when two TRPs'    high      open: no merge of slots within one bin          none
+       delays cross, and their lanes add it twice
+T5     The next occasion's ``dmrs_first`` arrives      high      fixed: the tracker holds the new start until    tracker unit bench;
+       while the previous occasion's links are in                the previous occasion has ended (section        ``workload``
+       flight, so they are added into the new one                6.5.1)
+T6     "Lane n >> 8" contradicts x[bitrev10(n)]        high      fixed: lane ``2 n[8] + n[9]``                   ``workload`` (bit-exact)
+T7     The 8-bit symbol count aliases gaps longer      medium    open: a gap of 256 symbols or more must be      none
+       than 255 symbols, about 11% of long gaps                  announced by the host, which rewrites
+                                                                 ``GAP_LIMIT`` or resets the core
+T8     A start taken in the cycle of the tracker's     medium    fixed: the tracker claims the bank a cycle      tracker unit bench
+       first bank write swaps in one new gain                    before its first write (section 6.5.1)
+T9     One-cycle events into a unit whose clock is     medium    fixed: the bank select and ``bank_ready`` are   ``idle``, ``core_reset``
+       stopped are lost, such as ``bank_swap``                   on the free-running clock, and every receiver
+                                                                 wakes its gate from the event
+T10    A core reset can clear the acknowledge and      medium    open: reset clears the held read data and the   ``core_reset`` (at
+       read data while the register domain samples               acknowledge; a read within about 3 ``clk_reg``  power-up only)
+       them                                                      cycles of a core reset can return zero
+T11    A register reset can clear the held address     medium    open: the holding registers are reset; the      ``reg_reset``
+       and data while the core captures them, and the            host must repeat an access that a register
+       host repeats the write                                    reset interrupted
+T12    A link enabled again restarts from a zero       medium    open: the zero gain is written as section 6.5   none
+       prediction, 25% of the gain at KG = 2                     states
+T13    A DMRS pattern whose every gap exceeds          medium    open: the supported patterns have gaps up to    ``restart``
+       ``GAP_LIMIT`` never leaves ``ACQUIRE``                    ``GAP_LIMIT``
+T14    A rank-2 layer on the odd comb is referred to   medium    fixed: every link is given on the even comb     interface requirement
+       subcarrier 3, 50 degrees wrong at 288 bins                (section 4.1)
+T15    FIFO depth not derived, and "without            low       fixed: 10 credits (8-entry FIFO, skid, output)  ``workload`` throughput
+       contention" undefined                                     cover the 10-cycle credit loop; the latency
+                                                                 counts from the ``coef_start`` cycle with no
+                                                                 start pending and the FIFO empty
+T16    ``LANE_GAIN`` of a lane that is not ``TRACK``   low       stated: the readback shows what the active      ``registers``
+       depends on which bank is active                           bank holds
+T17    The link mask comes from a register, not the    low       stated: the host changes ``LINK_EN`` only       ``registers``
+       stream, and a zero mask is undefined                      between occasions; a zero mask is not allowed
+T18    Wrong figures (0.95 dB, twiddle example,        low       fixed in sections 4.3, 5.1 and 6.6              none
+       "below 2^31")
+=====  ==============================================  ========  ==============================================  ==========================

@@ -412,7 +412,29 @@ The accumulators are wide enough never to wrap: ``A`` 32 bits unsigned,
 ``E`` 33 bits and ``D[c]`` 35 bits signed, each part of ``S`` 32 bits signed,
 and the cluster score of step 4 44 bits signed.
 
-6.5.1 Abandoned occasion
+The host seeds ``DOPPLER0`` and ``DOPPLER1`` with the residual Doppler that
+the TRP-based pre-compensation leaves for each TRP before the first occasion.
+With equal seeds both clusters score alike in step 4, and every tap goes to
+cluster 0.
+
+6.5.1 Overlapping occasions
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The loader can accept the next occasion's ``dmrs_first`` while the previous
+occasion's links are still in the transform. The tracker then holds the new
+occasion's start, with its symbol, link mask, loop gains and ``GAP_LIMIT``
+taken at the event, and applies it only after the previous occasion's end and
+its peak list. A newer start replaces a held one. Readouts that arrive while
+no occasion is open, or for a link outside the mask, are ignored.
+
+The tracker claims the inactive bank (clears ``bank_ready``) at least one
+cycle before its first bank write, so a start taken in the claiming cycle
+swaps the bank before any write lands. A ``DOPPLER0`` or ``DOPPLER1`` write
+during an occasion end sets the tracked value, and the rest of that end
+(cluster choice, bank Dopplers) uses the stepped values, as if the write had
+come just after the end.
+
+6.5.2 Abandoned occasion
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 A link that was only partly received is never transformed. Complete links of
