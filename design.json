@@ -69,7 +69,9 @@
       "+test=reg_reset",
       "+test=registers",
       "+test=saturation",
-      "+test=restart"
+      "+test=restart",
+      "+test=slots",
+      "+test=fading"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,6 +59,12 @@ class Channel:
             imag = np.clip(imag, -32768, 32767)
         return [list(zip(real[row].astype(int).tolist(), imag[row].astype(int).tolist())) for row in range(len(links))]
 
+    def with_tap_scaled(self, index, factor):
+        """The same channel with the gains of one tap multiplied by factor."""
+        taps = [Tap(tap.delay, tap.cluster, tap.gains * (factor if position == index else 1.0))
+                for position, tap in enumerate(self.taps)]
+        return Channel(taps, self.dopplers)
+
 
 def link_gains(amplitude, seed):
     """Equal magnitude on every link with a random phase per link."""
@@ -74,4 +80,23 @@ def train_channel(scale=1.0, seed=1, dopplers=(300.0, -250.0)):
         Tap(57.25, 1, link_gains(3500 * scale, seed + 2)),
         Tap(68.0, 1, link_gains(2600 * scale, seed + 3)),
     ]
+    return Channel(taps, dopplers)
+
+
+def ladder_channel(seed=11, dopplers=(300.0, -250.0)):
+    """Ten taps alternating between the clusters, off the bin by different fractions, in falling power."""
+    layout = [
+        (12.0, 0, 5200), (23.3, 1, 4700), (37.6, 0, 4300), (49.1, 1, 3900), (66.8, 0, 3500),
+        (81.4, 1, 3100), (97.2, 0, 2800), (118.7, 1, 2500), (140.5, 0, 2200), (163.9, 1, 1900),
+    ]
+    taps = [Tap(delay, cluster, link_gains(amplitude, seed + index))
+            for index, (delay, cluster, amplitude) in enumerate(layout)]
+    return Channel(taps, dopplers)
+
+
+def edge_channel(seed=21, dopplers=(300.0, -250.0)):
+    """Four taps, the strongest at zero delay, so that its sidelobes fill the last bins of the transform."""
+    layout = [(0.0, 0, 7000), (9.5, 1, 5000), (30.25, 0, 4000), (52.75, 1, 3200)]
+    taps = [Tap(delay, cluster, link_gains(amplitude, seed + index))
+            for index, (delay, cluster, amplitude) in enumerate(layout)]
     return Channel(taps, dopplers)

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import copy
 import math
 import os
 import re
@@ -14,11 +15,11 @@ import numpy as np
 if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model.channel import Channel, train_channel
+from model.channel import Channel, edge_channel, ladder_channel, train_channel
 from model.muscovite import (
     ADDRESS_DETECT, ADDRESS_DOPPLER0, ADDRESS_DOPPLER1, ADDRESS_DROP, ADDRESS_GAP_LIMIT, ADDRESS_ID,
     ADDRESS_LANE, ADDRESS_LANE_EN, ADDRESS_LINK_EN, ADDRESS_LOOP, ADDRESS_SLOT_DELAY, ADDRESS_SLOTS,
-    ADDRESS_STATUS, ESTIMATES, TRACK, Muscovite,
+    ACQUIRE, ADDRESS_STATUS, ESTIMATES, IDLE, LINKS, SLOTS, TRACK, Muscovite, find_peaks, pair_average, transform,
 )
 
 RULE = "// " + "-" * 70
@@ -57,14 +58,16 @@ def word(real, imag):
 class Run:
     """Drives the model and records the same events as testbench commands."""
 
-    def __init__(self, name, channel):
+    def __init__(self, name, channel, in_flight=None):
         self.name = name
         self.channel = channel
+        self.in_flight = in_flight
         self.model = Muscovite(lanes=LANES)
         self.program = []
         self.estimates = []
         self.expected = []
         self.symbols = []
+        self.gain_reads = {}
 
     def command(self, opcode, argument=0):
         self.program.append((opcode << 24) | (argument & 0xFFFFFF))
@@ -78,6 +81,8 @@ class Run:
         self.command(OPCODE_READ_FIRST if first else OPCODE_READ, address)
         value = self.model.read(address)
         self.program.extend([value & mask, mask])
+        if address >= ADDRESS_LANE and address & 0x8:
+            self.gain_reads.setdefault(address, set()).add((value >> 27) & 1)
         return value
 
     def configure(self, link_enable=0xFFFF):
@@ -99,7 +104,25 @@ class Run:
         self.model.occasion(symbol & 0xFF, estimates, count)
         if settle and count is None:
             self.sync()
-            self.wait(len(links) * LINK_CYCLES + END_CYCLES)
+            self.wait(self.settle_cycles(len(links)))
+
+    # After its last estimate is taken, an occasion has at most that link and
+    # the one before it in the transform, so runs that set in_flight to 2
+    # wait for two links and the occasion end instead of all of them.
+    def settle_cycles(self, links):
+        if self.in_flight is not None:
+            links = min(links, self.in_flight)
+        return links * LINK_CYCLES + END_CYCLES
+
+    def preview(self, symbol, estimates=None):
+        """The model after an occasion that is not sent, for thresholds taken from its result."""
+        mask = self.model.links_transform()
+        links = [link for link in range(8) if (mask >> link) & 1]
+        if estimates is None:
+            estimates = self.channel.estimates(symbol, links)
+        trial = copy.deepcopy(self.model)
+        trial.occasion(symbol & 0xFF, estimates)
+        return trial
 
     def symbol(self, symbol):
         coefficients = self.model.start(symbol & 0xFF)
@@ -402,11 +425,14 @@ def saturation():
     require(clamped > 0, "saturation: no coefficient saturates")
     run.sync()
 
-    # Full-scale tone that clamps in the butterflies
+    # Full-scale tone that clamps in the butterflies, on the second link
+    # negated so that its sums clamp at the negative end
     tone = np.exp(-2j * math.pi * 2 * np.arange(ESTIMATES) / 4096) * 32767 * math.sqrt(2)
-    row = list(zip(np.clip(np.round(tone.real), -32768, 32767).astype(int).tolist(),
-                   np.clip(np.round(tone.imag), -32768, 32767).astype(int).tolist()))
-    run.occasion(last + 14, estimates=[row, row])
+    rows = [list(zip(np.clip(np.round(sign * tone.real), -32768, 32767).astype(int).tolist(),
+                     np.clip(np.round(sign * tone.imag), -32768, 32767).astype(int).tolist()))
+            for sign in (1, -1)]
+    run.occasion(last + 14, estimates=rows)
+    require(run.model.trace["saturated"] == [True, True], "saturation: a tone link does not clamp")
     require(run.read(ADDRESS_STATUS) & 0x1, "saturation: transform_saturated not set")
     run.write(ADDRESS_STATUS, 0x1)
     run.read(ADDRESS_STATUS)
@@ -440,6 +466,202 @@ def restart():
     run.finish()
     return run
 
+# ----------------------------------------------------------------------
+# Close peak powers
+# ----------------------------------------------------------------------
+
+def occasion_profile(channel, symbol, links=range(LINKS)):
+    profile = np.zeros(1024, dtype=np.int64)
+    for row in channel.estimates(symbol, links):
+        bins, _ = transform(pair_average(row))
+        profile += (bins[:, 0] * bins[:, 0] + bins[:, 1] * bins[:, 1]) >> 3
+    return profile
+
+
+# The ladder's bins 38 and 49 arrive in that order and 49 is the larger, so
+# 38 moves down the list before 67 arrives. Taps 2 and 4 are scaled so that
+# bin 67 lies less than 512 below bin 38, whose bit 9 is 1, and the order of
+# the two rests on the low bits of a moved entry. Powers move in steps of a
+# few hundred with the scales, and these were found by a search around the
+# crossing of the two.
+MOVED_TAP, MOVED_BIN, MOVED_SCALE = 2, 38, 1.00002
+FOLLOWING_TAP, FOLLOWING_BIN, FOLLOWING_SCALE = 4, 67, 1.0805866
+
+
+def close_ladder(symbol=0):
+    channel = ladder_channel().with_tap_scaled(MOVED_TAP, MOVED_SCALE).with_tap_scaled(FOLLOWING_TAP, FOLLOWING_SCALE)
+    profile = occasion_profile(channel, symbol)
+    moved_power = int(profile[MOVED_BIN])
+    following_power = int(profile[FOLLOWING_BIN])
+    require(moved_power & 0x200 and moved_power - 512 < following_power <= moved_power,
+            "slots: bin %d at %d is not less than 512 below bin %d at %d" % (
+                FOLLOWING_BIN, following_power, MOVED_BIN, moved_power))
+    return channel
+
+
+def require_gain_signs(run, lanes, links):
+    for lane in lanes:
+        for link in links:
+            signs = run.gain_reads.get(ADDRESS_LANE + 16 * lane + 8 + link, set())
+            require(signs == {0, 1}, "%s: LANE_GAIN of lane %d link %d not read with both signs of I" % (run.name, lane, link))
+
+
+# ----------------------------------------------------------------------
+# Eight slots
+# ----------------------------------------------------------------------
+
+def slots():
+    run = Run("slots", close_ladder(), in_flight=2)
+    run.configure(0x01FF)
+    run.write(ADDRESS_LOOP, 0x00080302)
+
+    # Ten candidate peaks, eight listed
+    run.occasion(0)
+    listed = [peak_bin for peak_bin, _ in run.model.peak_list]
+    require(len(listed) == 8 and listed.index(MOVED_BIN) + 1 == listed.index(FOLLOWING_BIN),
+            "slots: peak list %s" % listed)
+    run.read(ADDRESS_SLOTS)
+
+    # Every slot in use, in list order
+    run.occasion(14)
+    run.slot_readback()
+    require(IDLE not in run.model.slot_state, "slots: not all eight slots admitted")
+    run.occasion(28)
+    run.slot_readback()
+
+    # Tracking with an odd delay step, a different rebuilt link each symbol
+    carried = [False] * LANES
+    for index, symbol in enumerate((42, 56, 70, 84)):
+        run.occasion(symbol)
+        run.slot_readback()
+        run.write(ADDRESS_LINK_EN, 0x00FF | (0x100 << ((3 * index + 1) % 8)))
+        require(nonzero(run.symbol(symbol + 5)), "slots: symbol %d is zero" % (symbol + 5))
+        run.sync()
+        run.lane_readback()
+        bank = run.model.banks[run.model.active]
+        for lane in range(LANES):
+            carried[lane] |= bool(bank.valid[lane] and bank.delay[lane] & 3)
+    require(all(carried), "slots: a lane never rebuilt a delay with a carry into its low phase bits")
+
+    # Slot 4's level equal to DROP_THRESHOLD is kept, the weaker slots go
+    trial = run.preview(98)
+    run.write(ADDRESS_DROP, trial.trace["level"][4])
+    run.read(ADDRESS_DROP)
+    run.occasion(98)
+    run.slot_readback()
+    require(run.model.slot_state[4] == TRACK and run.model.slot_state[5:] == [IDLE] * 3,
+            "slots: drop at slot 4's level left states %s" % run.model.slot_state)
+
+    # The weaker taps come back as new slots
+    run.write(ADDRESS_DROP, 0x400)
+    run.occasion(112)
+    run.slot_readback()
+    require(run.model.slot_state[5:] == [ACQUIRE] * 3, "slots: dropped slots not admitted again")
+    run.symbol(117)
+    run.sync()
+    run.lane_readback()
+    require_gain_signs(run, range(LANES), range(8))
+    run.finish()
+    return run
+
+
+# ----------------------------------------------------------------------
+# Fading tap, idle lane and core resets in the occasion end
+# ----------------------------------------------------------------------
+
+EDGE_THRESHOLD = 0x00040000
+
+
+def fading():
+    channel = edge_channel()
+    run = Run("fading", channel, in_flight=2)
+    run.configure(0x2121)
+    run.write(ADDRESS_DETECT, EDGE_THRESHOLD)
+
+    # Sidelobes of the zero-delay tap above the threshold in the last bins
+    symbol = 0
+    run.occasion(symbol)
+    require(run.model.trace["profile"][1023] >= EDGE_THRESHOLD, "fading: bin 1023 below the threshold")
+    run.read(ADDRESS_SLOTS)
+    for _ in range(2):
+        symbol += 14
+        run.occasion(symbol)
+        run.slot_readback()
+    require(run.tracked_lanes(), "fading: no TRACK lane")
+    run.symbol(symbol + 5)
+    run.sync()
+    run.lane_readback()
+
+    # Bank 1 takes the occasion in which slot 1's tap fades
+    while run.model.active != 0:
+        symbol += 14
+        run.occasion(symbol)
+        run.symbol(symbol + 5)
+    tap = min(range(len(channel.taps)), key=lambda index: abs(channel.taps[index].delay * 64 - run.model.slot_delay[1]))
+    faded = channel.with_tap_scaled(tap, 0.03)
+    symbol += 14
+    trial = run.preview(symbol, faded.estimates(symbol, (0, 5)))
+    levels = trial.trace["level"]
+    others = min(levels[slot] for slot in range(SLOTS) if slot != 1 and run.model.slot_state[slot] != IDLE)
+    require(levels[1] < others, "fading: faded slot not the weakest")
+    run.write(ADDRESS_DROP, (levels[1] + others) // 2)
+    run.occasion(symbol, estimates=faded.estimates(symbol, (0, 5)))
+    require(run.model.slot_state[1] == IDLE and run.model.slot_state[0] != IDLE, "fading: slot 1 not dropped alone")
+    run.symbol(symbol + 5)
+    run.sync()
+    run.lane_readback((1,))
+    held = run.model.banks[1].gains[1][5]
+    require(held != (0, 0), "fading: lane 1 link 5 holds no gain")
+
+    # Occasions without link 5 leave the idle lane's gain in place
+    run.write(ADDRESS_DROP, 0x400)
+    run.write(ADDRESS_LINK_EN, 0x2101)
+    for _ in range(2):
+        symbol += 14
+        run.occasion(symbol, estimates=faded.estimates(symbol, (0,)))
+        run.symbol(symbol + 5)
+    require(run.model.active == 1 and run.model.slot_state[1] == IDLE and run.model.banks[1].gains[1][5] == held,
+            "fading: lane 1 link 5 of bank 1 not held")
+    run.sync()
+    run.lane_readback()
+    run.slot_readback()
+
+    # Core reset while the first link is processed
+    run.write(ADDRESS_LINK_EN, 0x2121)
+    symbol += 14
+    run.occasion(symbol, settle=False)
+    run.sync()
+    run.wait(4500)
+    run.core_reset()
+    run.read(ADDRESS_ID, first=True)
+    run.read(ADDRESS_SLOTS)
+    run.lane_readback(range(LANES), (0, 5))
+
+    # Core reset while the last link is processed
+    run.configure(0x2121)
+    run.write(ADDRESS_DETECT, EDGE_THRESHOLD)
+    symbol += 14
+    run.occasion(symbol)
+    symbol += 14
+    run.occasion(symbol, settle=False)
+    run.sync()
+    run.wait(10500)
+    run.core_reset()
+    run.read(ADDRESS_ID, first=True)
+    run.read(ADDRESS_STATUS)
+    run.read(ADDRESS_SLOTS)
+
+    # Traffic from the reset state
+    run.configure(0x2121)
+    run.write(ADDRESS_DETECT, EDGE_THRESHOLD)
+    last = acquire(run, symbol + 14)
+    require(nonzero(run.symbol(last + 5)), "fading: final symbol is zero")
+    run.sync()
+    run.lane_readback()
+    run.slot_readback()
+    run.finish()
+    return run
+
 
 RUNS = {
     "workload": workload,
@@ -451,6 +673,8 @@ RUNS = {
     "registers": registers,
     "saturation": saturation,
     "restart": restart,
+    "slots": slots,
+    "fading": fading,
 }
 
 
