@@ -561,6 +561,19 @@ def slots():
     run.sync()
     run.lane_readback()
     require_gain_signs(run, range(LANES), range(8))
+
+    # A silent link with DROP_THRESHOLD 0 makes every sum zero, so no slot
+    # is dropped and no delay or Doppler moves
+    run.write(ADDRESS_DROP, 0)
+    run.write(ADDRESS_LINK_EN, 0x0101)
+    delays = list(run.model.slot_delay)
+    run.occasion(126, estimates=[[(0, 0)] * ESTIMATES])
+    run.slot_readback()
+    require(IDLE not in run.model.slot_state and run.model.slot_delay == delays,
+            "slots: the silent occasion moved a slot")
+    require(nonzero(run.symbol(131)), "slots: symbol after the silent occasion is zero")
+    run.sync()
+    run.lane_readback()
     run.finish()
     return run
 
