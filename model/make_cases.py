@@ -529,7 +529,7 @@ def slots():
     run.occasion(28)
     run.slot_readback()
 
-    # Tracking with an odd delay step, a different rebuilt link each symbol
+    # Odd delay step, rebuilt link rotated
     carried = [False] * LANES
     for index, symbol in enumerate((42, 56, 70, 84)):
         run.occasion(symbol)
@@ -543,7 +543,8 @@ def slots():
             carried[lane] |= bool(bank.valid[lane] and bank.delay[lane] & 3)
     require(all(carried), "slots: a lane never rebuilt a delay with a carry into its low phase bits")
 
-    # Slot 4's level equal to DROP_THRESHOLD is kept, the weaker slots go
+    # A level equal to DROP_THRESHOLD is kept, so slot 4 stays and slots 5
+    # to 7, which are weaker, are dropped.
     trial = run.preview(98)
     run.write(ADDRESS_DROP, trial.trace["level"][4])
     run.read(ADDRESS_DROP)
@@ -552,7 +553,7 @@ def slots():
     require(run.model.slot_state[4] == TRACK and run.model.slot_state[5:] == [IDLE] * 3,
             "slots: drop at slot 4's level left states %s" % run.model.slot_state)
 
-    # The weaker taps come back as new slots
+    # Weaker taps admitted again
     run.write(ADDRESS_DROP, 0x400)
     run.occasion(112)
     run.slot_readback()
@@ -591,7 +592,8 @@ def fading():
     run.configure(0x2121)
     run.write(ADDRESS_DETECT, EDGE_THRESHOLD)
 
-    # Sidelobes of the zero-delay tap above the threshold in the last bins
+    # The zero-delay tap's sidelobes keep the last profile word large, and
+    # the first link of the next occasion must overwrite it, not add to it.
     symbol = 0
     run.occasion(symbol)
     require(run.model.trace["profile"][1023] >= EDGE_THRESHOLD, "fading: bin 1023 below the threshold")
@@ -626,7 +628,8 @@ def fading():
     held = run.model.banks[1].gains[1][5]
     require(held != (0, 0), "fading: lane 1 link 5 holds no gain")
 
-    # Occasions without link 5 leave the idle lane's gain in place
+    # An idle lane's gains are not zeroed for links outside the occasion, so
+    # bank 1 keeps lane 1's link-5 gain over occasions without link 5.
     run.write(ADDRESS_DROP, 0x400)
     run.write(ADDRESS_LINK_EN, 0x2101)
     for _ in range(2):
@@ -639,7 +642,9 @@ def fading():
     run.lane_readback()
     run.slot_readback()
 
-    # Core reset while the first link is processed
+    # Core reset during the first link. The waits here were measured on the
+    # RTL to place the resets in the tracker's work on the first link and in
+    # the occasion end.
     run.write(ADDRESS_LINK_EN, 0x2121)
     symbol += 14
     run.occasion(symbol, settle=False)
@@ -650,7 +655,7 @@ def fading():
     run.read(ADDRESS_SLOTS)
     run.lane_readback(range(LANES), (0, 5))
 
-    # Core reset while the last link is processed
+    # Core reset in the occasion end
     run.configure(0x2121)
     run.write(ADDRESS_DETECT, EDGE_THRESHOLD)
     symbol += 14
@@ -658,7 +663,7 @@ def fading():
     symbol += 14
     run.occasion(symbol, settle=False)
     run.sync()
-    run.wait(10500)
+    run.wait(6700)
     run.core_reset()
     run.read(ADDRESS_ID, first=True)
     run.read(ADDRESS_STATUS)
