@@ -33,7 +33,8 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS_ARGS   = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
               FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
-              $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
+              $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)') \
+              $(if $(VERILOG_INCLUDE_DIRS),VERILOG_INCLUDE_DIRS='$(VERILOG_INCLUDE_DIRS)')
 ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 # ----------------------------------------------------------------------
@@ -45,7 +46,8 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 hash_of     = $(shell (echo '$(ORFS_ARGS)' $(1); cat $(2)) | sha256sum | cut -c1-16)
 
 RTL_FILES  := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-SYNTH_IN   := design.json $(RTL_FILES) $(wildcard rtl/*.vh) flow/config.mk flow/synth.mk flow/synth.tcl \
+RTL_DIRS   := $(if $(VERILOG_INCLUDE_DIRS),$(VERILOG_INCLUDE_DIRS),rtl)
+SYNTH_IN   := design.json $(RTL_FILES) $(wildcard $(addsuffix /*.vh,$(RTL_DIRS))) flow/config.mk flow/synth.mk flow/synth.tcl \
               constraints/muscovite_func.sdc
 FLOOR_IN   := flow/floorplan.mk flow/floorplan.tcl flow/scan_replace.tcl flow/macro_place.tcl \
               flow/pin_place.tcl flow/pdn.tcl

@@ -102,14 +102,17 @@ set_output_delay {*}$core_outside -min 0   $scan_outputs
 
 # Both reset pins are asynchronous, and each reaches only the first
 # stage of its two-stage synchronizer. The delay of 0 only starts
-# the path, the bound keeps the synchronizer next to its pin, and hold
-# does not apply to an asynchronous pin.
+# the path, and the bound keeps the synchronizer next to its pin.
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+# rst_core_n to its first synchronizer stage
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_core_n]
+# No hold check on the asynchronous pin
 set_false_path -hold -from [get_ports rst_core_n]
 
 set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
+# rst_reg_n to its first synchronizer stage
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_reg_n]
+# No hold check on the asynchronous pin
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # ----------------------------------------------------------------------
@@ -120,9 +123,14 @@ set_false_path -hold -from [get_ports rst_reg_n]
 # handshake passes a synchronized request and acknowledge, and the held
 # address, data and readback are sampled only after the synchronizer has
 # settled. Each direction is bounded to one clk_core period so that the
-# held words settle well ahead of the two synchronizer stages, and hold
-# is not checked between unrelated clocks.
+# held words settle well ahead of the two synchronizer stages.
+
+# Request, address and write data into the core domain
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# No hold check between unrelated clocks
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+
+# Acknowledge and read data back to the register domain
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# No hold check between unrelated clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

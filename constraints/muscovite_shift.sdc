@@ -94,12 +94,15 @@ set_output_delay {*}$register_outside -min 0    $register_outputs
 
 # The reset pins stay asynchronous in shift, and each reaches only the
 # first stage of its two-stage synchronizer. The delay of 0 only starts
-# the path, the bound keeps the synchronizer next to its pin, and hold
-# does not apply to an asynchronous pin.
+# the path, and the bound keeps the synchronizer next to its pin.
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+# rst_core_n to its first synchronizer stage
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_core_n]
+# No hold check on the asynchronous pin
 set_false_path -hold -from [get_ports rst_core_n]
 
 set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
+# rst_reg_n to its first synchronizer stage
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_reg_n]
+# No hold check on the asynchronous pin
 set_false_path -hold -from [get_ports rst_reg_n]

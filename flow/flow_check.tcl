@@ -24,15 +24,21 @@ proc fail {message} {
 # Constraints
 # ----------------------------------------------------------------------
 
-# A lookup that matches nothing stops the reading with an error
+# Each pattern of a lookup must match something, or the reading stops
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $command checked_$command
     proc $command {args} [string map [list COMMAND $command] {
-        set found [checked_COMMAND {*}$args]
-        if {![llength $found]} {
-            error "COMMAND $args matches nothing"
+        set patterns [lindex $args end]
+        set options  [lrange $args 0 end-1]
+        if {[string match -* $patterns] || [llength $args] == 0} {
+            return [checked_COMMAND {*}$args]
         }
-        return $found
+        foreach pattern $patterns {
+            if {![llength [checked_COMMAND -quiet {*}$options $pattern]]} {
+                error "COMMAND $pattern matches nothing"
+            }
+        }
+        return [checked_COMMAND {*}$args]
     }]
 }
 
