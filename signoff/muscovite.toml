@@ -6,7 +6,7 @@ include = "signoff/muscovite.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/muscovite/base/1_synth.v"
+synth = "build/flow/results/asap7/muscovite/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/muscovite/base/6_final.odb"
 gds   = "build/flow/results/asap7/muscovite/base/6_final.gds"
 
@@ -21,6 +21,65 @@ sdc  = ["constraints/muscovite_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/muscovite_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Ports the specification leaves to the implementation
+# ----------------------------------------------------------------------
+
+# Scan ports in function mode take the DMRS budget, so that a shift
+# launched from the core clock could run at speed
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name   = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+# The tester's budget in shift, a fifth of the 10 ns period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "static"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "both resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_port.request", "reg_bank.acknowledge"]
+modes  = ["func"]
+reason = "four-phase request and acknowledge of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_port.request_write", "reg_port.request_address", "reg_port.request_data", "reg_bank.acknowledge_data"]
+modes  = ["func"]
+reason = "held by the sender while its request or acknowledge is high, and captured on the synchronized edge of that handshake"
 
 # ----------------------------------------------------------------------
 # Memories
