@@ -11,6 +11,7 @@ SHELL       := /bin/bash
 
 .PHONY: test
 test:
+	tests/ci.sh
 
 # ----------------------------------------------------------------------
 # Flow settings
@@ -84,9 +85,10 @@ $(WORK_HOME)/views/%_fast.lib: $(MEMORY_LIBS)/%.lib
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan global place
 synth:     $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOOR_HASH)
+global:    $(STAMPS)/global.$(GLOBAL_HASH)
 place:     $(STAMPS)/checks.$(CHECK_HASH)
 
 $(STAMPS)/synth.$(SYNTH_HASH): | $(FAST_VIEWS)
