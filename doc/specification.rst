@@ -584,8 +584,72 @@ and some skew. The rules below follow from it.
 11. Floorplan, power grid and scan
 ==================================
 
-The floorplan, power grid, clock tree and scan plan are derived from the
-first synthesis and given in this section once the outline is fixed.
+11.1 Outline
+------------
+
+The outline is a rectangle of 1.6:1 with the long side south. Its starting
+utilization is 54%, counted as synthesized cell area plus macro area over
+core area, and the floorplan script computes the core from the synthesized
+netlist by that formula. The first full synthesis (four lanes) gave
+12,581.5 um2 of cells and 5,617.9 um2 of macros, so the core is about
+232.0 x 145.3 um (33,706 um2) inside a die of 236.4 x 149.6 um. The
+outline is recomputed from the synthesis at RTL freeze and then fixed.
+
+11.2 Macros and regions
+-----------------------
+
+The SRAM pins lie on one long edge on M4, and each macro is placed so that
+its pins face its logic. Macros are found by master and hierarchy, snapped to
+a grid of 0.432 x 2.16 um that puts their pins on tracks, and given halos of
+4 um on the long edges and 2 um on the ends. Slivers under 5 um between a
+macro and the core edge are blocked.
+
+=====================  ===========================  ============  ==========================
+Item                   Place                        Orientation   Reason
+=====================  ===========================  ============  ==========================
+transform buffer 0     south-west corner            mirrored      pins east, into channel
+transform buffer 1     27.3 um east of buffer 0     unrotated     pins west, into channel
+loader, butterfly,     channel between the buffers                next to the DMRS pins
+transform control
+power profile SRAM     north edge, centre           unrotated     pins west, to the readout
+tap history SRAMs      north-east, stacked          unrotated     pins west, to the tracker
+lanes, adder tree,     south-east                                 next to the coefficient
+output FIFO                                                       pins
+register port, reset   west edge                                  next to their pins
+synchronizers
+=====================  ===========================  ============  ==========================
+
+The DMRS pins sit in the transform channel at a pitch of 0.48 um and the
+coefficient pins east of buffer 1 at 0.96 um, both on the south edge in the
+order of the interface document (section 2). The register port, clocks,
+resets and ``scan_en`` are on the west edge, and the scan chain pins on the
+north edge.
+
+11.3 Power grid and layers
+--------------------------
+
+Signals and clocks use M1 to M7, and M8 and M9 are left to the top. The
+grid has M1 and M2 rails, M5 and M6 straps, and M7 straps 0.544 um wide on a
+10.8 um pitch, which are the block's supply pins. The M6 to M7 vias use a cut
+pitch of 0.078 um to keep the via spacing rule. The SRAMs are joined on M4
+and M5. Static drop is at most 3% on each rail with 2 mW for each SRAM, fed
+only where the top's M8 straps are assumed to cross the M7 pins.
+
+11.4 Clocks and scan
+--------------------
+
+The architectural gate of each unit sits near the root of the ``clk_core``
+tree, and the port registers of both streams hang on one balanced branch
+near the mean arrival. SRAM clock pins are joined to the register tree after
+it is built. Synthesis adds fine gates on register enables of at least four
+flops, with the enable taken outside the synchronous reset so that the
+reset still reaches every register.
+
+Scan is full. Every flop is replaced by a scan flop after the floorplan, and
+16 chains balanced to within one flop are stitched by location after global
+placement and shifted at 100 MHz. The ``clk_reg`` flops form the head of one
+chain, followed by a lockup latch, and no chain ends on the first stage of a
+synchronizer.
 
 12. Unit connections
 ====================
