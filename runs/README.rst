@@ -1,0 +1,27 @@
+..
+   ----------------------------------------------------------------------
+   README.rst    Table of implementation runs
+   ----------------------------------------------------------------------
+
+####################
+Implementation runs
+####################
+
+Every run that decided something is listed below, failed ones too, with a
+record of its own. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+derates and 30 ps of setup uncertainty. Before the clock tree the clocks are
+ideal and the parasitics are placement estimates. Runs use 8 threads.
+
+=====  =====================  ==========  ============  ========  ========  ========  ========  =====  ===========  ===========================
+Run    RTL                    LANES       Stage         WNS ps    TNS ps    Hold ps   Overflow  DRC    Cells        Decision
+=====  =====================  ==========  ============  ========  ========  ========  ========  =====  ===========  ===========================
+r01    ``64adb92``            4           synthesis     n/a       n/a       n/a       n/a       n/a    133,886      no fine gate was inserted
+r02    ``a52c8ad``            4           synthesis     n/a       n/a       n/a       n/a       n/a    104,479      fine gates inserted; LANES
+                                                                                                                    set to 3
+r03    ``a52c8ad``            4           placement     -43.9     n/a       n/a       n/a       n/a    106,341      setup repair before
+                                                                                                                    legalization
+r04    ``a52c8ad``            4           placement     +12.1     0         n/a       n/a       n/a    106,341      placement meets the target
+=====  =====================  ==========  ============  ========  ========  ========  ========  =====  ===========  ===========================
+
+The records are ``r01_first_synthesis.rst``, ``r03_placement.rst`` and later
+ones.
