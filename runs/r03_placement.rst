@@ -52,3 +52,11 @@ SLVT share of area       n/a            23.0%
 
 Hold, clock skew and the clock-gate enables under a real tree were not
 timed at placement. The RTL of these runs had four lanes.
+
+The placement picture (``doc/figures/placement_r04.png``) shows that the
+placer does not keep the planned regions. The transform sits in its channel
+and near the DMRS pins, and the output FIFO near the coefficient pins, but the
+tap state went to the north-west and the lane registers spread between it
+and the profile SRAM, while the tracker took the east and south-east. No
+region or guide holds the lanes to the south-east. Timing met without one, so
+the regions were left to a later run.
