@@ -93,7 +93,8 @@ rebuild the channel from the new taps.
 
 LANES is the sizing parameter of the top level, from 3 to 8 by design. It is
 set to 3, the value nearest the planned 47,000 cells, since the first
-synthesis at 4 lanes gave about 100,000 cells (runs/ holds the counts). Lane
+synthesis at 4 lanes gave about 104,000 cells and 3 lanes give 76,285
+(runs/ holds the counts). Lane
 ``i`` serves tracker slot ``i``, so slots ``LANES`` to 7 are tracked but not
 rebuilt.
 
@@ -591,9 +592,10 @@ The outline is a rectangle of 1.6:1 with the long side south. Its starting
 utilization is 54%, counted as synthesized cell area plus macro area over
 core area, and the floorplan script computes the core from the synthesized
 netlist by that formula. The first full synthesis (four lanes) gave
-12,581.5 um2 of cells and 5,617.9 um2 of macros, so the core is about
-232.0 x 145.3 um (33,706 um2) inside a die of 236.4 x 149.6 um. The
-outline is recomputed from the synthesis at RTL freeze and then fixed.
+12,581.5 um2 of cells and 5,617.9 um2 of macros, for a core of 232.0 x
+145.3 um. The synthesis of the RTL with three lanes gives 76,285 cells of
+9,625.5 um2, so the core is 212.49 x 132.84 um (28,227 um2) inside a die of
+216.81 x 137.16 um. This outline is fixed at RTL freeze.
 
 11.2 Macros and regions
 -----------------------

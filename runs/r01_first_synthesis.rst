@@ -50,8 +50,10 @@ SLVT share of cells                  n/a          31%
 
 The plan expected about 47,000 cells at four lanes, and the specification
 asks for the lane count (3 to 8) that comes nearest that figure. Each lane is
-about 7,600 cells, so three lanes give about 97,000, still about twice the
-plan. LANES was set to 3 (commit ``8f645fe``). The excess comes mainly from
+about 7,600 cells, so three lanes would give about 97,000, still about
+twice the plan. LANES was set to 3 (commit ``8f645fe``). With that and the
+area work in the units since (products on operand slices, the profile's
+squares from byte products), the synthesis of run r05 gave 76,285 cells. The excess comes mainly from
 the multipliers, which are split on operand slices to meet 750 ps a stage,
 from the six copies of the sine table, and from the tracker's per-slot
 capture registers. The locked planned size of 94,000 cells, with 1.5 times
