@@ -10,7 +10,7 @@ mkdir -p build/ci
 logs=build/ci
 
 # Steps that run side by side with the flow
-signoff run signoff/muscovite.toml --only lock,design,bench,mutants --out build/signoff_ci \
+signoff run signoff/muscovite.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci \
     > $logs/function.log 2>&1 &
 function_job=$!
 
