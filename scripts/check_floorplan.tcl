@@ -322,6 +322,45 @@ proc chain_next {net} {
     return $found
 }
 
+# The clock pin is traced back through gates, buffers and inverters to a port
+proc clock_port {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [clock_port [[$inst findITerm CLK] getNet]]
+        }
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    return [clock_port [$input getNet]]
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# The cell that drives a chain net, looking back past buffers
+proc chain_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            return [chain_driver [[$inst findITerm A] getNet]]
+        }
+        return $inst
+    }
+    return ""
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
@@ -341,10 +380,12 @@ if {!$stitched} {
     set lengths {}
     set problems {}
     set covered 0
+    set chain_flops [dict create]
     for {set chain 0} {$chain < 16} {incr chain} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set length 0
         set end ""
+        dict set chain_flops $chain {}
         while {$net ne "NULL" && $length <= $scan_flops} {
             set next [chain_next $net]
             if {[llength $next] != 1} {
@@ -357,6 +398,7 @@ if {!$stitched} {
                 break
             }
             incr length
+            dict lappend chain_flops $chain $item
             set net [[$item findITerm QN] getNet]
         }
         if {$end ne "scan_out\[$chain\]"} {
@@ -370,6 +412,69 @@ if {!$stitched} {
     if {$covered != $scan_flops} { lappend problems "$covered of $scan_flops scan flops on a chain" }
     verdict "scan chains" [expr {![llength $problems]}] \
         [expr {[llength $problems] ? [join $problems "; "] : "16 chains of [lsort -integer -unique $lengths] flops"}]
+
+    # Register-clock flops at the head of chain 0, then one lockup latch
+    # that is transparent while clk_reg is low
+    set reg_count 0
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]] && [clock_port [[$inst findITerm CLK] getNet]] eq "clk_reg"} {
+            incr reg_count
+        }
+    }
+    set head_problems {}
+    set chain_zero [dict get $chain_flops 0]
+    set index 0
+    foreach inst $chain_zero {
+        set clock [clock_port [[$inst findITerm CLK] getNet]]
+        set expected [expr {$index < $reg_count ? "clk_reg" : "clk_core"}]
+        if {$clock ne $expected} {
+            lappend head_problems "position $index on $clock"
+            break
+        }
+        incr index
+    }
+    if {$reg_count && [llength $chain_zero] > $reg_count} {
+        set handover [[[lindex $chain_zero [expr {$reg_count - 1}]] findITerm QN] getNet]
+        set latches {}
+        foreach iterm [$handover getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match DLL* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend latches [$iterm getInst]
+            }
+        }
+        set driver [chain_driver [[[lindex $chain_zero $reg_count] findITerm SI] getNet]]
+        if {[llength $latches] != 1} {
+            lappend head_problems "[llength $latches] low-transparent latches after the last clk_reg flop"
+        } elseif {$driver ne [lindex $latches 0]} {
+            lappend head_problems "first clk_core flop not fed by the lockup latch"
+        } elseif {[clock_port [[[lindex $latches 0] findITerm CLK] getNet]] ne "clk_reg"} {
+            lappend head_problems "lockup latch not clocked by clk_reg"
+        }
+    }
+    verdict "scan clock order" [expr {![llength $head_problems]}] \
+        [expr {[llength $head_problems] ? [join $head_problems "; "] : "chain 0 starts with $reg_count clk_reg flops and a lockup latch"}]
+
+    # A synchronizer's first stage feeds its own second stage and never
+    # ends a chain
+    set sync_problems {}
+    set first_stages 0
+    dict for {chain flops} $chain_flops {
+        set last [lindex $flops end]
+        if {$last ne "" && [regexp {_sync\.stage1\$} [$last getName]]} {
+            lappend sync_problems "chain $chain ends on [$last getName]"
+        }
+        for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+            set name [[lindex $flops $index] getName]
+            if {![regexp {^(.*_sync\.)stage1\$} $name -> prefix]} continue
+            incr first_stages
+            set follower [[lindex $flops [expr {$index + 1}]] getName]
+            if {![regexp {^(.*_sync\.)stage2\$} $follower -> follower_prefix] || $follower_prefix ne $prefix} {
+                lappend sync_problems "$name followed by $follower"
+            }
+        }
+    }
+    verdict "scan synchronizers" [expr {![llength $sync_problems] && $first_stages > 0}] \
+        [expr {[llength $sync_problems] ? [join [lrange $sync_problems 0 3] "; "] : "$first_stages first stages, each followed by its second"}]
 }
 
 # ----------------------------------------------------------------------
