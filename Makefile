@@ -24,6 +24,7 @@ RESULTS    := $(WORK_HOME)/results/asap7/muscovite/$(VARIANT)
 REPORTS    := $(WORK_HOME)/reports/asap7/muscovite/$(VARIANT)
 LOGS       := $(WORK_HOME)/logs/asap7/muscovite/$(VARIANT)
 STAMPS     := $(WORK_HOME)/stamps/$(VARIANT)
+VIEWS      := $(CURDIR)/build/views
 
 # Runs repeat exactly only at a fixed thread count
 NUM_CORES  := 8
@@ -37,6 +38,10 @@ ORFS_ARGS   = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
               $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)') \
               $(if $(VERILOG_INCLUDE_DIRS),VERILOG_INCLUDE_DIRS='$(VERILOG_INCLUDE_DIRS)')
 ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
+
+# From the clock tree on, the configuration adds the later stages' settings
+ROUTE_CONFIG := $(CURDIR)/flow/config_route.mk
+ORFS_LATE    = $(ORFS) DESIGN_CONFIG=$(ROUTE_CONFIG)
 
 # ----------------------------------------------------------------------
 # Stage stamps
@@ -53,20 +58,56 @@ SYNTH_IN   := design.json $(RTL_FILES) $(wildcard $(addsuffix /*.vh,$(RTL_DIRS))
 FLOOR_IN   := flow/floorplan.mk flow/floorplan.tcl flow/scan_replace.tcl flow/macro_place.tcl \
               flow/pin_place.tcl flow/pdn.tcl
 GLOBAL_IN  := flow/place.mk flow/place_connect.tcl
+SCAN_IN    := flow/scan_stitch.tcl
 PLACE_IN   := flow/place_repair.tcl
 CHECK_IN   := flow/flow_check.tcl scripts/check_floorplan.tcl constraints/muscovite_shift.sdc
+CTS_IN     := flow/config_route.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+GRT_IN     := flow/route.mk
+ROUTE_IN   := flow/route.mk
+ECO_IN     := flow/eco.tcl
+FINAL_IN   := flow/config_route.mk
+VIEWS_IN   := flow/views.tcl flow/layout_picture.py
 
 SYNTH_HASH  := $(call hash_of,,$(SYNTH_IN))
 FLOOR_HASH  := $(call hash_of,$(SYNTH_HASH),$(FLOOR_IN))
 GLOBAL_HASH := $(call hash_of,$(FLOOR_HASH),$(GLOBAL_IN))
-PLACE_HASH  := $(call hash_of,$(GLOBAL_HASH),$(PLACE_IN))
+SCAN_HASH   := $(call hash_of,$(GLOBAL_HASH),$(SCAN_IN))
+PLACE_HASH  := $(call hash_of,$(SCAN_HASH),$(PLACE_IN))
 CHECK_HASH  := $(call hash_of,$(PLACE_HASH),$(CHECK_IN))
+CTS_HASH    := $(call hash_of,$(PLACE_HASH),$(CTS_IN))
+GRT_HASH    := $(call hash_of,$(CTS_HASH),$(GRT_IN))
+ROUTE_HASH  := $(call hash_of,$(GRT_HASH),$(ROUTE_IN))
+ECO_HASH    := $(call hash_of,$(ROUTE_HASH),$(ECO_IN))
+FINAL_HASH  := $(call hash_of,$(ECO_HASH),$(FINAL_IN))
+VIEWS_HASH  := $(call hash_of,$(FINAL_HASH),$(VIEWS_IN))
+
+# A stage voids its own stamps and those of the stages after it
+LATER_synth     := floorplan global scan place checks cts grt route eco final views
+LATER_floorplan := global scan place checks cts grt route eco final views
+LATER_global    := scan place checks cts grt route eco final views
+LATER_scan      := place checks cts grt route eco final views
+LATER_place     := checks cts grt route eco final views
+LATER_checks    :=
+LATER_cts       := grt route eco final views
+LATER_grt       := route eco final views
+LATER_route     := eco final views
+LATER_eco       := final views
+LATER_final     := views
+LATER_views     :=
+void_from       = rm -f $(foreach stage,$(1) $(LATER_$(1)),$(STAMPS)/$(stage).*)
 
 # A stamp without its result does not count
 $(if $(wildcard $(RESULTS)/1_synth.odb),,$(shell rm -f $(STAMPS)/synth.*))
 $(if $(wildcard $(RESULTS)/2_floorplan.odb),,$(shell rm -f $(STAMPS)/floorplan.*))
-$(if $(wildcard $(RESULTS)/3_3_place_gp.odb),,$(shell rm -f $(STAMPS)/global.*))
+$(if $(wildcard $(RESULTS)/3_3_place_gp_unstitched.odb),,$(shell rm -f $(STAMPS)/global.*))
+$(if $(wildcard $(RESULTS)/3_3_place_gp.odb),,$(shell rm -f $(STAMPS)/scan.*))
 $(if $(wildcard $(RESULTS)/3_place.odb),,$(shell rm -f $(STAMPS)/place.* $(STAMPS)/checks.*))
+$(if $(wildcard $(RESULTS)/4_cts.odb),,$(shell rm -f $(STAMPS)/cts.*))
+$(if $(wildcard $(RESULTS)/5_1_grt.odb),,$(shell rm -f $(STAMPS)/grt.*))
+$(if $(wildcard $(RESULTS)/5_3_fillcell.odb),,$(shell rm -f $(STAMPS)/route.*))
+$(if $(wildcard $(RESULTS)/5_route.odb),,$(shell rm -f $(STAMPS)/eco.*))
+$(if $(wildcard $(RESULTS)/6_final.gds),,$(shell rm -f $(STAMPS)/final.*))
+$(if $(wildcard $(VIEWS)/muscovite.lef),,$(shell rm -f $(STAMPS)/views.*))
 
 # ----------------------------------------------------------------------
 # Memory views
@@ -85,11 +126,18 @@ $(WORK_HOME)/views/%_fast.lib: $(MEMORY_LIBS)/%.lib
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan global place
+.PHONY: synth floorplan global scan place cts grt route eco final views
 synth:     $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOOR_HASH)
 global:    $(STAMPS)/global.$(GLOBAL_HASH)
+scan:      $(STAMPS)/scan.$(SCAN_HASH)
 place:     $(STAMPS)/checks.$(CHECK_HASH)
+cts:       $(STAMPS)/cts.$(CTS_HASH)
+grt:       $(STAMPS)/grt.$(GRT_HASH)
+route:     $(STAMPS)/route.$(ROUTE_HASH)
+eco:       $(STAMPS)/eco.$(ECO_HASH)
+final:     $(STAMPS)/final.$(FINAL_HASH)
+views:     $(STAMPS)/views.$(VIEWS_HASH)
 
 $(STAMPS)/synth.$(SYNTH_HASH): | $(FAST_VIEWS)
 	mkdir -p $(STAMPS)
@@ -98,27 +146,96 @@ $(STAMPS)/synth.$(SYNTH_HASH): | $(FAST_VIEWS)
 	@echo "$(SYNTH_IN)" > $@
 
 $(STAMPS)/floorplan.$(FLOOR_HASH): $(STAMPS)/synth.$(SYNTH_HASH) | $(FAST_VIEWS)
-	rm -f $(STAMPS)/floorplan.* $(STAMPS)/global.* $(STAMPS)/place.* $(STAMPS)/checks.*
+	$(call void_from,floorplan)
 	$(ORFS) do-floorplan
 	@echo "$(FLOOR_IN)" > $@
 
-# The flow check stops the stage as soon as global placement is done
+# The flow check stops the stage as soon as global placement is done. The
+# open-chain database is kept for the scan stage to start from.
 $(STAMPS)/global.$(GLOBAL_HASH): $(STAMPS)/floorplan.$(FLOOR_HASH) | $(FAST_VIEWS)
-	rm -f $(STAMPS)/global.* $(STAMPS)/place.* $(STAMPS)/checks.*
+	$(call void_from,global)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(MAKE) --no-print-directory flow-check
+	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_3_place_gp_unstitched.odb
 	@echo "$(GLOBAL_IN)" > $@
 
-$(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/global.$(GLOBAL_HASH) | $(FAST_VIEWS)
-	rm -f $(STAMPS)/place.* $(STAMPS)/checks.*
+# Chains stitched on the global placement, written over 3_3_place_gp.odb
+# for the stock resizing step, with the chain order beside it
+$(STAMPS)/scan.$(SCAN_HASH): $(STAMPS)/global.$(GLOBAL_HASH) | $(FAST_VIEWS)
+	$(call void_from,scan)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_3_scan_stitch
+	@echo "$(SCAN_IN)" > $@
+
+$(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/scan.$(SCAN_HASH) | $(FAST_VIEWS)
+	$(call void_from,place)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@echo "$(PLACE_IN)" > $@
 
 $(STAMPS)/checks.$(CHECK_HASH): $(STAMPS)/place.$(PLACE_HASH) | $(FAST_VIEWS)
-	rm -f $(STAMPS)/checks.*
+	$(call void_from,checks)
 	$(MAKE) --no-print-directory flow-check
 	$(MAKE) --no-print-directory check-floorplan
 	@echo "$(CHECK_IN)" > $@
+
+$(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH) | $(STAMPS)/checks.$(CHECK_HASH) $(FAST_VIEWS)
+	$(call void_from,cts)
+	$(ORFS_LATE) do-4_1_cts do-4_cts
+	@echo "$(CTS_IN)" > $@
+
+# Global routing is judged on its own before the detailed router starts
+$(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH) | $(FAST_VIEWS)
+	$(call void_from,grt)
+	$(ORFS_LATE) do-5_1_grt
+	@echo "$(GRT_IN)" > $@
+
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH) | $(FAST_VIEWS)
+	$(call void_from,route)
+	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	@echo "$(ROUTE_IN)" > $@
+
+# The ECO round reads the filled, routed database and writes 5_route.odb
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH) | $(FAST_VIEWS)
+	$(call void_from,eco)
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@echo "$(ECO_IN)" > $@
+
+$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH) | $(FAST_VIEWS)
+	$(call void_from,final)
+	$(ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@echo "$(FINAL_IN)" > $@
+
+# Each corner's timing view comes from a session with only that corner
+# loaded, and from constraints without the input driver, which the level
+# above gives again
+$(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/final.$(FINAL_HASH) | $(FAST_VIEWS)
+	$(call void_from,views)
+	mkdir -p $(VIEWS)
+	cp constraints/muscovite_func.sdc $(VIEWS)/muscovite.sdc
+	grep -v set_driving_cell constraints/muscovite_func.sdc > $(VIEWS)/muscovite_model.sdc
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/muscovite_model.sdc \
+	        $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/muscovite.gds
+	cp $(RESULTS)/scan_chains.txt $(VIEWS)/muscovite_scan_chains.txt
+	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	    -rd picture=$(CURDIR)/build/muscovite_layout.png -r flow/layout_picture.py
+	@echo "$(VIEWS_IN)" > $@
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The project's own checks run after sign-off, whatever its verdict, and
+# either failing fails the target
+SIGNOFF_CHECKS ?=
+
+.PHONY: signoff
+signoff: views
+	status=0; \
+	signoff run -j $(NUM_CORES) signoff/muscovite.toml --out build/signoff/muscovite || status=1; \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Checks
