@@ -81,7 +81,9 @@ check-power:
 	    --threads $(CHECK_THREADS) --work $(CHECKS)/power $(if $(POWER_SPEF),--spef $(POWER_SPEF))
 
 # The full-load activity is the one that check-power leaves for the same
-# database. A strap pitch of 20 um on M8 is assumed for the level above.
+# database. The level above is assumed to run M8 straps of each rail every
+# 20 um. At the M7 strap width that takes under 3% of M8 a rail, and no
+# point of an M7 strap lies more than 10 um from a feed.
 IR_DB       ?= $(POWER_DB)
 IR_SDC      ?= $(basename $(IR_DB)).sdc
 IR_SAIF     ?= $(CHECKS)/power/workload.saif

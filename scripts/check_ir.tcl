@@ -39,8 +39,8 @@ source $::env(IR_RC)
 estimate_parasitics -placement
 read_saif -scope $::env(IR_SCOPE) $::env(IR_SAIF)
 
-# The SRAM view has no power of its own worth using, so each macro is
-# given the figure of the specification's limits
+# The SRAM view carries no usable power, so each macro is given the
+# budget of IR_MACRO_MW instead
 set block [ord::get_db_block]
 set macros 0
 foreach inst [$block getInsts] {
