@@ -96,5 +96,5 @@ check-ir:
 	    IR_M8_PITCH=$(IR_M8_PITCH) IR_SUPPLY=0.7 IR_MACRO_MW=2.0 \
 	    $(OPENROAD_RUN) scripts/check_ir.tcl > $(CHECKS)/ir/ir.log 2>&1; \
 	status=$$?; \
-	grep -E '^(VDD|VSS|database|FIGURE|PASS|FAIL|check_ir|Error)' $(CHECKS)/ir/ir.log; \
+	grep -E '^(VDD|VSS|activity|database|FIGURE|PASS|FAIL|check_ir|Error)' $(CHECKS)/ir/ir.log; \
 	exit $$status

@@ -39,6 +39,20 @@ source $::env(IR_RC)
 estimate_parasitics -placement
 read_saif -scope $::env(IR_SCOPE) $::env(IR_SAIF)
 
+# Activity from another database would leave most pins to be guessed
+with_output_to_variable annotation {
+    report_activity_annotation
+}
+if {![regexp -line {^\s*saif\s+(\d+)\s*$} $annotation -> annotated] ||
+    ![regexp -line {^\s*unannotated\s+(\d+)\s*$} $annotation -> unannotated]} {
+    fail "no annotation counts after reading $::env(IR_SAIF)"
+}
+set annotated_pct [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
+puts [format "activity on %.1f%% of the pins" $annotated_pct]
+if {$annotated_pct < 95.0} {
+    fail "$::env(IR_SAIF) covers only [format %.1f $annotated_pct]% of the pins of $::env(IR_DB)"
+}
+
 # The SRAM view carries no usable power, so each macro is given the
 # budget of IR_MACRO_MW instead
 set block [ord::get_db_block]
