@@ -92,9 +92,10 @@ of ``tap_state``. At the next symbol start the banks are swapped and the lanes
 rebuild the channel from the new taps.
 
 LANES is the sizing parameter of the top level, from 3 to 8 by design. It is
-set to 3, the value nearest the planned 47,000 cells, since the first
-synthesis at 4 lanes gave about 104,000 cells and 3 lanes give 76,285
-(runs/ holds the counts). Lane
+set to 4. Three lanes came nearest the planned 47,000 cells (76,285 against
+about 84,000 at four), but then one cluster uses two of three lanes, and its
+standard-cell power was 47.1% of full load against the 45% limit. Four
+lanes gave 38.6% (runs/ holds the counts and the power record). Lane
 ``i`` serves tracker slot ``i``, so slots ``LANES`` to 7 are tracked but not
 rebuilt.
 
@@ -593,9 +594,8 @@ utilization is 54%, counted as synthesized cell area plus macro area over
 core area, and the floorplan script computes the core from the synthesized
 netlist by that formula. The first full synthesis (four lanes) gave
 12,581.5 um2 of cells and 5,617.9 um2 of macros, for a core of 232.0 x
-145.3 um. The synthesis of the RTL with three lanes gives 76,285 cells of
-9,625.5 um2, so the core is 212.49 x 132.84 um (28,227 um2) inside a die of
-216.81 x 137.16 um. This outline is fixed at RTL freeze.
+145.3 um, and the three-lane trial 9,625.5 um2 for 212.49 x 132.84 um. The
+outline of the frozen RTL is given in the README and fixed at RTL freeze.
 
 11.2 Macros and regions
 -----------------------

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module muscovite #(
-    parameter LANES = 3
+    parameter LANES = 4
 ) (
     input  wire        dmrs_valid,
     output wire        dmrs_ready,
