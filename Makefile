@@ -269,3 +269,9 @@ place-report: place
 .PHONY: signoff-early
 signoff-early: place
 	signoff run -j $(NUM_CORES) signoff/muscovite.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
+
+# ----------------------------------------------------------------------
+# Project checks beside sign-off
+# ----------------------------------------------------------------------
+
+include flow/checks.mk
