@@ -96,6 +96,12 @@ set_input_delay  {*}$core_outside -min 0   $scan_inputs
 set_output_delay {*}$core_outside -max 400 $scan_outputs
 set_output_delay {*}$core_outside -min 0   $scan_outputs
 
+# Chain 0 starts on the clk_reg flops, so its scan input is timed against
+# clk_reg. Against clk_core the port delay and the reference latency would
+# fill the whole bound of the crossing to clk_reg.
+set_input_delay  {*}$register_outside -max 400 [get_ports {scan_in[0]}]
+set_input_delay  {*}$register_outside -min 0   [get_ports {scan_in[0]}]
+
 # ----------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------
