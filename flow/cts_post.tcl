@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# cts_post.tcl    SRAM clocks, port branches and repair on the built tree
+# cts_post.tcl    SRAM clocks, port registers and repair on the built tree
 # ----------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -82,10 +82,16 @@ dict for {name net_name} $::sram_clocks {
 # constraints are read again once the tree exists
 set ::clock_tree_built 1
 read_sdc $::env(MUSCOVITE_SDC)
+
+# scan_en is free in the function constraints so that the scan inputs of
+# the flops are timed, but sign-off holds it constant in both modes. Its
+# own fan-out to 10,000 scan enables and the root clock gates is left out
+# of setup repair here, and keeps its hold check.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
-# Port branches at the mean arrival
+# Port registers at the mean arrival
 # ----------------------------------------------------------------------
 
 # Clock arrival at each clk_core scan flop at the slow corner, as the
@@ -102,53 +108,139 @@ proc clock_arrivals {} {
     foreach path_end [find_timing_paths -path_delay max -corner slow -from $clocks -group_path_count 1000000 \
                           -endpoint_path_count 1 -slack_max 1e30] {
         if {![$path_end is_check] || [get_name [$path_end target_clk]] ne "clk_core"} continue
-        set inst [$block findInst [get_full_name [get_cells -of_objects [$path_end pin]]]]
-        if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+        set inst [sta::sta_to_db_inst [[$path_end pin] instance]]
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
         dict set arrivals [$inst getName] [sta::time_sta_ui [$path_end target_clk_delay]]
     }
     return $arrivals
 }
 
-# Mean arrival of the registers below a port branch
-proc branch_arrival {branch arrivals} {
-    set sum   0.0
-    set count 0
-    foreach leaf [tree_leaves [[[[ord::get_db_block] findInst $branch] findITerm Y] getNet]] {
-        foreach iterm [$leaf getITerms] {
-            set name [[$iterm getInst] getName]
-            if {[$iterm isInputSignal] && [dict exists $arrivals $name]} {
-                set sum [expr {$sum + [dict get $arrivals $name]}]
-                incr count
+# The net at the top of a register's tree: a clock gate's output or the port
+proc tree_root {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
             }
         }
     }
-    return [expr {$count ? $sum / $count : ""}]
 }
 
-# An early branch gets delay buffers ahead of its own buffer, one at a
-# time, until it reaches the mean of the clk_core registers
-set arrivals [clock_arrivals]
-for {set round 0} {$round < 6} {incr round} {
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-    set padded 0
-    foreach branch $::port_branches {
-        set arrival [branch_arrival $branch $arrivals]
-        if {$arrival eq ""} continue
-        utl::info FLW 951 [format "Round %d: %s at %.1f ps, register mean %.1f ps" $round $branch $arrival $mean]
-        if {$mean - $arrival > 12.0} {
-            set input [[$block findInst $branch] findITerm A]
-            set box   [[$block findInst $branch] getBBox]
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [[$input getNet] getName]] \
-                -load_pins [sta::find_pin "$branch/A"] \
-                -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-                -buffer_name ${branch}_delay_$round -net_name ${branch}_delayed_$round
-            incr padded
+proc average {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Arrivals of the registers under each tree root
+proc domain_arrivals {arrivals} {
+    set block   [ord::get_db_block]
+    set domains [dict create]
+    dict for {name arrival} $arrivals {
+        set root [tree_root [[[$block findInst $name] findITerm CLK] getNet]]
+        dict lappend domains [$root getName] $arrival
+    }
+    return $domains
+}
+
+# The clock gate that drives a tree root, if any
+proc root_gate {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
         }
     }
-    if {!$padded} break
+    return ""
+}
+
+# The tree builder leaves gated branches up to 150 ps ahead of the free
+# registers. A gate whose registers arrive early gets delay buffers ahead
+# of its clock pin, so that its branch and its enable check move later
+# together. A gate under another early gate takes only the difference.
+set arrivals [clock_arrivals]
+for {set round 0} {$round < 3} {incr round} {
+    set domains [domain_arrivals $arrivals]
+    set target  [expr {[average [dict get $domains clk_core]] + 10.0}]
+    set early   [dict create]
+    dict for {root values} $domains {
+        set gate [root_gate [$block findNet $root]]
+        if {$gate ne "" && $target - [average $values] > 15.0} {
+            dict set early [$gate getName] [expr {$target - [average $values]}]
+        }
+    }
+    set inserted 0
+    dict for {name gap} $early {
+        set gate   [$block findInst $name]
+        set parent [root_gate [tree_root [[$gate findITerm CLK] getNet]]]
+        if {$parent ne "" && [dict exists $early [$parent getName]]} {
+            set gap [expr {$gap - [dict get $early [$parent getName]]}]
+        }
+        lassign [$gate getLocation] x y
+        for {set count 0} {$count < min(12, int($gap / 12.0))} {incr count} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta::find_pin "$name/CLK"] \
+                -location [list [microns $x] [microns $y]] -buffer_name clock_delay
+            incr inserted
+        }
+    }
+    utl::info FLW 952 [format "Round %d: %d early gates, %d delay buffers, target %.1f ps" \
+        $round [dict size $early] $inserted $target]
+    if {!$inserted} break
     estimate_parasitics -placement
     set arrivals [clock_arrivals]
 }
+set values [dict values $arrivals]
+utl::info FLW 953 [format "Register arrivals %.1f to %.1f ps, mean %.1f ps" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [average $values]]
+
+# Each register at a stream port that is more than 15 ps from the mean
+# moves to the leaf of its own tree, within 40 um, whose registers arrive
+# nearest the mean
+set mean     [average [dict values $arrivals]]
+set reach    [ord::microns_to_dbu 40.0]
+set moved    0
+set worst    0.0
+foreach name $::port_registers {
+    if {![dict exists $arrivals $name]} continue
+    set offset [expr {[dict get $arrivals $name] - $mean}]
+    if {abs($offset) <= 15.0} continue
+    set inst  [$block findInst $name]
+    set clock [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    set best     ""
+    set best_gap [expr {abs($offset)}]
+    foreach leaf [tree_leaves [tree_root [$clock getNet]]] {
+        set location [driver_point $leaf]
+        if {$location eq "" || abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) > $reach} continue
+        set sum   0.0
+        set count 0
+        foreach iterm [$leaf getITerms] {
+            set sink [[$iterm getInst] getName]
+            if {[$iterm isInputSignal] && [dict exists $arrivals $sink]} {
+                set sum [expr {$sum + [dict get $arrivals $sink]}]
+                incr count
+            }
+        }
+        if {$count && abs($sum / $count - $mean) < $best_gap} {
+            set best     $leaf
+            set best_gap [expr {abs($sum / $count - $mean)}]
+        }
+    }
+    if {$best ne ""} {
+        $clock disconnect
+        $clock connect $best
+        incr moved
+    }
+    set worst [expr {max($worst, abs($offset))}]
+}
+utl::info FLW 951 [format "%d of %d port registers moved to leaves nearer the mean of %.1f ps, the worst having been %.1f ps off" \
+    $moved [llength $::port_registers] $mean $worst]
 
 # ----------------------------------------------------------------------
 # Repair and legalization

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# cts_pre.tcl    Root gates, port branches and SRAM clocks before the tree
+# cts_pre.tcl    Root gates, port registers and SRAM clocks before the tree
 # ----------------------------------------------------------------------
 
 # Clock wires are estimated on M5, where the tree is routed, instead of
@@ -41,12 +41,12 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 
 # ----------------------------------------------------------------------
-# Port branches
+# Port registers
 # ----------------------------------------------------------------------
 
-# The registers at the stream ports get a branch of their own for each
-# clock net that feeds them. The tree then reaches each group as one
-# sink, and the group's arrival can be moved to the mean after the tree.
+# The registers at the stream ports are listed here and moved to the
+# tree's mean arrival once the tree is built. A buffer of their own ahead
+# of the tree would make the tree builder skip the whole net.
 proc is_flop {inst} {
     return [string match SDF* [[$inst getMaster] getName]]
 }
@@ -90,39 +90,15 @@ proc port_registers {net direction} {
     return $found
 }
 
-set port_flops [dict create]
+set ::port_registers {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {![regexp {^(dmrs|coef)_} $name] || [$bterm getNet] eq "NULL"} continue
     set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
-    dict for {flop_name inst} [port_registers [$bterm getNet] $direction] {
-        set clock_net [[$inst findITerm CLK] getNet]
-        dict set port_flops [$clock_net getName] $flop_name $inst
-    }
+    lappend ::port_registers {*}[dict keys [port_registers [$bterm getNet] $direction]]
 }
-
-set ::port_branches {}
-set branch 0
-dict for {clock_net flops} $port_flops {
-    if {[dict size $flops] < 2} continue
-    set pins {}
-    set x 0.0
-    set y 0.0
-    dict for {name inst} $flops {
-        lappend pins [sta::find_pin "$name/CLK"]
-        set box [$inst getBBox]
-        set x [expr {$x + [microns [$box xMin]]}]
-        set y [expr {$y + [microns [$box yMin]]}]
-    }
-    set count [dict size $flops]
-    set x [expr {$x / $count}]
-    set y [expr {$y / $count}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-        -buffer_name port_branch_$branch -net_name port_clock_$branch
-    lappend ::port_branches port_branch_$branch
-    utl::info FLW 941 [format "Port branch %d: %d registers on %s, at %.1f %.1f" $branch $count $clock_net $x $y]
-    incr branch
-}
+set ::port_registers [lsort -unique $::port_registers]
+utl::info FLW 941 "[llength $::port_registers] registers at the stream ports"
 
 # ----------------------------------------------------------------------
 # SRAM clocks
