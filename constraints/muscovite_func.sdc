@@ -81,14 +81,18 @@ set_output_delay {*}$register_outside -max 2000 $register_outputs
 set_output_delay {*}$register_outside -min 0    $register_outputs
 
 # ----------------------------------------------------------------------
-# Scan ports (clk_core)
+# Scan ports
 # ----------------------------------------------------------------------
 
 # scan_en is left free, not held low, so that the shift paths through the
 # scan inputs of the flops are timed and repaired with the function paths.
 # The DMRS budget is assumed for it and for the chain ports, which lets a
 # launch-off-shift capture run at speed.
-set scan_inputs  [get_ports {scan_en scan_in[*]}]
+set chain_inputs {}
+for {set chain 1} {$chain < 16} {incr chain} {
+    lappend chain_inputs "scan_in\[$chain\]"
+}
+set scan_inputs  [get_ports [concat scan_en $chain_inputs]]
 set scan_outputs [get_ports {scan_out[*]}]
 
 set_input_delay  {*}$core_outside -max 400 $scan_inputs
@@ -98,7 +102,8 @@ set_output_delay {*}$core_outside -min 0   $scan_outputs
 
 # Chain 0 starts on the clk_reg flops, so its scan input is timed against
 # clk_reg. Against clk_core the port delay and the reference latency would
-# fill the whole bound of the crossing to clk_reg.
+# fill the whole bound of the crossing to clk_reg. The port is therefore
+# left out of the clk_core inputs above.
 set_input_delay  {*}$register_outside -max 400 [get_ports {scan_in[0]}]
 set_input_delay  {*}$register_outside -min 0   [get_ports {scan_in[0]}]
 
