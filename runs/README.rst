@@ -21,7 +21,11 @@ r02    ``a52c8ad``            4           synthesis     n/a       n/a       n/a 
 r03    ``a52c8ad``            4           placement     -43.9     n/a       n/a       n/a       n/a    106,341      setup repair before
                                                                                                                     legalization
 r04    ``a52c8ad``            4           placement     +12.1     0         n/a       n/a       n/a    106,341      placement meets the target
+r05    ``8e2509f``            3           placement     n/a       n/a       n/a       n/a       n/a    74,002       partial power 47.09%, so
+                                                                                                                    LANES back to 4
+r06    ``e3cba92``            4           placement     -1.8      -16.3     n/a       n/a       n/a    84,639       the design of record
 =====  =====================  ==========  ============  ========  ========  ========  ========  =====  ===========  ===========================
 
-The records are ``r01_first_synthesis.rst``, ``r03_placement.rst`` and later
-ones.
+The records are ``r01_first_synthesis.rst`` (r01, r02),
+``r03_placement.rst`` (r03, r04), ``r05_three_lanes.rst`` and
+``r06_four_lane_placement.rst``. Cells after placement leave out taps.
