@@ -18,9 +18,9 @@ Run    RTL                    LANES       Stage         WNS ps    TNS ps    Hold
 r01    ``64adb92``            4           synthesis     n/a       n/a       n/a       n/a       n/a    133,886      no fine gate was inserted
 r02    ``a52c8ad``            4           synthesis     n/a       n/a       n/a       n/a       n/a    104,479      fine gates inserted; LANES
                                                                                                                     set to 3
-r03    ``a52c8ad``            4           placement     -43.9     n/a       n/a       n/a       n/a    106,341      setup repair before
+r03    ``a52c8ad``            4           placement     -43.9     n/a       n/a       n/a       n/a    102,351      setup repair before
                                                                                                                     legalization
-r04    ``a52c8ad``            4           placement     +12.1     0         n/a       n/a       n/a    106,341      placement meets the target
+r04    ``a52c8ad``            4           placement     +12.1     0         n/a       n/a       n/a    102,351      placement meets the target
 r05    ``8e2509f``            3           placement     n/a       n/a       n/a       n/a       n/a    74,002       partial power 47.09%, so
                                                                                                                     LANES back to 4
 r06    ``e3cba92``            4           placement     -1.8      -16.3     n/a       n/a       n/a    84,639       the design of record
