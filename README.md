@@ -37,7 +37,7 @@ estimate.
 | Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | WNS -1.8 ps, TNS -16.3 ps after placement | r06, `flow/place_report.tcl` |
 | Hold at FF | >= 0 | not measured: no clock tree on r06 | open |
 | Register clock | 250 MHz | met after placement | r06 |
-| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained; early sign-off passes | `signoff run --early`, r04 |
+| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained; early sign-off passes | `signoff run --early` on the CI placement |
 | Throughput | 26,208 cycles a full symbol | 26,208 | bench `workload` |
 | Start latency | <= 16 cycles | 13 | bench `workload` |
 | Bit-exact against the model | every coefficient | 11 of 11 bench runs pass | `signoff run --only bench` |
@@ -45,9 +45,9 @@ estimate.
 | Outline | 1.6:1 at 54% | 221.29 x 138.24 um core, 54.00% | r06 floorplan report |
 | Clock gating | >= 90% of flops | 98.79% | `make check-gating`, r06 netlist |
 | SLVT share | <= 28% of cells | 17.65% | `make check-vt`, r06 |
-| Idle power | <= 15% of full | 5.62% | `make check-power`, r04 |
-| Partial power | <= 45% of full | 38.60% | `make check-power`, r04 |
-| Static IR drop | <= 3% per rail | VDD 0.42%, VSS 0.37% | `make check-ir`, r04 |
+| Idle power | <= 15% of full | 5.87% (0.708 of 12.061 mW) | `make check-power`, r06 |
+| Partial power | <= 45% of full | 41.52% | `make check-power`, r06 |
+| Static IR drop | <= 3% per rail | VDD 0.442%, VSS 0.449%, fed at M8 crossings on a 20 um pitch | `make check-ir`, r06 |
 | Scan | 16 balanced chains | 16 chains of 710 and 711 flops | floorplan check, r06 |
 | Pins and layers | streams south, register west, M1 to M7 | pass | floorplan check, r06 |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% | `signoff run --only mutants` |
