@@ -37,20 +37,20 @@ database's synthesis is one SDC commit older than the checkout.
    FIGURE ir_drop_vdd_pct 0.442
    FIGURE ir_drop_vss_pct 0.449
 
-=============================  =============  =============  =============
-Figure                         r04            r05            r06
-=============================  =============  =============  =============
-LANES                          4              3              4
-cells at synthesis             104,479        76,285         87,013
-cells after placement          102,351        74,002         84,639
-WNS after placement            +12.1 ps       n/a            -1.8 ps
-SLVT share of cells            27.84%         17.06%         17.65%
-flops behind a gate            98.75%         98.66%         98.79%
-idle power (of full)           5.62%          6.71%          5.87%
-partial power (of full)        38.60%         47.09%         41.52%
-full-load standard-cell power  14.884 mW      10.482 mW      12.061 mW
-IR drop VDD / VSS              0.42% / 0.37%  0.485% / 0.452%  0.442% / 0.449%
-=============================  =============  =============  =============
+===============================  =================  =================  =================
+Figure                           r04                r05                r06
+===============================  =================  =================  =================
+LANES                            4                  3                  4
+cells at synthesis               104,479            76,285             87,013
+cells after placement            102,351            74,002             84,639
+WNS after placement              +12.1 ps           n/a                -1.8 ps
+SLVT share of cells              27.84%             17.06%             17.65%
+flops behind a gate              98.75%             98.66%             98.79%
+idle power (of full)             5.62%              6.71%              5.87%
+partial power (of full)          38.60%             47.09%             41.52%
+full-load standard-cell power    14.884 mW          10.482 mW          12.061 mW
+IR drop VDD / VSS                0.42% / 0.37%      0.485% / 0.452%    0.442% / 0.449%
+===============================  =================  =================  =================
 
 The failing endpoints of r06 are the ``SE`` pins of scan flops in the tap
 state and the lanes. ``scan_en`` has the DMRS budget of 400 ps in function
