@@ -22,7 +22,7 @@ R1     Core reset while the tracker, lane and output   high      every clock-gat
        gates are closed: gate-enable registers clear             synchronized reset, and the internal reset
        to 0 and the gated registers never see the                lasts 4 cycles past the synchronizer
        reset, so the next symbol uses old taps
-R2     ``coef_ready`` registered: ready high to edge   high      ``coef_ready`` is the one unregistered port and ``backpressure``; port
+R2     ``coef_ready`` registered: ready high to edge   high      ``coef_ready``, the one unregistered port,      ``backpressure``; port
        10, low 11 to 20, high from 21 loses C10 and              drives the output register, the skid register   budget in sign-off timing
        repeats C11                                               and the FIFO pop
 R3     Register reset during a core-side read: the     medium    acknowledge synchronizer resets to busy, and    ``reg_reset``

@@ -132,16 +132,16 @@ Port budgets count from the mean clock arrival at the block's registers. The
 neighbour's share of the cycle is the same in both directions of a stream, so
 each return signal carries its stream's budget.
 
-=======================  ==========  ===============  ===============  ==========
-Group                    Clock       Input delay      Output delay     Edge
-=======================  ==========  ===============  ===============  ==========
-DMRS input               clk_core    400 ps           400 ps           south
-Coefficient output       clk_core    450 ps           450 ps           south
-Register port            clk_reg     2.0 ns           2.0 ns           west
-Clocks and resets                                                      west
-``scan_en``                                                            west
-``scan_in``, ``scan_out``                                              north
-=======================  ==========  ===============  ===============  ==========
+==========================  ==========  ===============  ===============  ==========
+Group                       Clock       Input delay      Output delay     Edge
+==========================  ==========  ===============  ===============  ==========
+DMRS input                  clk_core    400 ps           400 ps           south
+Coefficient output          clk_core    450 ps           450 ps           south
+Register port               clk_reg     2.0 ns           2.0 ns           west
+Clocks and resets                                                         west
+``scan_en``                                                               west
+``scan_in``, ``scan_out``                                                 north
+==========================  ==========  ===============  ===============  ==========
 
 Each port is driven by a BUFx2 cell and loaded with 10 fF.
 

@@ -3,9 +3,9 @@
    specification.rst    Muscovite-CE block specification
    ----------------------------------------------------------------------
 
-##############################
+################################
 Muscovite-CE block specification
-##############################
+################################
 
 1. Design
 =========
@@ -33,21 +33,21 @@ and status flag.
 
 The figures below follow from the carrier and are used throughout.
 
-======================================  ============  ==========================
-Figure                                  Value         Derivation
-======================================  ============  ==========================
-Subcarriers per symbol (K)              3,276         273 PRB x 12
-DMRS estimates per link and occasion    1,638         comb of every second
-                                                      subcarrier
-Transform points per link               819           pairs of estimates
-Transform length                        1,024         819 zero-padded
-Links (L)                               8             4 Rx x rank 2
-Coefficients per full symbol            26,208        3,276 x 8
-Symbol period                           35,714 cycles 35.7 us at 1.0 GHz
-Idle cycles per full symbol             9,506         35,714 - 26,208
-Delay per transform bin                 8.14 ns       1 / (1,024 x 120 kHz)
-Delay phase per bin and subcarrier      1/4,096 turn  30 kHz x 8.14 ns
-======================================  ============  ==========================
+======================================  ==============  ==========================
+Figure                                  Value           Derivation
+======================================  ==============  ==========================
+Subcarriers per symbol (K)              3,276           273 PRB x 12
+DMRS estimates per link and occasion    1,638           comb of every second
+                                                        subcarrier
+Transform points per link               819             pairs of estimates
+Transform length                        1,024           819 zero-padded
+Links (L)                               8               4 Rx x rank 2
+Coefficients per full symbol            26,208          3,276 x 8
+Symbol period                           35,714 cycles   35.7 us at 1.0 GHz
+Idle cycles per full symbol             9,506           35,714 - 26,208
+Delay per transform bin                 8.14 ns         1 / (1,024 x 120 kHz)
+Delay phase per bin and subcarrier      1/4,096 turn    30 kHz x 8.14 ns
+======================================  ==============  ==========================
 
 2. Units and data flow
 ======================
