@@ -14,7 +14,7 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 # Repair
 # ----------------------------------------------------------------------
 
-# Hold is repaired at both corners with 20 ps to spare, which covers the
-# difference between the flow's parasitics and the extracted ones
-export HOLD_SLACK_MARGIN      = 20
+# Hold is repaired at both corners with 5 ps to spare. A margin of 20 ps
+# put nearly every one of the 10,000 chain hops under repair.
+export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0

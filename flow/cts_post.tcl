@@ -200,10 +200,10 @@ utl::info FLW 953 [format "Register arrivals %.1f to %.1f ps, mean %.1f ps" \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [average $values]]
 
 # Each register at a stream port that is more than 15 ps from the mean
-# moves to the leaf of its own tree, within 40 um, whose registers arrive
+# moves to the leaf of its own tree, within 15 um, whose registers arrive
 # nearest the mean
 set mean     [average [dict values $arrivals]]
-set reach    [ord::microns_to_dbu 40.0]
+set reach    [ord::microns_to_dbu 15.0]
 set moved    0
 set worst    0.0
 foreach name $::port_registers {
@@ -249,8 +249,9 @@ utl::info FLW 951 [format "%d of %d port registers moved to leaves nearer the me
 global_connect
 detailed_placement
 estimate_parasitics -placement
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 global_connect

@@ -50,8 +50,44 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -global_routing
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold misses get delay cells at their own pins, as ahead of global routing
+set hold_cell  HB4xp67_ASAP7_75t_L
+set hold_lib   [get_lib_cells */$hold_cell]
+set hold_fixed 0
+unset_dont_use $hold_lib
+sta::worst_slack_cmd max
+
+# Path ends are read out first, since any later query of the timer frees them
+set found {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max [sta::time_ui_sta $::env(HOLD_SLACK_MARGIN)]] {
+    lappend found [list [$path_end pin] [sta::time_sta_ui [$path_end slack]]]
+}
+set misses {}
+foreach entry $found {
+    lassign $entry pin slack
+    if {[$pin is_top_level_port]} continue
+    set count [expr {max(1, int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / 20.0)))}]
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup < 40.0 * $count + 20.0} continue
+    lappend misses [list $pin $count]
+}
+foreach miss $misses {
+    lassign $miss pin count
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [$inst getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_delay
+    }
+    incr hold_fixed
+}
+set_dont_use $hold_lib
+puts $report [format "%-16s %d hold endpoints given delay cells" "hold" $hold_fixed]
 detailed_placement
 
 set touched [dict create]

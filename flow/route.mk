@@ -6,9 +6,12 @@
 # Global routing
 # ----------------------------------------------------------------------
 
-# The stock repair at global route stays on, with the hold margin of the
-# tree stage. Antennas are repaired too, although the kit has no rules.
-export SKIP_INCREMENTAL_REPAIR      = 0
+# Timing is repaired after the tree on placement parasitics and again in
+# the ECO round on extracted ones, so the stock repair at global route,
+# which takes a quarter of an hour here, is left out. Antennas are still
+# repaired, although the kit has no rules.
+export SKIP_INCREMENTAL_REPAIR      = 1
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/grt_pre.tcl
 
 # ----------------------------------------------------------------------
 # Detailed routing

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------
+# grt_pre.tcl    Hold repair with delay cells ahead of global routing
+# ----------------------------------------------------------------------
+
+# repair_timing -hold made no headway on the scan chain hops here (4,500
+# buffers after the tree with no change in total slack). Instead each
+# endpoint that misses hold at either corner gets delay cells at its own
+# pin, as many as its miss needs and its setup slack can pay for. The
+# platform bars these cells, which are unbarred for this step only.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set hold_cell HB4xp67_ASAP7_75t_L
+set hold_step 20.0
+set hold_lib  [get_lib_cells */$hold_cell]
+unset_dont_use $hold_lib
+
+for {set round 0} {$round < 3} {incr round} {
+    sta::worst_slack_cmd max
+
+    # Path ends are read out first, since any later query of the timer
+    # frees them
+    set found {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max [sta::time_ui_sta $::env(HOLD_SLACK_MARGIN)]] {
+        lappend found [list [$path_end pin] [sta::time_sta_ui [$path_end slack]]]
+    }
+
+    set misses  {}
+    set skipped 0
+    foreach entry $found {
+        lassign $entry pin slack
+        if {[$pin is_top_level_port]} continue
+        set count [expr {max(1, int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / $hold_step)))}]
+        set setup [get_property $pin slack_max]
+        if {[string is double -strict $setup] && $setup < 2 * $count * $hold_step + 20.0} {
+            incr skipped
+            continue
+        }
+        lappend misses [list $pin $count]
+    }
+
+    set cells 0
+    foreach miss $misses {
+        lassign $miss pin count
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        lassign [$inst getLocation] x y
+        for {set step 0} {$step < $count} {incr step} {
+            insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_delay
+        }
+        incr cells $count
+    }
+    utl::info FLW 954 "Hold round $round: [llength $misses] endpoints given $cells delay cells, $skipped left for want of setup slack"
+    if {![llength $misses]} break
+    estimate_parasitics -placement
+}
+set_dont_use $hold_lib
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
