@@ -30,17 +30,18 @@ record() {
 python3 model/test_model.py > $logs/model.log 2>&1
 record model $? $logs/model.log
 
-# Flow through global placement with its constraint, macro and supply checks
-make global > $logs/flow.log 2>&1
+# Flow to legal placement: the constraint, macro and supply checks after
+# global placement, scan stitching, detailed placement. The floorplan check
+# needs legal cells and stitched chains, so it reads the detailed placement.
+make place > $logs/flow.log 2>&1
 flow_status=$?
 record flow $flow_status $logs/flow.log
 
 # Placed design against the floorplan and scan targets
 if [ $flow_status -eq 0 ]; then
-    make check-floorplan CHECK_DESIGN=build/flow/results/asap7/muscovite/base/3_3_place_gp.odb \
-        > $logs/floorplan.log 2>&1
+    make check-floorplan > $logs/floorplan.log 2>&1
     record floorplan $? $logs/floorplan.log
-    signoff run signoff/muscovite.toml --early build/flow/results/asap7/muscovite/base/3_3_place_gp.odb \
+    signoff run signoff/muscovite.toml --early build/flow/results/asap7/muscovite/base/3_place.odb \
         --out build/signoff_early_ci > $logs/early.log 2>&1
     status=$?
     grep -q "^SIGNOFF PARTIAL" $logs/early.log || status=1

@@ -96,7 +96,7 @@ checkout.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration test (`tests/ci.sh`): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make test` | the continuous-integration test (`tests/ci.sh`): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its constraint, macro and supply checks after global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, global placement, scan stitching and detailed placement; each stage reruns only when the content of its inputs changed |
 | `make cts`, `make route`, `make final`, `make views`, `make signoff` | later stages, hand-off views and the whole sign-off run |
 | `make xprop`, `make check-gating`, `make check-vt`, `make check-clock`, `make check-power`, `make check-ir` | the project's own checks of the targets that `signoff` does not measure |
