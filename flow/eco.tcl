@@ -71,9 +71,9 @@ set misses {}
 foreach entry $found {
     lassign $entry pin slack
     if {[$pin is_top_level_port]} continue
-    set count [expr {max(1, int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / 20.0)))}]
+    set count [expr {max(1, int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / 28.0)))}]
     set setup [get_property $pin slack_max]
-    if {[string is double -strict $setup] && $setup < 40.0 * $count + 20.0} continue
+    if {[string is double -strict $setup] && $setup < 60.0 * $count + 20.0} continue
     lappend misses [list $pin $count]
 }
 foreach miss $misses {

@@ -10,8 +10,10 @@
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A cell adds about 28 ps at the fast corner and 55 ps at the slow one
 set hold_cell HB4xp67_ASAP7_75t_L
-set hold_step 20.0
+set hold_step 28.0
+set hold_cost 60.0
 set hold_lib  [get_lib_cells */$hold_cell]
 unset_dont_use $hold_lib
 
@@ -33,7 +35,7 @@ for {set round 0} {$round < 3} {incr round} {
         if {[$pin is_top_level_port]} continue
         set count [expr {max(1, int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / $hold_step)))}]
         set setup [get_property $pin slack_max]
-        if {[string is double -strict $setup] && $setup < 2 * $count * $hold_step + 20.0} {
+        if {[string is double -strict $setup] && $setup < $count * $hold_cost + 20.0} {
             incr skipped
             continue
         }
