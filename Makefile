@@ -238,3 +238,42 @@ signoff: views
 	signoff run -j $(NUM_CORES) signoff/muscovite.toml --out build/signoff/muscovite || touch build/signoff/muscovite.failed
 	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS))
 	test ! -e build/signoff/muscovite.failed
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+# Constraints as committed, macros and supplies on the global placement
+CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: flow-check
+flow-check:
+	FLOW_CHECK_DB=$(CHECK_DB) FLOW_CHECK_MODE=func FLOW_CHECK_SDC=$(CURDIR)/constraints/muscovite_func.sdc \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/flow_check.tcl RUN_LOG_NAME_STEM=3_3_flow_check_func
+	FLOW_CHECK_DB=$(CHECK_DB) FLOW_CHECK_MODE=shift FLOW_CHECK_SDC=$(CURDIR)/constraints/muscovite_shift.sdc \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/flow_check.tcl RUN_LOG_NAME_STEM=3_3_flow_check_shift
+
+# Placed design against the floorplan and scan targets
+CHECK_DESIGN ?= $(RESULTS)/3_place.odb
+
+.PHONY: check-floorplan
+check-floorplan:
+	CHECK_DESIGN=$(abspath $(CHECK_DESIGN)) CHECK_SIZE=$(REPORTS)/2_floorplan_size.rpt \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
+
+# Cells, thresholds and worst paths of the placement
+.PHONY: place-report
+place-report: place
+	REPORT_DB=$(RESULTS)/3_place.odb REPORT_FILE=$(REPORTS)/3_place_report.rpt \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+
+# Constraints and taps of the placement before routing
+.PHONY: signoff-early
+signoff-early: place
+	signoff run -j $(NUM_CORES) signoff/muscovite.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
+
+# ----------------------------------------------------------------------
+# Project checks beside sign-off
+# ----------------------------------------------------------------------
+
+include flow/checks.mk
