@@ -229,14 +229,15 @@ $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/final.$(FINAL_HASH) | $(FAST_VIEWS)
 # The project's own checks run after sign-off, whatever its verdict, and
 # either failing fails the target. The verdict waits in a file, so that no
 # line that calls make also calls signoff (make -n runs such lines).
-SIGNOFF_CHECKS ?=
+SIGNOFF_CHECKS ?= xprop check-gating check-vt check-clock check-power check-ir
 
 .PHONY: signoff
 signoff: views
 	mkdir -p build/signoff
 	rm -f build/signoff/muscovite.failed
 	signoff run -j $(NUM_CORES) signoff/muscovite.toml --out build/signoff/muscovite || touch build/signoff/muscovite.failed
-	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS))
+	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) NETLIST=$(VIEWS)/muscovite.v \
+	    VT_DB=$(RESULTS)/6_final.odb POWER_DB=$(RESULTS)/6_final.odb)
 	test ! -e build/signoff/muscovite.failed
 
 # ----------------------------------------------------------------------
