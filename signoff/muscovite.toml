@@ -114,3 +114,12 @@ reason = "entries of the generated window-correction and delay-reference tables,
 module = "twiddle_rom"
 text   = ["default : value"]
 reason = "the table index runs from 0 to 256, so the default item of the nine-bit case is never taken"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "scan lockup latch between the clk_reg flops at the head of chain 0 and the clk_core flops after them"
