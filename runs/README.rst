@@ -24,8 +24,11 @@ r04    ``a52c8ad``            4           placement     +12.1     0         n/a 
 r05    ``8e2509f``            3           placement     n/a       n/a       n/a       n/a       n/a    74,002       partial power 47.09%, so
                                                                                                                     LANES back to 4
 r06    ``e3cba92``            4           placement     -1.8      -16.3     n/a       n/a       n/a    84,639       the design of record
+r07    ``8e2509f``            3           global route  -228.6    -17,864   -64.9     0         n/a    83,186       chains by clock branch,
+                                                                                                                    tree balanced at both corners
 =====  =====================  ==========  ============  ========  ========  ========  ========  =====  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r03_placement.rst`` (r03, r04), ``r05_three_lanes.rst`` and
-``r06_four_lane_placement.rst``. Cells after placement leave out taps.
+``r06_four_lane_placement.rst`` and ``r07_backend_trial.rst``. Cells after
+placement leave out taps.
