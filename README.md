@@ -69,8 +69,11 @@ Closed:
 
 Open:
 - clock tree, routing, GDS, the ECO stage, hand-off views and the whole
-  sign-off run; the scripts for them are in the flow, but no run reached a
-  routed database;
+  sign-off run of the four-lane design. The stages are in the flow, and a
+  trial on the three-lane RTL (run r07) reached global route with no
+  overflow but setup WNS -228.6 ps and hold WNS -64.9 ps, after 95 ps of
+  register skew and 6,413 hold delay cells; its detailed routing did not
+  finish. The ECO and view scripts have not run;
 - the cell count (about 85,000 against the specification's 47,000) and the
   locked planned size (94,000 cells), which counts both modem instances;
 - algorithm weaknesses from the second review (T1 to T4, T7, T10 to T13 in
