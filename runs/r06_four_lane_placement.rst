@@ -57,6 +57,17 @@ state and the lanes. ``scan_en`` has the DMRS budget of 400 ps in function
 mode and reaches about 11,400 flops, so its buffer tree takes the rest of
 the cycle. Data paths between registers meet timing.
 
+The synthesized netlist of r06 was simulated by ``signoff run --only
+gatesim`` (from a configuration copy that points at it): every bench run
+passes on it from three random starts and from all ones.
+
+::
+
+   ERROR gatesim      11 of 12 items passed, 212 s
+           error final/build: files.odb: there is no file .../lanes4/6_final.odb
+
+The one item that errors is the final netlist, which does not exist yet.
+
 3. Not checked
 ==============
 

@@ -66,4 +66,4 @@ A sign-off run that was started by mistake on the three-lane synthesis
 reported gate-level failures in eight bench runs, for example ``READ of 02
 at word 6 returned 00000007, expected 0000000f``. That netlist has three
 lanes while the vectors are for four, so ``LANE_EN`` reads back 0x7. The
-gate-level check of the four-lane synthesis is recorded in the runs table.
+gate-level check of the four-lane synthesis passes every run (record r06).

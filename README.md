@@ -40,7 +40,7 @@ estimate.
 | Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained; early sign-off passes | `signoff run --early` on the CI placement |
 | Throughput | 26,208 cycles a full symbol | 26,208 | bench `workload` |
 | Start latency | <= 16 cycles | 13 | bench `workload` |
-| Bit-exact against the model | every coefficient | 11 of 11 bench runs pass | `signoff run --only bench` |
+| Bit-exact against the model | every coefficient | 11 of 11 bench runs pass on the RTL and on the synthesized netlist | `signoff run --only bench`, `--only gatesim` on r06 |
 | Cells | about 47,000 | 84,639 placed (87,013 at synthesis) | r06; open in `signoff/pending` |
 | Outline | 1.6:1 at 54% | 221.29 x 138.24 um core, 54.00% | r06 floorplan report |
 | Clock gating | >= 90% of flops | 98.79% | `make check-gating`, r06 netlist |
