@@ -27,7 +27,8 @@ pins, tap state (purple) north-west and the lanes (yellow) between.
 ## Targets and results
 
 The figures come from RTL `e3cba92` (four lanes) and the runs named in the
-last column. The database is placed, not routed, so timing has ideal clocks
+last column. The RTL, the constraints and the flow up to placement have not
+changed since that commit. The database is placed, not routed, so timing has ideal clocks
 and placement parasitics, and power has no clock tree. The SRAM timing views
 are typical only, so every timing figure that involves an SRAM is an
 estimate.
