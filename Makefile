@@ -235,7 +235,7 @@ SIGNOFF_CHECKS ?= xprop check-gating check-vt check-clock check-power check-ir
 signoff: views
 	mkdir -p build/signoff
 	rm -f build/signoff/muscovite.failed
-	signoff run -j $(NUM_CORES) signoff/muscovite.toml --out build/signoff/muscovite || touch build/signoff/muscovite.failed
+	signoff run -j $(NUM_CORES) signoff/muscovite.toml -D variant=$(VARIANT) --out build/signoff/muscovite || touch build/signoff/muscovite.failed
 	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) NETLIST=$(VIEWS)/muscovite.v \
 	    VT_DB=$(RESULTS)/6_final.odb POWER_DB=$(RESULTS)/6_final.odb)
 	test ! -e build/signoff/muscovite.failed
@@ -271,7 +271,7 @@ place-report: place
 # Constraints and taps of the placement before routing
 .PHONY: signoff-early
 signoff-early: place
-	signoff run -j $(NUM_CORES) signoff/muscovite.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
+	signoff run -j $(NUM_CORES) signoff/muscovite.toml -D variant=$(VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff_early
 
 # ----------------------------------------------------------------------
 # Project checks beside sign-off

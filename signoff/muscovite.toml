@@ -5,10 +5,14 @@
 include = "signoff/muscovite.limits.toml"
 design  = "design.json"
 
+# The flow's build folder, as make's VARIANT names it
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/muscovite/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/muscovite/base/6_final.odb"
-gds   = "build/flow/results/asap7/muscovite/base/6_final.gds"
+synth = "build/flow/results/asap7/muscovite/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/muscovite/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/muscovite/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
