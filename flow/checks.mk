@@ -18,7 +18,7 @@ corner_libs    = $(foreach group,AO OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(LIBERT
                  $(foreach vt,LVT RVT SLVT,$(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
                  $(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeram_256x64.lib
 
-.PHONY: xprop check-gating check-vt check-clock check-power check-ir
+.PHONY: xprop check-gating check-vt check-clock check-power check-ir check-scan
 
 # ----------------------------------------------------------------------
 # Four-state reset check
@@ -98,3 +98,14 @@ check-ir:
 	status=$$?; \
 	grep -E '^(VDD|VSS|activity|database|FIGURE|PASS|FAIL|check_ir|Error)' $(CHECKS)/ir/ir.log; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------
+
+# The chain file must be the one written with the netlist's stitching
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS  ?= $(RESULTS)/scan_chains.txt
+
+check-scan:
+	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS)/scan
