@@ -229,7 +229,7 @@ $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/final.$(FINAL_HASH) | $(FAST_VIEWS)
 # The project's own checks run after sign-off, whatever its verdict, and
 # either failing fails the target. The verdict waits in a file, so that no
 # line that calls make also calls signoff (make -n runs such lines).
-SIGNOFF_CHECKS ?= xprop check-gating check-vt check-clock check-power check-ir
+SIGNOFF_CHECKS ?= xprop check-gating check-vt check-clock check-power check-ir check-scan
 
 .PHONY: signoff
 signoff: views
@@ -237,7 +237,10 @@ signoff: views
 	rm -f build/signoff/muscovite.failed
 	signoff run -j $(NUM_CORES) signoff/muscovite.toml -D variant=$(VARIANT) --out build/signoff/muscovite || touch build/signoff/muscovite.failed
 	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) NETLIST=$(VIEWS)/muscovite.v \
-	    VT_DB=$(RESULTS)/6_final.odb POWER_DB=$(RESULTS)/6_final.odb)
+	    VT_DB=$(RESULTS)/6_final.odb CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SDC=$(RESULTS)/6_final.sdc \
+	    CLOCK_SPEF=$(VIEWS)/muscovite_slow.spef POWER_DB=$(RESULTS)/6_final.odb POWER_SDC=$(RESULTS)/6_final.sdc \
+	    POWER_SPEF=$(VIEWS)/muscovite_slow.spef SCAN_NETLIST=$(VIEWS)/muscovite.v \
+	    SCAN_CHAINS=$(VIEWS)/muscovite_scan_chains.txt)
 	test ! -e build/signoff/muscovite.failed
 
 # ----------------------------------------------------------------------

@@ -91,26 +91,17 @@ set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
-# Port registers at the mean arrival
+# Register arrivals
 # ----------------------------------------------------------------------
 
-# Clock arrival at each clk_core scan flop at the slow corner, as the
-# capture latency of the worst path into it, keyed by instance
+# Clock arrival at each clk_core scan flop at the slow corner, keyed by
+# instance
 proc clock_arrivals {} {
-    set block  [ord::get_db_block]
-    set clocks {}
-    foreach inst [$block getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]]} {
-            lappend clocks [sta::find_pin "[$inst getName]/CLK"]
-        }
-    }
     set arrivals [dict create]
-    foreach path_end [find_timing_paths -path_delay max -corner slow -from $clocks -group_path_count 1000000 \
-                          -endpoint_path_count 1 -slack_max 1e30] {
-        if {![$path_end is_check] || [get_name [$path_end target_clk]] ne "clk_core"} continue
-        set inst [sta::sta_to_db_inst [[$path_end pin] instance]]
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {![string match SDF* [[$inst getMaster] getName]]} continue
-        dict set arrivals [$inst getName] [sta::time_sta_ui [$path_end target_clk_delay]]
+        dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
     }
     return $arrivals
 }
@@ -139,76 +130,120 @@ proc average {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Arrivals of the registers under each tree root
-proc domain_arrivals {arrivals} {
-    set block   [ord::get_db_block]
-    set domains [dict create]
-    dict for {name arrival} $arrivals {
-        set root [tree_root [[[$block findInst $name] findITerm CLK] getNet]]
-        dict lappend domains [$root getName] $arrival
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
     }
-    return $domains
+    return "NULL"
 }
 
-# The clock gate that drives a tree root, if any
-proc root_gate {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            return [$iterm getInst]
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {A CLK}} {
+            return $iterm
         }
     }
     return ""
 }
 
-# The tree builder leaves gated branches up to 150 ps ahead of the free
-# registers. A gate whose registers arrive early gets delay buffers ahead
-# of its clock pin, so that its branch and its enable check move later
-# together. A gate under another early gate takes only the difference.
-set arrivals [clock_arrivals]
-for {set round 0} {$round < 3} {incr round} {
-    set domains [domain_arrivals $arrivals]
-    set target  [expr {[average [dict get $domains clk_core]] + 10.0}]
-    set early   [dict create]
-    dict for {root values} $domains {
-        set gate [root_gate [$block findNet $root]]
-        if {$gate ne "" && $target - [average $values] > 15.0} {
-            dict set early [$gate getName] [expr {$target - [average $values]}]
+# Latest register arrival below each buffer or gate of the tree
+proc latest_below {inst} {
+    global latest arrivals
+    set name [$inst getName]
+    if {[dict exists $latest $name]} {
+        return [dict get $latest $name]
+    }
+    set value -1e9
+    set master [$inst getMaster]
+    if {[string match SDF* [$master getName]]} {
+        if {[dict exists $arrivals $name]} {
+            set value [dict get $arrivals $name]
+        }
+    } elseif {![$master isBlock] && [output_net $inst] ne "NULL"} {
+        foreach iterm [[output_net $inst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set value [expr {max($value, [latest_below [$iterm getInst]])}]
+            }
         }
     }
-    set inserted 0
-    dict for {name gap} $early {
-        set gate   [$block findInst $name]
-        set parent [root_gate [tree_root [[$gate findITerm CLK] getNet]]]
-        if {$parent ne "" && [dict exists $early [$parent getName]]} {
-            set gap [expr {$gap - [dict get $early [$parent getName]]}]
-        }
-        lassign [$gate getLocation] x y
-        for {set count 0} {$count < min(12, int($gap / 12.0))} {incr count} {
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta::find_pin "$name/CLK"] \
-                -location [list [microns $x] [microns $y]] -buffer_name clock_delay
-            incr inserted
-        }
-    }
-    utl::info FLW 952 [format "Round %d: %d early gates, %d delay buffers, target %.1f ps" \
-        $round [dict size $early] $inserted $target]
-    if {!$inserted} break
-    estimate_parasitics -placement
-    set arrivals [clock_arrivals]
+    dict set latest $name $value
+    return $value
 }
-set values [dict values $arrivals]
-utl::info FLW 953 [format "Register arrivals %.1f to %.1f ps, mean %.1f ps" \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [average $values]]
+
+# Delay buffers go as high in the tree as the latest register below
+# allows, so that a branch that arrives early as a whole is delayed once
+# at its top rather than at each leaf
+proc push_delays {net inherited} {
+    global target delay_step inserted
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    foreach inst $loads {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match SDF* [$master getName]]} continue
+        set latest [latest_below $inst]
+        if {$latest < 0} continue
+        set count [expr {max(0, int(floor(($target - $latest) / $delay_step)) - $inherited)}]
+        set pin [clock_input $inst]
+        lassign [$inst getLocation] x y
+        for {set step 0} {$step < $count} {incr step} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"] \
+                -location [list [microns $x] [microns $y]] -buffer_name clock_delay
+        }
+        incr inserted $count
+        push_delays [output_net $inst] [expr {$inherited + $count}]
+    }
+}
+
+proc percentile {values fraction} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {int([llength $sorted] * $fraction)}]]
+}
+
+# The tree builder balances gated against free branches coarsely, which
+# left registers 576 to 753 ps from the port. Registers are brought up to
+# the 90th percentile of the arrivals with BUFx2 steps of about 20 ps at
+# the slow corner, inserted ahead of the highest buffer or gate whose
+# registers are all early enough.
+set ::delay_step 20.0
+set ::arrivals   [clock_arrivals]
+for {set round 0} {$round < 3} {incr round} {
+    set values     [dict values $::arrivals]
+    set ::target   [percentile $values 0.90]
+    set ::latest   [dict create]
+    set ::inserted 0
+    push_delays [[$block findBTerm clk_core] getNet] 0
+    utl::info FLW 952 [format "Round %d: %d delay buffers towards %.1f ps; arrivals were %.1f to %.1f ps, 5%% and 95%% at %.1f and %.1f ps" \
+        $round $::inserted $::target [percentile $values 0.0] [lindex [lsort -real $values] end] \
+        [percentile $values 0.05] [percentile $values 0.95]]
+    if {!$::inserted} break
+    estimate_parasitics -placement
+    set ::arrivals [clock_arrivals]
+}
+set values [dict values $::arrivals]
+utl::info FLW 953 [format "Register arrivals %.1f to %.1f ps, 5%% and 95%% at %.1f and %.1f ps, mean %.1f ps" \
+    [percentile $values 0.0] [lindex [lsort -real $values] end] [percentile $values 0.05] \
+    [percentile $values 0.95] [average $values]]
+
+# ----------------------------------------------------------------------
+# Port registers at the mean arrival
+# ----------------------------------------------------------------------
 
 # Each register at a stream port that is more than 15 ps from the mean
 # moves to the leaf of its own tree, within 15 um, whose registers arrive
 # nearest the mean
-set mean     [average [dict values $arrivals]]
+set mean     [average [dict values $::arrivals]]
 set reach    [ord::microns_to_dbu 15.0]
 set moved    0
 set worst    0.0
 foreach name $::port_registers {
-    if {![dict exists $arrivals $name]} continue
-    set offset [expr {[dict get $arrivals $name] - $mean}]
+    if {![dict exists $::arrivals $name]} continue
+    set offset [expr {[dict get $::arrivals $name] - $mean}]
     if {abs($offset) <= 15.0} continue
     set inst  [$block findInst $name]
     set clock [$inst findITerm CLK]
@@ -222,8 +257,8 @@ foreach name $::port_registers {
         set count 0
         foreach iterm [$leaf getITerms] {
             set sink [[$iterm getInst] getName]
-            if {[$iterm isInputSignal] && [dict exists $arrivals $sink]} {
-                set sum [expr {$sum + [dict get $arrivals $sink]}]
+            if {[$iterm isInputSignal] && [dict exists $::arrivals $sink]} {
+                set sum [expr {$sum + [dict get $::arrivals $sink]}]
                 incr count
             }
         }
@@ -252,6 +287,14 @@ estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 repair_timing_helper -setup
+
+# Hold is repaired with the platform's delay cells, which it otherwise
+# bars, freed for this step only
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
+
 detailed_placement
 check_placement -verbose
 global_connect
