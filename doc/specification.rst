@@ -594,8 +594,22 @@ utilization is 54%, counted as synthesized cell area plus macro area over
 core area, and the floorplan script computes the core from the synthesized
 netlist by that formula. The first full synthesis (four lanes) gave
 12,581.5 um2 of cells and 5,617.9 um2 of macros, for a core of 232.0 x
-145.3 um, and the three-lane trial 9,625.5 um2 for 212.49 x 132.84 um. The
-outline of the frozen RTL is given in the README and fixed at RTL freeze.
+145.3 um, and the three-lane trial 9,625.5 um2 for 212.49 x 132.84 um.
+
+The RTL is frozen at four lanes, and with it the outline. The frozen RTL
+synthesizes to 10,901.0 um2 of cells, which with the SRAMs gives the fixed
+outline below. A later RTL change needs a reason from a report, a review or
+a failing test, and keeps this outline.
+
+===========================  =====================================
+Item                         Value
+===========================  =====================================
+core                         221.292 x 138.240 um (1.601:1)
+core area                    30,591.4 um2
+starting utilization         54.00%
+die, with a 2.16 um margin   225.612 x 142.560 um
+die area                     32,163.2 um2
+===========================  =====================================
 
 11.2 Macros and regions
 -----------------------
@@ -641,15 +655,21 @@ only where the top's M8 straps are assumed to cross the M7 pins.
 --------------------
 
 The architectural gate of each unit sits near the root of the ``clk_core``
-tree, and the port registers of both streams hang on one balanced branch
-near the mean arrival. SRAM clock pins are joined to the register tree after
-it is built. Synthesis adds fine gates on register enables of at least four
+tree. The tree builder balances gated against free branches only coarsely,
+so after it the registers are brought up to the 90th percentile of their
+arrivals by delay buffers placed as high in the tree as the latest register
+below allows. The registers on the stream and scan port paths are then
+brought within about 10 ps of the mean arrival, by a move to an earlier leaf
+and delay buffers of their own. SRAM clock pins are joined to the register
+tree after it is built. Synthesis adds fine gates on register enables of at least four
 flops, with the enable taken outside the synchronous reset so that the
 reset still reaches every register.
 
 Scan is full. Every flop is replaced by a scan flop after the floorplan, and
 16 chains balanced to within one flop are stitched by location after global
-placement and shifted at 100 MHz. The ``clk_reg`` flops form the head of one
+placement and shifted at 100 MHz. Within each chain's strip the flops are
+taken one clock gate at a time, so that few hops cross between branches of
+the tree. The ``clk_reg`` flops form the head of one
 chain, followed by a lockup latch, and no chain ends on the first stage of a
 synchronizer.
 
