@@ -95,13 +95,15 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------
 
 # Clock arrival at each clk_core scan flop at the slow corner, keyed by
-# instance
+# instance, with its clock pin
+set ::clock_pins [dict create]
 proc clock_arrivals {} {
     set arrivals [dict create]
     foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {![string match SDF* [[$inst getMaster] getName]]} continue
         dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
+        dict set ::clock_pins [$inst getName] $pin
     }
     return $arrivals
 }
@@ -234,22 +236,20 @@ utl::info FLW 953 [format "Register arrivals %.1f to %.1f ps, 5%% and 95%% at %.
 # Port registers at the mean arrival
 # ----------------------------------------------------------------------
 
-# Each register at a stream port that is more than 15 ps from the mean
-# moves to the leaf of its own tree, within 15 um, whose registers arrive
-# nearest the mean
+# A register on a port path that arrives late moves to the leaf of its
+# own tree, within 30 um, whose registers arrive nearest the mean without
+# passing it. Early ones then get delay buffers of their own at the clock
+# pin, so that every port register ends within about 10 ps of the mean.
 set mean     [average [dict values $::arrivals]]
-set reach    [ord::microns_to_dbu 15.0]
+set reach    [ord::microns_to_dbu 30.0]
 set moved    0
-set worst    0.0
 foreach name $::port_registers {
-    if {![dict exists $::arrivals $name]} continue
-    set offset [expr {[dict get $::arrivals $name] - $mean}]
-    if {abs($offset) <= 15.0} continue
+    if {![dict exists $::arrivals $name] || [dict get $::arrivals $name] - $mean <= 10.0} continue
     set inst  [$block findInst $name]
     set clock [$inst findITerm CLK]
     lassign [$inst getLocation] x y
     set best     ""
-    set best_gap [expr {abs($offset)}]
+    set best_gap ""
     foreach leaf [tree_leaves [tree_root [$clock getNet]]] {
         set location [driver_point $leaf]
         if {$location eq "" || abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) > $reach} continue
@@ -262,9 +262,10 @@ foreach name $::port_registers {
                 incr count
             }
         }
-        if {$count && abs($sum / $count - $mean) < $best_gap} {
+        if {!$count || $sum / $count > $mean} continue
+        if {$best_gap eq "" || $mean - $sum / $count < $best_gap} {
             set best     $leaf
-            set best_gap [expr {abs($sum / $count - $mean)}]
+            set best_gap [expr {$mean - $sum / $count}]
         }
     }
     if {$best ne ""} {
@@ -272,10 +273,37 @@ foreach name $::port_registers {
         $clock connect $best
         incr moved
     }
-    set worst [expr {max($worst, abs($offset))}]
 }
-utl::info FLW 951 [format "%d of %d port registers moved to leaves nearer the mean of %.1f ps, the worst having been %.1f ps off" \
-    $moved [llength $::port_registers] $mean $worst]
+estimate_parasitics -placement
+
+set delayed 0
+set worst   0.0
+foreach name $::port_registers {
+    if {![dict exists $::arrivals $name]} continue
+    set pin     [dict get $::clock_pins $name]
+    set arrival [get_property $pin arrival_max_rise]
+    set count   [expr {int(round(($mean - $arrival) / $::delay_step))}]
+    set inst    [$block findInst $name]
+    lassign [$inst getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+            -location [list [microns $x] [microns $y]] -buffer_name port_clock_delay
+    }
+    if {$count > 0} {
+        incr delayed
+    }
+    set worst [expr {max($worst, abs($arrival - $mean))}]
+}
+estimate_parasitics -placement
+set spread 0.0
+foreach name $::port_registers {
+    if {[dict exists $::arrivals $name]} {
+        set arrival [get_property [dict get $::clock_pins $name] arrival_max_rise]
+        set spread  [expr {max($spread, abs($arrival - $mean))}]
+    }
+}
+utl::info FLW 951 [format "Port registers: %d of %d moved to earlier leaves and %d delayed; %.1f ps from the mean of %.1f ps at worst, %.1f ps before" \
+    $moved [llength $::port_registers] $delayed $spread $mean $worst]
 
 # ----------------------------------------------------------------------
 # Repair and legalization

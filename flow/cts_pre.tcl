@@ -44,8 +44,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 # Port registers
 # ----------------------------------------------------------------------
 
-# The registers at the stream ports are listed here and moved to the
-# tree's mean arrival once the tree is built. A buffer of their own ahead
+# The registers on the paths of the stream and scan ports are listed here
+# and brought to the tree's mean arrival once the tree is built. A buffer of their own ahead
 # of the tree would make the tree builder skip the whole net.
 proc is_flop {inst} {
     return [string match SDF* [[$inst getMaster] getName]]
@@ -93,12 +93,12 @@ proc port_registers {net direction} {
 set ::port_registers {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {![regexp {^(dmrs|coef)_} $name] || [$bterm getNet] eq "NULL"} continue
+    if {![regexp {^(dmrs_|coef_|scan_in|scan_out)} $name] || [$bterm getNet] eq "NULL"} continue
     set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
     lappend ::port_registers {*}[dict keys [port_registers [$bterm getNet] $direction]]
 }
 set ::port_registers [lsort -unique $::port_registers]
-utl::info FLW 941 "[llength $::port_registers] registers at the stream ports"
+utl::info FLW 941 "[llength $::port_registers] registers on the stream and scan port paths"
 
 # ----------------------------------------------------------------------
 # SRAM clocks

@@ -2,11 +2,10 @@
 # grt_pre.tcl    Hold repair with delay cells ahead of global routing
 # ----------------------------------------------------------------------
 
-# repair_timing -hold made no headway on the scan chain hops here (4,500
-# buffers after the tree with no change in total slack). Instead each
-# endpoint that misses hold at either corner gets delay cells at its own
-# pin, as many as its miss needs and its setup slack can pay for. The
-# platform bars these cells, which are unbarred for this step only.
+# Hold is repaired after the tree. What legalization leaves below zero at
+# either corner gets delay cells at its own pin, as many as the miss and
+# the margin need and as its setup slack can pay for. The platform bars
+# these cells, which are unbarred for this step only.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -24,7 +23,7 @@ for {set round 0} {$round < 3} {incr round} {
     # frees them
     set found {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                          -slack_max [sta::time_ui_sta $::env(HOLD_SLACK_MARGIN)]] {
+                          -slack_max 0.0] {
         lappend found [list [$path_end pin] [sta::time_sta_ui [$path_end slack]]]
     }
 
