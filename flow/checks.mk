@@ -109,3 +109,13 @@ SCAN_CHAINS  ?= $(RESULTS)/scan_chains.txt
 
 check-scan:
 	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS)/scan
+
+# ----------------------------------------------------------------------
+# Checks on bad inputs
+# ----------------------------------------------------------------------
+
+# Each check above run on a bad input built from the r06 snapshot, which
+# it must fail (about 15 min, most of it check-power)
+.PHONY: check-failures
+check-failures:
+	tests/check_failures.sh

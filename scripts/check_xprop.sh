@@ -24,7 +24,7 @@ command -v iverilog >/dev/null || fail "iverilog not found"
 command -v vvp >/dev/null || fail "vvp not found"
 [ -f "$bench" ] || fail "$bench not found"
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+rtl=${XPROP_RTL:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')} \
     || fail "design.json has no file list"
 iverilog -g2012 -Irtl -s xprop_tb -o "$out/xprop.vvp" tb/models/*.v $rtl "$bench" \
     > "$out/build.log" 2>&1 || { cat "$out/build.log"; fail "iverilog failed"; }
