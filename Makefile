@@ -271,6 +271,21 @@ place-report: place
 	REPORT_DB=$(RESULTS)/3_place.odb REPORT_FILE=$(REPORTS)/3_place_report.rpt \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
 
+# Cells and slack by corner of a stage after the tree: cts, grt or final
+REPORT_STAGE   ?= grt
+STAGE_DB_cts   := 4_cts.odb
+STAGE_DB_grt   := 5_1_grt.odb
+STAGE_DB_final := 6_final.odb
+STAGE_RC_cts   := placement
+STAGE_RC_grt   := global_routing
+STAGE_RC_final := extracted
+
+.PHONY: stage-report
+stage-report:
+	REPORT_DB=$(RESULTS)/$(STAGE_DB_$(REPORT_STAGE)) REPORT_PARASITICS=$(STAGE_RC_$(REPORT_STAGE)) \
+	    REPORT_FILE=$(REPORTS)/$(REPORT_STAGE)_stage_report.rpt \
+	    $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_stage_report
+
 # Constraints and taps of the placement before routing
 .PHONY: signoff-early
 signoff-early: place

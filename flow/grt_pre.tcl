@@ -7,6 +7,7 @@
 # the margin need and as its setup slack can pay for. The platform bars
 # these cells, which are unbarred for this step only.
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # A cell adds about 28 ps at the fast corner and 55 ps at the slow one

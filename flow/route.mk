@@ -17,6 +17,6 @@ export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/grt_pre.tcl
 # Detailed routing
 # ----------------------------------------------------------------------
 
-# A run that is not clean after 12 iterations is not converging here, and
-# is stopped to be looked at
-export DETAILED_ROUTE_END_ITERATION = 12
+# The violations left after the first passes are few and local; a run
+# that is not clean after 30 iterations is stopped to be looked at
+export DETAILED_ROUTE_END_ITERATION = 30
