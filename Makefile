@@ -239,7 +239,7 @@ signoff: views
 	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) NETLIST=$(VIEWS)/muscovite.v \
 	    VT_DB=$(RESULTS)/6_final.odb CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SDC=$(RESULTS)/6_final.sdc \
 	    CLOCK_SPEF=$(VIEWS)/muscovite_slow.spef POWER_DB=$(RESULTS)/6_final.odb POWER_SDC=$(RESULTS)/6_final.sdc \
-	    POWER_SPEF=$(VIEWS)/muscovite_slow.spef SCAN_NETLIST=$(VIEWS)/muscovite.v \
+	    POWER_SPEF=$(VIEWS)/muscovite_slow.spef SCAN_NETLIST=$(VIEWS)/muscovite.v XPROP_NETLIST=$(VIEWS)/muscovite.v \
 	    SCAN_CHAINS=$(VIEWS)/muscovite_scan_chains.txt)
 	test ! -e build/signoff/muscovite.failed
 

@@ -24,8 +24,11 @@ corner_libs    = $(foreach group,AO OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(LIBERT
 # Four-state reset check
 # ----------------------------------------------------------------------
 
+# On the RTL, or on a gate-level netlist that XPROP_NETLIST names
+XPROP_NETLIST ?=
+
 xprop:
-	XPROP_DIR=$(CHECKS)/xprop scripts/check_xprop.sh
+	XPROP_DIR=$(CHECKS)/xprop XPROP_NETLIST=$(XPROP_NETLIST) scripts/check_xprop.sh
 
 # ----------------------------------------------------------------------
 # Clock gating and thresholds
