@@ -231,11 +231,14 @@ $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/final.$(FINAL_HASH) | $(FAST_VIEWS)
 # line that calls make also calls signoff (make -n runs such lines).
 SIGNOFF_CHECKS ?= xprop check-gating check-vt check-clock check-power check-ir check-scan
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: views
 	mkdir -p build/signoff
 	rm -f build/signoff/muscovite.failed
-	signoff run -j $(NUM_CORES) signoff/muscovite.toml -D variant=$(VARIANT) --out build/signoff/muscovite || touch build/signoff/muscovite.failed
+	signoff run -j $(NUM_CORES) signoff/muscovite.toml -D variant=$(VARIANT) $(SIGNOFF_FLAGS) --out build/signoff/muscovite || touch build/signoff/muscovite.failed
 	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) NETLIST=$(VIEWS)/muscovite.v \
 	    VT_DB=$(RESULTS)/6_final.odb CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SDC=$(RESULTS)/6_final.sdc \
 	    CLOCK_SPEF=$(VIEWS)/muscovite_slow.spef POWER_DB=$(RESULTS)/6_final.odb POWER_SDC=$(RESULTS)/6_final.sdc \

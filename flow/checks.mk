@@ -117,8 +117,8 @@ check-scan:
 # Checks on bad inputs
 # ----------------------------------------------------------------------
 
-# Each check above run on a bad input built from the r06 snapshot, which
-# it must fail (about 15 min, most of it check-power)
+# Each check above run on a bad input built from the placed database,
+# which it must fail (about 15 min, most of it check-power)
 .PHONY: check-failures
 check-failures:
-	tests/check_failures.sh
+	CHECK_INPUTS=$(RESULTS) tests/check_failures.sh

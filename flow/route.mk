@@ -6,11 +6,12 @@
 # Global routing
 # ----------------------------------------------------------------------
 
-# Timing is repaired after the tree on placement parasitics and again in
-# the ECO round on extracted ones, so the stock repair at global route,
-# which takes a quarter of an hour here, is left out. Antennas are still
-# repaired, although the kit has no rules.
-export SKIP_INCREMENTAL_REPAIR      = 1
+# Placement parasitics miss the global routes' detours: the tree step met
+# setup on them, and global routing then read -231.9 ps on 1,024 endpoints,
+# mostly weak flops driving long nets. The stock repair at global route is
+# therefore kept, although it takes a quarter of an hour here. Antennas
+# are repaired too, although the kit has no rules.
+export SKIP_INCREMENTAL_REPAIR      = 0
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/grt_pre.tcl
 
 # ----------------------------------------------------------------------

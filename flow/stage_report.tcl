@@ -28,7 +28,6 @@ switch -- $parasitics {
         estimate_parasitics -placement
     }
     global_routing {
-        read_guides $::env(RESULTS_DIR)/route.guide
         estimate_parasitics -global_routing
     }
     extracted {
@@ -65,7 +64,7 @@ foreach inst [$block getInsts] {
         dict incr counts physical
         continue
     }
-    if {[regexp {^(HB|hold)} $name]} {
+    if {[regexp {^(hold|clock_delay|port_clock_delay)} [$inst getName]]} {
         dict incr counts delay
     }
     if {[string match SDF* $name]} {

@@ -7,14 +7,16 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 root=$PWD
-snapshot=$root/build/snapshot_r06
+# A placed database, its constraints, chain file and synthesis netlist,
+# all from one build of the checkout's RTL
+snapshot=${CHECK_INPUTS:-$root/build/flow/results/asap7/muscovite/base}
 work=$root/build/check_failures
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 threads=4
 mkdir -p "$work"
 
 # Every make call keeps its flow folders and check outputs under work
-make_check=(make --no-print-directory -C "$root" WORK_HOME="$work/flow" VARIANT=snapshot_r06
+make_check=(make --no-print-directory -C "$root" WORK_HOME="$work/flow" VARIANT=bad_inputs
             CHECKS="$work" NUM_CORES=$threads)
 openroad_run=(openroad -no_init -no_splash -threads $threads -exit)
 
@@ -230,7 +232,7 @@ close $report
 EOF
 
 lefs=$flow_home/platforms/asap7/lef
-size_report=$work/flow/reports/asap7/muscovite/snapshot_r06/2_floorplan_size.rpt
+size_report=$work/flow/reports/asap7/muscovite/bad_inputs/2_floorplan_size.rpt
 rm -f "$long_chain" "$size_report"
 mkdir -p "$(dirname "$size_report")"
 BAD_IN=$snapshot/3_place.odb BAD_OUT=$long_chain "${openroad_run[@]}" "$work/long_chain.tcl" > "$work/long_chain.log" 2>&1
@@ -250,7 +252,7 @@ fi
 # check-power
 # ----------------------------------------------------------------------
 
-# The tree the snapshot was built from (RTL e3cba92), with the full-load
+# The checkout's own tree, from which the inputs were built, with the full-load
 # run written again by the model on four links of eight (LINK_EN 0x0F0F).
 # The partial run cannot take the full-load vectors instead, because its
 # window would then close before the symbol after the occasion that opens
@@ -259,7 +261,7 @@ fi
 power_source=$work/power_source
 rm -rf "$power_source"
 mkdir -p "$power_source"
-if git archive e3cba92 design.json rtl tb tests/cases model | tar -x -C "$power_source" \
+if git archive HEAD design.json rtl tb tests/cases model | tar -x -C "$power_source" \
     && (cd "$power_source" && python3 -c '
 import sys
 sys.path.insert(0, ".")
