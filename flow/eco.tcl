@@ -48,9 +48,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The repair reads the extracted parasitics; only the nets that it
+# changes are estimated again
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
 
 repair_timing_helper -setup
 
