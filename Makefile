@@ -211,6 +211,7 @@ $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/final.$(FINAL_HASH) | $(FAST_VIEWS)
 	$(call void_from,views)
 	mkdir -p $(VIEWS)
 	cp constraints/muscovite_func.sdc $(VIEWS)/muscovite.sdc
+	cp constraints/muscovite_shift.sdc $(VIEWS)/muscovite_shift.sdc
 	grep -v set_driving_cell constraints/muscovite_func.sdc > $(VIEWS)/muscovite_model.sdc
 	for corner in slow fast; do \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/muscovite_model.sdc \
