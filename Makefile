@@ -224,6 +224,25 @@ $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/final.$(FINAL_HASH) | $(FAST_VIEWS)
 	@echo "$(VIEWS_IN)" > $@
 
 # ----------------------------------------------------------------------
+# Trial route
+# ----------------------------------------------------------------------
+
+# A quick look at a whole layout: the global route of this folder gets one
+# detailed-routing pass on 14 threads, fill, the final report and GDS, in a
+# folder of its own (VARIANT_routed) and outside the stage stamps. Its
+# layout keeps the first pass's routing violations and has no ECO round.
+TRIAL_RESULTS := $(WORK_HOME)/results/asap7/muscovite/$(VARIANT)_routed
+
+.PHONY: trial-final
+trial-final: grt
+	mkdir -p $(TRIAL_RESULTS)
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(RESULTS)/scan_chains.txt $(RESULTS)/1_2_yosys.v $(TRIAL_RESULTS)/
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROUTE_CONFIG) WORK_HOME=$(WORK_HOME) \
+	    FLOW_VARIANT=$(VARIANT)_routed NUM_CORES=14 DONT_USE_CELLS='$(DONT_USE)' DETAILED_ROUTE_END_ITERATION=1 \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+	    do-6_report do-gds
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
