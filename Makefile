@@ -206,21 +206,26 @@ $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH) | $(FAST_VIEWS)
 
 # Each corner's timing view comes from a session with only that corner
 # loaded, and from constraints without the input driver, which the level
-# above gives again
+# above gives again. Arguments: build folder, its results, views folder.
+define write_views
+	mkdir -p $(3)
+	cp constraints/muscovite_func.sdc $(3)/muscovite.sdc
+	cp constraints/muscovite_shift.sdc $(3)/muscovite_shift.sdc
+	grep -v set_driving_cell constraints/muscovite_func.sdc > $(3)/muscovite_model.sdc
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$$$corner VIEW_DIR=$(3) VIEW_SDC=$(3)/muscovite_model.sdc \
+	        $(ORFS_LATE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	        RUN_LOG_NAME_STEM=7_views_$$$$corner || exit 1; \
+	done
+	cp $(2)/6_final.gds $(3)/muscovite.gds
+	cp $(2)/scan_chains.txt $(3)/muscovite_scan_chains.txt
+	klayout -zz -rd gds=$(2)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	    -rd picture=$(3)/muscovite_layout.png -r flow/layout_picture.py
+endef
+
 $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/final.$(FINAL_HASH) | $(FAST_VIEWS)
 	$(call void_from,views)
-	mkdir -p $(VIEWS)
-	cp constraints/muscovite_func.sdc $(VIEWS)/muscovite.sdc
-	cp constraints/muscovite_shift.sdc $(VIEWS)/muscovite_shift.sdc
-	grep -v set_driving_cell constraints/muscovite_func.sdc > $(VIEWS)/muscovite_model.sdc
-	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/muscovite_model.sdc \
-	        $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
-	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/muscovite.gds
-	cp $(RESULTS)/scan_chains.txt $(VIEWS)/muscovite_scan_chains.txt
-	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	    -rd picture=$(CURDIR)/build/muscovite_layout.png -r flow/layout_picture.py
+	$(call write_views,$(VARIANT),$(RESULTS),$(VIEWS))
 	@echo "$(VIEWS_IN)" > $@
 
 # ----------------------------------------------------------------------
@@ -234,7 +239,9 @@ $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/final.$(FINAL_HASH) | $(FAST_VIEWS)
 TRIAL_RESULTS := $(WORK_HOME)/results/asap7/muscovite/$(VARIANT)_routed
 
 .PHONY: trial-final
-trial-final: grt
+trial-final: $(TRIAL_RESULTS)/6_final.gds
+
+$(TRIAL_RESULTS)/6_final.gds: $(STAMPS)/grt.$(GRT_HASH) | $(FAST_VIEWS)
 	mkdir -p $(TRIAL_RESULTS)
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(RESULTS)/scan_chains.txt $(RESULTS)/1_2_yosys.v $(TRIAL_RESULTS)/
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROUTE_CONFIG) WORK_HOME=$(WORK_HOME) \
@@ -251,65 +258,32 @@ trial-final: grt
 # line that calls make also calls signoff (make -n runs such lines).
 SIGNOFF_CHECKS ?= xprop check-gating check-vt check-clock check-power check-ir check-scan
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
+# Arguments: build folder, its results, views folder, sign-off output.
 SIGNOFF_FLAGS ?=
+
+define run_signoff
+	mkdir -p $(dir $(4))
+	rm -f $(4).failed
+	signoff run -j $(NUM_CORES) signoff/muscovite.toml -D variant=$(1) $(SIGNOFF_FLAGS) --out $(4) || touch $(4).failed
+	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) NETLIST=$(3)/muscovite.v \
+	    VT_DB=$(2)/6_final.odb CLOCK_DB=$(2)/6_final.odb CLOCK_SDC=$(2)/6_final.sdc \
+	    CLOCK_SPEF=$(3)/muscovite_slow.spef POWER_DB=$(2)/6_final.odb POWER_SDC=$(2)/6_final.sdc \
+	    POWER_SPEF=$(3)/muscovite_slow.spef SCAN_NETLIST=$(3)/muscovite.v XPROP_NETLIST=$(3)/muscovite.v \
+	    SCAN_CHAINS=$(3)/muscovite_scan_chains.txt CHECKS=$(dir $(4))checks)
+	test ! -e $(4).failed
+endef
 
 .PHONY: signoff
 signoff: views
-	mkdir -p build/signoff
-	rm -f build/signoff/muscovite.failed
-	signoff run -j $(NUM_CORES) signoff/muscovite.toml -D variant=$(VARIANT) $(SIGNOFF_FLAGS) --out build/signoff/muscovite || touch build/signoff/muscovite.failed
-	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) NETLIST=$(VIEWS)/muscovite.v \
-	    VT_DB=$(RESULTS)/6_final.odb CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SDC=$(RESULTS)/6_final.sdc \
-	    CLOCK_SPEF=$(VIEWS)/muscovite_slow.spef POWER_DB=$(RESULTS)/6_final.odb POWER_SDC=$(RESULTS)/6_final.sdc \
-	    POWER_SPEF=$(VIEWS)/muscovite_slow.spef SCAN_NETLIST=$(VIEWS)/muscovite.v XPROP_NETLIST=$(VIEWS)/muscovite.v \
-	    SCAN_CHAINS=$(VIEWS)/muscovite_scan_chains.txt)
-	test ! -e build/signoff/muscovite.failed
+	$(call run_signoff,$(VARIANT),$(RESULTS),$(VIEWS),$(CURDIR)/build/signoff/muscovite)
 
-# ----------------------------------------------------------------------
-# Checks
-# ----------------------------------------------------------------------
+# The same on the trial route's layout
+.PHONY: trial-signoff
+trial-signoff: $(TRIAL_RESULTS)/6_final.gds
+	$(call write_views,$(VARIANT)_routed,$(TRIAL_RESULTS),$(VIEWS)_routed)
+	$(call run_signoff,$(VARIANT)_routed,$(TRIAL_RESULTS),$(VIEWS)_routed,$(CURDIR)/build/signoff_routed/muscovite)
 
-# Constraints as committed, macros and supplies on the global placement
-CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
-
-.PHONY: flow-check
-flow-check:
-	FLOW_CHECK_DB=$(CHECK_DB) FLOW_CHECK_MODE=func FLOW_CHECK_SDC=$(CURDIR)/constraints/muscovite_func.sdc \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/flow_check.tcl RUN_LOG_NAME_STEM=3_3_flow_check_func
-	FLOW_CHECK_DB=$(CHECK_DB) FLOW_CHECK_MODE=shift FLOW_CHECK_SDC=$(CURDIR)/constraints/muscovite_shift.sdc \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/flow_check.tcl RUN_LOG_NAME_STEM=3_3_flow_check_shift
-
-# Placed design against the floorplan and scan targets
-CHECK_DESIGN ?= $(RESULTS)/3_place.odb
-
-.PHONY: check-floorplan
-check-floorplan:
-	CHECK_DESIGN=$(abspath $(CHECK_DESIGN)) CHECK_SIZE=$(REPORTS)/2_floorplan_size.rpt \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
-
-# Cells, thresholds and worst paths of the placement
-.PHONY: place-report
-place-report: place
-	REPORT_DB=$(RESULTS)/3_place.odb REPORT_FILE=$(REPORTS)/3_place_report.rpt \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
-
-# Cells and slack by corner of a stage after the tree: cts, grt or final
-REPORT_STAGE   ?= grt
-STAGE_DB_cts   := 4_cts.odb
-STAGE_DB_grt   := 5_1_grt.odb
-STAGE_DB_final := 6_final.odb
-STAGE_RC_cts   := placement
-STAGE_RC_grt   := global_routing
-STAGE_RC_final := extracted
-
-.PHONY: stage-report
-stage-report:
-	REPORT_DB=$(RESULTS)/$(STAGE_DB_$(REPORT_STAGE)) REPORT_PARASITICS=$(STAGE_RC_$(REPORT_STAGE)) \
-	    REPORT_FILE=$(REPORTS)/$(REPORT_STAGE)_stage_report.rpt \
-	    $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_stage_report
-
-# Constraints and taps of the placement before routing
 .PHONY: signoff-early
 signoff-early: place
 	signoff run -j $(NUM_CORES) signoff/muscovite.toml -D variant=$(VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff_early
