@@ -284,6 +284,50 @@ trial-signoff: $(TRIAL_RESULTS)/6_final.gds
 	$(call write_views,$(VARIANT)_routed,$(TRIAL_RESULTS),$(VIEWS)_routed)
 	$(call run_signoff,$(VARIANT)_routed,$(TRIAL_RESULTS),$(VIEWS)_routed,$(CURDIR)/build/signoff_routed/muscovite)
 
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+# Constraints as committed, macros and supplies on the global placement
+CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: flow-check
+flow-check:
+	FLOW_CHECK_DB=$(CHECK_DB) FLOW_CHECK_MODE=func FLOW_CHECK_SDC=$(CURDIR)/constraints/muscovite_func.sdc \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/flow_check.tcl RUN_LOG_NAME_STEM=3_3_flow_check_func
+	FLOW_CHECK_DB=$(CHECK_DB) FLOW_CHECK_MODE=shift FLOW_CHECK_SDC=$(CURDIR)/constraints/muscovite_shift.sdc \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/flow_check.tcl RUN_LOG_NAME_STEM=3_3_flow_check_shift
+
+# Placed design against the floorplan and scan targets
+CHECK_DESIGN ?= $(RESULTS)/3_place.odb
+
+.PHONY: check-floorplan
+check-floorplan:
+	CHECK_DESIGN=$(abspath $(CHECK_DESIGN)) CHECK_SIZE=$(REPORTS)/2_floorplan_size.rpt \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
+
+# Cells, thresholds and worst paths of the placement
+.PHONY: place-report
+place-report: place
+	REPORT_DB=$(RESULTS)/3_place.odb REPORT_FILE=$(REPORTS)/3_place_report.rpt \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+
+# Cells and slack by corner of a stage after the tree: cts, grt or final
+REPORT_STAGE   ?= grt
+STAGE_DB_cts   := 4_cts.odb
+STAGE_DB_grt   := 5_1_grt.odb
+STAGE_DB_final := 6_final.odb
+STAGE_RC_cts   := placement
+STAGE_RC_grt   := global_routing
+STAGE_RC_final := extracted
+
+.PHONY: stage-report
+stage-report:
+	REPORT_DB=$(RESULTS)/$(STAGE_DB_$(REPORT_STAGE)) REPORT_PARASITICS=$(STAGE_RC_$(REPORT_STAGE)) \
+	    REPORT_FILE=$(REPORTS)/$(REPORT_STAGE)_stage_report.rpt \
+	    $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_stage_report
+
+# Constraints and taps of the placement before routing
 .PHONY: signoff-early
 signoff-early: place
 	signoff run -j $(NUM_CORES) signoff/muscovite.toml -D variant=$(VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff_early
