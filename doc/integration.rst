@@ -31,6 +31,7 @@ Liberty SS and FF      timing models, each written in a session with one corner
 netlist                the final Verilog netlist
 SPEF SS and FF         extracted parasitics
 SDC                    the function-mode and shift-mode constraints
+scan chain order       each chain's elements from ``scan_in`` to ``scan_out``
 =====================  ============================================================
 
 The SRAM timing views are typical only, so every figure that rests on them

@@ -26,9 +26,16 @@ r05    ``8e2509f``            3           placement     n/a       n/a       n/a 
 r06    ``e3cba92``            4           placement     -1.8      -16.3     n/a       n/a       n/a    84,639       the design of record
 r07    ``8e2509f``            3           global route  -228.6    -17,864   -64.9     0         n/a    83,186       chains by clock branch,
                                                                                                                     tree balanced at both corners
+r08    ``e3cba92``            4           tree          +0.3      0         +3.9      n/a       n/a    92,214       delay pushed up the tree
+r08    ``e3cba92``            4           global route  -231.9    -53,112   -84.9     0         n/a    92,214       keep the repair at global
+                                                                                                                    route
+r09    ``e3cba92``            4           global route  -41.6     -95.9     -49.9     0         n/a    93,553       route; first pass 73 min,
+                                                                                                                    trial of two passes
 =====  =====================  ==========  ============  ========  ========  ========  ========  =====  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r03_placement.rst`` (r03, r04), ``r05_three_lanes.rst`` and
-``r06_four_lane_placement.rst`` and ``r07_backend_trial.rst``. Cells after
-placement leave out taps.
+``r06_four_lane_placement.rst``, ``r07_backend_trial.rst``,
+``r08_clock_tree.rst`` and ``r09_first_layout.rst``. Cells after placement
+leave out taps. From r08 on, hold is the worse of the two corners, and
+timing at global route uses the global routes' parasitics.

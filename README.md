@@ -14,8 +14,11 @@ every symbol rebuilds one coefficient a cycle for each of the 3,276
 subcarriers and each enabled link. It is one flat hard macro, `muscovite`,
 in the ASAP7 kit at 1.0 GHz, with five SRAMs and four tap lanes.
 
-**The block is not signed off.** It has been placed at full size. Clock
-tree, routing, GDS and the whole sign-off run are open.
+**The block is not signed off.** The RTL is frozen (see below). The
+four-lane design has been taken through scan, clock tree and global routing
+with timing repaired there (runs r08 and r09); detailed routing, the ECO
+round, GDS, hand-off views and the whole sign-off run are recorded in r09
+as far as they got.
 
 ![Placement of run r06, coloured by unit](doc/figures/placement_r06.png)
 
@@ -24,35 +27,44 @@ transform (red) in their channel, profile SRAM north centre, history SRAMs
 north-east with the tracker (green), output FIFO (pink) by the coefficient
 pins, tap state (purple) north-west and the lanes (yellow) between.
 
+## RTL freeze
+
+The RTL is frozen at commit `e3cba92` (four lanes), and with it the outline:
+a core of 221.292 x 138.240 um (1.601:1, long side south) at 54.00%
+starting utilization as the specification counts it, and a die of 225.612 x
+142.560 um (32,163.2 um2). No run after the freeze called for an RTL change.
+A later change needs a reason from a report, a review or a failing test,
+and keeps this outline.
+
 ## Targets and results
 
-The figures come from RTL `e3cba92` (four lanes) and the runs named in the
-last column. The RTL, the constraints and the flow up to placement have not
-changed since that commit. The database is placed, not routed, so timing has ideal clocks
-and placement parasitics, and power has no clock tree. The SRAM timing views
-are typical only, so every timing figure that involves an SRAM is an
-estimate.
+The figures come from RTL `e3cba92` and the runs named in the last column;
+the flow behind r08 and r09 is that of commit `e96ec45`, apart from the changes that those records name.
+Figures of r06 are from the placed database with ideal clocks; figures of
+r08 and r09 have a built tree. The SRAM timing views are typical only, so
+every timing figure that involves an SRAM is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | WNS -1.8 ps, TNS -16.3 ps after placement | r06, `flow/place_report.tcl` |
-| Hold at FF | >= 0 | not measured: no clock tree on r06 | open |
-| Register clock | 250 MHz | met after placement | r06 |
-| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained; early sign-off passes | `signoff run --early` on the CI placement |
+| Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | WNS +0.3 ps after the tree (placement parasitics); -41.6 ps on 5 endpoints at global route after repair; the trial layout's figures are in r09 | r08, r09, `make stage-report` |
+| Hold at SS and FF | >= 0 | -49.9 ps (FF) on 18 endpoints at global route after repair; the trial layout's figures are in r09 | r09 |
+| Register clock | 250 MHz | met at global route | r09 |
+| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained from the tree's mean arrival; port registers within 26.6 ps of it in the flow's estimate, 53.5 ps in the project's clock check | r08 |
 | Throughput | 26,208 cycles a full symbol | 26,208 | bench `workload` |
 | Start latency | <= 16 cycles | 13 | bench `workload` |
 | Bit-exact against the model | every coefficient | 11 of 11 bench runs pass on the RTL and on the synthesized netlist | `signoff run --only bench`, `--only gatesim` on r06 |
-| Cells | about 47,000 | 84,639 placed (87,013 at synthesis) | r06; open in `signoff/pending` |
-| Outline | 1.6:1 at 54% | 221.29 x 138.24 um core, 54.00% | r06 floorplan report |
+| Cells | about 47,000 | 93,553 after global route (87,013 at synthesis) | r09; open in `signoff/pending` |
+| Outline | 1.6:1 at 54% | 221.29 x 138.24 um core, 54.00% at start, 59.22% after global route | r06, r09 |
 | Clock gating | >= 90% of flops | 98.79% | `make check-gating`, r06 netlist |
 | SLVT share | <= 28% of cells | 17.65% | `make check-vt`, r06 |
-| Idle power | <= 15% of full | 5.87% (0.708 of 12.061 mW) | `make check-power`, r06 |
-| Partial power | <= 45% of full | 41.52% | `make check-power`, r06 |
+| Idle power | <= 15% of full | 5.87% (0.708 of 12.061 mW) | `make check-power`, r06 placement, no tree |
+| Partial power | <= 45% of full | 41.52% | `make check-power`, r06 placement, no tree |
 | Static IR drop | <= 3% per rail | VDD 0.442%, VSS 0.449%, fed at M8 crossings on a 20 um pitch | `make check-ir`, r06 |
-| Scan | 16 balanced chains | 16 chains of 710 and 711 flops | floorplan check, r06 |
-| Pins and layers | streams south, register west, M1 to M7 | pass | floorplan check, r06 |
+| Scan | 16 balanced chains | 16 chains of 710 and 711 flops, 931 hops between clock branches; shift simulation passes on the r06 netlist | r08, `make check-scan` |
+| Pins and layers | streams south, register west, M1 to M7 | pass | floorplan check, r08 |
+| Routing | clean, M1 to M7 | the trial layout of r09 keeps the violations of two detailed-routing passes | r09 |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% | `signoff run --only mutants` |
-| Coverage | 90% lines and branches | 100% with the generated tables excluded | `signoff run --only coverage` |
+| Coverage | 90% lines and branches | 100% with the generated tables excluded | `signoff run --only coverage`, in CI |
 
 ## Status
 
@@ -60,28 +72,53 @@ Closed:
 - specification, interface and design review documents;
 - the bit-exact reference model with its tests against an analytic channel,
   and the generator of the testbench vectors;
-- the RTL of every unit at full size, at four lanes;
+- the RTL of every unit at full size, at four lanes, frozen;
 - the self-checking testbench (11 runs, about 15 s of simulation), with the
-  sign-off bench, coverage and mutant checks passing;
-- constraints for both modes and the flow through placement, with its
-  checks, the floorplan and scan check and the early sign-off run in CI;
-- the project's own checks for the four-state reset, gating, thresholds,
-  clock tree, power and IR drop.
+  sign-off bench, coverage and mutant checks passing, and coverage in CI;
+- constraints for both modes and the flow from synthesis to hand-off views,
+  with its checks, the floorplan and scan check and the early sign-off run in
+  CI;
+- scan: 16 chains of 710 and 711 flops stitched by location and by clock
+  gate, the `clk_reg` flops and a lockup latch at the head of chain 0;
+- clock tree: unit gates at the root, delay pushed up the tree after the
+  builder, port registers brought towards the mean, SRAM clocks hung on the
+  register tree after it is built (`flow/cts_pre.tcl`, `flow/cts_post.tcl`);
+- the project's own checks: four-state reset on the RTL and on a netlist,
+  gating, thresholds, clock tree, power, IR drop and a scan shift simulation
+  through every chain, each seen to fail on a bad input (`make
+  check-failures`, `tests/scan/bad_input.sh`).
 
 Open:
-- clock tree, routing, GDS, the ECO stage, hand-off views and the whole
-  sign-off run of the four-lane design. The stages are in the flow, and a
-  trial on the three-lane RTL (run r07) reached global route with no
-  overflow but setup WNS -228.6 ps and hold WNS -64.9 ps, after 95 ps of
-  register skew and 6,413 hold delay cells; its detailed routing did not
-  finish. The ECO and view scripts have not run;
-- the cell count (about 85,000 against the specification's 47,000) and the
+- detailed routing: the stamped detailed route did not finish in the
+  session (its first of up to 30 passes took 73 min on 8 threads and left
+  27,950 violations). The layout of record is a trial of two passes on 14
+  threads (`make trial-final`, run r09), with the violations it left and no
+  ECO round; the ECO script has not run on a routed database;
+- the whole sign-off run and the project's checks on that layout, whose
+  state is in run r09 and `signoff/pending`;
+- timing at global route after repair: setup -41.6 ps on 5 endpoints
+  (`reg_bank.acknowledge_data[6]` worst), hold -49.9 ps on 18 endpoints at
+  the fast corner, left to the ECO round;
+- port registers: the project's clock check put the worst 53.5 ps from the
+  mean arrival after the tree (limit 30 ps); the flow's own estimate with
+  clock wires on M5 put it at 26.6 ps;
+- the cell count (about 93,500 against the specification's 47,000) and the
   locked planned size (94,000 cells), which counts both modem instances;
 - algorithm weaknesses from the second review (T1 to T4, T7, T10 to T13 in
   the design review): no sidelobe rejection, lanes by slot number, no merge of
   slots on one tap, symbol-count aliasing beyond 255 symbols;
 - the placement does not hold the planned regions (lanes south-east);
-- RTL freeze is not declared.
+- weaknesses of the project's checks: the scan shift simulation has zero
+  delay and one clock, so it cannot see the lockup latch's polarity, hold on
+  the hops or a flop on the wrong clock; the clock check lists ports with no
+  register within two cells without judging them, and was failed only on a
+  database without a tree; the floorplan check traces chains in the database
+  and does not read the chain file; the gating, threshold and IR checks were
+  failed only on inputs far from their limits;
+- CI takes about 30 minutes, over the 20-minute aim, most of it global
+  placement beside the mutant run;
+- Verilator 5.046 crashes (V3Localize) on the bench with tracing, so the
+  power check records ports on the RTL and replays them on the netlist.
 
 ## Building and testing
 
@@ -102,8 +139,11 @@ checkout.
 |---|---|
 | `make test` | the continuous-integration test (`tests/ci.sh`): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its constraint, macro and supply checks after global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, global placement, scan stitching and detailed placement; each stage reruns only when the content of its inputs changed |
-| `make cts`, `make route`, `make final`, `make views`, `make signoff` | later stages, hand-off views and the whole sign-off run |
-| `make xprop`, `make check-gating`, `make check-vt`, `make check-clock`, `make check-power`, `make check-ir` | the project's own checks of the targets that `signoff` does not measure |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make views` | later stages and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, chain order) in `build/views` |
+| `make signoff` | rebuilds the level to GDS and views, runs `signoff run signoff/muscovite.toml` in full and then the project's own checks on the final database and netlist; `VARIANT` names the build folder, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make stage-report REPORT_STAGE=cts\|grt\|final` | cells, utilization and slack by corner of a stage after the tree |
+| `make xprop`, `make check-gating`, `make check-vt`, `make check-clock`, `make check-power`, `make check-ir`, `make check-scan` | the project's own checks of the targets that `signoff` does not measure; `XPROP_NETLIST` runs the reset check on a netlist |
+| `make check-failures` | each of those checks run on a bad input built from the placed database, which it must fail (about 15 min) |
 | `python3 model/test_model.py` | reference-model tests |
 | `python3 model/make_cases.py` | regenerates the testbench vectors in `tests/cases/` |
 
