@@ -249,6 +249,16 @@ $(TRIAL_RESULTS)/6_final.gds: $(STAMPS)/grt.$(GRT_HASH) | $(FAST_VIEWS)
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
 	    do-6_report do-gds
 
+# The final report's picture of a layout, scaled for the documents:
+# make layout-figure FIGURE_FOLDER=lanes4_routed FIGURE_RUN=r09
+FIGURE_FOLDER ?= $(VARIANT)
+FIGURE_RUN    ?= latest
+
+.PHONY: layout-figure
+layout-figure:
+	convert $(WORK_HOME)/reports/asap7/muscovite/$(FIGURE_FOLDER)/final_all.webp.png -resize 1200x -colors 64 \
+	    doc/figures/layout_$(FIGURE_RUN).png
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------

@@ -20,12 +20,12 @@ with timing repaired there (runs r08 and r09); detailed routing, the ECO
 round, GDS, hand-off views and the whole sign-off run are recorded in r09
 as far as they got.
 
-![Placement of run r06, coloured by unit](doc/figures/placement_r06.png)
+![Layout of run r09](doc/figures/layout_r09.png)
 
-Placement of run r06 (RTL `e3cba92`): transform buffers south-west with the
-transform (red) in their channel, profile SRAM north centre, history SRAMs
-north-east with the tracker (green), output FIFO (pink) by the coefficient
-pins, tap state (purple) north-west and the lanes (yellow) between.
+The trial layout of run r09 after two detailed-routing passes, as the final
+report draws it (`make layout-figure`): transform buffers south-west, profile
+SRAM north centre, history SRAMs on the east edge, the M5 to M7 grid, and a
+white cross on each of the 3,687 routing violations that remain.
 
 ## RTL freeze
 
