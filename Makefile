@@ -213,9 +213,9 @@ define write_views
 	cp constraints/muscovite_shift.sdc $(3)/muscovite_shift.sdc
 	grep -v set_driving_cell constraints/muscovite_func.sdc > $(3)/muscovite_model.sdc
 	for corner in slow fast; do \
-	    VIEW_CORNER=$$$$corner VIEW_DIR=$(3) VIEW_SDC=$(3)/muscovite_model.sdc \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(3) VIEW_SDC=$(3)/muscovite_model.sdc \
 	        $(ORFS_LATE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
-	        RUN_LOG_NAME_STEM=7_views_$$$$corner || exit 1; \
+	        RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
 	cp $(2)/6_final.gds $(3)/muscovite.gds
 	cp $(2)/scan_chains.txt $(3)/muscovite_scan_chains.txt
