@@ -62,22 +62,17 @@ load_ff   = 10
 # ----------------------------------------------------------------------
 
 [[crossing]]
-scheme = "static"
-from   = ["rst_core_n", "rst_reg_n"]
-modes  = ["shift"]
-reason = "both resets are held inactive while the chains shift"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-stage synchronizer in its own domain"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["reg_port.request", "reg_bank.acknowledge"]
-modes  = ["func"]
-reason = "four-phase request and acknowledge of the register port"
+scheme   = "synchroniser"
+from     = ["reg_port.request", "reg_bank.acknowledge"]
+modes    = ["func"]
+gated_by = ["register_reset_sync.reset_out", "core_reset_sync.reset_out"]
+reason   = "four-phase request and acknowledge of the register port; each synchronizer's stages take the synchronous reset of their own domain"
 
 [[crossing]]
 scheme = "qualified"
