@@ -15,10 +15,11 @@ subcarriers and each enabled link. It is one flat hard macro, `muscovite`,
 in the ASAP7 kit at 1.0 GHz, with five SRAMs and four tap lanes.
 
 **The block is not signed off.** The RTL is frozen (see below). The
-four-lane design has been taken through scan, clock tree and global routing
-with timing repaired there (runs r08 and r09); detailed routing, the ECO
-round, GDS, hand-off views and the whole sign-off run are recorded in r09
-as far as they got.
+four-lane design has been taken through scan, clock tree, global routing
+with timing repair, a trial detailed route of two passes, GDS and hand-off
+views, and the whole sign-off run has been made on that layout (run r09).
+Its misses stand in `signoff/pending`; the largest come from the
+unfinished route and from `scan_en` being timed in function mode.
 
 ![Layout of run r09](doc/figures/layout_r09.png)
 
@@ -46,23 +47,24 @@ every timing figure that involves an SRAM is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | WNS +0.3 ps after the tree (placement parasitics); -41.6 ps on 5 endpoints at global route after repair; the trial layout's figures are in r09 | r08, r09, `make stage-report` |
-| Hold at SS and FF | >= 0 | -49.9 ps (FF) on 18 endpoints at global route after repair; the trial layout's figures are in r09 | r09 |
+| Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | +0.3 ps after the tree; -41.6 ps on 5 endpoints at global route after repair; sign-off on the trial layout -773.8 ps, all on `scan_en` into the SE pins, which the function constraints leave free | r08, r09 |
+| Hold at SS and FF | >= 0 | function mode -37.1 ps (FF) on 24 scan hops; shift mode -456.3 ps (SS) on 42 `clk_reg` to `clk_core` D pins; no ECO round | r09 sign-off |
 | Register clock | 250 MHz | met at global route | r09 |
-| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained from the tree's mean arrival; port registers within 26.6 ps of it in the flow's estimate, 53.5 ps in the project's clock check | r08 |
+| Clock tree | insertion and skew reported | latency mean 664.1 ps at SS (609.7 to 755.5) and 373.9 ps at FF; register skew 145.7 and 121.3 ps | `make check-clock`, r09 |
+| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained from the tree's mean arrival; stream port registers within 24.8 ps (SS) and 18.1 ps (FF) of it on the trial layout; sign-off also counts every flop through `scan_en` and finds 117 over 50 ps | `make check-clock`, r09 |
 | Throughput | 26,208 cycles a full symbol | 26,208 | bench `workload` |
 | Start latency | <= 16 cycles | 13 | bench `workload` |
 | Bit-exact against the model | every coefficient | 11 of 11 bench runs pass on the RTL and on the synthesized netlist | `signoff run --only bench`, `--only gatesim` on r06 |
 | Cells | about 47,000 | 93,553 after global route (87,013 at synthesis) | r09; open in `signoff/pending` |
 | Outline | 1.6:1 at 54% | 221.29 x 138.24 um core, 54.00% at start, 59.22% after global route | r06, r09 |
-| Clock gating | >= 90% of flops | 98.79% | `make check-gating`, r06 netlist |
-| SLVT share | <= 28% of cells | 17.65% | `make check-vt`, r06 |
-| Idle power | <= 15% of full | 5.87% (0.708 of 12.061 mW) | `make check-power`, r06 placement, no tree |
-| Partial power | <= 45% of full | 41.52% | `make check-power`, r06 placement, no tree |
-| Static IR drop | <= 3% per rail | VDD 0.442%, VSS 0.449%, fed at M8 crossings on a 20 um pitch | `make check-ir`, r06 |
-| Scan | 16 balanced chains | 16 chains of 710 and 711 flops, 931 hops between clock branches; shift simulation passes on the r06 netlist | r08, `make check-scan` |
+| Clock gating | >= 90% of flops | 98.79% | `make check-gating`, r09 final netlist |
+| SLVT share | <= 28% of cells | 16.42% | `make check-vt`, r09 final database |
+| Idle power | <= 15% of full | 9.33% of 17.829 mW | `make check-power`, r09 final netlist with SPEF |
+| Partial power | <= 45% of full | 44.34% | `make check-power`, r09 final netlist with SPEF |
+| Static IR drop | <= 3% per rail | VDD 0.382%, VSS 0.449%, fed at M8 crossings on a 20 um pitch; sign-off ir passes | `make check-ir`, r09 |
+| Scan | 16 balanced chains | 16 chains of 710 and 711 flops, 931 hops between clock branches; the shift simulation passes on the final netlist | r08, `make check-scan` on r09 |
 | Pins and layers | streams south, register west, M1 to M7 | pass | floorplan check, r08 |
-| Routing | clean, M1 to M7 | the trial layout of r09 keeps the violations of two detailed-routing passes | r09 |
+| Routing | clean, M1 to M7 | 3,687 violations left by two detailed-routing passes, 154 shorts in LVS | r09 |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% with the generated tables excluded | `signoff run --only coverage`, in CI |
 
@@ -92,16 +94,19 @@ Open:
 - detailed routing: the stamped detailed route did not finish in the
   session (its first of up to 30 passes took 73 min on 8 threads and left
   27,950 violations). The layout of record is a trial of two passes on 14
-  threads (`make trial-final`, run r09), with the violations it left and no
-  ECO round; the ECO script has not run on a routed database;
-- the whole sign-off run and the project's checks on that layout, whose
-  state is in run r09 and `signoff/pending`;
-- timing at global route after repair: setup -41.6 ps on 5 endpoints
-  (`reg_bank.acknowledge_data[6]` worst), hold -49.9 ps on 18 endpoints at
-  the fast corner, left to the ECO round;
-- port registers: the project's clock check put the worst 53.5 ps from the
-  mean arrival after the tree (limit 30 ps); the flow's own estimate with
-  clock wires on M5 put it at 26.6 ps;
+  threads (`make trial-final`, run r09) with 3,687 violations left, 154 of
+  them shorts that LVS finds; the ECO script has not run on a routed
+  database;
+- sign-off misses on that layout (`signoff/pending`): setup in function mode
+  on `scan_en` into every SE pin (-773.8 ps), which the function constraints
+  should hold low by case analysis; hold in shift mode on 42 `clk_reg` to
+  `clk_core` D pins (-456.3 ps), which need an exception in the shift
+  constraints; hold in function mode on 24 scan hops across clock branches
+  (-37.1 ps) for the ECO round; slew on the SE pins and on 176 clock pins;
+  port skew counted through `scan_en`;
+- `make signoff` has not been run end to end from a clean checkout; the
+  stamped stages ran to global routing, and the layout of r09 came from
+  `make trial-final` and the recipes of `make trial-signoff`;
 - the cell count (about 93,500 against the specification's 47,000) and the
   locked planned size (94,000 cells), which counts both modem instances;
 - algorithm weaknesses from the second review (T1 to T4, T7, T10 to T13 in
