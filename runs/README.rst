@@ -37,5 +37,6 @@ The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r03_placement.rst`` (r03, r04), ``r05_three_lanes.rst`` and
 ``r06_four_lane_placement.rst``, ``r07_backend_trial.rst``,
 ``r08_clock_tree.rst`` and ``r09_first_layout.rst``. Cells after placement
-leave out taps. From r08 on, hold is the worse of the two corners, and
+leave out taps. ``signoff.csv`` holds the figures of the last whole
+sign-off run, written by ``signoff run --record`` (run r09). From r08 on, hold is the worse of the two corners, and
 timing at global route uses the global routes' parasitics.

@@ -62,7 +62,14 @@ Worst setup endpoints at global route after repair (slow corner)::
 ===============
 
 ``signoff run`` (version 1.6d) on the trial layout, both modes (``func`` and
-``shift``) at the slow, typical and fast corners. The run had not printed its verdict when this record was written: gatesim, rtl, goals and record were still running.
+``shift``) at the slow, typical and fast corners. Verdict: SIGNOFF FAIL, 21 checks passed, 7 failed (crossings, routing,
+drc, lvs, slack, clocks, electrical), 6 not applicable. The run took 70
+minutes on 8 threads; its pending list then held only the project rows, so
+the failing items were not yet listed. The crossing failures were
+configuration and are mended (``--only crossings`` passes); the others
+stand in ``signoff/pending``. The run's figures are in ``runs/signoff.csv``
+(``--record``): power 22.279 mW, wire length 566,920 um, cell area 12,500
+um2, setup slack -0.774 ns and hold slack -0.456 ns.
 The full report is ``build/signoff_routed/muscovite/report.json`` of that
 run; the lines below are copied from its summary.
 
@@ -109,7 +116,14 @@ routing         fail    22 of 26 rule items: 1,176 end-of-line keep-out on M2,
                         245 end-of-line spacing on M2, cut spacing on V2 to V5
 drc             fail    M4 and V4 spacing and a bent M4 wire in 69 of the die's
                         345 windows, which the deck sampled
-mutants         pass    2 of 2
+mutants         pass    2 of 2; survivors 26 (``tap_tracker.v`` line 510, a
+                        reset constant of ``measured_i``) and 32 (line 927,
+                        ``readout_accepted`` in ``centre_hit``) need better
+                        tests
+gatesim         pass    22 of 22, synthesized and final netlists
+rtl             pass    6 of 6, compared with ``scan_en`` = 0
+goals           pass    2 of 2 (26,208 symbol cycles, start latency 13)
+record          n/a     18 figures written to ``runs/signoff.csv``
 ==============  ======  ==========================================================
 
 4. Project checks on the final netlist

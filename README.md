@@ -17,8 +17,10 @@ in the ASAP7 kit at 1.0 GHz, with five SRAMs and four tap lanes.
 **The block is not signed off.** The RTL is frozen (see below). The
 four-lane design has been taken through scan, clock tree, global routing
 with timing repair, a trial detailed route of two passes, GDS and hand-off
-views, and the whole sign-off run has been made on that layout (run r09).
-Its misses stand in `signoff/pending`; the largest come from the
+views, and the whole sign-off run has been made on that layout (run r09):
+SIGNOFF FAIL, with 21 checks passing and routing, drc, lvs, slack, clocks,
+electrical and crossings failing. The crossing failures were configuration
+and are mended; the rest stand in `signoff/pending`, the largest from the
 unfinished route and from `scan_en` being timed in function mode.
 
 ![Layout of run r09](doc/figures/layout_r09.png)
@@ -113,6 +115,9 @@ Open:
   the design review): no sidelobe rejection, lanes by slot number, no merge of
   slots on one tap, symbol-count aliasing beyond 255 symbols;
 - the placement does not hold the planned regions (lanes south-east);
+- two mutants survive the bench (26: a reset constant of
+  `tap_tracker.measured_i`; 32: `readout_accepted` in the slot's centre hit)
+  and need better tests;
 - weaknesses of the project's checks: the scan shift simulation has zero
   delay and one clock, so it cannot see the lockup latch's polarity, hold on
   the hops or a flop on the wrong clock; the clock check lists ports with no
