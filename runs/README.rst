@@ -31,6 +31,8 @@ r08    ``e3cba92``            4           global route  -231.9    -53,112   -84.
                                                                                                                     route
 r09    ``e3cba92``            4           global route  -41.6     -95.9     -49.9     0         n/a    93,553       route; first pass 73 min,
                                                                                                                     trial of two passes
+r09    ``e3cba92``            4           trial route   -773.8    n/a       -456.3    n/a       3,687  93,553       sign-off FAIL; scan_en
+                                                                                                                    to hold low in function mode
 =====  =====================  ==========  ============  ========  ========  ========  ========  =====  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
@@ -39,4 +41,4 @@ The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r08_clock_tree.rst`` and ``r09_first_layout.rst``. Cells after placement
 leave out taps. ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (run r09). From r08 on, hold is the worse of the two corners, and
-timing at global route uses the global routes' parasitics.
+timing at global route uses the global routes' parasitics, and the trial route's row gives sign-off's worst slack over both modes with its routing violations under DRC.

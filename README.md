@@ -42,7 +42,7 @@ and keeps this outline.
 ## Targets and results
 
 The figures come from RTL `e3cba92` and the runs named in the last column;
-the flow behind r08 and r09 is that of commit `e96ec45`, apart from the changes that those records name.
+the tree and global route of r08 and r09 ran with the flow of commit `e96ec45`, and the trial layout's views and project checks with that of `84ad216`. The sign-off run used the configuration as it stood before `eb0647f`, which mended its crossing entries. The records are complete at `aa9db44`.
 Figures of r06 are from the placed database with ideal clocks; figures of
 r08 and r09 have a built tree. The SRAM timing views are typical only, so
 every timing figure that involves an SRAM is an estimate.
