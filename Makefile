@@ -26,8 +26,10 @@ LOGS       := $(WORK_HOME)/logs/asap7/muscovite/$(VARIANT)
 STAMPS     := $(WORK_HOME)/stamps/$(VARIANT)
 VIEWS      := $(CURDIR)/build/views
 
-# Runs repeat exactly only at a fixed thread count
-NUM_CORES  := 8
+# Runs repeat exactly only at a fixed thread count. Detailed routing and
+# the ECO round take 14, since a first routing pass on 8 took 73 minutes.
+NUM_CORES   := 8
+ROUTE_CORES := 14
 
 # The platform overwrites DONT_USE_CELLS from a design configuration, so
 # it is given here. DFFHQx4 has no scan twin.
@@ -66,7 +68,7 @@ GRT_IN     := flow/route.mk flow/grt_pre.tcl
 ROUTE_IN   := flow/route.mk
 ECO_IN     := flow/eco.tcl
 FINAL_IN   := flow/config_route.mk
-VIEWS_IN   := flow/views.tcl flow/layout_picture.py
+VIEWS_IN   := flow/views.tcl flow/layout_picture.py constraints/muscovite_func_mode.sdc constraints/muscovite_shift.sdc
 
 SYNTH_HASH  := $(call hash_of,,$(SYNTH_IN))
 FLOOR_HASH  := $(call hash_of,$(SYNTH_HASH),$(FLOOR_IN))
@@ -76,8 +78,8 @@ PLACE_HASH  := $(call hash_of,$(SCAN_HASH),$(PLACE_IN))
 CHECK_HASH  := $(call hash_of,$(PLACE_HASH),$(CHECK_IN))
 CTS_HASH    := $(call hash_of,$(PLACE_HASH),$(CTS_IN))
 GRT_HASH    := $(call hash_of,$(CTS_HASH),$(GRT_IN))
-ROUTE_HASH  := $(call hash_of,$(GRT_HASH),$(ROUTE_IN))
-ECO_HASH    := $(call hash_of,$(ROUTE_HASH),$(ECO_IN))
+ROUTE_HASH  := $(call hash_of,$(GRT_HASH) $(ROUTE_CORES),$(ROUTE_IN))
+ECO_HASH    := $(call hash_of,$(ROUTE_HASH) $(ROUTE_CORES),$(ECO_IN))
 FINAL_HASH  := $(call hash_of,$(ECO_HASH),$(FINAL_IN))
 VIEWS_HASH  := $(call hash_of,$(FINAL_HASH),$(VIEWS_IN))
 
@@ -190,13 +192,13 @@ $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH) | $(FAST_VIEWS)
 
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH) | $(FAST_VIEWS)
 	$(call void_from,route)
-	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	@echo "$(ROUTE_IN)" > $@
 
 # The ECO round reads the filled, routed database and writes 5_route.odb
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH) | $(FAST_VIEWS)
 	$(call void_from,eco)
-	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@echo "$(ECO_IN)" > $@
 
 $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH) | $(FAST_VIEWS)
@@ -209,9 +211,9 @@ $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH) | $(FAST_VIEWS)
 # above gives again. Arguments: build folder, its results, views folder.
 define write_views
 	mkdir -p $(3)
-	cp constraints/muscovite_func.sdc $(3)/muscovite.sdc
+	cat constraints/muscovite_func.sdc constraints/muscovite_func_mode.sdc > $(3)/muscovite.sdc
 	cp constraints/muscovite_shift.sdc $(3)/muscovite_shift.sdc
-	grep -v set_driving_cell constraints/muscovite_func.sdc > $(3)/muscovite_model.sdc
+	grep -v set_driving_cell $(3)/muscovite.sdc > $(3)/muscovite_model.sdc
 	for corner in slow fast; do \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(3) VIEW_SDC=$(3)/muscovite_model.sdc \
 	        $(ORFS_LATE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
@@ -245,7 +247,7 @@ $(TRIAL_RESULTS)/6_final.gds: $(STAMPS)/grt.$(GRT_HASH) | $(FAST_VIEWS)
 	mkdir -p $(TRIAL_RESULTS)
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(RESULTS)/scan_chains.txt $(RESULTS)/1_2_yosys.v $(TRIAL_RESULTS)/
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROUTE_CONFIG) WORK_HOME=$(WORK_HOME) \
-	    FLOW_VARIANT=$(VARIANT)_routed NUM_CORES=14 DONT_USE_CELLS='$(DONT_USE)' DETAILED_ROUTE_END_ITERATION=1 \
+	    FLOW_VARIANT=$(VARIANT)_routed NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(DONT_USE)' DETAILED_ROUTE_END_ITERATION=1 \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
 	    do-6_report do-gds
 

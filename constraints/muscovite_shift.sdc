@@ -89,6 +89,21 @@ set_output_delay {*}$register_outside -max 2000 $register_outputs
 set_output_delay {*}$register_outside -min 0    $register_outputs
 
 # ----------------------------------------------------------------------
+# Register port to core (clk_reg to clk_core)
+# ----------------------------------------------------------------------
+
+# In shift every register captures its scan input, so the register port's
+# words and request reach clk_core D pins that are never selected. The
+# tester's one clock gives both trees the same edge, and these pins would
+# read the 500 ps between the trees' insertion delays as a hold miss. The
+# shift simulation of every chain on the final netlist shows each flop
+# taking SI. The chain's own hop from clk_reg stays timed.
+set core_capture_pins [get_pins -of_objects [all_registers -clock clk_core -edge_triggered -cells] \
+                           -filter "lib_pin_name == D"]
+# D pins of clk_core registers, not captured in shift
+set_false_path -hold -from [get_clocks clk_reg] -to $core_capture_pins
+
+# ----------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------
 

@@ -24,13 +24,14 @@ proc fail {message} {
 # Constraints
 # ----------------------------------------------------------------------
 
-# Each pattern of a lookup must match something, or the reading stops
+# Each pattern of a lookup must match something, or the reading stops.
+# A lookup of objects by their owners has no pattern.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $command checked_$command
     proc $command {args} [string map [list COMMAND $command] {
         set patterns [lindex $args end]
         set options  [lrange $args 0 end-1]
-        if {[string match -* $patterns] || [llength $args] == 0} {
+        if {[string match -* $patterns] || [llength $args] == 0 || "-of_objects" in $args} {
             return [checked_COMMAND {*}$args]
         }
         foreach pattern $patterns {

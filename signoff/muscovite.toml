@@ -20,7 +20,7 @@ gds   = "build/flow/results/asap7/muscovite/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/muscovite_func.sdc"]
+sdc  = ["constraints/muscovite_func.sdc", "constraints/muscovite_func_mode.sdc"]
 
 [[mode]]
 name = "shift"
