@@ -35,6 +35,7 @@ OPCODE_CORE_RESET = 0x07
 OPCODE_REG_RESET = 0x08
 OPCODE_START_ONLY = 0x09
 OPCODE_READ_FIRST = 0x0A
+OPCODE_PARTIAL = 0x0B
 
 # The lane count is the top level's parameter, read from its RTL
 LANES = int(re.search(r"parameter\s+LANES\s*=\s*(\d+)",
@@ -96,9 +97,15 @@ class Run:
         links = [link for link in range(8) if (mask >> link) & 1]
         if estimates is None:
             estimates = self.channel.estimates(symbol, links)
-        if count is not None and not 1 <= count <= 255:
-            raise ValueError("a short occasion sends 1 to 255 estimates")
-        self.command(OPCODE_OCCASION, ((count or 0) << 16) | (len(links) << 8) | (symbol & 0xFF))
+        if count is not None and not 1 <= count < len(links) * ESTIMATES:
+            raise ValueError("a short occasion sends fewer estimates than its links")
+
+        # Counts above 255 go in a word of their own
+        if count is not None and count > 255:
+            self.command(OPCODE_PARTIAL, (len(links) << 8) | (symbol & 0xFF))
+            self.program.append(count)
+        else:
+            self.command(OPCODE_OCCASION, ((count or 0) << 16) | (len(links) << 8) | (symbol & 0xFF))
         flat = [pair for row in estimates for pair in row]
         self.estimates.extend(word(real, imag) for real, imag in flat[: count or len(flat)])
         self.model.occasion(symbol & 0xFF, estimates, count)
@@ -409,6 +416,23 @@ def registers():
     run.write(ADDRESS_LINK_EN, 0x0F03)
     run.write(ADDRESS_LANE_EN, 0xF)
     run.symbol(last + 61)
+
+    # Abandoned occasion whose first link is complete and still in the
+    # transform when the next occasion starts, about 5,000 cycles before its
+    # readout. The next occasion leaves that link out of its mask, so the
+    # readout is ignored, and the wait covers it as a link in flight.
+    run.sync()
+    run.occasion(last + 70, count=ESTIMATES + 160)
+    require(len(run.model.trace["points"]) == 1, "registers: the abandoned occasion has no complete link")
+    run.sync()
+    run.write(ADDRESS_LINK_EN, 0x0F02)
+    run.occasion(last + 84)
+    run.wait(LINK_CYCLES)
+    require(run.read(ADDRESS_STATUS) & 0x4, "registers: occasion_abandoned not set")
+    run.slot_readback()
+    require(nonzero(run.symbol(last + 89)), "registers: symbol after the abandoned occasion is zero")
+    run.sync()
+    run.lane_readback(range(LANES), range(4))
     run.finish()
     return run
 

@@ -53,6 +53,7 @@ module muscovite_tb;
     localparam logic [7:0] OP_REG_RESET  = 8'h08;
     localparam logic [7:0] OP_START_ONLY = 8'h09;
     localparam logic [7:0] OP_READ_FIRST = 8'h0A;
+    localparam logic [7:0] OP_PARTIAL    = 8'h0B;
 
     localparam logic [7:0]  ADDRESS_ID      = 8'h00;
     localparam logic [7:0]  ADDRESS_LINK_EN = 8'h01;
@@ -227,6 +228,15 @@ module muscovite_tb;
                 OP_OCCASION: begin
                     estimates_needed += occasion_count(argument);
                     position += 1;
+                end
+                // Short occasion, its estimate count in the next word
+                OP_PARTIAL: begin
+                    if (int'(program_words[position+1]) < 1
+                        || int'(program_words[position+1]) >= int'(argument[15:8]) * LINK_ESTIMATES)
+                        fail($sformatf("program.hex word %0d: %0d estimates for a short occasion of %0d links",
+                                       position, int'(program_words[position+1]), argument[15:8]));
+                    estimates_needed += int'(program_words[position+1]);
+                    position += 2;
                 end
                 OP_SYMBOL: begin
                     expected_needed += int'(program_words[position+1]);
@@ -946,6 +956,7 @@ module muscovite_tb;
         logic [31:0] expected;
         logic [31:0] mask;
         int          cycles;
+        int          length;
         int          estimates_next;
         int          expected_next;
         bit          finished;
@@ -980,16 +991,17 @@ module muscovite_tb;
                     position += 3;
                 end
 
-                OP_OCCASION: begin
+                OP_OCCASION, OP_PARTIAL: begin
                     if (occasions_queued >= QUEUE_DEPTH)
                         fail("more occasions than the bench queues");
+                    length = (opcode == OP_PARTIAL) ? int'(program_words[position+1]) : occasion_count(argument);
                     occasion_symbol[occasions_queued] = argument[7:0];
                     occasion_base[occasions_queued]   = estimates_next;
-                    occasion_length[occasions_queued] = occasion_count(argument);
-                    occasion_full[occasions_queued]   = argument[23:16] == 0;
-                    estimates_next += occasion_count(argument);
+                    occasion_length[occasions_queued] = length;
+                    occasion_full[occasions_queued]   = opcode == OP_OCCASION && argument[23:16] == 0;
+                    estimates_next += length;
                     occasions_queued += 1;
-                    position += 1;
+                    position += (opcode == OP_PARTIAL) ? 2 : 1;
                 end
 
                 OP_SYMBOL: begin
