@@ -705,6 +705,41 @@ def fading():
     return run
 
 
+def abandoned_ready():
+    """A known miss of the frozen RTL, kept out of the sign-off run list."""
+    run = Run("abandoned_ready", train_channel(seed=12))
+    run.configure(0x0303)
+    last = acquire(run)
+    run.symbol(last + 5)
+    run.sync()
+
+    # A complete occasion leaves a ready bank that no start takes. The next
+    # occasion is abandoned with its first link complete and still in the
+    # transform, and the one after it leaves that link out of its mask.
+    run.occasion(last + 14)
+    run.occasion(last + 28, count=ESTIMATES + 160)
+    run.sync()
+    run.write(ADDRESS_LINK_EN, 0x0302)
+    run.occasion(last + 42, count=200)
+    run.sync()
+    run.wait(14000)
+    run.read(ADDRESS_STATUS)
+
+    # The link's per-link writes keep the bank from being ready, so this
+    # start does not swap banks
+    run.symbol(last + 47)
+    run.sync()
+    run.lane_readback(range(LANES), range(2))
+    run.slot_readback()
+    run.write(ADDRESS_LINK_EN, 0x0303)
+    run.occasion(last + 56)
+    run.symbol(last + 61)
+    run.sync()
+    run.lane_readback(range(LANES), range(2))
+    run.finish()
+    return run
+
+
 RUNS = {
     "workload": workload,
     "backpressure": backpressure,
@@ -717,6 +752,7 @@ RUNS = {
     "restart": restart,
     "slots": slots,
     "fading": fading,
+    "abandoned_ready": abandoned_ready,
 }
 
 
