@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
+set hold_margin $::env(HOLD_SLACK_MARGIN)
 erase_non_stage_variables route
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -22,14 +23,111 @@ proc timing_line {label} {
 # Timing as routed
 # ----------------------------------------------------------------------
 
+# The extraction is written out and read back for each corner. Used as
+# extracted, it read +119 ps of setup and -81 ps of hold on the trial layout
+# where sign-off read -76.8 and -37.1 ps; read back, it gave the same.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc extract_both_corners {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+    foreach corner [sta::scenes] {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+    }
+}
+
+extract_both_corners
 puts $report [timing_line "routed"]
+
+# ----------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------
+
+# The tree builder leaves leaf nets of up to 60 um over sparse registers.
+# On the trial layout every clock pin with more than 60 ps of slew at the
+# typical corner stood 25 um or more from its leaf driver, up to 257 ps
+# (run r09). Registers over 18 um from their driver get a buffer of their
+# own group, placed among them.
+set leaf_reach  [ord::microns_to_dbu 18.0]
+set group_reach [ord::microns_to_dbu 8.0]
+set leaf_groups {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(SDF|DLL)} [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+
+    while {[llength $far]} {
+        lassign [lindex $far 0] seed seed_x seed_y
+        set group {}
+        set rest  {}
+        foreach entry $far {
+            lassign $entry iterm x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
+                lappend group $entry
+            } else {
+                lappend rest $entry
+            }
+        }
+        lappend leaf_groups $group
+        set far $rest
+    }
+}
+
+proc sta_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+if {[llength $leaf_groups]} {
+    remove_fillers
+    global_route -start_incremental
+}
+
+set leaf_pins 0
+foreach group $leaf_groups {
+    set pins  {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+        lassign $entry iterm x y
+        lappend pins [sta_pin $iterm]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name clock_leaf \
+        -location [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] \
+                        [ord::dbu_to_microns [expr {round($sum_y / $count)}]]]
+    [[lindex [lindex $group 0] 0] getNet] setSigType CLOCK
+    incr leaf_pins $count
+}
+puts $report [format "%-16s %d leaf buffers for %d register clock pins" "clock leaves" [llength $leaf_groups] $leaf_pins]
+
+# ----------------------------------------------------------------------
+# Misses
+# ----------------------------------------------------------------------
 
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss  [expr {[sta::worst_slack_cmd min] < 0}]
 
-if {!$setup_miss && !$hold_miss} {
+if {!$setup_miss && !$hold_miss && ![llength $leaf_groups]} {
     puts $report "nothing to repair: the routed database is kept"
     close $report
     utl::info FLW 960 "ECO: no setup or hold miss on the routed database"
@@ -41,17 +139,14 @@ if {!$setup_miss && !$hold_miss} {
 # Repair
 # ----------------------------------------------------------------------
 
-# Cells are recorded before the repair, so that each net whose pins moved
-# or changed can be found and routed again
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+# Cells were recorded ahead of the leaf buffers, so that each net whose
+# pins moved or changed can be found and routed again. The repair reads
+# the extracted parasitics; only the nets that it changes are estimated
+# again.
+if {![llength $leaf_groups]} {
+    remove_fillers
+    global_route -start_incremental
 }
-
-# The repair reads the extracted parasitics; only the nets that it
-# changes are estimated again
-remove_fillers
-global_route -start_incremental
 
 repair_timing_helper -setup
 
@@ -65,14 +160,14 @@ sta::worst_slack_cmd max
 # Path ends are read out first, since any later query of the timer frees them
 set found {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                      -slack_max [sta::time_ui_sta $::env(HOLD_SLACK_MARGIN)]] {
+                      -slack_max [sta::time_ui_sta $hold_margin]] {
     lappend found [list [$path_end pin] [sta::time_sta_ui [$path_end slack]]]
 }
 set misses {}
 foreach entry $found {
     lassign $entry pin slack
     if {[$pin is_top_level_port]} continue
-    set count [expr {max(1, int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / 28.0)))}]
+    set count [expr {max(1, int(ceil(($hold_margin - $slack) / 28.0)))}]
     set setup [get_property $pin slack_max]
     if {[string is double -strict $setup] && $setup < 60.0 * $count + 20.0} continue
     lappend misses [list $pin $count]
@@ -113,7 +208,7 @@ puts $report [format "%-16s %d nets routed again" "changed" [dict size $touched]
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -verbose 1
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -127,7 +222,7 @@ if {![design_is_routed]} {
 # Timing after the repair
 # ----------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_both_corners
 puts $report [timing_line "repaired"]
 close $report
 
