@@ -251,6 +251,24 @@ $(TRIAL_RESULTS)/6_final.gds: $(STAMPS)/grt.$(GRT_HASH) | $(FAST_VIEWS)
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
 	    do-6_report do-gds
 
+# The final stage on the stamped route with no ECO round, in a folder of
+# its own (VARIANT_noeco), for a layout whose ECO round does not finish.
+# Its timing misses are those of the routed database.
+NOECO_RESULTS := $(WORK_HOME)/results/asap7/muscovite/$(VARIANT)_noeco
+
+.PHONY: noeco-final noeco-signoff
+noeco-final: $(NOECO_RESULTS)/6_final.gds
+
+$(NOECO_RESULTS)/6_final.gds: $(STAMPS)/route.$(ROUTE_HASH) | $(FAST_VIEWS)
+	mkdir -p $(NOECO_RESULTS)
+	cp $(RESULTS)/5_3_fillcell.odb $(NOECO_RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/scan_chains.txt $(RESULTS)/1_2_yosys.v $(NOECO_RESULTS)/
+	$(ORFS_LATE) FLOW_VARIANT=$(VARIANT)_noeco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+noeco-signoff: $(NOECO_RESULTS)/6_final.gds
+	$(call write_views,$(VARIANT)_noeco,$(NOECO_RESULTS),$(VIEWS)_noeco)
+	$(call run_signoff,$(VARIANT)_noeco,$(NOECO_RESULTS),$(VIEWS)_noeco,$(CURDIR)/build/signoff_noeco/muscovite)
+
 # The final report's picture of a layout, scaled for the documents:
 # make layout-figure FIGURE_FOLDER=lanes4_routed FIGURE_RUN=r09
 FIGURE_FOLDER ?= $(VARIANT)
@@ -273,11 +291,12 @@ SIGNOFF_CHECKS ?= xprop check-gating check-vt check-clock check-power check-ir c
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 # Arguments: build folder, its results, views folder, sign-off output.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= $(NUM_CORES)
 
 define run_signoff
 	mkdir -p $(dir $(4))
 	rm -f $(4).failed
-	signoff run -j $(NUM_CORES) signoff/muscovite.toml -D variant=$(1) $(SIGNOFF_FLAGS) --out $(4) || touch $(4).failed
+	signoff run -j $(SIGNOFF_CORES) signoff/muscovite.toml -D variant=$(1) $(SIGNOFF_FLAGS) --out $(4) || touch $(4).failed
 	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) NETLIST=$(3)/muscovite.v \
 	    VT_DB=$(2)/6_final.odb CLOCK_DB=$(2)/6_final.odb CLOCK_SDC=$(2)/6_final.sdc \
 	    CLOCK_SPEF=$(3)/muscovite_slow.spef POWER_DB=$(2)/6_final.odb POWER_SDC=$(2)/6_final.sdc \
