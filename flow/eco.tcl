@@ -207,6 +207,21 @@ dict for {name net} $touched {
 puts $report [format "%-16s %d nets routed again" "changed" [dict size $touched]]
 
 global_route -end_incremental
+
+# Only the nets routed again keep their guides; with the guides of every
+# net left in place, the detailed router laid a second route over the
+# routed ones
+set guided 0
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]]} {
+        incr guided
+    } else {
+        $net clearGuides
+    }
+}
+puts $report [format "%-16s %d nets keep their global routes" "guides" $guided]
+flush $report
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
