@@ -63,10 +63,10 @@ GLOBAL_IN  := flow/place.mk flow/place_connect.tcl
 SCAN_IN    := flow/scan_stitch.tcl
 PLACE_IN   := flow/place_repair.tcl
 CHECK_IN   := flow/flow_check.tcl scripts/check_floorplan.tcl constraints/muscovite_shift.sdc
-CTS_IN     := flow/config_route.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
-GRT_IN     := flow/route.mk flow/grt_pre.tcl
+CTS_IN     := flow/config_route.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl
+GRT_IN     := flow/route.mk flow/grt_pre.tcl flow/clock_tree.tcl
 ROUTE_IN   := flow/route.mk
-ECO_IN     := flow/eco.tcl
+ECO_IN     := flow/eco.tcl flow/clock_tree.tcl
 FINAL_IN   := flow/config_route.mk
 VIEWS_IN   := flow/views.tcl flow/layout_picture.py constraints/muscovite_func_mode.sdc constraints/muscovite_shift.sdc
 

@@ -91,6 +91,22 @@ set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
+# Leaf buffers
+# ----------------------------------------------------------------------
+
+# Register clock pins over 18 um from their leaf driver get a BUFx4 for
+# each group within 8 um (flow/clock_tree.tcl). In run r10 these were
+# left to the ECO round: 172 buffers for 584 pins, which the delay
+# balancing below did not see and the global route did not carry. The
+# buffers go in once the parasitics are estimated, as insert_buffer needs.
+source [file join [file dirname [info script]] clock_tree.tcl]
+set leaf_groups [clock_leaf_groups 18.0 8.0]
+set leaf_pins   [insert_clock_leaves $leaf_groups tree_leaf]
+utl::info FLW 955 [format "Leaf buffers: %d for %d register clock pins over 18 um from their driver" \
+    [llength $leaf_groups] $leaf_pins]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Register arrivals
 # ----------------------------------------------------------------------
 
@@ -106,26 +122,6 @@ proc clock_arrivals {} {
         dict set ::clock_pins [$inst getName] $pin
     }
     return $arrivals
-}
-
-# The net at the top of a register's tree: a clock gate's output or the port
-proc tree_root {net} {
-    while 1 {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-            return $net
-        }
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} {
-                set net [$iterm getNet]
-            }
-        }
-    }
 }
 
 proc average {values} {
@@ -243,6 +239,7 @@ utl::info FLW 953 [format "Register arrivals %.1f to %.1f ps, 5%% and 95%% at %.
 set mean     [average [dict values $::arrivals]]
 set reach    [ord::microns_to_dbu 30.0]
 set moved    0
+set lifted   0
 foreach name $::port_registers {
     if {![dict exists $::arrivals $name] || [dict get $::arrivals $name] - $mean <= 10.0} continue
     set inst  [$block findInst $name]
@@ -272,6 +269,20 @@ foreach name $::port_registers {
         $clock disconnect
         $clock connect $best
         incr moved
+        continue
+    }
+    # With no such leaf, the register hangs on the net above its own
+    # leaf buffer, a buffer's delay earlier, and is delayed back below.
+    # The free registers' tree left one at 33.5 ps after the mean
+    # without this (run r11, second tree).
+    set driver [net_driver [$clock getNet]]
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set above [[$driver findITerm A] getNet]
+        if {$above ne "NULL"} {
+            $clock disconnect
+            $clock connect $above
+            incr lifted
+        }
     }
 }
 estimate_parasitics -placement
@@ -302,8 +313,8 @@ foreach name $::port_registers {
         set spread  [expr {max($spread, abs($arrival - $mean))}]
     }
 }
-utl::info FLW 951 [format "Port registers: %d of %d moved to earlier leaves and %d delayed; %.1f ps from the mean of %.1f ps at worst, %.1f ps before" \
-    $moved [llength $::port_registers] $delayed $spread $mean $worst]
+utl::info FLW 951 [format "Port registers: %d of %d moved to earlier leaves, %d a level up the tree and %d delayed; %.1f ps from the mean of %.1f ps at worst, %.1f ps before" \
+    $moved [llength $::port_registers] $lifted $delayed $spread $mean $worst]
 
 # ----------------------------------------------------------------------
 # Repair and legalization

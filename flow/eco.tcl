@@ -42,54 +42,11 @@ puts $report [timing_line "routed"]
 # Clock leaves
 # ----------------------------------------------------------------------
 
-# The tree builder leaves leaf nets of up to 60 um over sparse registers.
-# On the trial layout every clock pin with more than 60 ps of slew at the
-# typical corner stood 25 um or more from its leaf driver, up to 257 ps
-# (run r09). Registers over 18 um from their driver get a buffer of their
-# own group, placed among them.
-set leaf_reach  [ord::microns_to_dbu 18.0]
-set group_reach [ord::microns_to_dbu 8.0]
-set leaf_groups {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-
-    set far {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![regexp {^(SDF|DLL)} [[[$iterm getInst] getMaster] getName]]} continue
-        lassign [$iterm getAvgXY] found x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
-            lappend far [list $iterm $x $y]
-        }
-    }
-
-    while {[llength $far]} {
-        lassign [lindex $far 0] seed seed_x seed_y
-        set group {}
-        set rest  {}
-        foreach entry $far {
-            lassign $entry iterm x y
-            if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
-                lappend group $entry
-            } else {
-                lappend rest $entry
-            }
-        }
-        lappend leaf_groups $group
-        set far $rest
-    }
-}
-
-proc sta_pin {iterm} {
-    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
+# The tree step gives far register clock pins leaf buffers of their own
+# (flow/clock_tree.tcl); pins that legalization and repair left over
+# 18 um from their driver get theirs here
+source [file join [file dirname [info script]] clock_tree.tcl]
+set leaf_groups [clock_leaf_groups 18.0 8.0]
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -100,24 +57,7 @@ if {[llength $leaf_groups]} {
     global_route -start_incremental
 }
 
-set leaf_pins 0
-foreach group $leaf_groups {
-    set pins  {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach entry $group {
-        lassign $entry iterm x y
-        lappend pins [sta_pin $iterm]
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $group]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name clock_leaf \
-        -location [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] \
-                        [ord::dbu_to_microns [expr {round($sum_y / $count)}]]]
-    [[lindex [lindex $group 0] 0] getNet] setSigType CLOCK
-    incr leaf_pins $count
-}
+set leaf_pins [insert_clock_leaves $leaf_groups clock_leaf]
 puts $report [format "%-16s %d leaf buffers for %d register clock pins" "clock leaves" [llength $leaf_groups] $leaf_pins]
 
 # ----------------------------------------------------------------------

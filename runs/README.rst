@@ -33,12 +33,18 @@ r09    ``e3cba92``            4           global route  -41.6     -95.9     -49.
                                                                                                                     trial of two passes
 r09    ``e3cba92``            4           trial route   -773.8    n/a       -456.3    n/a       3,687  93,553       sign-off FAIL; scan_en
                                                                                                                     to hold low in function mode
+r10    ``e3cba92``            4           global route  +0.5      n/a       +5.0      0         n/a    n/a          route with the new layer
+                                                                                                                    capacities
+r10    ``e3cba92``            4           route         -31.0     n/a       -17.5     n/a       0      n/a          leaf buffers and margins
+                                                                                                                    ahead of routing; ECO
+                                                                                                                    round not seen to end
 =====  =====================  ==========  ============  ========  ========  ========  ========  =====  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r03_placement.rst`` (r03, r04), ``r05_three_lanes.rst`` and
 ``r06_four_lane_placement.rst``, ``r07_backend_trial.rst``,
-``r08_clock_tree.rst`` and ``r09_first_layout.rst``. Cells after placement
+``r08_clock_tree.rst``, ``r09_first_layout.rst`` and
+``r10_routed_layout.rst``. Cells after placement
 leave out taps. ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (run r09). From r08 on, hold is the worse of the two corners, and
 timing at global route uses the global routes' parasitics, and the trial route's row gives sign-off's worst slack over both modes with its routing violations under DRC.

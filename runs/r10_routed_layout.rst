@@ -87,3 +87,86 @@ Pass   Violations  Time
 
 The first pass left 27,950 violations in r09; end-of-line keep-out on M2
 was still the largest group (5,754).
+
+4. ECO round
+============
+
+The stamped ECO round (``flow/eco.tcl``) read the routed database and its
+extraction, written out and read back for each corner, and found setup
+-20.2 ps and hold -17.5 ps. It inserted 172 leaf buffers for 584 register
+clock pins over 18 um from their leaf driver, repaired setup and gave 71
+hold endpoints delay cells, and marked 1,290 nets to route again. Its
+detailed route then went wrong: with every net's global route still in
+place, the router laid a second route over the routed nets, and had
+898,761 violations at 30% of its first pass when it was stopped. The ECO
+now clears the guides of every net that it leaves alone (commit
+``6014ca2``); the router's guide queries then fell to the 1,290 changed
+nets, but its first pass, on 4 threads beside a sign-off run, had reached
+10% after 19 minutes and was stopped. The round has not been seen to end
+on a routed database, and this run has no ECO stamp.
+
+5. Sign-off run on the routed database
+======================================
+
+``make noeco-signoff VARIANT=lanes4 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record``
+took the routed, filled database of section 3 without the ECO round
+through the final stage, GDS and views (folder ``lanes4_noeco``), and ran
+``signoff run`` on it. The machine was shut down while the run was in its
+last checks, so the run has no verdict and no ``report.json``, and the
+project's own checks did not run. The figures below are those that the run
+had printed when it stopped; routing, antenna, power, ir, mutants,
+gatesim, rtl, goals and record had not reported.
+
+==============  ===========  =====================================================
+Check           Result       Figure or first miss
+==============  ===========  =====================================================
+lock            pass
+placement       pass
+size            pass
+structure       pass
+design          pass
+bench           pass
+grid            pass
+crossings       pass
+coverage        pass
+parasitics      pass
+macros          pass
+corners         pass
+exceptions      pass
+constrained     pass
+sdc             pass
+equiv           pass
+electrical      13 of 14     the one miss was the pending row of r09 (slew), which
+                             no longer matched a failing item
+lvs             7 of 8       likewise: the pending row for shorts; no short is left
+drc             3 of 4       likewise: the pending row for the deck's rules
+clocks          14 of 17     clock slew 186.03 ps at TT on 121 pins
+                             (``lane[0].tap_lane.product_i[12]/CLK``) against
+                             60 ps; port skew passed, its pending row stale
+slack           fail         setup in function mode at SS -31.0 ps on 19
+                             endpoints (``coef_ready`` into
+                             ``coef_output.fifo_count[4]``); hold -4.4 ps at SS,
+                             -7.0 ps at TT and -17.5 ps at FF on 11 endpoints,
+                             scan hops between clock branches
+                             (``lane[1].sine_high[15]`` into
+                             ``lane[0].gate_enable``/SI)
+==============  ===========  =====================================================
+
+6. What the next run takes from this one
+========================================
+
+The layout routes clean with these capacities, so routing is left as it is.
+Three causes of the remaining misses move ahead of the detailed route, so
+that the routed database needs as little of the ECO round as possible:
+
+- the leaf buffers are inserted by the tree step, ahead of the delay
+  balancing and the global route (``flow/clock_tree.tcl``, used by the tree
+  step and by the ECO round for what is left);
+- the repair at global route aims 20 ps above zero setup, the distance
+  between its +0.5 ps and sign-off's -31.0 ps;
+- scan hops between branches of the tree get hold delay cells to a margin
+  of 25 ps ahead of global routing, the distance between the repair's
+  +5.0 ps and sign-off's -17.5 ps; hops within a branch keep 5 ps.
+
+The build folder of this run was lost with the machine, so the next run
+(r11) rebuilds the level from a clean checkout with ``make signoff``.
