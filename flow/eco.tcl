@@ -97,10 +97,11 @@ set hold_fixed 0
 unset_dont_use $hold_lib
 sta::worst_slack_cmd max
 
-# Path ends are read out first, since any later query of the timer frees them
+# Path ends are read out first, since any later query of the timer frees
+# them. The slack bound is in the constraints' unit, ps.
 set found {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                      -slack_max [sta::time_ui_sta $hold_margin]] {
+                      -slack_max $hold_margin] {
     lappend found [list [$path_end pin] [sta::time_sta_ui [$path_end slack]]]
 }
 set misses {}

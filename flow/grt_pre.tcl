@@ -59,10 +59,10 @@ for {set round 0} {$round < 3} {incr round} {
     sta::worst_slack_cmd max
 
     # Path ends are read out first, since any later query of the timer
-    # frees them
+    # frees them. The slack bound is in the constraints' unit, ps.
     set found {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                          -slack_max [sta::time_ui_sta $scan_margin]] {
+                          -slack_max $scan_margin] {
         lappend found [list [$path_end pin] [sta::time_sta_ui [$path_end slack]]]
     }
 

@@ -1,0 +1,90 @@
+..
+   ----------------------------------------------------------------------
+   r11_clean_rebuild.rst    Rebuild from a clean checkout, route and sign-off
+   ----------------------------------------------------------------------
+
+####################################################
+r11: rebuild from a clean checkout, route, sign-off
+####################################################
+
+1. What was run
+===============
+
+The build folder of r10 was lost with its machine, so the level was built
+again from a clean checkout with ``make signoff SIGNOFF_CORES=14
+SIGNOFF_FLAGS=--record`` in the default build folder ``base``: synthesis to
+detailed placement on 8 threads, then the tree, global route, detailed
+route and ECO round (14 threads for the last two), fill, the final report,
+GDS, views, the whole sign-off run and the project's own checks. The RTL is
+that of record (``e3cba92``). The stages up to placement were started with
+``make place`` ahead of the changes to the tree and global route, which do
+not feed them; the tree step ran three times and global routing twice as
+the changes below were found (each earlier attempt was stopped and its
+stamp not written).
+
+Synthesis gave 87,018 cells (87,013 in r06, whose synthesis read the
+function constraints before ``scan_en`` was held in them); CI ran on the
+same commit in 34 min 18 s and passed (5 of 5 steps).
+
+2. Tree
+=======
+
+=============================  =============  =============  =============
+Figure (flow's estimate, SS)   r10            r11, first     r11, final
+=============================  =============  =============  =============
+leaf buffers                   none (ECO)     172, 584 pins  172, 584 pins
+                                              behind leaf    a level up
+delay buffers                  292            515            477
+register arrivals              639.5-731.8    640.3-764.6    685.1-735.3
+5% and 95%                     686.4, 711.9   685.7, 715.6   687.9, 713.1
+mean                           697.6          696.8          699.2
+port registers from the mean   24.8           51.0           21.3
+=============================  =============  =============  =============
+
+Behind their leaf driver, the leaf buffers put the free registers' sparse
+tree 35 to 63 ps after the mean, and delay balancing can only delay the
+early registers. Hung on the net above the leaf driver, in its place, they
+brought the latest register from 764.6 to 735.3 ps. One port register was
+then still 33.5 ps late with no earlier leaf within reach; such registers
+now hang a level up their tree and are delayed back (54 of 166 moved so,
+17 delayed), which left the worst at 21.3 ps.
+
+The project's clock check (``make check-clock`` on ``4_cts.odb``, placement
+parasitics with the platform's clock wire resistance rather than the
+flow's M5) reads the port registers 40.0 ps (SS) and 40.3 ps (FF) from the
+mean, against its 30 ps, and fails there; it is judged on the routed
+database with its extraction.
+
+3. Global route
+===============
+
+The hold step ahead of global routing read the slack bound of
+``find_timing_paths`` in the wrong unit at first and found nothing; with
+the bound in ps it gave 877 endpoints a delay cell each, 872 of them scan
+hops between clock branches under 25 ps at the fast corner (of 10,304 scan
+inputs under 25 ps). The same mistake in the ECO round's hold search is
+mended with it.
+
+Global routing gave no overflow, with demand close to r10's (M2 204,827,
+M3 271,925, M4 242,480, M5 130,005, M6 114,377, M7 8,549). Its repair
+found 317 setup endpoints at -109.3 ps against the 20 ps margin and ended
+at +20.3 ps (119 cells resized, 34 buffers), and gave 649 hold endpoints
+1,106 buffers. The stage took 35 min 34 s on 8 threads.
+
+Read again in a session of its own (``make stage-report
+REPORT_STAGE=grt``, global-route parasitics of the saved database), the
+stage has 93,950 cells (11,369 flops, 6,599 delay cells), 59.33%
+utilization, and:
+
+======  ==============================  ==================================
+Corner  Setup                           Hold
+======  ==============================  ==================================
+slow    WNS -6.9 ps, 2 endpoints        WNS -7.0 ps, 2 endpoints
+fast    WNS +268.7 ps                   WNS -23.2 ps, TNS -100.5 ps, 8
+                                        endpoints, scan inputs in lane 0
+======  ==============================  ==================================
+
+The repair's own last reading (+20.3 ps setup, +5.0 ps hold) comes before
+the legalization and incremental global route that follow it in the stock
+stage, and before the power recovery; the reading of the saved database
+is the one to go by. The misses are left to the ECO round.
