@@ -88,3 +88,27 @@ The repair's own last reading (+20.3 ps setup, +5.0 ps hold) comes before
 the legalization and incremental global route that follow it in the stock
 stage, and before the power recovery; the reading of the saved database
 is the one to go by. The misses are left to the ECO round.
+
+4. Detailed route
+=================
+
+The stamped detailed route (14 threads, 30 passes at most) converged to no
+violation in seven passes, 3 h 30 min of routing in a stage of 3 h 39 min,
+with 31.7 GB at the peak; r10 had taken 2 h 48 min. Wire 553,328 um
+(549,601 in r10), 944,571 vias.
+
+=====  ==========  =======  =======================
+Pass   Violations  Time     r10
+=====  ==========  =======  =======================
+0      21,422      50 min   20,110, 39 min
+1      2,497       78 min   2,280, 65 min
+2      1,473       46 min   1,479, 41 min
+3      27          25 min   49, 18 min
+4      5           3 min    2
+5      5           1 min    2
+6      0           7 min    0
+=====  ==========  =======  =======================
+
+The passes ran 15 to 30% longer than in r10 on the same thread count;
+the route of r10 ran with the machine otherwise idle, this one beside a
+one-thread stage report and a one-thread check for part of pass 0.
