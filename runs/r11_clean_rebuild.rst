@@ -112,3 +112,29 @@ Pass   Violations  Time     r10
 The passes ran 15 to 30% longer than in r10 on the same thread count;
 the route of r10 ran with the machine otherwise idle, this one beside a
 one-thread stage report and a one-thread check for part of pass 0.
+
+5. ECO round
+============
+
+Once the route was stamped, the top ``make signoff`` was stopped as the ECO
+round began, and the routed database was taken without it to GDS, views
+and the whole sign-off run (``make noeco-signoff SIGNOFF_CORES=15
+SIGNOFF_FLAGS=--record``), since the ECO round's time was unknown and the
+session would have ended before a sign-off run after it. The ECO round ran
+beside that, at the lowest priority (``nice -n 19 make eco``), to learn its
+time. Its report (``5_4_eco.rpt``) read:
+
+===============  =====================================================
+Step             Result
+===============  =====================================================
+routed           setup -2.8 ps, hold -20.2 ps (extraction read back for
+                 each corner; sign-off read the same -2.8 ps)
+clock leaves     5 leaf buffers for 21 register clock pins
+hold             146 hold endpoints given delay cells
+changed          953 nets routed again, and only they keep their guides
+===============  =====================================================
+
+Its detailed route took 6 min 24 s for pin access and reached 10% of its
+first pass 9 min 29 s later, at 17.8 GB, but not 20% in the next ten
+minutes, beside the sign-off run's checks; it was stopped there. The round
+has still not been seen to end.

@@ -44,24 +44,28 @@ and keeps this outline.
 
 ## Targets and results
 
-The figures come from RTL `e3cba92` and the runs named in the last column;
-the tree and global route of r08 and r09 ran with the flow of commit `e96ec45`, and the trial layout's views and project checks with that of `84ad216`. The sign-off run used the configuration as it stood before `eb0647f`, which mended its crossing entries. The records are complete at `aa9db44`.
-Figures of r06 are from the placed database with ideal clocks; figures of
-r08 and r09 have a built tree. The SRAM timing views are typical only, so
-every timing figure that involves an SRAM is an estimate.
+The figures come from RTL `e3cba92` and the runs named in the last column.
+Run r11 rebuilt the level from a clean checkout with the flow of commit
+`eb6e72f` through the detailed route, and took the routed database to GDS,
+views and the whole sign-off run with `make noeco-signoff` (no ECO round);
+its record is `runs/r11_clean_rebuild.rst`. Figures of r06 are from the
+placed database with ideal clocks; those of r09 and before are kept in
+their run records. The SRAM timing views are typical only, so every timing
+figure that involves an SRAM is an estimate. Rows still marked r09 were not
+measured again on the r11 layout by the time of writing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | +0.3 ps after the tree; -41.6 ps on 5 endpoints at global route after repair; sign-off on the trial layout -773.8 ps, all on `scan_en` into the SE pins, which the function constraints leave free | r08, r09 |
-| Hold at SS and FF | >= 0 | function mode -37.1 ps (FF) on 24 scan hops; shift mode -456.3 ps (SS) on 42 `clk_reg` to `clk_core` D pins; no ECO round | r09 sign-off |
-| Register clock | 250 MHz | met at global route | r09 |
-| Clock tree | insertion and skew reported | latency mean 664.1 ps at SS (609.7 to 755.5) and 373.9 ps at FF; register skew 145.7 and 121.3 ps | `make check-clock`, r09 |
-| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained from the tree's mean arrival; stream port registers within 24.8 ps (SS) and 18.1 ps (FF) of it on the trial layout; sign-off also counts every flop through `scan_en` and finds 117 over 50 ps | `make check-clock`, r09 |
+| Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | sign-off on the routed layout without the ECO round: -2.8 ps (func, SS), one endpoint in lane 3; +20.3 ps at the end of the repair at global route, -6.9 ps on the saved global-route database | r11 |
+| Hold at SS and FF | >= 0 | sign-off on the routed layout: SS +2.9 ps, TT -12.1 ps, FF -20.2 ps on 19 endpoints, all scan inputs, in both modes; the ECO round would give 146 endpoints delay cells | r11 |
+| Register clock | 250 MHz | met in sign-off (setup +808 ps at TT on `reg_port`) | r11 |
+| Clock tree | insertion and skew reported | latency mean 670.5 ps at SS (616.3 to 773.1) and 377.9 ps at FF; register skew 156.8 and 119.2 ps; 13 clock pins over 60 ps of slew at TT, worst 167.9 ps | `make check-clock` and a TT slew reading on the final database of r11 |
+| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained from the tree's mean arrival; stream port registers within 22.1 ps (SS) and 18.3 ps (FF) of it on the routed layout | `make check-clock`, r11 |
 | Throughput | 26,208 cycles a full symbol | 26,208 | bench `workload` |
 | Start latency | <= 16 cycles | 13 | bench `workload` |
 | Bit-exact against the model | every coefficient | 11 of 11 bench runs pass on the RTL and on the synthesized netlist | `signoff run --only bench`, `--only gatesim` on r06 |
-| Cells | about 47,000 | 93,553 after global route (87,013 at synthesis) | r09; open in `signoff/pending` |
-| Outline | 1.6:1 at 54% | 221.29 x 138.24 um core, 54.00% at start, 59.22% after global route | r06, r09 |
+| Cells | about 47,000 | 93,950 after global route (87,018 at synthesis) | r11; open in `signoff/pending` |
+| Outline | 1.6:1 at 54% | 221.29 x 138.24 um core, 54.00% at start, 59.33% after global route | r06, r11 |
 | Clock gating | >= 90% of flops | 98.79% | `make check-gating`, r09 final netlist |
 | SLVT share | <= 28% of cells | 16.42% | `make check-vt`, r09 final database |
 | Idle power | <= 15% of full | 9.33% of 17.829 mW | `make check-power`, r09 final netlist with SPEF |
@@ -69,7 +73,7 @@ every timing figure that involves an SRAM is an estimate.
 | Static IR drop | <= 3% per rail | VDD 0.382%, VSS 0.449%, fed at M8 crossings on a 20 um pitch; sign-off ir passes | `make check-ir`, r09 |
 | Scan | 16 balanced chains | 16 chains of 710 and 711 flops, 931 hops between clock branches; the shift simulation passes on the final netlist | r08, `make check-scan` on r09 |
 | Pins and layers | streams south, register west, M1 to M7 | pass | floorplan check, r08 |
-| Routing | clean, M1 to M7 | 3,687 violations left by two detailed-routing passes, 154 shorts in LVS | r09 |
+| Routing | clean, M1 to M7 | no violation after seven detailed-routing passes (553,328 um); sign-off lvs passes | r10, r11 |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% with the generated tables excluded | `signoff run --only coverage`, in CI |
 
@@ -90,6 +94,10 @@ Closed:
 - clock tree: unit gates at the root, delay pushed up the tree after the
   builder, port registers brought towards the mean, SRAM clocks hung on the
   register tree after it is built (`flow/cts_pre.tcl`, `flow/cts_post.tcl`);
+- detailed routing: the stamped route converges to no violation on M1 to
+  M7 (runs r10 and r11, seven passes on 14 threads), and on the routed
+  layout of r11 sign-off's routing, drc, lvs, grid, macros, placement,
+  power, ir, equiv and gatesim checks pass;
 - the project's own checks: four-state reset on the RTL and on a netlist,
   gating, thresholds, clock tree, power, IR drop and a scan shift simulation
   through every chain, each seen to fail on a bad input (`make
