@@ -138,3 +138,87 @@ Its detailed route took 6 min 24 s for pin access and reached 10% of its
 first pass 9 min 29 s later, at 17.8 GB, but not 20% in the next ten
 minutes, beside the sign-off run's checks; it was stopped there. The round
 has still not been seen to end.
+
+6. Sign-off run
+===============
+
+``signoff run -j 15 signoff/muscovite.toml -D variant=base_noeco --record``
+(from ``make noeco-signoff``) on the routed layout without the ECO round,
+both modes at SS, TT and FF, in 56 min. Verdict: SIGNOFF FAIL, 25 checks
+passed, clocks and electrical failed, slack open (every failing slack item
+on a pending row), and frozen, antenna (the kit has no antenna rules),
+rebuilt, levels, faults and record not applicable. The run read the
+pending list as it stood at its start (commit ``7de0fe4``); the slew miss
+at SS and the port-skew miss were not foreseen there and have rows now.
+The full report is ``build/signoff_noeco/muscovite/report.json`` of that
+run; the figures below are copied from it, and its main figures are in
+``runs/signoff.csv`` (power 21.899 mW, wire 553,328 um, cell area 12,531.6
+um2, setup slack -0.002812 ns, hold slack -0.020172 ns).
+
+============  ======  ==========================================================
+Check         Items   Result or first miss
+============  ======  ==========================================================
+lock          2/2     pass
+design        14/14   pass
+bench         15/15   pass
+coverage      6/6     pass
+mutants       2/2     pass
+gatesim       22/22   pass, synthesized and final netlists
+size          2/2     pass (87,013 cells at synthesis as sign-off counts them)
+equiv         6/6     pass, compared with scan_en = 0
+rtl           6/6     pass
+structure     7/7     pass
+crossings     5/5     pass
+placement     4/4     pass
+macros        11/11   pass
+grid          7/7     pass
+routing       6/6     pass
+power         4/4     pass
+ir            2/2     pass, static, fed over the 21 M7 pin shapes of each rail
+drc           3/3     pass
+lvs           7/7     pass
+corners       11/11   pass
+parasitics    3/3     pass
+sdc           21/21   pass
+constrained   19/19   pass
+exceptions    3/3     pass
+goals         2/2     pass
+slack         31/36   open: setup func SS -2.8 ps on 1 endpoint
+                      (``tap_state.bank_select`` to
+                      ``lane[3].tap_lane.gain_q[4]``); hold -12.1 ps at TT on
+                      3 and -20.2 ps at FF on 19 endpoints in function mode
+                      (18 in shift mode): eight scan inputs, six of them hops
+                      inside lane 0 (``cosine_operand[8]`` to
+                      ``cosine_operand[12]``/SI, -20.2 ps), seven D pins of
+                      ``tap_tracker.readout_*_held`` from ``fft_control``,
+                      two inputs of ``fft_control.buffer0``'s SRAM, and two
+                      more D pins, all but the first four within 10 ps;
+                      SS hold +2.9 ps
+clocks        11/16   fail: clock-pin slew at TT 167.9 ps on 11 pins
+                      (``dmrs_loader.input_link_first``; pending); port skew
+                      in function mode 67.2 ps at SS, 56.7 ps at TT and 50.2
+                      ps at FF against 50 ps, 6 of 165 port registers over,
+                      worst ``tap_state.banks[0].lanes[0].links[1].gain[19]``
+                      (not on the list at the start)
+electrical    11/13   fail: slew at SS 335.2 ps at ``_125206_/A1`` against
+                      320 ps, one net, both modes (not on the list at the
+                      start)
+============  ======  ==========================================================
+
+What the misses say about the flow:
+
+- the worst hold misses are scan hops inside lane 0's branch, which kept
+  the common 5 ps margin ahead of global routing and read up to 25 ps worse
+  routed; of the cross-branch hops, given 25 ps, one still misses
+  (``lane[1].sine_high[15]`` into ``lane[0].gate_enable``/SI, -16.1 ps);
+  the rest are functional paths within 7 ps;
+- the clock-slew misses are the port registers that the tree step hung a
+  level up the tree, at the end of a long wire; a leaf buffer of their own
+  beside them, as the ECO round would insert, keeps the arrival and mends
+  the slew;
+- the port-skew misses are ``tap_state`` gain registers that sign-off
+  counts as port registers and the tree step's list holds too, late on the
+  routed tree by up to 67 ps where the flow's estimate had them within
+  21.3 ps;
+- the ECO round reads the same setup and hold figures as sign-off and is
+  written to repair them; its detailed route has not been seen to end.

@@ -15,22 +15,26 @@ subcarriers and each enabled link. It is one flat hard macro, `muscovite`,
 in the ASAP7 kit at 1.0 GHz, with five SRAMs and four tap lanes.
 
 **The block is not signed off.** The RTL is frozen (see below). The
-four-lane design has been routed clean: the stamped detailed route of run
-r10 converged to no violation in seven passes (2 h 48 min on 14 threads),
-and the rebuild of run r11, from a clean checkout with `make signoff`, took
-the same route again with the clock-tree and hold changes that r10 called
-for. The whole sign-off run of r10 on its routed database was cut off by
-the machine's shutdown; the sign-off run of r11 is recorded in
-`runs/r11_clean_rebuild.rst`, and every miss stands in `signoff/pending`.
-The ECO round has not been seen to end on a routed database, so the
-layouts of r10 and r11 are signed off as routed (`make noeco-signoff`).
+four-lane design routes clean: the stamped detailed route converged to no
+violation in seven passes in run r10 and again in run r11, which rebuilt
+the level from a clean checkout with `make signoff` up to the detailed
+route. The whole sign-off run on the routed layout of r11, taken to GDS and
+views without the ECO round (`make noeco-signoff`), gave SIGNOFF FAIL: 25
+checks pass, among them routing, drc, lvs, equiv, rtl, gatesim, power and
+ir; slack is open (setup -2.8 ps at SS on one endpoint, hold -20.2 ps at FF
+on 19), and clocks (clock-pin slew at TT on 11 pins, port skew up to 67.2
+ps) and electrical (one net 15 ps over its slew limit at SS) fail on items
+that had no pending row when the run started and have one now. The ECO
+round, written to repair these, has not been seen to end on a routed
+database.
 
-![Routed layout of run r10](doc/figures/layout_r10.png)
+![Routed layout of run r11](doc/figures/layout_r11.png)
 
-The routed layout of run r10 without the ECO round, after fill, as the
-final report draws it (`make layout-figure FIGURE_FOLDER=lanes4_noeco
-FIGURE_RUN=r10`): the SRAMs along the two short edges, the M5 to M7 grid,
-and no routing-violation marker.
+The routed layout of run r11 without the ECO round, after fill, as the
+final report draws it (`make layout-figure FIGURE_FOLDER=base_noeco
+FIGURE_RUN=r11`): the SRAMs along the two short edges, the M5 to M7 grid,
+and no routing-violation marker (sign-off's routing, drc and lvs checks
+pass on it).
 
 ## RTL freeze
 
@@ -57,7 +61,7 @@ measured again on the r11 layout by the time of writing.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | sign-off on the routed layout without the ECO round: -2.8 ps (func, SS), one endpoint in lane 3; +20.3 ps at the end of the repair at global route, -6.9 ps on the saved global-route database | r11 |
-| Hold at SS and FF | >= 0 | sign-off on the routed layout: SS +2.9 ps, TT -12.1 ps, FF -20.2 ps on 19 endpoints, all scan inputs, in both modes; the ECO round would give 146 endpoints delay cells | r11 |
+| Hold at SS and FF | >= 0 | sign-off on the routed layout: SS +2.9 ps, TT -12.1 ps, FF -20.2 ps on 19 endpoints (scan hops in lane 0 to -20.2 ps, functional paths within 7 ps), in both modes; the ECO round would give 146 endpoints delay cells | r11 |
 | Register clock | 250 MHz | met in sign-off (setup +808 ps at TT on `reg_port`) | r11 |
 | Clock tree | insertion and skew reported | latency mean 670.5 ps at SS (616.3 to 773.1) and 377.9 ps at FF; register skew 156.8 and 119.2 ps; 13 clock pins over 60 ps of slew at TT, worst 167.9 ps | `make check-clock` and a TT slew reading on the final database of r11 |
 | Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained from the tree's mean arrival; stream port registers within 22.1 ps (SS) and 18.3 ps (FF) of it on the routed layout | `make check-clock`, r11 |
@@ -106,15 +110,19 @@ Closed:
 Open:
 - the ECO round (`flow/eco.tcl`) has not been seen to end on a routed
   database: in r10 its detailed route laid a second route over every net
-  until the guides of untouched nets were cleared, and the cleared run was
-  stopped unfinished. The layouts of record are therefore signed off as
-  routed, with the timing misses that the ECO round is written to repair;
-- sign-off misses of the routed layout, each in `signoff/pending` with its
-  figure (run r11): setup and hold slack, and clock-pin slew on port
-  registers hung a level up the tree (see the run record);
+  until the guides of untouched nets were cleared; in r11 the cleared run
+  reached 10% of its first pass in 9.5 minutes, at the lowest priority
+  beside the sign-off run, and was stopped. The layout of record is signed
+  off as routed;
+- sign-off misses of the routed layout of r11, each in `signoff/pending`
+  with its figure: setup -2.8 ps (SS, one endpoint), hold -20.2 ps (FF, 19
+  endpoints, both modes), clock-pin slew at TT on the port registers that
+  the tree step hangs a level up the tree (167.9 ps against 60), port skew
+  of six `tap_state` gain registers (67.2 ps against 50) and one net's slew
+  at SS (335.2 ps against 320);
 - `make signoff` has run from a clean checkout through the detailed route
-  (run r11); the sign-off run itself came from `make noeco-signoff` on that
-  route, for the reason above;
+  (run r11); the sign-off run came from `make noeco-signoff` on that route,
+  for the reason above;
 - a failing bench run, `abandoned_ready` (`make bench-misses`): the frozen
   RTL swaps banks after an ignored readout of an abandoned occasion's link,
   where the specification has no swap. It calls for an RTL change, which
