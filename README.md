@@ -70,8 +70,8 @@ measured again on the r11 layout by the time of writing.
 | Bit-exact against the model | every coefficient | 11 of 11 bench runs pass on the RTL and on the synthesized netlist | `signoff run --only bench`, `--only gatesim` on r06 |
 | Cells | about 47,000 | 93,950 after global route (87,018 at synthesis) | r11; open in `signoff/pending` |
 | Outline | 1.6:1 at 54% | 221.29 x 138.24 um core, 54.00% at start, 59.33% after global route | r06, r11 |
-| Clock gating | >= 90% of flops | 98.79% | `make check-gating`, r09 final netlist |
-| SLVT share | <= 28% of cells | 16.42% | `make check-vt`, r09 final database |
+| Clock gating | >= 90% of flops | 98.79% (11,232 of 11,369 flops) | `make check-gating`, r11 final netlist |
+| SLVT share | <= 28% of cells | 16.28% | `make check-vt`, r11 final database |
 | Idle power | <= 15% of full | 9.33% of 17.829 mW | `make check-power`, r09 final netlist with SPEF |
 | Partial power | <= 45% of full | 44.34% | `make check-power`, r09 final netlist with SPEF |
 | Static IR drop | <= 3% per rail | VDD 0.382%, VSS 0.449%, fed at M8 crossings on a 20 um pitch; sign-off ir passes | `make check-ir`, r09 |
