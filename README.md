@@ -67,13 +67,13 @@ measured again on the r11 layout by the time of writing.
 | Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained from the tree's mean arrival; stream port registers within 22.1 ps (SS) and 18.3 ps (FF) of it on the routed layout | `make check-clock`, r11 |
 | Throughput | 26,208 cycles a full symbol | 26,208 | bench `workload` |
 | Start latency | <= 16 cycles | 13 | bench `workload` |
-| Bit-exact against the model | every coefficient | 11 of 11 bench runs pass on the RTL and on the synthesized netlist | `signoff run --only bench`, `--only gatesim` on r06 |
+| Bit-exact against the model | every coefficient | every listed bench run passes on the RTL and on the synthesized and final netlists (sign-off bench 15 of 15 items, gatesim 22 of 22); the run `abandoned_ready`, kept off the list, fails on the RTL | sign-off run of r11, `make bench-misses` |
 | Cells | about 47,000 | 93,950 after global route (87,018 at synthesis) | r11; open in `signoff/pending` |
 | Outline | 1.6:1 at 54% | 221.29 x 138.24 um core, 54.00% at start, 59.33% after global route | r06, r11 |
 | Clock gating | >= 90% of flops | 98.79% (11,232 of 11,369 flops) | `make check-gating`, r11 final netlist |
 | SLVT share | <= 28% of cells | 16.28% | `make check-vt`, r11 final database |
-| Idle power | <= 15% of full | 9.33% of 17.829 mW | `make check-power`, r09 final netlist with SPEF |
-| Partial power | <= 45% of full | 44.34% | `make check-power`, r09 final netlist with SPEF |
+| Idle power | <= 15% of full | 10.29% of 16.824 mW | `make check-power`, r11 final netlist with SPEF |
+| Partial power | <= 45% of full | 44.97%, 0.03 points inside the limit | `make check-power`, r11 final netlist with SPEF |
 | Static IR drop | <= 3% per rail | VDD 0.382%, VSS 0.449%, fed at M8 crossings on a 20 um pitch; sign-off ir passes | `make check-ir`, r09 |
 | Scan | 16 balanced chains | 16 chains of 710 and 711 flops, 931 hops between clock branches; the shift simulation passes on the final netlist | r08, `make check-scan` on r09 |
 | Pins and layers | streams south, register west, M1 to M7 | pass | floorplan check, r08 |
