@@ -222,3 +222,22 @@ What the misses say about the flow:
   21.3 ps;
 - the ECO round reads the same setup and hold figures as sign-off and is
   written to repair them; its detailed route has not been seen to end.
+
+7. Project checks
+=================
+
+Run by ``make noeco-signoff`` after the sign-off run, on the final netlist,
+database and slow-corner SPEF of the routed layout:
+
+===============  ======  ===================================================
+Check            Result  Figures
+===============  ======  ===================================================
+xprop            pass    31,476 samples of control outputs, none unknown
+check-gating     pass    98.79% of 11,369 flops behind a clock gate
+check-vt         pass    SLVT 16.28%, LVT 21.37%, RVT 62.35%
+check-clock      pass    SS mean 670.5 ps (616.3 to 773.1), port registers
+                         within 22.1 ps; FF mean 377.9 ps, within 18.3 ps
+check-power      pass    full load 16.824 mW; idle 10.29%, partial 44.97%
+check-ir         pass    VDD 0.382%, VSS 0.385%, 147 feed points a rail at
+                         an M8 pitch of 20 um
+===============  ======  ===================================================

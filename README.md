@@ -74,7 +74,7 @@ measured again on the r11 layout by the time of writing.
 | SLVT share | <= 28% of cells | 16.28% | `make check-vt`, r11 final database |
 | Idle power | <= 15% of full | 10.29% of 16.824 mW | `make check-power`, r11 final netlist with SPEF |
 | Partial power | <= 45% of full | 44.97%, 0.03 points inside the limit | `make check-power`, r11 final netlist with SPEF |
-| Static IR drop | <= 3% per rail | VDD 0.382%, VSS 0.449%, fed at M8 crossings on a 20 um pitch; sign-off ir passes | `make check-ir`, r09 |
+| Static IR drop | <= 3% per rail | VDD 0.382%, VSS 0.385%, fed at the M8 crossings on a 20 um pitch; sign-off ir passes | `make check-ir` and sign-off, r11 |
 | Scan | 16 balanced chains | 16 chains of 710 and 711 flops, 931 hops between clock branches; the shift simulation passes on the final netlist | r08, `make check-scan` on r09 |
 | Pins and layers | streams south, register west, M1 to M7 | pass | floorplan check, r08 |
 | Routing | clean, M1 to M7 | no violation after seven detailed-routing passes (553,328 um); sign-off lvs passes | r10, r11 |
