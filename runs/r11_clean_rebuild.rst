@@ -240,4 +240,9 @@ check-clock      pass    SS mean 670.5 ps (616.3 to 773.1), port registers
 check-power      pass    full load 16.824 mW; idle 10.29%, partial 44.97%
 check-ir         pass    VDD 0.382%, VSS 0.385%, 147 feed points a rail at
                          an M8 pitch of 20 um
+check-scan       pass    16 chains of 710 and 711 flops shifted through on
+                         the final netlist, none failing
 ===============  ======  ===================================================
+
+The target then failed, as it should, on the sign-off verdict (SIGNOFF
+FAIL), which waits in a file until the project's checks have run.

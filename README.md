@@ -55,8 +55,8 @@ views and the whole sign-off run with `make noeco-signoff` (no ECO round);
 its record is `runs/r11_clean_rebuild.rst`. Figures of r06 are from the
 placed database with ideal clocks; those of r09 and before are kept in
 their run records. The SRAM timing views are typical only, so every timing
-figure that involves an SRAM is an estimate. Rows still marked r09 were not
-measured again on the r11 layout by the time of writing.
+figure that involves an SRAM is an estimate. The records are complete at
+the commit that adds the project checks of r11 to its record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -75,8 +75,8 @@ measured again on the r11 layout by the time of writing.
 | Idle power | <= 15% of full | 10.29% of 16.824 mW | `make check-power`, r11 final netlist with SPEF |
 | Partial power | <= 45% of full | 44.97%, 0.03 points inside the limit | `make check-power`, r11 final netlist with SPEF |
 | Static IR drop | <= 3% per rail | VDD 0.382%, VSS 0.385%, fed at the M8 crossings on a 20 um pitch; sign-off ir passes | `make check-ir` and sign-off, r11 |
-| Scan | 16 balanced chains | 16 chains of 710 and 711 flops, 931 hops between clock branches; the shift simulation passes on the final netlist | r08, `make check-scan` on r09 |
-| Pins and layers | streams south, register west, M1 to M7 | pass | floorplan check, r08 |
+| Scan | 16 balanced chains | 16 chains of 710 and 711 flops, 931 hops between clock branches; the shift simulation passes on the final netlist | `make check-scan`, r11 |
+| Pins and layers | streams south, register west, M1 to M7 | pass | floorplan check, r11 (in `make place`) |
 | Routing | clean, M1 to M7 | no violation after seven detailed-routing passes (553,328 um); sign-off lvs passes | r10, r11 |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% with the generated tables excluded | `signoff run --only coverage`, in CI |
