@@ -55,8 +55,9 @@ views and the whole sign-off run with `make noeco-signoff` (no ECO round);
 its record is `runs/r11_clean_rebuild.rst`. Figures of r06 are from the
 placed database with ideal clocks; those of r09 and before are kept in
 their run records. The SRAM timing views are typical only, so every timing
-figure that involves an SRAM is an estimate. The records are complete at
-the commit that adds the project checks of r11 to its record.
+figure that involves an SRAM is an estimate. The records and this table
+are complete at commit `9cb1291`; the sign-off run read the pending list of
+commit `7de0fe4`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -186,4 +187,4 @@ checkout.
 | `doc/design_review.rst` | review findings with their fixes and cover |
 | `doc/integration.rst` | notes for the modem's top level |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `signoff/pending` | every open sign-off item with its figure |
+| `signoff/pending` | every open item with its figure: sign-off misses, project items and the testbench's known miss (`abandoned_ready`) and surviving mutants; there is no separate `tb/pending` |
