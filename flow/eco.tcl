@@ -1,15 +1,67 @@
 # ----------------------------------------------------------------------
-# eco.tcl    Last setup and hold repair on the routed database
+# eco.tcl    Last repairs on the routed database: setup, the clock
+#            arrivals of the port registers, far clock pins, data slew
+#            and hold
 # ----------------------------------------------------------------------
+
+# Timing is read from the extraction of the routed database. Setup is
+# repaired on it directly. The clock changes are judged on placement
+# estimates: the estimate of the new stretch below a tap net is added to
+# the extracted arrival at that net's driver, and the hold and setup of
+# the paths through a changed register move by the change of their
+# estimated slack. Only the nets that change are routed again.
+#
+# On the r11 layout the extraction read the registers on the port paths
+# of clk_core from 34 ps before to 86 ps after their mean at the slow
+# corner: the tree step had balanced them on placement estimates, and the
+# late ones are the tap_state gain registers at the ends of the scan
+# chains, behind their clock gates. Stream port registers that the tree
+# step hung a level up had up to 168 ps of clock slew at the typical
+# corner, and one weak driver 335 ps of data slew at the slow corner.
+#
+# ECO_DRY=1 stops before routing, for a look at the plan in the report.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+set dry [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)}]
 erase_non_stage_variables route
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set block  [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+# Registers on port paths are brought within this distance of their mean
+set port_band    25.0
+# A clock pin with more slew than this at the slow corner is far from its
+# driver and gets a buffer of its own (the typical corner's limit is 60)
+set far_slew     55.0
+# A clock pin hangs directly on a higher net within this reach of its
+# nearest sink there, and behind a buffer of its own beyond it; buffered
+# pins of one tap net within the group reach share a buffer
+set stub_reach   30.0
+set group_reach   8.0
+# About the slow corner's delay of a BUFx4 leaf, for the plan only: fed
+# from a higher net, and taking the place of far pins at the end of a long
+# net, whose slew slows it (52 to 59 ps on the estimates of the r12 dry
+# run); and of each BUFx2 step that delays an early register
+set buffer_delay 25.0
+set far_delay    50.0
+set step_delay   20.0
+# The libraries' default_max_transition (320 ps; the constraints set no
+# limit), and the share of it above which a driver is sized up
+set slew_limit  320.0
+set slew_share    0.93
+# Slack of the port registers' paths is compared under this bound; a path
+# not found under it counts as at it
+set baseline    400.0
+
+proc log {text} {
+    puts $::report $text
+    flush $::report
+    utl::info FLW 970 $text
+}
 
 # Worst slack over both corners, which share the extracted parasitics
 proc timing_line {label} {
@@ -18,10 +70,6 @@ proc timing_line {label} {
     set tns   [sta::format_time [sta::total_negative_slack_cmd max] 1]
     return [format "%-16s setup %8s ps   hold %8s ps   setup TNS %10s ps" $label $setup $hold $tns]
 }
-
-# ----------------------------------------------------------------------
-# Timing as routed
-# ----------------------------------------------------------------------
 
 # The extraction is written out and read back for each corner. Used as
 # extracted, it read +119 ps of setup and -81 ps of hold on the trial layout
@@ -35,86 +83,562 @@ proc extract_both_corners {} {
     }
 }
 
-extract_both_corners
-puts $report [timing_line "routed"]
+# The database escapes brackets in names and the timer does not
+proc plain {name} {
+    return [string map {\\ ""} $name]
+}
+
+proc sta_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Latest rising arrival over both corners: the slow corner's
+proc arrival {iterm} {
+    return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+proc microns_between {a b} {
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([$::block getDbUnitsPerMicron])}]
+}
+
+# The output pin that drives a net
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_flop {inst} {
+    return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
 
 # ----------------------------------------------------------------------
-# Clock leaves
+# Port registers
 # ----------------------------------------------------------------------
 
-# The tree step gives far register clock pins leaf buffers of their own
-# (flow/clock_tree.tcl); pins that legalization and repair left over
-# 18 um from their driver get theirs here
-source [file join [file dirname [info script]] clock_tree.tcl]
-set leaf_groups [clock_leaf_groups 18.0 8.0]
+# Followed from each data port through logic to the first flops, forwards
+# from inputs and backwards from outputs; clock, reset and scan enable
+# ports are not data ports. On r11 this found the 165 registers that
+# sign-off counts for clk_core.
+proc port_registers {} {
+    set found [dict create]
+    foreach bterm [$::block getBTerms] {
+        set port [$bterm getName]
+        if {[regexp {^(clk_|rst_|scan_en)} $port] || [$bterm getNet] eq "NULL"} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets    [list [$bterm getNet]]
+        set seen    [dict create]
+        while {[llength $nets]} {
+            set net  [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                if {[is_flop $inst]} {
+                    if {[[$iterm getMTerm] getName] ne "CLK"} {
+                        dict set found [$inst getName] $inst
+                    }
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                        lappend nets [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
 
+proc port_spread {arrivals} {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set worst 0.0
+    set worst_name ""
+    dict for {name value} $arrivals {
+        if {abs($value - $mean) > abs($worst)} {
+            set worst [expr {$value - $mean}]
+            set worst_name $name
+        }
+    }
+    return [list $mean $worst $worst_name]
+}
+
+# The nets from a clock pin up its tree, through buffers only: never past
+# a clock gate, whose registers it enables
+proc tree_path {iterm levels} {
+    set path {}
+    set net [$iterm getNet]
+    for {set level 0} {$level < $levels && $net ne "NULL"} {incr level} {
+        lappend path $net
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return $path
+}
+
+# The sink of a net nearest to a pin, other than the cells named in skip
+proc nearest_sink {net iterm {skip {}}} {
+    set best ""
+    set best_gap ""
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal] || $sink eq $iterm || [[$sink getInst] getName] in $skip} continue
+        set gap [microns_between $sink $iterm]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $sink
+            set best_gap $gap
+        }
+    }
+    return [list $best $best_gap]
+}
+
+# Hold and setup of the paths from and to the port registers, by endpoint,
+# to judge the changes by
+proc path_slacks {kind names bound} {
+    set clocks {}
+    set cells  {}
+    foreach name $names {
+        lappend clocks [sta::find_pin "$name/CLK"]
+        lappend cells  [get_cells $name]
+    }
+    set delay  [expr {$kind eq "hold" ? "min" : "max"}]
+    set slacks [dict create]
+    foreach {direction objects} [list -from $clocks -to $cells] {
+        foreach path_end [find_timing_paths -path_delay $delay $direction $objects -group_path_count 100000 \
+                              -endpoint_path_count 1 -slack_max $bound] {
+            set pin   [$path_end pin]
+            set key   [get_full_name $pin]
+            set slack [sta::time_sta_ui [$path_end slack]]
+            if {![dict exists $slacks $key] || $slack < [lindex [dict get $slacks $key] 1]} {
+                dict set slacks $key [list $pin $slack]
+            }
+        }
+    }
+    return $slacks
+}
+
+# An endpoint's slack is predicted as routed plus the change of its
+# estimate; one not found under the baseline bound counts as at it
+proc predicted_slacks {routed before after} {
+    set result [dict create]
+    dict for {key entry} $after {
+        lassign $entry pin slack
+        set was [expr {[dict exists $routed $key] ? [lindex [dict get $routed $key] 1] : $::baseline}]
+        set est [expr {[dict exists $before $key] ? [lindex [dict get $before $key] 1] : $::baseline}]
+        dict set result $key [list $pin [expr {$was + $slack - $est}]]
+    }
+    return $result
+}
+
+proc worst_of {plan} {
+    set worst ""
+    dict for {key entry} $plan {
+        if {$worst eq "" || [lindex $entry 1] < [lindex $worst 1]} {
+            set worst [list $key [lindex $entry 1]]
+        }
+    }
+    return $worst
+}
+# ----------------------------------------------------------------------
+# Timing as routed
+# ----------------------------------------------------------------------
+
+# Estimated ahead of the extraction, the placement estimates after the
+# first changes stopped with EST-0104 (run r12, dry run)
+if {[info exists ::env(ECO_SPEF)] && $dry} {
+    # A dry run may read an extraction of the same database again
+    foreach corner [sta::scenes] {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+} else {
+    extract_both_corners
+}
+log [timing_line "routed"]
+
+# ----------------------------------------------------------------------
+# Misses as routed
+# ----------------------------------------------------------------------
+
+# Hold misses under the margin. Path ends are read out first, since any
+# later query of the timer frees them. The slack bound is in the
+# constraints' unit, ps.
+set hold_misses [dict create]
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $hold_margin] {
+    set pin [$path_end pin]
+    dict set hold_misses [get_full_name $pin] [list $pin [sta::time_sta_ui [$path_end slack]]]
+}
+set hold_setup [dict create]
+dict for {key entry} $hold_misses {
+    dict set hold_setup $key [get_property [lindex $entry 0] slack_max]
+}
+log [format "hold misses      %d endpoints under %s ps as routed" [dict size $hold_misses] $hold_margin]
+
+# Data drivers near their slew limit, at either corner as extracted
+set slow_drivers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![regexp {x\d+_ASAP7} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set pin   [sta_pin $iterm]
+        set slew  [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set limit $slew_limit
+        if {$slew > $slew_share * $limit} {
+            lappend slow_drivers [list [$inst getName] $slew $limit]
+        }
+    }
+}
+
+log [format "slow drivers     %d over %.0f%% of %.0f ps as routed" [llength $slow_drivers] [expr {100 * $slew_share}] $slew_limit]
+
+# Port registers of clk_core and their extracted arrivals
+set core_flops [dict create]
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    dict set core_flops [get_full_name [get_cells -of_objects $pin]] 1
+}
+set ports [dict create]
+dict for {name inst} [port_registers] {
+    if {[dict exists $core_flops [plain $name]]} {
+        dict set ports $name [$inst findITerm CLK]
+    }
+}
+set port_names {}
+set routed [dict create]
+set routed_slew [dict create]
+dict for {name clock} $ports {
+    lappend port_names [plain $name]
+    dict set routed $name [arrival $clock]
+    dict set routed_slew $name [get_property [sta_pin $clock] slew_max_rise]
+}
+lassign [port_spread $routed] mean worst worst_name
+log [format "port registers   %d on clk_core, mean %.1f ps, worst %+.1f ps at %s" \
+    [dict size $ports] $mean $worst [plain $worst_name]]
+
+# ----------------------------------------------------------------------
+# Plan: late and far port registers move up their tree
+# ----------------------------------------------------------------------
+
+# Each option is a net on the register's tree path and whether the pin
+# needs a buffer of its own there; its arrival is taken as the extracted
+# arrival at the net's nearest sink, plus about a buffer's delay if one
+# is needed, or, for a buffer on the pin's own net, its own arrival plus
+# that delay. The option nearest the mean is taken; early ones are
+# delayed after.
+set moves [dict create]
+dict for {name clock} $ports {
+    set late [expr {[dict get $routed $name] - $mean}]
+    set far  [expr {[dict get $routed_slew $name] > $far_slew}]
+    if {$late <= $port_band && !$far} continue
+    set best ""
+    set own {}
+    foreach net [tree_path $clock 4] {
+        lassign [nearest_sink $net $clock] sink gap
+        set driver [net_driver $net]
+        if {$driver ne ""} {
+            lappend own $driver
+        }
+        if {$sink eq "" || $driver eq ""} continue
+        # On its own net a pin gains only from a buffer of its own, which
+        # serves a far pin; a higher net takes a near pin directly
+        if {$net eq [$clock getNet]} {
+            if {!$far} continue
+            set buffered 1
+            set estimate [expr {[dict get $routed $name] + $far_delay}]
+        } else {
+            set buffered [expr {$gap > $stub_reach}]
+            set estimate [expr {[arrival $sink] + ($buffered ? $buffer_delay : 1.0)}]
+        }
+        if {$best eq "" || abs($estimate - $mean) < abs([lindex $best 2] - $mean)} {
+            set best [list $net $buffered $estimate $gap $sink [arrival $sink] [lrange $own 0 end-1]]
+        }
+    }
+    if {$best ne ""} {
+        dict set moves $name $best
+    }
+}
+
+# A reference sink must outlive the moves. A buffer below a tap net goes
+# once every load it drives is a moved pin or a buffer that goes.
+set moved_pins [dict create]
+set candidates [dict create]
+dict for {name move} $moves {
+    dict set moved_pins [[dict get $ports $name] getId] 1
+    foreach driver [lindex $move 6] {
+        dict set candidates [$driver getName] $driver
+    }
+}
+set doomed {}
+set gone [dict create]
+set changed 1
+while {$changed} {
+    set changed 0
+    dict for {driver_name driver} $candidates {
+        if {[dict exists $gone $driver_name]} continue
+        set kept 0
+        foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![dict exists $moved_pins [$iterm getId]] && ![dict exists $gone [[$iterm getInst] getName]]} {
+                set kept 1
+                break
+            }
+        }
+        if {!$kept} {
+            dict set gone $driver_name 1
+            lappend doomed $driver_name
+            set changed 1
+        }
+    }
+}
+dict for {name move} $moves {
+    lassign $move net buffered estimate gap
+    lassign [nearest_sink $net [dict get $ports $name] $doomed] sink gap
+    if {$sink eq ""} {
+        dict unset moves $name
+        continue
+    }
+    dict set moves $name [list $net $buffered $estimate $gap $sink [arrival $sink]]
+}
+
+set hold_routed  [path_slacks hold  $port_names $baseline]
+set setup_routed [path_slacks setup $port_names $baseline]
+
+# ----------------------------------------------------------------------
+# Placement estimates from here on
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+set estimated_before [dict create]
+dict for {name clock} $ports {
+    dict set estimated_before $name [arrival $clock]
+}
+set hold_before  [path_slacks hold  $port_names $baseline]
+set setup_before [path_slacks setup $port_names $baseline]
+
+# ----------------------------------------------------------------------
+# Moves
+# ----------------------------------------------------------------------
+
+# Each cell's place, master and nets are recorded, so that every net whose
+# pins move, change or swap is routed again
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list {*}[$inst getLocation] [[$inst getMaster] getName] $nets]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    dict set before [$inst getName] [cell_state $inst]
 }
-if {[llength $leaf_groups]} {
-    remove_fillers
-    global_route -start_incremental
+remove_fillers
+global_route -start_incremental
+
+# Buffered pins of one net with one tap net are grouped, each group behind
+# one BUFx4 at the centre of its pins
+set groups   [dict create]
+set old_nets [dict create]
+set taps     [dict create]
+set hung     0
+dict for {name move} $moves {
+    lassign $move net with_buffer estimate gap sink sink_arrival
+    set clock [dict get $ports $name]
+    dict set taps $name [list $sink $sink_arrival]
+    dict set old_nets [[$clock getNet] getName] [$clock getNet]
+    if {$with_buffer} {
+        # insert_buffer takes load pins of one net only
+        dict lappend groups [list [$net getName] [[$clock getNet] getName]] $name
+    } else {
+        $clock disconnect
+        $clock connect $net
+        incr hung
+    }
+}
+# The estimates are renewed after each kind of change: with the pins hung,
+# buffered and their left nets removed all before one estimate, it
+# stopped with EST-0104 (run r12, dry runs)
+estimate_parasitics -placement
+set leaf_buffers 0
+dict for {key names} $groups {
+    set net [$block findNet [lindex $key 0]]
+    while {[llength $names]} {
+        set seed    [dict get $ports [lindex $names 0]]
+        set members {}
+        set rest    {}
+        foreach name $names {
+            if {[microns_between [dict get $ports $name] $seed] <= $group_reach} {
+                lappend members $name
+            } else {
+                lappend rest $name
+            }
+        }
+        set names $rest
+        set pins  {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach name $members {
+            set clock [dict get $ports $name]
+            lappend pins [sta_pin $clock]
+            lassign [$clock getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $members]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name port_leaf \
+            -location [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] \
+                            [ord::dbu_to_microns [expr {round($sum_y / $count)}]]]
+        set leaf [[dict get $ports [lindex $members 0]] getNet]
+        $leaf setSigType CLOCK
+        set input [[net_driver $leaf] findITerm A]
+        if {[$input getNet] ne $net} {
+            $input disconnect
+            $input connect $net
+        } else {
+            # On the pins' own net the buffer takes their place: its input
+            # arrives as they did
+            set sum 0.0
+            foreach name $members {
+                set sum [expr {$sum + [dict get $routed $name]}]
+            }
+            foreach name $members {
+                dict set taps $name [list $input [expr {$sum / $count}]]
+            }
+        }
+        incr leaf_buffers
+    }
+}
+estimate_parasitics -placement
+# A net that a move left with no load goes, with the buffers that drove
+# only it
+set removed 0
+dict for {name net} $old_nets {
+    while {$net ne "NULL"} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads} break
+        set driver [net_driver $net]
+        dict unset old_nets [$net getName]
+        odb::dbNet_destroy $net
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        incr removed
+    }
+}
+estimate_parasitics -placement
+
+# Predicted arrival: for a moved pin, extracted at a reference pin (the
+# nearest old sink of its tap net, or the input of a buffer that took the
+# pins' place) plus the estimated stretch from there down; for one left in
+# place, as routed plus the change of its estimate. Referred to the tap
+# net's driver, the estimate of a 58 um leaf net read 70 ps more than its
+# extraction (run r12, dry run).
+proc predicted {name} {
+    set clock [dict get $::ports $name]
+    if {[dict exists $::taps $name]} {
+        lassign [dict get $::taps $name] reference reference_arrival
+        return [expr {$reference_arrival + [arrival $clock] - [arrival $reference]}]
+    }
+    return [expr {[dict get $::routed $name] + [arrival $clock] - [dict get $::estimated_before $name]}]
 }
 
-set leaf_pins [insert_clock_leaves $leaf_groups clock_leaf]
-puts $report [format "%-16s %d leaf buffers for %d register clock pins" "clock leaves" [llength $leaf_groups] $leaf_pins]
+set planned [dict create]
+dict for {name clock} $ports {
+    dict set planned $name [predicted $name]
+}
+lassign [port_spread $planned] mean worst worst_name
+log [format "moved            %d port registers: %d behind %d buffers of their own, %d hung on a higher net, %d buffers left with no load removed; planned mean %.1f ps, worst %+.1f ps at %s" \
+    [dict size $moves] [expr {[dict size $moves] - $hung}] $leaf_buffers $hung $removed $mean $worst [plain $worst_name]]
+dict for {name move} $moves {
+    log [format "    %-64s %6.1f -> %6.1f ps  (%s, %.1f um, %s)" [plain $name] [dict get $routed $name] \
+        [dict get $planned $name] [[lindex $move 0] getName] [lindex $move 3] [expr {[lindex $move 1] ? "buffer" : "pin"}]]
+}
+
+# Early ones are delayed back with BUFx2 steps at their clock pin
+set delayed [dict create]
+dict for {name clock} $ports {
+    set early [expr {$mean - [dict get $planned $name]}]
+    if {$early <= $port_band} continue
+    set count [expr {int(round($early / $step_delay))}]
+    set inst [$clock getInst]
+    lassign [$inst getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta_pin $clock] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name port_delay
+        [$clock getNet] setSigType CLOCK
+    }
+    dict set delayed $name $count
+}
+estimate_parasitics -placement
+dict for {name clock} $ports {
+    dict set planned $name [predicted $name]
+}
+lassign [port_spread $planned] mean worst worst_name
+log [format "delayed          %d early port registers; planned mean %.1f ps, worst %+.1f ps at %s" \
+    [dict size $delayed] $mean $worst [plain $worst_name]]
+dict for {name count} $delayed {
+    log [format "    %-64s %6.1f -> %6.1f ps  (%d steps)" [plain $name] [dict get $routed $name] \
+        [dict get $planned $name] $count]
+}
 
 # ----------------------------------------------------------------------
-# Misses
+# Hold
 # ----------------------------------------------------------------------
 
-set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
-set hold_miss  [expr {[sta::worst_slack_cmd min] < 0}]
-
-if {!$setup_miss && !$hold_miss && ![llength $leaf_groups]} {
-    puts $report "nothing to repair: the routed database is kept"
-    close $report
-    utl::info FLW 960 "ECO: no setup or hold miss on the routed database"
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-    exit
+set hold_after  [path_slacks hold  $port_names 150.0]
+set setup_after [path_slacks setup $port_names 150.0]
+set hold_plan   [predicted_slacks $hold_routed  $hold_before  $hold_after]
+set setup_plan  [predicted_slacks $setup_routed $setup_before $setup_after]
+foreach {label plan} [list hold $hold_plan setup $setup_plan] {
+    set worst [worst_of $plan]
+    if {$worst ne ""} {
+        log [format "planned %-8s %+.1f ps at worst on the port registers' paths, at %s" $label [lindex $worst 1] [lindex $worst 0]]
+    }
 }
 
-# ----------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------
-
-# Cells were recorded ahead of the leaf buffers, so that each net whose
-# pins moved or changed can be found and routed again. The repair reads
-# the extracted parasitics; only the nets that it changes are estimated
-# again.
-if {![llength $leaf_groups]} {
-    remove_fillers
-    global_route -start_incremental
+# The misses as routed, and those that the moves make on the port
+# registers' paths, get delay cells at their own pins as ahead of global
+# routing, where setup leaves room for them
+dict for {key entry} $hold_plan {
+    lassign $entry pin slack
+    if {$slack < $hold_margin && (![dict exists $hold_misses $key] || $slack < [lindex [dict get $hold_misses $key] 1])} {
+        dict set hold_misses $key [list $pin $slack]
+        if {[dict exists $setup_plan $key]} {
+            dict set hold_setup $key [lindex [dict get $setup_plan $key] 1]
+        } elseif {![dict exists $hold_setup $key]} {
+            dict set hold_setup $key [get_property $pin slack_max]
+        }
+    }
 }
-
-repair_timing_helper -setup
-
-# Hold misses get delay cells at their own pins, as ahead of global routing
 set hold_cell  HB4xp67_ASAP7_75t_L
 set hold_lib   [get_lib_cells */$hold_cell]
 set hold_fixed 0
+set hold_left  0
 unset_dont_use $hold_lib
-sta::worst_slack_cmd max
-
-# Path ends are read out first, since any later query of the timer frees
-# them. The slack bound is in the constraints' unit, ps.
-set found {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                      -slack_max $hold_margin] {
-    lappend found [list [$path_end pin] [sta::time_sta_ui [$path_end slack]]]
-}
-set misses {}
-foreach entry $found {
+dict for {key entry} $hold_misses {
     lassign $entry pin slack
     if {[$pin is_top_level_port]} continue
     set count [expr {max(1, int(ceil(($hold_margin - $slack) / 28.0)))}]
-    set setup [get_property $pin slack_max]
-    if {[string is double -strict $setup] && $setup < 60.0 * $count + 20.0} continue
-    lappend misses [list $pin $count]
-}
-foreach miss $misses {
-    lassign $miss pin count
+    set setup [dict get $hold_setup $key]
+    if {[string is double -strict $setup] && $setup < 60.0 * $count + 20.0} {
+        incr hold_left
+        log [format "    hold %+.1f ps at %s left: setup %s ps" $slack $key $setup]
+        continue
+    }
     set inst [sta::sta_to_db_inst [$pin instance]]
     lassign [$inst getLocation] x y
     for {set step 0} {$step < $count} {incr step} {
@@ -124,14 +648,64 @@ foreach miss $misses {
     incr hold_fixed
 }
 set_dont_use $hold_lib
-puts $report [format "%-16s %d hold endpoints given delay cells" "hold" $hold_fixed]
+log [format "hold             %d endpoints given delay cells, %d left for setup" $hold_fixed $hold_left]
+
+# ----------------------------------------------------------------------
+# Data slew
+# ----------------------------------------------------------------------
+
+# Drivers found near their slew limit as routed (above) take the next
+# drive strength of their family
+set slew_sized 0
+foreach entry $slow_drivers {
+    lassign $entry name slew limit
+    set inst   [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    regexp {^(.+?)x(\d+)(_ASAP7_75t_.+)$} $master all family drive suffix
+    set stronger ""
+    foreach cell [get_lib_cells "*/${family}x*${suffix}"] {
+        set cell_name [get_name $cell]
+        if {![regexp "^${family}x(\\d+)${suffix}\$" $cell_name all other] || $other <= $drive} continue
+        if {[get_property $cell dont_use]} continue
+        if {$stronger eq "" || $other < [lindex $stronger 1]} {
+            set stronger [list $cell $other $cell_name]
+        }
+    }
+    if {$stronger eq ""} {
+        log [format "    slew %.1f ps of %.1f at %s (%s): no stronger cell" $slew $limit [plain $name] $master]
+        continue
+    }
+    replace_cell [get_cells [plain $name]] [lindex $stronger 0]
+    log [format "    slew %.1f ps of %.1f at %s: %s for %s" $slew $limit [plain $name] [lindex $stronger 2] $master]
+    incr slew_sized
+}
+log [format "slew             %d drivers sized up" $slew_sized]
+
+# ----------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------
+
+# Repaired last, on the extraction read again: the nets changed above keep
+# their estimates or, where pins were added, miss those pins. Repaired
+# first, on the extraction alone, the placement estimates after it stopped
+# with EST-0104 (run r12, dry run).
+foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+log [timing_line "changed"]
+repair_timing_helper -setup
+log [timing_line "setup repaired"]
+
+# ----------------------------------------------------------------------
+# Legalization and routing of the changed nets
+# ----------------------------------------------------------------------
+
 detailed_placement
 
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name  [$inst getName]
-    set state [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -139,30 +713,34 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Nets whose pins changed without a cell moving: those that a moved clock
+# pin left and the higher nets it was hung on
+dict for {name net} $old_nets {
+    dict set touched $name $net
+}
+dict for {name move} $moves {
+    set net [lindex $move 0]
+    dict set touched [$net getName] $net
+}
+log [format "changed          %d nets routed again" [dict size $touched]]
+
+if {$dry} {
+    log "dry run: stopped before routing"
+    close $report
+    exit
+}
+
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts $report [format "%-16s %d nets routed again" "changed" [dict size $touched]]
-
 global_route -end_incremental
 
-# Only the nets routed again keep their guides; with the guides of every
-# net left in place, the detailed router laid a second route over the
-# routed ones
-set guided 0
-foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]]} {
-        incr guided
-    } else {
-        $net clearGuides
-    }
-}
-puts $report [format "%-16s %d nets keep their global routes" "guides" $guided]
-flush $report
-
+# Every net keeps its global route. With the guides of the untouched nets
+# cleared, the detailed router reported 928,197 violations at 30% of its
+# first pass on r11's layout (run r12, first ECO attempt, stopped).
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
@@ -179,7 +757,13 @@ if {![design_is_routed]} {
 # ----------------------------------------------------------------------
 
 extract_both_corners
-puts $report [timing_line "repaired"]
+log [timing_line "repaired"]
+set final [dict create]
+dict for {name clock} $ports {
+    dict set final $name [arrival $clock]
+}
+lassign [port_spread $final] mean worst worst_name
+log [format "port registers   mean %.1f ps, worst %+.1f ps at %s, as extracted" $mean $worst [plain $worst_name]]
 close $report
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
