@@ -159,8 +159,11 @@ proc port_registers {} {
     return $found
 }
 
+# Worst port register from the mean arrival of all the clock's flops, the
+# reference of sign-off's port skew (r11: sign-off's mean of 628.0 ps
+# matched all flops, not the port registers)
 proc port_spread {arrivals} {
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set mean  $::flop_mean
     set worst 0.0
     set worst_name ""
     dict for {name value} $arrivals {
@@ -302,9 +305,14 @@ log [format "slow drivers     %d over %.0f%% of %.0f ps as routed" [llength $slo
 
 # Port registers of clk_core and their extracted arrivals
 set core_flops [dict create]
+set flop_sum   0.0
 foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-    dict set core_flops [get_full_name [get_cells -of_objects $pin]] 1
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+    dict set core_flops [get_full_name $cell] 1
+    set flop_sum [expr {$flop_sum + [get_property $pin arrival_max_rise]}]
 }
+set flop_mean [expr {$flop_sum / [dict size $core_flops]}]
 set ports [dict create]
 dict for {name inst} [port_registers] {
     if {[dict exists $core_flops [plain $name]]} {
@@ -561,7 +569,7 @@ dict for {name clock} $ports {
     dict set planned $name [predicted $name]
 }
 lassign [port_spread $planned] mean worst worst_name
-log [format "moved            %d port registers: %d behind %d buffers of their own, %d hung on a higher net, %d buffers left with no load removed; planned mean %.1f ps, worst %+.1f ps at %s" \
+log [format "moved            %d port registers: %d behind %d buffers of their own, %d hung on a higher net, %d buffers left with no load removed; flop mean %.1f ps, worst %+.1f ps at %s" \
     [dict size $moves] [expr {[dict size $moves] - $hung}] $leaf_buffers $hung $removed $mean $worst [plain $worst_name]]
 dict for {name move} $moves {
     log [format "    %-64s %6.1f -> %6.1f ps  (%s, %.1f um, %s)" [plain $name] [dict get $routed $name] \
@@ -588,7 +596,7 @@ dict for {name clock} $ports {
     dict set planned $name [predicted $name]
 }
 lassign [port_spread $planned] mean worst worst_name
-log [format "delayed          %d early port registers; planned mean %.1f ps, worst %+.1f ps at %s" \
+log [format "delayed          %d early port registers; flop mean %.1f ps, worst %+.1f ps at %s" \
     [dict size $delayed] $mean $worst [plain $worst_name]]
 dict for {name count} $delayed {
     log [format "    %-64s %6.1f -> %6.1f ps  (%d steps)" [plain $name] [dict get $routed $name] \
@@ -730,17 +738,26 @@ if {$dry} {
     exit
 }
 
-dict for {name net} $touched {
+# Every net is routed again from its global route. On r11's layout the
+# detailed router's first pass read 928,197 violations at 30% with only the
+# changed nets' wires destroyed and the other nets' guides cleared, and
+# 900,134 with every guide kept; on the unchanged database, with every
+# guide and wire kept, it read 974 there and laid track for every net, as
+# a full route does (run r12). So the whole layout is routed again, which
+# takes as long as the first detailed route.
+global_route -end_incremental
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-global_route -end_incremental
+log [format "rerouted         %d nets' wires destroyed; each keeps its global route" $destroyed]
+global_connect
 
-# Every net keeps its global route. With the guides of the untouched nets
-# cleared, the detailed router reported 928,197 violations at 30% of its
-# first pass on r11's layout (run r12, first ECO attempt, stopped).
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 

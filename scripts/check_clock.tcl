@@ -4,7 +4,7 @@
 
 set clock_name  clk_core
 set port_limit  30.0
-set stream_glob {dmrs_* coef_*}
+set port_glob  {dmrs_* coef_* scan_in* scan_out*}
 
 proc fail {message} {
     puts "FIGURE port_arrival_spread_ps n/a"
@@ -89,72 +89,72 @@ set longest [tcl::mathfunc::max {*}$values]
 set soonest [tcl::mathfunc::min {*}$values]
 
 # ----------------------------------------------------------------------
-# Port registers of both streams
+# Port registers
 # ----------------------------------------------------------------------
 
-# An input register takes the port across the port buffer and the gate of
-# its synchronous reset, so inputs are followed through two cells. An
-# output register drives the port from QN across an inverter and the port
-# buffer, so outputs are followed back through two buffers or inverters.
+# The registers on the paths of the data ports: the streams and the scan
+# ports. Each port is followed through any number of cells to the first
+# flops, forwards from an input and backwards from an output, never
+# through a clock gate or an SRAM. Clock, reset, scan enable and register
+# port paths are not followed (the register port registers are on clk_reg).
+# Flops of another clock met on the way (the clk_reg flops at the head of
+# scan chain 0) are counted apart. Until run r12 this search stopped two
+# cells from the port, found 35 registers on the streams only, and listed
+# the ports it could not reach without judging them.
 set block [ord::get_db_block]
 
 proc is_flop {inst} {
     return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
 
-proc forward_flops {net depth} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+proc port_flops {net forward} {
+    set found   {}
+    set nets    [list $net]
+    set visited [dict create]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $visited [$net getName]]} {
             continue
         }
-        set inst [$iterm getInst]
-        if {[is_flop $inst]} {
-            if {[[$iterm getMTerm] getName] eq "D"} {
-                lappend found [plain [$inst getName]]
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                continue
             }
-        } elseif {$depth < 2} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    set found [concat $found [forward_flops [$output getNet] [expr {$depth + 1}]]]
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match ICG* [$master getName]]} {
+                continue
+            }
+            if {[is_flop $inst]} {
+                if {[[$iterm getMTerm] getName] ne "CLK"} {
+                    lappend found [plain [$inst getName]]
+                }
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                    lappend nets [$other getNet]
                 }
             }
         }
     }
-    return $found
-}
-
-proc backward_flops {net depth} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[is_flop $inst]} {
-            lappend found [plain [$inst getName]]
-        } elseif {$depth < 2 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    set found [concat $found [backward_flops [$input getNet] [expr {$depth + 1}]]]
-                }
-            }
-        }
-    }
-    return $found
+    return [lsort -unique $found]
 }
 
 set port_registers [dict create]
 set unregistered {}
+set other_clock  0
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]
-    set stream 0
-    foreach pattern $stream_glob {
+    set followed 0
+    foreach pattern $port_glob {
         if {[string match $pattern $port]} {
-            set stream 1
+            set followed 1
         }
     }
-    if {!$stream} {
+    if {!$followed} {
         continue
     }
     set net [$bterm getNet]
@@ -162,29 +162,31 @@ foreach bterm [$block getBTerms] {
         lappend unregistered $port
         continue
     }
-    if {[$bterm getIoType] eq "INPUT"} {
-        set flops [forward_flops $net 0]
-    } else {
-        set flops [backward_flops $net 0]
-    }
-    if {[llength $flops] == 0} {
-        lappend unregistered $port
-    }
+    set flops [port_flops $net [expr {[$bterm getIoType] eq "INPUT"}]]
     foreach flop $flops {
-        dict set port_registers $flop $port
+        if {[dict exists $arrivals $flop]} {
+            dict set port_registers $flop $port
+        } else {
+            incr other_clock
+        }
+    }
+    if {![llength $flops]} {
+        lappend unregistered $port
     }
 }
 
+# A data port that reaches no register is a failure to find one, not a
+# pass
+if {[llength $unregistered]} {
+    fail "ports that reach no register: [lsort $unregistered]"
+}
 if {[dict size $port_registers] == 0} {
-    fail "no port register found on the dmrs and coef ports"
+    fail "no port register found on the data ports"
 }
 
 set worst 0.0
 set worst_name ""
 foreach flop [dict keys $port_registers] {
-    if {![dict exists $arrivals $flop]} {
-        fail "port register $flop is not a $clock_name flop"
-    }
     set offset [expr {abs([dict get $arrivals $flop] - $mean)}]
     if {$offset > $worst} {
         set worst      $offset
@@ -198,10 +200,8 @@ foreach flop [dict keys $port_registers] {
 
 # Liberty times of this kit are in ps
 puts "database $::env(CLOCK_DB), corner $corner, clock $clock_name"
-puts [format "flops %d, port registers %d on %s" $count [dict size $port_registers] [join $stream_glob ", "]]
-if {[llength $unregistered] > 0} {
-    puts "ports with no register within two cells: [lsort $unregistered]"
-}
+puts [format "flops %d, port registers %d on %s (%d flops of other clocks on their paths)" $count \
+    [dict size $port_registers] [join $port_glob ", "] $other_clock]
 puts [format "latency mean %.1f ps, min %.1f ps, max %.1f ps" $mean $soonest $longest]
 puts [format "worst port register %s at %.1f ps from the mean" $worst_name $worst]
 
