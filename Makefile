@@ -195,7 +195,9 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH) | $(FAST_VIEWS)
 	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	@echo "$(ROUTE_IN)" > $@
 
-# The ECO round reads the filled, routed database and writes 5_route.odb
+# The ECO round reads the filled, routed database and writes 5_route.odb.
+# It routes the whole layout again (see flow/eco.tcl), which takes about as
+# long as the detailed route before it.
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH) | $(FAST_VIEWS)
 	$(call void_from,eco)
 	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

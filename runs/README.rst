@@ -43,13 +43,17 @@ r11    ``e3cba92``            4           global route  -6.9      -8.4      -23.
 r11    ``e3cba92``            4           route         -2.8      n/a       -20.2     n/a       0      93,950       sign-off FAIL without the
                                                                                                                     ECO round; its route to be
                                                                                                                     seen to end
+r12    ``e3cba92``            4           ECO plan      +0.7      0         n/a       n/a       n/a    n/a          reroute the whole layout
+                                                                                                                    after the ECO; port
+                                                                                                                    registers planned to +43.0
 =====  =====================  ==========  ============  ========  ========  ========  ========  =====  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r03_placement.rst`` (r03, r04), ``r05_three_lanes.rst`` and
 ``r06_four_lane_placement.rst``, ``r07_backend_trial.rst``,
 ``r08_clock_tree.rst``, ``r09_first_layout.rst``,
-``r10_routed_layout.rst`` and ``r11_clean_rebuild.rst``. Cells after placement
+``r10_routed_layout.rst``, ``r11_clean_rebuild.rst`` and
+``r12_eco_round.rst``. Cells after placement
 leave out taps. ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (run r11). From r08 on, hold is the worse of the two corners, and
-timing at global route uses the global routes' parasitics, and the trial route's row gives sign-off's worst slack over both modes with its routing violations under DRC.
+timing at global route uses the global routes' parasitics, and the trial route's row gives sign-off's worst slack over both modes with its routing violations under DRC. The ECO plan's row gives setup after the round's setup repair on the extraction, before its reroute.

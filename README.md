@@ -25,8 +25,14 @@ ir; slack is open (setup -2.8 ps at SS on one endpoint, hold -20.2 ps at FF
 on 19), and clocks (clock-pin slew at TT on 11 pins, port skew up to 67.2
 ps) and electrical (one net 15 ps over its slew limit at SS) fail on items
 that had no pending row when the run started and have one now. The ECO
-round, written to repair these, has not been seen to end on a routed
-database.
+round was rewritten in run r12 to repair all five: it moves the late port
+registers up their tree, gives far clock pins buffers of their own, sizes
+up weak drivers and repairs hold and setup, planning the port registers
+within 43.0 ps of the mean on the extraction. The detailed router could not
+route those changes beside the old wires (900,134 violations at 30% of its
+first pass), so the round now routes the whole layout again; that reroute
+had not ended when these figures were written, and no layout after an ECO
+round has yet been signed off.
 
 ![Routed layout of run r11](doc/figures/layout_r11.png)
 
@@ -52,12 +58,15 @@ The figures come from RTL `e3cba92` and the runs named in the last column.
 Run r11 rebuilt the level from a clean checkout with the flow of commit
 `eb6e72f` through the detailed route, and took the routed database to GDS,
 views and the whole sign-off run with `make noeco-signoff` (no ECO round);
-its record is `runs/r11_clean_rebuild.rst`. Figures of r06 are from the
+its record is `runs/r11_clean_rebuild.rst`. Run r12 (`runs/r12_eco_round.rst`)
+read r11's routed database with the ECO round of commit `6028616` and the
+clock check of that commit; its ECO figures are the round's plan on the
+extraction, before the reroute. Figures of r06 are from the
 placed database with ideal clocks; those of r09 and before are kept in
 their run records. The SRAM timing views are typical only, so every timing
-figure that involves an SRAM is an estimate. The records and this table
-are complete at commit `9cb1291`; the sign-off run read the pending list of
-commit `7de0fe4`.
+figure that involves an SRAM is an estimate. The records of r11 are
+complete at commit `9cb1291`; that of r12 waits for its reroute. The
+sign-off run read the pending list of commit `7de0fe4`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -65,7 +74,7 @@ commit `7de0fe4`.
 | Hold at SS and FF | >= 0 | sign-off on the routed layout: SS +2.9 ps, TT -12.1 ps, FF -20.2 ps on 19 endpoints (scan hops in lane 0 to -20.2 ps, functional paths within 7 ps), in both modes; the ECO round would give 146 endpoints delay cells | r11 |
 | Register clock | 250 MHz | met in sign-off (setup +808 ps at TT on `reg_port`) | r11 |
 | Clock tree | insertion and skew reported | latency mean 670.5 ps at SS (616.3 to 773.1) and 377.9 ps at FF; register skew 156.8 and 119.2 ps; 13 clock pins over 60 ps of slew at TT, worst 167.9 ps | `make check-clock` and a TT slew reading on the final database of r11 |
-| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained from the tree's mean arrival; stream port registers within 22.1 ps (SS) and 18.3 ps (FF) of it on the routed layout | `make check-clock`, r11 |
+| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained from the tree's mean arrival; on the routed layout the 165 registers on the stream and scan port paths are up to 73.7 ps (SS) and 54.1 ps (FF) from the flops' mean, against the check's own 30 ps (sign-off: 67.2 ps against 50); the ECO round plans them within 43.0 ps | `make check-clock` on r11's final database (run r12 reading), r12 ECO plan |
 | Throughput | 26,208 cycles a full symbol | 26,208 | bench `workload` |
 | Start latency | <= 16 cycles | 13 | bench `workload` |
 | Bit-exact against the model | every coefficient | every listed bench run passes on the RTL and on the synthesized and final netlists (sign-off bench 15 of 15 items, gatesim 22 of 22); the run `abandoned_ready`, kept off the list, fails on the RTL | sign-off run of r11, `make bench-misses` |
@@ -106,15 +115,19 @@ Closed:
 - the project's own checks: four-state reset on the RTL and on a netlist,
   gating, thresholds, clock tree, power, IR drop and a scan shift simulation
   through every chain, each seen to fail on a bad input (`make
-  check-failures`, `tests/scan/bad_input.sh`).
+  check-failures`, `tests/scan/bad_input.sh`); the clock check now follows
+  every path of the stream and scan ports to its registers (165, as
+  sign-off counts) and fails a port that reaches none.
 
 Open:
 - the ECO round (`flow/eco.tcl`) has not been seen to end on a routed
-  database: in r10 its detailed route laid a second route over every net
-  until the guides of untouched nets were cleared; in r11 the cleared run
-  reached 10% of its first pass in 9.5 minutes, at the lowest priority
-  beside the sign-off run, and was stopped. The layout of record is signed
-  off as routed;
+  database. Rerouting only the changed nets, the detailed router read
+  928,197 violations at 30% of its first pass with the other nets' guides
+  cleared and 900,134 with them kept, against 974 on the unchanged
+  database (run r12); the cause is not known. The round now routes the
+  whole layout again, as long as the first detailed route (about 3.5 hours
+  on 14 threads), so a clean `make signoff` routes twice. The layout of
+  record is signed off as routed, without the round;
 - sign-off misses of the routed layout of r11, each in `signoff/pending`
   with its figure: setup -2.8 ps (SS, one endpoint), hold -20.2 ps (FF, 19
   endpoints, both modes), clock-pin slew at TT on the port registers that
@@ -124,6 +137,11 @@ Open:
 - `make signoff` has run from a clean checkout through the detailed route
   (run r11); the sign-off run came from `make noeco-signoff` on that route,
   for the reason above;
+- the tree step balances the port registers on placement estimates, and
+  as routed the gated `tap_state` branches came out late and the port
+  registers it hangs a level up sit at the end of long leaf nets; the ECO
+  round corrects both on the extraction, but the tree step itself is not
+  yet changed;
 - a failing bench run, `abandoned_ready` (`make bench-misses`): the frozen
   RTL swaps banks after an ignored readout of an abandoned occasion's link,
   where the specification has no swap. It calls for an RTL change, which
@@ -140,9 +158,9 @@ Open:
   and need better tests;
 - weaknesses of the project's checks: the scan shift simulation has zero
   delay and one clock, so it cannot see the lockup latch's polarity, hold on
-  the hops or a flop on the wrong clock; the clock check lists ports with no
-  register within two cells without judging them, and was failed only on a
-  database without a tree; the floorplan check traces chains in the database
+  the hops or a flop on the wrong clock; the clock check fails on r11's
+  routed layout (port registers 73.7 ps from the mean at SS against its 30
+  ps), a listed miss; the floorplan check traces chains in the database
   and does not read the chain file; the gating, threshold and IR checks were
   failed only on inputs far from their limits;
 - CI takes about 34 minutes (34 min 18 s at commit `385080d`), over the
