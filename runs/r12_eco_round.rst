@@ -142,6 +142,58 @@ e). This costs as much as the first detailed route (3 h 39 min in r11), so
 5. Run e
 ========
 
-Started at 21:17 (machine time) with ``make views``, which runs the ECO
-round, the final stage and the views. Its detailed route had not ended
-when this record was written; the record is completed when it has.
+``make views`` ran the new ECO round, the final stage and the views. The
+round's detailed route converged to no violation in seven passes, 2 h 19
+min 34 s on 14 threads with 35.0 GB at the peak (the first route of r11:
+3 h 30 min, 31.7 GB, with other work beside it). Wire 554,704 um, 919,999
+vias.
+
+=====  ==========  =======  ==================
+Pass   Violations  Time     r11's first route
+=====  ==========  =======  ==================
+0      21,432      33 min   21,422, 50 min
+1      2,468       55 min   2,497, 78 min
+2      1,538       30 min   1,473, 46 min
+3      27          15 min   27, 25 min
+4-6    2, 2, 0     5 min    5, 5, 0
+=====  ==========  =======  ==================
+
+The round's extraction of its rerouted layout (``5_4_eco.rpt``), and the
+project's readings of the final database with ``6_final.spef`` (one corner
+a session), against r11's layout without the round:
+
+===========================  ========================  ==========================
+Figure                       r11, routed               r12, after the ECO round
+===========================  ========================  ==========================
+setup, both corners          -2.8 ps                   -14.1 ps, TNS -92.4 ps
+hold, both corners           -20.2 ps                  -14.7 ps
+port registers from the      +73.7 ps                  +50.1 ps, the four
+flops' mean (SS)                                       ``tap_state`` gain
+                                                       registers on their gate
+clock pins over 60 ps (TT)   13 (sign-off 11), worst   5, worst 69.8 ps
+                             167.9 ps
+data slew over 320 ps (SS)   1 net, 335.2 ps           3 delay cells, worst
+                                                       349.7 ps
+===========================  ========================  ==========================
+
+The round fixed what it aimed at on the old routes (setup +0.7 ps, every
+``tap_state`` register planned within 14 ps, the far stream registers
+buffered, the weak drivers sized up), but routing the whole layout again
+moved every path. Setup and hold moved by about 15 ps against a round with
+no setup margin and a 5 ps hold margin; the four gain registers hung
+directly on their ``ICGx1`` output came 50 ps late with 69.8 ps of clock
+slew, where the plan's estimate had put them 8 ps late; and three of the
+round's own ``HB4xp67`` delay cells drive long nets after the reroute.
+
+Next, from these readings: the round must keep margins that cover a
+reroute (about 20 ps of setup and 15 ps of hold), hang no more than one
+register on a weak clock-gate output, and hold its delay cells to the slew
+limit; better, the tree step and the repair ahead of routing should take
+these changes, so that the first route needs no ECO round.
+
+6. Sign-off run
+===============
+
+``make signoff SIGNOFF_CORES=15 SIGNOFF_FLAGS=--record`` on this layout was
+started at 00:04 (machine time) with the pending rows of commit
+``b3b09e5``; its result is added here when it ends.

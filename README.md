@@ -25,22 +25,26 @@ ir; slack is open (setup -2.8 ps at SS on one endpoint, hold -20.2 ps at FF
 on 19), and clocks (clock-pin slew at TT on 11 pins, port skew up to 67.2
 ps) and electrical (one net 15 ps over its slew limit at SS) fail on items
 that had no pending row when the run started and have one now. The ECO
-round was rewritten in run r12 to repair all five: it moves the late port
-registers up their tree, gives far clock pins buffers of their own, sizes
-up weak drivers and repairs hold and setup, planning the port registers
-within 43.0 ps of the mean on the extraction. The detailed router could not
-route those changes beside the old wires (900,134 violations at 30% of its
-first pass), so the round now routes the whole layout again; that reroute
-had not ended when these figures were written, and no layout after an ECO
-round has yet been signed off.
+round was rewritten in run r12 to repair all five on the extraction: it
+moves late port registers up their tree, gives far clock pins buffers of
+their own, sizes up weak drivers and repairs hold and setup. The detailed
+router could not route those changes beside the old wires (900,134
+violations at 30% of its first pass), so the round routes the whole layout
+again. On r11's layout it ran to the end (run r12): the reroute converged
+to no violation in seven passes, but moved every path, and its extraction
+reads setup -14.1 ps and hold -14.7 ps; port registers came to 50.1 ps from
+the mean (73.7 before), clock pins over 60 ps at TT to 5 (13 before), and
+three of its delay cells are over the slew limit. A sign-off run on that
+layout was under way when these figures were written.
 
-![Routed layout of run r11](doc/figures/layout_r11.png)
+![Routed layout of run r12](doc/figures/layout_r12.png)
 
-The routed layout of run r11 without the ECO round, after fill, as the
-final report draws it (`make layout-figure FIGURE_FOLDER=base_noeco
-FIGURE_RUN=r11`): the SRAMs along the two short edges, the M5 to M7 grid,
-and no routing-violation marker (sign-off's routing, drc and lvs checks
-pass on it).
+The layout of run r12 after the ECO round and its reroute, after fill, as
+the final report draws it (`make layout-figure FIGURE_FOLDER=base
+FIGURE_RUN=r12`): the SRAMs along the two short edges, the M5 to M7 grid,
+and no routing-violation marker. The layout of r11 without the round is
+`doc/figures/layout_r11.png`; sign-off's routing, drc and lvs checks pass
+on it.
 
 ## RTL freeze
 
@@ -60,12 +64,12 @@ Run r11 rebuilt the level from a clean checkout with the flow of commit
 views and the whole sign-off run with `make noeco-signoff` (no ECO round);
 its record is `runs/r11_clean_rebuild.rst`. Run r12 (`runs/r12_eco_round.rst`)
 read r11's routed database with the ECO round of commit `6028616` and the
-clock check of that commit; its ECO figures are the round's plan on the
-extraction, before the reroute. Figures of r06 are from the
+clock check of that commit; its figures are the round's own extraction and
+the project's readings of its final database, not sign-off's. Figures of r06 are from the
 placed database with ideal clocks; those of r09 and before are kept in
 their run records. The SRAM timing views are typical only, so every timing
 figure that involves an SRAM is an estimate. The records of r11 are
-complete at commit `9cb1291`; that of r12 waits for its reroute. The
+complete at commit `9cb1291`; that of r12 waits only for its sign-off run. The
 sign-off run read the pending list of commit `7de0fe4`.
 
 | Target | Limit | Measured | Source |
@@ -74,7 +78,7 @@ sign-off run read the pending list of commit `7de0fe4`.
 | Hold at SS and FF | >= 0 | sign-off on the routed layout: SS +2.9 ps, TT -12.1 ps, FF -20.2 ps on 19 endpoints (scan hops in lane 0 to -20.2 ps, functional paths within 7 ps), in both modes; the ECO round would give 146 endpoints delay cells | r11 |
 | Register clock | 250 MHz | met in sign-off (setup +808 ps at TT on `reg_port`) | r11 |
 | Clock tree | insertion and skew reported | latency mean 670.5 ps at SS (616.3 to 773.1) and 377.9 ps at FF; register skew 156.8 and 119.2 ps; 13 clock pins over 60 ps of slew at TT, worst 167.9 ps | `make check-clock` and a TT slew reading on the final database of r11 |
-| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained from the tree's mean arrival; on the routed layout the 165 registers on the stream and scan port paths are up to 73.7 ps (SS) and 54.1 ps (FF) from the flops' mean, against the check's own 30 ps (sign-off: 67.2 ps against 50); the ECO round plans them within 43.0 ps | `make check-clock` on r11's final database (run r12 reading), r12 ECO plan |
+| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained from the tree's mean arrival; on the routed layout the 165 registers on the stream and scan port paths are up to 73.7 ps (SS) and 54.1 ps (FF) from the flops' mean, against the check's own 30 ps (sign-off: 67.2 ps against 50); after the ECO round of r12, 50.1 ps (SS) | `make check-clock` on r11's final database (run r12 reading); r12 final database |
 | Throughput | 26,208 cycles a full symbol | 26,208 | bench `workload` |
 | Start latency | <= 16 cycles | 13 | bench `workload` |
 | Bit-exact against the model | every coefficient | every listed bench run passes on the RTL and on the synthesized and final netlists (sign-off bench 15 of 15 items, gatesim 22 of 22); the run `abandoned_ready`, kept off the list, fails on the RTL | sign-off run of r11, `make bench-misses` |
@@ -120,14 +124,17 @@ Closed:
   sign-off counts) and fails a port that reaches none.
 
 Open:
-- the ECO round (`flow/eco.tcl`) has not been seen to end on a routed
-  database. Rerouting only the changed nets, the detailed router read
-  928,197 violations at 30% of its first pass with the other nets' guides
-  cleared and 900,134 with them kept, against 974 on the unchanged
-  database (run r12); the cause is not known. The round now routes the
-  whole layout again, as long as the first detailed route (about 3.5 hours
-  on 14 threads), so a clean `make signoff` routes twice. The layout of
-  record is signed off as routed, without the round;
+- the ECO round (`flow/eco.tcl`) does not close the layout. Rerouting only
+  the changed nets, the detailed router read 928,197 violations at 30% of
+  its first pass with the other nets' guides cleared and 900,134 with them
+  kept, against 974 on the unchanged database (run r12); the cause is not
+  known. The round now routes the whole layout again (2 h 20 min on 14
+  threads in r12), so a clean `make signoff` routes twice, and the reroute
+  moved setup to -14.1 ps and hold to -14.7 ps against a round with no
+  setup margin and a 5 ps hold margin. It hangs up to four registers
+  directly on an `ICGx1` gate output (69.8 ps of clock slew at TT), and
+  three of its `HB4xp67` delay cells exceed the 320 ps slew limit after the
+  reroute;
 - sign-off misses of the routed layout of r11, each in `signoff/pending`
   with its figure: setup -2.8 ps (SS, one endpoint), hold -20.2 ps (FF, 19
   endpoints, both modes), clock-pin slew at TT on the port registers that
