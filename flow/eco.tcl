@@ -769,6 +769,12 @@ if {![design_is_routed]} {
     utl::error FLW 961 "ECO: the design has unrouted nets after the repair"
 }
 
+# Written ahead of the extraction, which drops the router's patches: on
+# the database written after it, sign-off found no patch, 22,649 M2
+# min-area misses in routing and 25,505 V1 enclosure misses in the 69
+# windows that the deck ran on (run r12)
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
 # ----------------------------------------------------------------------
 # Timing after the repair
 # ----------------------------------------------------------------------
@@ -782,5 +788,3 @@ dict for {name clock} $ports {
 lassign [port_spread $final] mean worst worst_name
 log [format "port registers   mean %.1f ps, worst %+.1f ps at %s, as extracted" $mean $worst [plain $worst_name]]
 close $report
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
