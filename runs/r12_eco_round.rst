@@ -194,6 +194,41 @@ these changes, so that the first route needs no ECO round.
 6. Sign-off run
 ===============
 
-``make signoff SIGNOFF_CORES=15 SIGNOFF_FLAGS=--record`` on this layout was
-started at 00:04 (machine time) with the pending rows of commit
-``b3b09e5``; its result is added here when it ends.
+``make signoff SIGNOFF_CORES=15 SIGNOFF_FLAGS=--record`` on this layout, both
+modes at SS, TT and FF, with the pending rows of commit ``b3b09e5``, in 47
+min of sign-off:
+
+    SIGNOFF FAIL muscovite (not signed off): 22 passed; failed: routing, drc,
+    lvs; open: slack, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+============  ======  =========================================================
+Check         Items   Result or first miss
+============  ======  =========================================================
+routing       5/21    fail: no wire has a patch; 22,649 M2 min-area misses,
+                      4,933 M3 and 1,416 M4 corner-spacing misses and more
+drc           2/8     fail: 25,505 V1 enclosure misses (V1.M2.EN.2), 1,194 M3
+                      and 180 M2 corner spacing, in the 69 of 345 windows
+                      that the deck ran on
+lvs           6/7     fail: 5 database shapes on M2 missing from the GDS
+slack         29/36   open: setup SS -14.1 ps on 11 endpoints
+                      (``tap_state.bank_select`` to
+                      ``lane[1].tap_lane.twiddle.direct_value[4]``); hold SS
+                      -7.4 ps on 3, TT -8.4 ps on 8, FF -14.7 ps on 21
+                      (``tap_state`` gain scan hops), both modes
+clocks        14/16   open: clock-pin slew at TT 69.8 ps on 5 pins; port skew
+                      passes (44.8 ps SS, 36.9 TT, 32.2 FF against 50; r11
+                      67.2, 56.7, 50.2)
+electrical    11/13   open: slew at SS on 3 of the round's delay cells, worst
+                      ``hold_delay18689`` at 349.7 ps
+others        22      pass, among them bench, gatesim, equiv, power, ir,
+                      mutants, coverage, rtl, crossings, grid, corners
+============  ======  =========================================================
+
+The routing, drc and lvs failures are a fault of the ECO round, which
+sign-off named: the round extracted the layout before writing it, and the
+extraction drops the detailed router's patches (r11's routed DEF has
+162,096 patch rectangles, r12's 8). The round now writes its database
+ahead of the extraction (commit ``bb95ef6``); this layout has to be routed
+again to show it. ``runs/signoff.csv`` holds this run's figures (power
+21.920 mW, wire 554,705 um, setup -0.014094 ns, hold -0.014685 ns).

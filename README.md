@@ -32,10 +32,12 @@ router could not route those changes beside the old wires (900,134
 violations at 30% of its first pass), so the round routes the whole layout
 again. On r11's layout it ran to the end (run r12): the reroute converged
 to no violation in seven passes, but moved every path, and its extraction
-reads setup -14.1 ps and hold -14.7 ps; port registers came to 50.1 ps from
-the mean (73.7 before), clock pins over 60 ps at TT to 5 (13 before), and
-three of its delay cells are over the slew limit. A sign-off run on that
-layout was under way when these figures were written.
+reads setup -14.1 ps and hold -14.7 ps. Its sign-off run gave SIGNOFF FAIL:
+22 checks pass, port skew among them now (44.8 ps against 50, from 67.2);
+routing, drc and lvs fail because the round extracted the layout before
+writing it, which dropped the router's patches (mended in `flow/eco.tcl`,
+not yet rerouted); slack (setup -14.1 ps, hold -14.7 ps), clock-pin slew at
+TT on 5 pins and the slew of three of the round's delay cells stay open.
 
 ![Routed layout of run r12](doc/figures/layout_r12.png)
 
@@ -69,15 +71,16 @@ the project's readings of its final database, not sign-off's. Figures of r06 are
 placed database with ideal clocks; those of r09 and before are kept in
 their run records. The SRAM timing views are typical only, so every timing
 figure that involves an SRAM is an estimate. The records of r11 are
-complete at commit `9cb1291`; that of r12 waits only for its sign-off run. The
-sign-off run read the pending list of commit `7de0fe4`.
+complete at commit `9cb1291`, and that of r12 with its sign-off run at the
+commit that adds this sentence. The sign-off run of r11 read the pending
+list of commit `7de0fe4`, that of r12 the list of commit `b3b09e5`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | sign-off on the routed layout without the ECO round: -2.8 ps (func, SS), one endpoint in lane 3; +20.3 ps at the end of the repair at global route, -6.9 ps on the saved global-route database | r11 |
-| Hold at SS and FF | >= 0 | sign-off on the routed layout: SS +2.9 ps, TT -12.1 ps, FF -20.2 ps on 19 endpoints (scan hops in lane 0 to -20.2 ps, functional paths within 7 ps), in both modes; the ECO round would give 146 endpoints delay cells | r11 |
+| Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | sign-off after the ECO round and its reroute: -14.1 ps on 11 endpoints (func, SS); without the round -2.8 ps on one (r11) | r12, r11 |
+| Hold at SS and FF | >= 0 | sign-off after the ECO round: SS -7.4 ps, TT -8.4 ps, FF -14.7 ps on 21 endpoints (scan hops among `tap_state` gain registers), both modes; without the round FF -20.2 ps (r11) | r12, r11 |
 | Register clock | 250 MHz | met in sign-off (setup +808 ps at TT on `reg_port`) | r11 |
-| Clock tree | insertion and skew reported | latency mean 670.5 ps at SS (616.3 to 773.1) and 377.9 ps at FF; register skew 156.8 and 119.2 ps; 13 clock pins over 60 ps of slew at TT, worst 167.9 ps | `make check-clock` and a TT slew reading on the final database of r11 |
+| Clock tree | insertion and skew reported | after the ECO round: latency mean 672.0 ps at SS (616.6 to 807.1) and 379.1 ps at FF; register skew 190.5 and 122.9 ps; 5 clock pins over 60 ps of slew at TT, worst 69.8 ps (r11: 670.5 ps, 156.8 ps, 13 pins, 167.9 ps) | `make check-clock` and sign-off on the final database of r12 |
 | Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained from the tree's mean arrival; on the routed layout the 165 registers on the stream and scan port paths are up to 73.7 ps (SS) and 54.1 ps (FF) from the flops' mean, against the check's own 30 ps (sign-off: 67.2 ps against 50); after the ECO round of r12, 50.1 ps (SS) | `make check-clock` on r11's final database (run r12 reading); r12 final database |
 | Throughput | 26,208 cycles a full symbol | 26,208 | bench `workload` |
 | Start latency | <= 16 cycles | 13 | bench `workload` |
@@ -91,7 +94,7 @@ sign-off run read the pending list of commit `7de0fe4`.
 | Static IR drop | <= 3% per rail | VDD 0.382%, VSS 0.385%, fed at the M8 crossings on a 20 um pitch; sign-off ir passes | `make check-ir` and sign-off, r11 |
 | Scan | 16 balanced chains | 16 chains of 710 and 711 flops, 931 hops between clock branches; the shift simulation passes on the final netlist | `make check-scan`, r11 |
 | Pins and layers | streams south, register west, M1 to M7 | pass | floorplan check, r11 (in `make place`) |
-| Routing | clean, M1 to M7 | no violation after seven detailed-routing passes (553,328 um); sign-off lvs passes | r10, r11 |
+| Routing | clean, M1 to M7 | no violation after seven detailed-routing passes (553,328 um), sign-off routing, drc and lvs pass (r11); after the ECO round's reroute the router is clean (554,704 um) but the database lost its patches, and sign-off's routing, drc and lvs fail (r12) | r10, r11, r12 |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% with the generated tables excluded | `signoff run --only coverage`, in CI |
 
