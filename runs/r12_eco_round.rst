@@ -232,3 +232,27 @@ extraction drops the detailed router's patches (r11's routed DEF has
 ahead of the extraction (commit ``bb95ef6``); this layout has to be routed
 again to show it. ``runs/signoff.csv`` holds this run's figures (power
 21.920 mW, wire 554,705 um, setup -0.014094 ns, hold -0.014685 ns).
+
+7. Project checks
+=================
+
+The project's checks ran after sign-off in the same ``make signoff``, on the
+final netlist and database of r12:
+
+================  =========================================  ======
+Check             Result                                     Status
+================  =========================================  ======
+xprop             31,476 samples, none unknown               pass
+gating            98.79% of 11,369 flops behind a gate        pass
+thresholds        SLVT 16.25% of cells                       pass
+clock             port registers 50.1 ps (SS) and 35.1 ps    fail
+                  (FF) from the mean, against 30
+power             idle 10.37%, partial 45.03% of 16.851 mW   fail
+                  (r11: 44.97%)
+IR drop           VDD 0.382%, VSS 0.387% at a 20 um M8 pitch  pass
+scan shift        16 chains of 710 and 711 flops shift       pass
+                  through, none failing
+================  =========================================  ======
+
+The partial load now reads 0.03 points over its 45% limit, which r11 met
+by 0.03 points; which of the round's cells moved it was not analysed.

@@ -87,12 +87,12 @@ list of commit `7de0fe4`, that of r12 the list of commit `b3b09e5`.
 | Bit-exact against the model | every coefficient | every listed bench run passes on the RTL and on the synthesized and final netlists (sign-off bench 15 of 15 items, gatesim 22 of 22); the run `abandoned_ready`, kept off the list, fails on the RTL | sign-off run of r11, `make bench-misses` |
 | Cells | about 47,000 | 93,950 after global route (87,018 at synthesis) | r11; open in `signoff/pending` |
 | Outline | 1.6:1 at 54% | 221.29 x 138.24 um core, 54.00% at start, 59.33% after global route | r06, r11 |
-| Clock gating | >= 90% of flops | 98.79% (11,232 of 11,369 flops) | `make check-gating`, r11 final netlist |
-| SLVT share | <= 28% of cells | 16.28% | `make check-vt`, r11 final database |
-| Idle power | <= 15% of full | 10.29% of 16.824 mW | `make check-power`, r11 final netlist with SPEF |
-| Partial power | <= 45% of full | 44.97%, 0.03 points inside the limit | `make check-power`, r11 final netlist with SPEF |
-| Static IR drop | <= 3% per rail | VDD 0.382%, VSS 0.385%, fed at the M8 crossings on a 20 um pitch; sign-off ir passes | `make check-ir` and sign-off, r11 |
-| Scan | 16 balanced chains | 16 chains of 710 and 711 flops, 931 hops between clock branches; the shift simulation passes on the final netlist | `make check-scan`, r11 |
+| Clock gating | >= 90% of flops | 98.79% (11,232 of 11,369 flops) | `make check-gating`, r12 final netlist |
+| SLVT share | <= 28% of cells | 16.25% | `make check-vt`, r12 final database |
+| Idle power | <= 15% of full | 10.37% of 16.851 mW | `make check-power`, r12 final netlist with SPEF |
+| Partial power | <= 45% of full | 45.03%, 0.03 points over the limit, after the ECO round (r11 without it: 44.97%) | `make check-power`, r12 final netlist with SPEF; open in `signoff/pending` |
+| Static IR drop | <= 3% per rail | VDD 0.382%, VSS 0.387%, fed at the M8 crossings on a 20 um pitch; sign-off ir passes | `make check-ir` and sign-off, r12 |
+| Scan | 16 balanced chains | 16 chains of 710 and 711 flops, 931 hops between clock branches; the shift simulation passes on the final netlist | `make check-scan`, r11 and r12 |
 | Pins and layers | streams south, register west, M1 to M7 | pass | floorplan check, r11 (in `make place`) |
 | Routing | clean, M1 to M7 | no violation after seven detailed-routing passes (553,328 um), sign-off routing, drc and lvs pass (r11); after the ECO round's reroute the router is clean (554,704 um) but the database lost its patches, and sign-off's routing, drc and lvs fail (r12) | r10, r11, r12 |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% | `signoff run --only mutants` |
