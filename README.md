@@ -144,6 +144,8 @@ Open:
   the tree step hangs a level up the tree (167.9 ps against 60), port skew
   of six `tap_state` gain registers (67.2 ps against 50) and one net's slew
   at SS (335.2 ps against 320);
+- the partial load's power is 45.03% of the full load's after the ECO
+  round, 0.03 points over the limit (44.97% in r11 without it);
 - `make signoff` has run from a clean checkout through the detailed route
   (run r11); the sign-off run came from `make noeco-signoff` on that route,
   for the reason above;
