@@ -46,9 +46,9 @@ r11    ``e3cba92``            4           route         -2.8      n/a       -20.
 r12    ``e3cba92``            4           ECO plan      +0.7      0         n/a       n/a       n/a    n/a          reroute the whole layout
                                                                                                                     after the ECO; port
                                                                                                                     registers planned to +43.0
-r12    ``e3cba92``            4           ECO reroute   -14.1     -92.4     -14.7     n/a       0      n/a          margins in the ECO round,
-                                                                                                                    or its changes ahead of the
-                                                                                                                    first route
+r12    ``e3cba92``            4           ECO reroute   -14.1     -92.4     -14.7     n/a       25,505 n/a          sign-off FAIL: patches
+                                                                                                                    dropped before the write;
+                                                                                                                    margins in the ECO round
 =====  =====================  ==========  ============  ========  ========  ========  ========  =====  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
@@ -59,4 +59,4 @@ The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r12_eco_round.rst``. Cells after placement
 leave out taps. ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (run r11). From r08 on, hold is the worse of the two corners, and
-timing at global route uses the global routes' parasitics, and the trial route's row gives sign-off's worst slack over both modes with its routing violations under DRC. The ECO plan's row gives setup after the round's setup repair on the extraction, before its reroute; the ECO reroute's row gives the round's extraction of the rerouted layout.
+timing at global route uses the global routes' parasitics, and the trial route's row gives sign-off's worst slack over both modes with its routing violations under DRC. The ECO plan's row gives setup after the round's setup repair on the extraction, before its reroute; the ECO reroute's row gives sign-off's slack and its deck's count of V1 enclosure misses in 69 of 345 windows (the detailed router itself ended with none).

@@ -66,14 +66,15 @@ Run r11 rebuilt the level from a clean checkout with the flow of commit
 views and the whole sign-off run with `make noeco-signoff` (no ECO round);
 its record is `runs/r11_clean_rebuild.rst`. Run r12 (`runs/r12_eco_round.rst`)
 read r11's routed database with the ECO round of commit `6028616` and the
-clock check of that commit; its figures are the round's own extraction and
-the project's readings of its final database, not sign-off's. Figures of r06 are from the
+clock check of that commit, took the result to GDS and views, and ran the
+whole sign-off run and the project's checks on it (`make signoff`). Figures of r06 are from the
 placed database with ideal clocks; those of r09 and before are kept in
 their run records. The SRAM timing views are typical only, so every timing
 figure that involves an SRAM is an estimate. The records of r11 are
-complete at commit `9cb1291`, and that of r12 with its sign-off run at the
-commit that adds this sentence. The sign-off run of r11 read the pending
-list of commit `7de0fe4`, that of r12 the list of commit `b3b09e5`.
+complete at commit `9cb1291`. The figures of r12, its record, runs table
+row and pending rows are complete at commit `870529e`. The sign-off run of
+r11 read the pending list of commit `7de0fe4`, that of r12 the list of
+commit `b3b09e5`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -124,7 +125,10 @@ Closed:
   through every chain, each seen to fail on a bad input (`make
   check-failures`, `tests/scan/bad_input.sh`); the clock check now follows
   every path of the stream and scan ports to its registers (165, as
-  sign-off counts) and fails a port that reaches none.
+  sign-off counts) and fails a port that reaches none;
+- the ECO round runs to the end on a routed database (run r12: its reroute
+  converged to no violation in seven passes), and on its layout sign-off's
+  port skew passes (44.8 ps against 50).
 
 Open:
 - the ECO round (`flow/eco.tcl`) does not close the layout. Rerouting only
