@@ -66,7 +66,7 @@ CHECK_IN   := flow/flow_check.tcl scripts/check_floorplan.tcl constraints/muscov
 CTS_IN     := flow/config_route.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl
 GRT_IN     := flow/route.mk flow/grt_pre.tcl flow/clock_tree.tcl
 ROUTE_IN   := flow/route.mk
-ECO_IN     := flow/eco.tcl flow/clock_tree.tcl
+ECO_IN     := flow/eco_extract.tcl flow/eco.tcl flow/clock_tree.tcl
 FINAL_IN   := flow/config_route.mk
 VIEWS_IN   := flow/views.tcl flow/layout_picture.py constraints/muscovite_func_mode.sdc constraints/muscovite_shift.sdc
 
@@ -195,11 +195,14 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH) | $(FAST_VIEWS)
 	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	@echo "$(ROUTE_IN)" > $@
 
-# The ECO round reads the filled, routed database and writes 5_route.odb.
-# It routes the whole layout again (see flow/eco.tcl), which takes about as
-# long as the detailed route before it.
+# The ECO round reads the filled, routed database and an extraction of it
+# made in a session of its own (the extraction drops the router's patches
+# from the database it reads), and writes 5_route.odb. Only the nets that
+# it changes are routed again (see flow/eco.tcl); ECO_FULL_REROUTE=1
+# routes every net again instead.
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH) | $(FAST_VIEWS)
 	$(call void_from,eco)
+	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@echo "$(ECO_IN)" > $@
 

@@ -11,6 +11,9 @@
 # the paths through a changed register move by the change of their
 # estimated slack. Only the nets that change are routed again.
 #
+# The extraction comes from a session of its own (flow/eco_extract.tcl),
+# since extracting drops the router's patches from the database read.
+#
 # On the r11 layout the extraction read the registers on the port paths
 # of clk_core from 34 ps before to 86 ps after their mean at the slow
 # corner: the tree step had balanced them on placement estimates, and the
@@ -19,11 +22,14 @@
 # step hung a level up had up to 168 ps of clock slew at the typical
 # corner, and one weak driver 335 ps of data slew at the slow corner.
 #
-# ECO_DRY=1 stops before routing, for a look at the plan in the report.
+# ECO_DRY=1 stops before routing, for a look at the plan in the report;
+# ECO_SPEF names another extraction of the same database to read.
+# ECO_FULL_REROUTE=1 destroys every wire and routes the whole layout again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-set dry [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)}]
+set dry  [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)}]
+set full [expr {[info exists ::env(ECO_FULL_REROUTE)] && $::env(ECO_FULL_REROUTE)}]
+set routed_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$::env(RESULTS_DIR)/5_4_routed.spef"}]
 erase_non_stage_variables route
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -32,6 +38,13 @@ set block  [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
 source [file join [file dirname [info script]] clock_tree.tcl]
 
+# Hold and setup margins of the round. Routing the whole layout again
+# after the r12 round moved slack by about 15 ps, more than its margins
+# of 5 ps hold (the flow's) and none for setup: sign-off then read hold
+# -14.7 ps and setup -14.1 ps. Only the changed nets are routed again
+# now, and the round leaves 10 ps each way for their new routes.
+set hold_margin  10.0
+set setup_margin 10.0
 # Registers on port paths are brought within this distance of their mean
 set port_band    25.0
 # A clock pin with more slew than this at the slow corner is far from its
@@ -71,16 +84,21 @@ proc timing_line {label} {
     return [format "%-16s setup %8s ps   hold %8s ps   setup TNS %10s ps" $label $setup $hold $tns]
 }
 
-# The extraction is written out and read back for each corner. Used as
-# extracted, it read +119 ps of setup and -81 ps of hold on the trial layout
-# where sign-off read -76.8 and -37.1 ps; read back, it gave the same.
+# The extraction is read for each corner from a SPEF. Used as extracted,
+# it read +119 ps of setup and -81 ps of hold on the trial layout where
+# sign-off read -76.8 and -37.1 ps; read back, it gave the same.
+proc read_both_corners {spef} {
+    foreach corner [sta::scenes] {
+        read_spef -corner $corner $spef
+    }
+}
+# Only after the repaired database is written: the extraction drops the
+# router's patches from the database in memory
 define_process_corner -ext_model_index 0 X
 proc extract_both_corners {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-    foreach corner [sta::scenes] {
-        read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-    }
+    read_both_corners $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
 # The database escapes brackets in names and the timer does not
@@ -257,14 +275,10 @@ proc worst_of {plan} {
 
 # Estimated ahead of the extraction, the placement estimates after the
 # first changes stopped with EST-0104 (run r12, dry run)
-if {[info exists ::env(ECO_SPEF)] && $dry} {
-    # A dry run may read an extraction of the same database again
-    foreach corner [sta::scenes] {
-        read_spef -corner $corner $::env(ECO_SPEF)
-    }
-} else {
-    extract_both_corners
+if {![file exists $routed_spef]} {
+    utl::error FLW 962 "ECO: no extraction of the routed database at $routed_spef"
 }
+read_both_corners $routed_spef
 log [timing_line "routed"]
 
 # ----------------------------------------------------------------------
@@ -416,8 +430,100 @@ dict for {name move} $moves {
     dict set moves $name [list $net $buffered $estimate $gap $sink [arrival $sink]]
 }
 
-set hold_routed  [path_slacks hold  $port_names $baseline]
-set setup_routed [path_slacks setup $port_names $baseline]
+# ----------------------------------------------------------------------
+# Plan: clock gates whose branch is late as a whole
+# ----------------------------------------------------------------------
+
+# The tree step put BUFx2 steps (clock_delay) ahead of clock gates whose
+# branches were early on placement estimates. As routed on r11, the
+# tap_state gain branches of bank 0, lane 0 came 67 to 74 ps after the
+# flops' mean, and a move to the gate's output gains only its leaf buffer
+# (planned +56.4 ps, run r13's first plan); hung on the ICGx1 output
+# directly, four of them broke the clock slew limit (run r12). Where a
+# port register behind a gate stays late after its planned move, steps
+# ahead of the gate are taken out, as many as bring the latest within half
+# the band while no port register behind the gate comes early.
+
+# The clock gate at the top of a pin's tree path, or ""
+proc gate_above {iterm} {
+    set net    [lindex [tree_path $iterm 6] end]
+    set driver [net_driver $net]
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+        return $driver
+    }
+    return ""
+}
+
+# Flop clock pins below a net, through buffers
+proc flops_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} {
+            lappend found $iterm
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend found {*}[flops_below [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
+# The delay steps right above a gate, nearest first: clock_delay buffers
+# that drive only the next step or the gate
+proc steps_above {gate} {
+    set chain {}
+    set net [[$gate findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match clock_delay* [$driver getName]]} break
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads != 1} break
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+set gate_plan  [dict create]
+set gate_ports [dict create]
+dict for {name clock} $ports {
+    set gate [gate_above $clock]
+    if {$gate eq ""} continue
+    set value [expr {[dict exists $moves $name] ? [lindex [dict get $moves $name] 2] : [dict get $routed $name]}]
+    dict lappend gate_ports [$gate getName] [expr {$value - $mean}]
+}
+set judged_names $port_names
+dict for {gate_name offsets} $gate_ports {
+    set latest   [tcl::mathfunc::max {*}$offsets]
+    set earliest [tcl::mathfunc::min {*}$offsets]
+    if {$latest <= $port_band} continue
+    set gate  [$block findInst $gate_name]
+    set chain [steps_above $gate]
+    set count [expr {min([llength $chain], int(ceil(($latest - $port_band / 2.0) / $step_delay)))}]
+    while {$count > 0 && $earliest - $count * $step_delay < -$port_band} {
+        incr count -1
+    }
+    if {$count <= 0} continue
+    dict set gate_plan $gate_name [list $gate [lrange $chain 0 [expr {$count - 1}]]]
+    set below [flops_below [[$gate findITerm GCLK] getNet]]
+    foreach iterm $below {
+        set flop [plain [[$iterm getInst] getName]]
+        if {$flop ni $judged_names} {
+            lappend judged_names $flop
+        }
+    }
+    log [format "gate             %s: %d of %d delay steps ahead of it to go (port registers %+.1f to %+.1f ps planned, %d flops below)" \
+        $gate_name $count [llength $chain] $earliest $latest [llength $below]]
+}
+
+set hold_routed  [path_slacks hold  $judged_names $baseline]
+set setup_routed [path_slacks setup $judged_names $baseline]
 
 # ----------------------------------------------------------------------
 # Placement estimates from here on
@@ -428,8 +534,15 @@ set estimated_before [dict create]
 dict for {name clock} $ports {
     dict set estimated_before $name [arrival $clock]
 }
-set hold_before  [path_slacks hold  $port_names $baseline]
-set setup_before [path_slacks setup $port_names $baseline]
+# Estimates at the moves' reference sinks before any change: a change of
+# the estimate there (a gate's steps taken out, pins added to the tap net)
+# moves the registers hung below them too
+set reference_before [dict create]
+dict for {name move} $moves {
+    dict set reference_before $name [arrival [lindex $move 4]]
+}
+set hold_before  [path_slacks hold  $judged_names $baseline]
+set setup_before [path_slacks setup $judged_names $baseline]
 
 # ----------------------------------------------------------------------
 # Moves
@@ -452,16 +565,61 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Gate steps out: the gate's clock pin goes to the net above the last
+# step that goes, and the steps and their nets are removed
+set old_nets [dict create]
+set steps_removed 0
+dict for {gate_name entry} $gate_plan {
+    lassign $entry gate chain
+    set upper [[[lindex $chain end] findITerm A] getNet]
+    set clock [$gate findITerm CLK]
+    $clock disconnect
+    $clock connect $upper
+    dict set old_nets [$upper getName] $upper
+    foreach buffer $chain {
+        set out [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        incr steps_removed
+        if {$out ne "NULL" && [llength [$out getITerms]] == 0} {
+            odb::dbNet_destroy $out
+        }
+    }
+}
+estimate_parasitics -placement
+
+# A clock gate whose output takes moved pins is sized up to ICGx3 first.
+# Four gain registers hung on an ICGx1 output gave 69.8 ps of clock slew
+# at the typical corner against 60, and came about 40 ps later than
+# planned (run r12); behind BUFx4 buffers of their own, the estimates put
+# them 46 ps later than before (r13's first dry run). With one load, the
+# gate's size changes its delay by under 3 ps (ICGx1 to ICGx4, estimates).
+set gate_cell  ICGx3
+set gates_sized 0
+set gate_libs  [get_lib_cells */${gate_cell}_*]
+unset_dont_use $gate_libs
+dict for {name move} $moves {
+    set driver [net_driver [lindex $move 0]]
+    if {$driver eq "" || ![regexp {^ICGx(\d+)_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] all drive flavour]} continue
+    if {$drive >= 3} continue
+    set stronger [lindex [get_lib_cells */${gate_cell}_$flavour] 0]
+    if {$stronger eq ""} {
+        utl::error FLW 964 "ECO: no ${gate_cell}_$flavour for clock gate [$driver getName]"
+    }
+    replace_cell [get_cells [plain [$driver getName]]] $stronger
+    incr gates_sized
+}
+set_dont_use $gate_libs
+estimate_parasitics -placement
+
 # Buffered pins of one net with one tap net are grouped, each group behind
 # one BUFx4 at the centre of its pins
 set groups   [dict create]
-set old_nets [dict create]
 set taps     [dict create]
 set hung     0
 dict for {name move} $moves {
     lassign $move net with_buffer estimate gap sink sink_arrival
     set clock [dict get $ports $name]
-    dict set taps $name [list $sink $sink_arrival]
+    dict set taps $name [list $sink_arrival [dict get $reference_before $name]]
     dict set old_nets [[$clock getNet] getName] [$clock getNet]
     if {$with_buffer} {
         # insert_buffer takes load pins of one net only
@@ -515,11 +673,13 @@ dict for {key names} $groups {
             # On the pins' own net the buffer takes their place: its input
             # arrives as they did
             set sum 0.0
+            set sum_before 0.0
             foreach name $members {
                 set sum [expr {$sum + [dict get $routed $name]}]
+                set sum_before [expr {$sum_before + [dict get $estimated_before $name]}]
             }
             foreach name $members {
-                dict set taps $name [list $input [expr {$sum / $count}]]
+                dict set taps $name [list [expr {$sum / $count}] [expr {$sum_before / $count}]]
             }
         }
         incr leaf_buffers
@@ -545,21 +705,28 @@ dict for {name net} $old_nets {
         set net [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
         incr removed
+        # The net above loses the buffer as a load and is routed again
+        if {$net ne "NULL"} {
+            dict set old_nets [$net getName] $net
+        }
     }
 }
 estimate_parasitics -placement
 
-# Predicted arrival: for a moved pin, extracted at a reference pin (the
-# nearest old sink of its tap net, or the input of a buffer that took the
-# pins' place) plus the estimated stretch from there down; for one left in
-# place, as routed plus the change of its estimate. Referred to the tap
-# net's driver, the estimate of a 58 um leaf net read 70 ps more than its
-# extraction (run r12, dry run).
+# Predicted arrival: for a moved pin, extracted at a reference (the
+# nearest old sink of its tap net, or for a buffer that took the pins'
+# place, their mean) plus the change of the estimate from the reference
+# before the changes to the pin now; for one left in place, as routed plus
+# the change of its estimate. Referred to the tap net's driver, the
+# estimate of a 58 um leaf net read 70 ps more than its extraction (run
+# r12, dry run). Read at the reference as it is now, the plan missed the
+# slowing of an ICGx1 gate by the four pins hung on it by about 40 ps
+# (run r12).
 proc predicted {name} {
     set clock [dict get $::ports $name]
     if {[dict exists $::taps $name]} {
-        lassign [dict get $::taps $name] reference reference_arrival
-        return [expr {$reference_arrival + [arrival $clock] - [arrival $reference]}]
+        lassign [dict get $::taps $name] reference_arrival reference_before
+        return [expr {$reference_arrival + [arrival $clock] - $reference_before}]
     }
     return [expr {[dict get $::routed $name] + [arrival $clock] - [dict get $::estimated_before $name]}]
 }
@@ -569,8 +736,8 @@ dict for {name clock} $ports {
     dict set planned $name [predicted $name]
 }
 lassign [port_spread $planned] mean worst worst_name
-log [format "moved            %d port registers: %d behind %d buffers of their own, %d hung on a higher net, %d buffers left with no load removed; flop mean %.1f ps, worst %+.1f ps at %s" \
-    [dict size $moves] [expr {[dict size $moves] - $hung}] $leaf_buffers $hung $removed $mean $worst [plain $worst_name]]
+log [format "moved            %d port registers: %d behind %d buffers of their own, %d hung on a higher net, %d buffers left with no load removed; %d delay steps ahead of %d gates removed, %d gates sized up; flop mean %.1f ps, worst %+.1f ps at %s" \
+    [dict size $moves] [expr {[dict size $moves] - $hung}] $leaf_buffers $hung $removed $steps_removed [dict size $gate_plan] $gates_sized $mean $worst [plain $worst_name]]
 dict for {name move} $moves {
     log [format "    %-64s %6.1f -> %6.1f ps  (%s, %.1f um, %s)" [plain $name] [dict get $routed $name] \
         [dict get $planned $name] [[lindex $move 0] getName] [lindex $move 3] [expr {[lindex $move 1] ? "buffer" : "pin"}]]
@@ -607,8 +774,8 @@ dict for {name count} $delayed {
 # Hold
 # ----------------------------------------------------------------------
 
-set hold_after  [path_slacks hold  $port_names 150.0]
-set setup_after [path_slacks setup $port_names 150.0]
+set hold_after  [path_slacks hold  $judged_names 150.0]
+set setup_after [path_slacks setup $judged_names 150.0]
 set hold_plan   [predicted_slacks $hold_routed  $hold_before  $hold_after]
 set setup_plan  [predicted_slacks $setup_routed $setup_before $setup_after]
 foreach {label plan} [list hold $hold_plan setup $setup_plan] {
@@ -647,8 +814,14 @@ dict for {key entry} $hold_misses {
         log [format "    hold %+.1f ps at %s left: setup %s ps" $slack $key $setup]
         continue
     }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    lassign [$inst getLocation] x y
+    # At the pin itself: placed at the origin of an SRAM whose pins lie
+    # on its left edge, three such cells drove 17.8 fF of wire and broke
+    # the 320 ps slew limit at the slow corner (up to 349.7 ps, run r12)
+    set inst  [sta::sta_to_db_inst [$pin instance]]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+        lassign [$inst getLocation] x y
+    }
     for {set step 0} {$step < $count} {incr step} {
         insert_buffer -buffer_cell $hold_cell -load_pins $pin \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_delay
@@ -697,18 +870,32 @@ log [format "slew             %d drivers sized up" $slew_sized]
 # their estimates or, where pins were added, miss those pins. Repaired
 # first, on the extraction alone, the placement estimates after it stopped
 # with EST-0104 (run r12, dry run).
-foreach corner [sta::scenes] {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-}
+read_both_corners $routed_spef
 log [timing_line "changed"]
-repair_timing_helper -setup
+repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 log [timing_line "setup repaired"]
 
 # ----------------------------------------------------------------------
 # Legalization and routing of the changed nets
 # ----------------------------------------------------------------------
 
+# Unchanged cells are locked while the new and resized ones are legalized,
+# so that no cell moves that the round did not change: each moved cell's
+# nets are routed again beside kept wires, and a moved flop's scan enable
+# pin found no access point in the first route of r13's round (DRT-1231)
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [cell_state $inst]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+log [format "legalized        %d unchanged cells locked" [llength $locked]]
 
 set touched [dict create]
 foreach inst [$block getInsts] {
@@ -738,16 +925,30 @@ if {$dry} {
     exit
 }
 
-# Every net is routed again from its global route. On r11's layout the
-# detailed router's first pass read 928,197 violations at 30% with only the
-# changed nets' wires destroyed and the other nets' guides cleared, and
-# 900,134 with every guide kept; on the unchanged database, with every
-# guide and wire kept, it read 974 there and laid track for every net, as
-# a full route does (run r12). So the whole layout is routed again, which
-# takes as long as the first detailed route.
+# Only the changed nets are routed again: their wires are destroyed and
+# their global routes renewed, and every other net keeps its wires and
+# patches. On r11's layout, routing after an extraction in the same
+# session, the detailed router's first pass read 928,197 violations at 30%
+# with only the changed nets' wires destroyed; the extraction had dropped
+# every patch (see flow/eco_extract.tcl), and on the untouched database it
+# read 974 there (run r12). ECO_FULL_REROUTE=1 destroys every wire, as the
+# r12 round did (2 h 20 min on 14 threads).
 global_route -end_incremental
 set destroyed 0
-foreach net [$block getNets] {
+if {$full} {
+    set reroute [$block getNets]
+} else {
+    # Looked up by name again: a net that the setup repair merged away is
+    # gone from the database
+    set reroute {}
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend reroute $net
+        }
+    }
+}
+foreach net $reroute {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -755,11 +956,81 @@ foreach net [$block getNets] {
         incr destroyed
     }
 }
-log [format "rerouted         %d nets' wires destroyed; each keeps its global route" $destroyed]
+log [format "rerouted         %d nets' wires destroyed (%s); each keeps its global route" $destroyed \
+    [expr {$full ? "every net" : "the changed nets"}]]
 global_connect
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The router's output is kept for the error's text: the error that it
+# throws names only its number
+proc route_detailed {} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        set line [lsearch -inline -regexp [split $output "\n"] {ERROR}]
+        if {$line eq ""} {
+            set line $message
+        }
+        error $line
+    }
+}
+# Destroys the wires of a net if it has any
+proc destroy_wire {net} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        return 0
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    odb::dbWire_destroy $wire
+    return 1
+}
+
+# An ECO's detailed route can stop with DRT-1231 (a pin without an access
+# point) on a net that it did not change: on r13's first round it stopped
+# at 50% of its first pass on the scan enable pin of a flop. The wires of
+# every net of that cell and of the cells within 3 um of it are destroyed
+# and the route is run again, up to three times; then the whole layout is
+# routed again.
+set attempt 0
+while {[catch route_detailed message]} {
+    incr attempt
+    if {$full || $attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message all cell_name pin_name]} {
+        if {$full} {
+            error $message
+        }
+        log "detailed route of the changed nets stopped ($message); every wire destroyed and the layout routed again"
+        foreach net [$block getNets] {
+            destroy_wire $net
+        }
+        set full 1
+        route_detailed
+        break
+    }
+    set cell [$block findInst $cell_name]
+    if {$cell eq "NULL"} {
+        set cell [$block findInst [plain $cell_name]]
+    }
+    if {$cell eq "NULL"} {
+        utl::error FLW 963 "ECO: no cell $cell_name named by the detailed router"
+    }
+    set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+    set box   [$cell getBBox]
+    set cleared 0
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+            [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+        foreach iterm [$other getITerms] {
+            incr cleared [destroy_wire [$iterm getNet]]
+        }
+    }
+    log "detailed route of the changed nets stopped at $cell_name/$pin_name (attempt $attempt); $cleared more nets' wires destroyed around it and the route run again"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
