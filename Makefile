@@ -197,9 +197,9 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH) | $(FAST_VIEWS)
 
 # The ECO round reads the filled, routed database and an extraction of it
 # made in a session of its own (the extraction drops the router's patches
-# from the database it reads), and writes 5_route.odb. Only the nets that
-# it changes are routed again (see flow/eco.tcl); ECO_FULL_REROUTE=1
-# routes every net again instead.
+# from the database it reads), and writes 5_route.odb. It routes the whole
+# layout again, about as long as the first detailed route;
+# ECO_CHANGED_NETS=1 routes only the changed nets again (see flow/eco.tcl).
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH) | $(FAST_VIEWS)
 	$(call void_from,eco)
 	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract

@@ -24,11 +24,15 @@
 #
 # ECO_DRY=1 stops before routing, for a look at the plan in the report;
 # ECO_SPEF names another extraction of the same database to read.
-# ECO_FULL_REROUTE=1 destroys every wire and routes the whole layout again.
+# ECO_CHANGED_NETS=1 routes only the changed nets again, beside the other
+# nets' wires; by default every wire is destroyed and the whole layout is
+# routed again, which converged in r12 (2 h 20 min on 14 threads), where
+# routing the changed nets alone met two DRT-1231 stops, each starting the
+# router again, and passes slower than a full route's (r13).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set dry  [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)}]
-set full [expr {[info exists ::env(ECO_FULL_REROUTE)] && $::env(ECO_FULL_REROUTE)}]
+set full [expr {!([info exists ::env(ECO_CHANGED_NETS)] && $::env(ECO_CHANGED_NETS))}]
 set routed_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$::env(RESULTS_DIR)/5_4_routed.spef"}]
 erase_non_stage_variables route
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -41,10 +45,13 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 # Hold and setup margins of the round. Routing the whole layout again
 # after the r12 round moved slack by about 15 ps, more than its margins
 # of 5 ps hold (the flow's) and none for setup: sign-off then read hold
-# -14.7 ps and setup -14.1 ps. Only the changed nets are routed again
-# now, and the round leaves 10 ps each way for their new routes.
+# -14.7 ps and setup -14.1 ps. The full reroute keeps 15 ps of setup,
+# which the repair met (+15.4 ps, dry run of r13), and 10 ps of hold: on
+# r11's extraction 784 endpoints lie under 10 ps and 5,356 under 15 ps,
+# and delay cells for the latter would add 6% to the cells. Routing only
+# the changed nets keeps 10 ps each way for their new routes.
 set hold_margin  10.0
-set setup_margin 10.0
+set setup_margin [expr {$full ? 15.0 : 10.0}]
 # Registers on port paths are brought within this distance of their mean
 set port_band    25.0
 # A clock pin with more slew than this at the slow corner is far from its
@@ -925,14 +932,15 @@ if {$dry} {
     exit
 }
 
-# Only the changed nets are routed again: their wires are destroyed and
-# their global routes renewed, and every other net keeps its wires and
-# patches. On r11's layout, routing after an extraction in the same
-# session, the detailed router's first pass read 928,197 violations at 30%
-# with only the changed nets' wires destroyed; the extraction had dropped
-# every patch (see flow/eco_extract.tcl), and on the untouched database it
-# read 974 there (run r12). ECO_FULL_REROUTE=1 destroys every wire, as the
-# r12 round did (2 h 20 min on 14 threads).
+# By default every net's wire is destroyed and the whole layout routed
+# again from the global routes, as in r12 (2 h 20 min on 14 threads, seven
+# passes to no violation). With ECO_CHANGED_NETS=1 only the changed nets'
+# wires go and every other net keeps its wires and patches: on r11's
+# layout, with the extraction made in its own session, the first pass read
+# 4,028 violations at 30% (r13); made in the same session, the extraction
+# had dropped every patch and the first pass read 928,197 there (r12).
+# That mode then met two DRT-1231 stops, each starting the router again,
+# and passes slower than a full route's (r13, not ended).
 global_route -end_incremental
 set destroyed 0
 if {$full} {
@@ -959,6 +967,10 @@ foreach net $reroute {
 log [format "rerouted         %d nets' wires destroyed (%s); each keeps its global route" $destroyed \
     [expr {$full ? "every net" : "the changed nets"}]]
 global_connect
+
+# The changed database before detailed routing, for routing trials without
+# the 17 minutes of the plan
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 
 # The router's output is kept for the error's text: the error that it
 # throws names only its number

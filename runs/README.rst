@@ -49,14 +49,21 @@ r12    ``e3cba92``            4           ECO plan      +0.7      0         n/a 
 r12    ``e3cba92``            4           ECO reroute   -14.1     -92.4     -14.7     n/a       25,505 n/a          sign-off FAIL: patches
                                                                                                                     dropped before the write;
                                                                                                                     margins in the ECO round
+r13    ``e3cba92``            4           ECO plan      +11.7     0         n/a       n/a       n/a    n/a          extraction in its own
+                                                                                                                    session; port registers
+                                                                                                                    planned to +41.3
+r13    ``e3cba92``            4           ECO route     n/a       n/a       n/a       n/a       5,711  n/a          changed nets only: two
+                                                                                                                    DRT-1231 stops; not ended
+                                                                                                                    in the session
 =====  =====================  ==========  ============  ========  ========  ========  ========  =====  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r03_placement.rst`` (r03, r04), ``r05_three_lanes.rst`` and
 ``r06_four_lane_placement.rst``, ``r07_backend_trial.rst``,
 ``r08_clock_tree.rst``, ``r09_first_layout.rst``,
-``r10_routed_layout.rst``, ``r11_clean_rebuild.rst`` and
-``r12_eco_round.rst``. Cells after placement
+``r10_routed_layout.rst``, ``r11_clean_rebuild.rst``,
+``r12_eco_round.rst`` and ``r13_eco_changed_nets.rst``. Cells after placement
 leave out taps. ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (run r11). From r08 on, hold is the worse of the two corners, and
-timing at global route uses the global routes' parasitics, and the trial route's row gives sign-off's worst slack over both modes with its routing violations under DRC. The ECO plan's row gives setup after the round's setup repair on the extraction, before its reroute; the ECO reroute's row gives sign-off's slack and its deck's count of V1 enclosure misses in 69 of 345 windows (the detailed router itself ended with none).
+timing at global route uses the global routes' parasitics, and the trial route's row gives sign-off's worst slack over both modes with its routing violations under DRC. The ECO plan's row gives setup after the round's setup repair on the extraction, before its reroute; the ECO reroute's row gives sign-off's slack and its deck's count of V1 enclosure misses in 69 of 345 windows (the detailed router itself ended with none). r13's ECO route row gives the
+detailed router's violations after the last pass that ended.

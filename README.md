@@ -38,6 +38,17 @@ routing, drc and lvs fail because the round extracted the layout before
 writing it, which dropped the router's patches (mended in `flow/eco.tcl`,
 not yet rerouted); slack (setup -14.1 ps, hold -14.7 ps), clock-pin slew at
 TT on 5 pins and the slew of three of the round's delay cells stay open.
+Run r13 found why routing only the changed nets had failed: the round had
+extracted the database it then routed, and the extraction drops every
+patch. With the extraction in a session of its own, the router's first
+pass read 4,028 violations at 30% instead of 928,197; but routing the
+changed nets beside the kept wires stopped twice with DRT-1231 on scan
+pins of unchanged flops, each stop starting the router again, and its
+passes were slower than a full route's, so the round routes the whole
+layout again by default. The new round (15 ps of setup and 10 ps of
+hold margin, clock gates under moved pins sized up to `ICGx3`, delay cells
+at their pins) has not yet run to a routed layout, and r12's sign-off run is
+still the last.
 
 ![Routed layout of run r12](doc/figures/layout_r12.png)
 
@@ -72,7 +83,10 @@ placed database with ideal clocks; those of r09 and before are kept in
 their run records. The SRAM timing views are typical only, so every timing
 figure that involves an SRAM is an estimate. The records of r11 are
 complete at commit `9cb1291`. The figures of r12, its record, runs table
-row and pending rows are complete at commit `870529e`. The sign-off run of
+row and pending rows are complete at commit `870529e`. Run r13
+(`runs/r13_eco_changed_nets.rst`) read r11's routed database with the ECO
+round of commit `37ebb2c`; it did not reach a routed layout, and gives no
+figure below. The sign-off run of
 r11 read the pending list of commit `7de0fe4`, that of r12 the list of
 commit `b3b09e5`.
 
@@ -131,17 +145,20 @@ Closed:
   port skew passes (44.8 ps against 50).
 
 Open:
-- the ECO round (`flow/eco.tcl`) does not close the layout. Rerouting only
-  the changed nets, the detailed router read 928,197 violations at 30% of
-  its first pass with the other nets' guides cleared and 900,134 with them
-  kept, against 974 on the unchanged database (run r12); the cause is not
-  known. The round now routes the whole layout again (2 h 20 min on 14
-  threads in r12), so a clean `make signoff` routes twice, and the reroute
-  moved setup to -14.1 ps and hold to -14.7 ps against a round with no
-  setup margin and a 5 ps hold margin. It hangs up to four registers
-  directly on an `ICGx1` gate output (69.8 ps of clock slew at TT), and
-  three of its `HB4xp67` delay cells exceed the 320 ps slew limit after the
-  reroute;
+- the ECO round (`flow/eco.tcl`) has not closed the layout. In r12 it
+  routed the whole layout again (2 h 20 min on 14 threads), which moved
+  setup to -14.1 ps and hold to -14.7 ps against its margins (none and 5
+  ps); it hung four registers directly on an `ICGx1` gate output (69.8 ps
+  of clock slew at TT) and placed three `HB4xp67` delay cells at an SRAM's
+  origin (up to 349.7 ps of slew). Commit `37ebb2c` and the one after it
+  give it margins of 15 ps of setup and 10 ps of hold, `ICGx3` gates
+  under moved pins, delay cells at their pins and an extraction in a
+  session of its own; that
+  round has run only as far as its plan (dry runs on r11, run r13), so a
+  clean `make signoff` still routes twice and none of this is shown on a
+  routed layout. Routing only the changed nets (`ECO_CHANGED_NETS=1`)
+  stopped twice with DRT-1231 on scan pins of flops that it did not
+  change (r13); why the router finds no access point there is not known;
 - sign-off misses of the routed layout of r11, each in `signoff/pending`
   with its figure: setup -2.8 ps (SS, one endpoint), hold -20.2 ps (FF, 19
   endpoints, both modes), clock-pin slew at TT on the port registers that
