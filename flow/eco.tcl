@@ -794,10 +794,16 @@ foreach {label plan} [list hold $hold_plan setup $setup_plan] {
 
 # The misses as routed, and those that the moves make on the port
 # registers' paths, get delay cells at their own pins as ahead of global
-# routing, where setup leaves room for them
+# routing, where setup leaves room for them. A path through a moved clock
+# pin is predicted on placement estimates, which missed by about 40 ps on
+# the registers hung on a gate in r12, and whose worst hold misses after
+# the reroute were such scan hops: it keeps 10 ps more.
+set planned_margin [expr {$hold_margin + 10.0}]
+set planned_keys   [dict create]
 dict for {key entry} $hold_plan {
     lassign $entry pin slack
-    if {$slack < $hold_margin && (![dict exists $hold_misses $key] || $slack < [lindex [dict get $hold_misses $key] 1])} {
+    if {$slack < $planned_margin && (![dict exists $hold_misses $key] || $slack < [lindex [dict get $hold_misses $key] 1])} {
+        dict set planned_keys $key 1
         dict set hold_misses $key [list $pin $slack]
         if {[dict exists $setup_plan $key]} {
             dict set hold_setup $key [lindex [dict get $setup_plan $key] 1]
@@ -814,7 +820,8 @@ unset_dont_use $hold_lib
 dict for {key entry} $hold_misses {
     lassign $entry pin slack
     if {[$pin is_top_level_port]} continue
-    set count [expr {max(1, int(ceil(($hold_margin - $slack) / 28.0)))}]
+    set margin [expr {[dict exists $planned_keys $key] ? $planned_margin : $hold_margin}]
+    set count  [expr {max(1, int(ceil(($margin - $slack) / 28.0)))}]
     set setup [dict get $hold_setup $key]
     if {[string is double -strict $setup] && $setup < 60.0 * $count + 20.0} {
         incr hold_left
@@ -836,7 +843,8 @@ dict for {key entry} $hold_misses {
     incr hold_fixed
 }
 set_dont_use $hold_lib
-log [format "hold             %d endpoints given delay cells, %d left for setup" $hold_fixed $hold_left]
+log [format "hold             %d endpoints given delay cells (%d on paths through moved clock pins, to %.0f ps), %d left for setup" \
+    $hold_fixed [dict size $planned_keys] $planned_margin $hold_left]
 
 # ----------------------------------------------------------------------
 # Data slew

@@ -158,9 +158,14 @@ setup margin is 15 ps: a dry run on r11 (``ECO_DRY=1``, both margins at
 ps against 784 under 10 ps, and gave 5,386 of them delay cells, about 6%
 more cells. The hold margin therefore stays at 10 ps, which leaves the
 endpoints at 10 to 15 ps exposed to a reroute's shift (in r12 up to about
-20 ps on the worst ones). The changed database is now written before
-detailed routing (``5_4_eco_unrouted.odb``), so that routing can be tried
-again without the 17 minutes of the plan.
+20 ps on the worst ones). Paths through a moved clock pin, whose
+hold is predicted on placement estimates (r12's worst misses after the
+reroute were such scan hops), keep 10 ps more: a dry run with these
+margins on r11 gave 958 endpoints delay cells, 185 of them on such paths
+(to 20 ps), left 2 for setup, and repaired setup to +15.4 ps. The changed
+database is now written before detailed routing
+(``5_4_eco_unrouted.odb``), so that routing can be tried again without
+the 17 minutes of the plan.
 
 This round has not run to a routed layout: a full reroute takes about 2 h
 40 min with its plan and sign-off about 50 min more, which did not fit in

@@ -151,7 +151,8 @@ Open:
   ps); it hung four registers directly on an `ICGx1` gate output (69.8 ps
   of clock slew at TT) and placed three `HB4xp67` delay cells at an SRAM's
   origin (up to 349.7 ps of slew). Commit `37ebb2c` and the one after it
-  give it margins of 15 ps of setup and 10 ps of hold, `ICGx3` gates
+  give it margins of 15 ps of setup and 10 ps of hold (20 ps on paths
+  through moved clock pins), `ICGx3` gates
   under moved pins, delay cells at their pins and an extraction in a
   session of its own; that
   round has run only as far as its plan (dry runs on r11, run r13), so a
