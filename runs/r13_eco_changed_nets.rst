@@ -37,6 +37,10 @@ d     dry run with gates under moved pins sized    planned worst +41.3 ps
       up to ``ICGx3``
 e     ``make final`` with the round of commit      see section 4
       ``37ebb2c``
+f     ``make views`` with the round of commit      see section 5
+      ``2f8fe58`` (full reroute, 15 ps setup
+      margin, 20 ps hold margin on paths
+      through moved clock pins)
 ====  ===========================================  ==================================
 
 2. The extraction drops the router's patches
@@ -136,7 +140,8 @@ Call     What happened                           Time
          5,711; pass 2 stopped with DRT-1231
          on ``power_profile.detector.
          list_bin[0][6]/SI``; 280 nets cleared
-3        started again from the first pass
+3        started again from the first pass;      stopped by hand at 70% of
+         stopped by hand for run f               its first pass
 =======  ======================================  ==========================
 
 Each call starts again from the first pass, and a pass over the layout
@@ -167,7 +172,8 @@ database is now written before detailed routing
 (``5_4_eco_unrouted.odb``), so that routing can be tried again without
 the 17 minutes of the plan.
 
-This round has not run to a routed layout: a full reroute takes about 2 h
-40 min with its plan and sign-off about 50 min more, which did not fit in
-what was left of the session after run e. r12's sign-off run stays the
-last, and its rows stay in ``signoff/pending``.
+Run f (``make views`` at commit ``2f8fe58``) started this round on r11's
+routed database once run e was stopped; with its plan and a full reroute it takes about
+2 h 40 min, and sign-off about 50 min more, so no sign-off run of it fits
+in this session. r12's sign-off run stays the last, and its rows stay in
+``signoff/pending``.
