@@ -157,9 +157,14 @@ Open:
   session of its own; that
   round has run only as far as its plan (dry runs on r11, run r13), so a
   clean `make signoff` still routes twice and none of this is shown on a
-  routed layout. Routing only the changed nets (`ECO_CHANGED_NETS=1`)
-  stopped twice with DRT-1231 on scan pins of flops that it did not
-  change (r13); why the router finds no access point there is not known;
+  routed layout. Its plan on r11 puts the port registers at up to +41.3
+  ps from the flops' mean, under sign-off's 50 ps but over the clock
+  check's own 30 ps, and its 10 ps hold margin leaves the 4,572 endpoints
+  between 10 and 15 ps on r11 exposed to a reroute's shift (up to about
+  20 ps on r12's worst). Routing only the changed nets
+  (`ECO_CHANGED_NETS=1`) stopped twice with DRT-1231 on scan pins of flops
+  that it did not change (r13); why the router finds no access point
+  there is not known;
 - sign-off misses of the routed layout of r11, each in `signoff/pending`
   with its figure: setup -2.8 ps (SS, one endpoint), hold -20.2 ps (FF, 19
   endpoints, both modes), clock-pin slew at TT on the port registers that
