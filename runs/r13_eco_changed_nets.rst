@@ -177,3 +177,32 @@ routed database once run e was stopped; with its plan and a full reroute it take
 2 h 40 min, and sign-off about 50 min more, so no sign-off run of it fits
 in this session. r12's sign-off run stays the last, and its rows stay in
 ``signoff/pending``.
+
+6. Why the gated tap_state branches come late
+=============================================
+
+The tree step balanced r11's port registers on placement estimates with
+clock wires at M5's resistance (``set_wire_rc -clock -layer M5``). Read
+the same way on r11's tree and global-route databases, and on the
+extraction of its routed database (slow corner, ps):
+
+=====================================  ===========  ===========  ==========
+Figure                                 Tree (M5)    Global route Extracted
+                                                    (M5)
+=====================================  ===========  ===========  ==========
+mean of the 11,285 flops               702.8        703.3        670.5
+``clock_delay12224/A``, ahead of the   597.2        598.3        625.8
+gate of ``links[1]``
+``gain[19]/CLK``                       717.5        718.6        744.2
+``gain[19]`` from the mean             +14.7        +15.3        +73.7
+=====================================  ===========  ===========  ==========
+
+So the tree step had this branch within its 25 ps band. As routed, the
+clock trunk to this branch's leaf (``tap_state.tracker_clock``) is 28 ps
+slower than its estimate and the flops' mean 32 ps faster; the band was
+lost between the estimate and the route, not in the tree step's logic.
+Estimated with the platform's own clock wire resistance instead, the same
+databases read a mean of 726.7 ps and 744.5 ps at ``gain[19]``. Balancing
+the port registers before routing needs either clock routes that follow
+the estimate's layer, or a correction from an extraction; neither was
+tried in this run.
