@@ -180,7 +180,9 @@ Open:
   as routed the gated `tap_state` branches came out late and the port
   registers it hangs a level up sit at the end of long leaf nets; the ECO
   round corrects both on the extraction, but the tree step itself is not
-  yet changed;
+  yet changed. On its estimates (clock wires at M5's resistance) the
+  latest gain register was +14.7 ps from the flops' mean; as routed, its
+  branch's trunk is 28 ps slower and the mean 32 ps faster (r13);
 - a failing bench run, `abandoned_ready` (`make bench-misses`): the frozen
   RTL swaps banks after an ignored readout of an abandoned occasion's link,
   where the specification has no swap. It calls for an RTL change, which
