@@ -175,7 +175,11 @@ the 17 minutes of the plan.
 Run f (``make views`` at commit ``2f8fe58``) started this round on r11's
 routed database once run e was stopped; with its plan and a full reroute it takes about
 2 h 40 min, and sign-off about 50 min more, so no sign-off run of it fits
-in this session. r12's sign-off run stays the last, and its rows stay in
+in this session. Its plan was that of the last dry run (958 endpoints
+given delay cells, setup +15.4 ps, 92,947 nets' wires destroyed); its
+first detailed-routing pass ended with 21,734 violations after about 40
+min (r12: 21,432 in 33 min), and the session ended in its second pass,
+which ended the run. r12's sign-off run stays the last, and its rows stay in
 ``signoff/pending``.
 
 6. Why the gated tap_state branches come late
