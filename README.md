@@ -85,8 +85,9 @@ figure that involves an SRAM is an estimate. The records of r11 are
 complete at commit `9cb1291`. The figures of r12, its record, runs table
 row and pending rows are complete at commit `870529e`. Run r13
 (`runs/r13_eco_changed_nets.rst`) read r11's routed database with the ECO
-round of commit `37ebb2c`; it did not reach a routed layout, and gives no
-figure below. The sign-off run of
+round of commit `37ebb2c` and then `2f8fe58`; neither run reached a routed
+layout, so r13 gives no figure below, no layout picture and no sign-off
+run. Its record and rows are complete at commit `d195f04` and after. The sign-off run of
 r11 read the pending list of commit `7de0fe4`, that of r12 the list of
 commit `b3b09e5`.
 
@@ -142,7 +143,11 @@ Closed:
   sign-off counts) and fails a port that reaches none;
 - the ECO round runs to the end on a routed database (run r12: its reroute
   converged to no violation in seven passes), and on its layout sign-off's
-  port skew passes (44.8 ps against 50).
+  port skew passes (44.8 ps against 50);
+- the cause of r12's failed changed-nets route is found and mended: the
+  round had extracted the database that it then routed, and the
+  extraction drops the router's patches; it now extracts in a session of
+  its own (run r13).
 
 Open:
 - the ECO round (`flow/eco.tcl`) has not closed the layout. In r12 it
