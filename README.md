@@ -87,7 +87,8 @@ row and pending rows are complete at commit `870529e`. Run r13
 (`runs/r13_eco_changed_nets.rst`) read r11's routed database with the ECO
 round of commit `37ebb2c` and then `2f8fe58`; neither run reached a routed
 layout, so r13 gives no figure below, no layout picture and no sign-off
-run. Its record and rows are complete at commit `d195f04` and after. The sign-off run of
+run. Its record is complete at commit `d195f04`; the next commit adds
+run f's row to the runs table. The sign-off run of
 r11 read the pending list of commit `7de0fe4`, that of r12 the list of
 commit `b3b09e5`.
 
