@@ -58,6 +58,9 @@ r13    ``e3cba92``            4           ECO route     n/a       n/a       n/a 
 r13    ``e3cba92``            4           ECO reroute   n/a       n/a       n/a       n/a       21,734 n/a          full reroute by default;
                                                                                                                     run f ended by the session
                                                                                                                     in its second pass
+r14    ``e3cba92``            4           ECO reroute   -0.5      -0.5      -6.3      n/a       0      94,948       sign-off FAIL on stale rows;
+                                                                                                                    routing, drc, lvs pass; a
+                                                                                                                    fix without routing next
 =====  =====================  ==========  ============  ========  ========  ========  ========  =====  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
@@ -65,9 +68,12 @@ The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r06_four_lane_placement.rst``, ``r07_backend_trial.rst``,
 ``r08_clock_tree.rst``, ``r09_first_layout.rst``,
 ``r10_routed_layout.rst``, ``r11_clean_rebuild.rst``,
-``r12_eco_round.rst`` and ``r13_eco_changed_nets.rst``. Cells after placement
+``r12_eco_round.rst``, ``r13_eco_changed_nets.rst`` and
+``r14_eco_signoff.rst``. Cells after placement
 leave out taps. ``signoff.csv`` holds the figures of the last whole
-sign-off run, written by ``signoff run --record`` (run r11). From r08 on, hold is the worse of the two corners, and
+sign-off run, written by ``signoff run --record`` (run r14). From r08 on, hold is the worse of the two corners, and
 timing at global route uses the global routes' parasitics, and the trial route's row gives sign-off's worst slack over both modes with its routing violations under DRC. The ECO plan's row gives setup after the round's setup repair on the extraction, before its reroute; the ECO reroute's row gives sign-off's slack and its deck's count of V1 enclosure misses in 69 of 345 windows (the detailed router itself ended with none). r13's ECO route and reroute rows give the
 detailed router's violations after the last pass that ended; neither run
 reached a routed layout, so r13 has no layout picture and no sign-off run.
+r14's row gives sign-off's worst slack over both modes, a clean sign-off
+drc, and the final report's cells without fill, taps and SRAMs.
