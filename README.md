@@ -47,14 +47,21 @@ pins of unchanged flops, each stop starting the router again, and its
 passes were slower than a full route's, so the round routes the whole
 layout again by default. The new round (15 ps of setup and 10 ps of
 hold margin, clock gates under moved pins sized up to `ICGx3`, delay cells
-at their pins) has not yet run to a routed layout, and r12's sign-off run is
-still the last.
+at their pins) ran to the end in run r14 (`make signoff` on r11's stamped
+route, record `runs/r14_eco_signoff.rst`): the reroute converged to no
+violation, and sign-off's routing, drc, lvs and electrical checks pass.
+Its sign-off run gave SIGNOFF FAIL only because those four rows of
+`signoff/pending` had nothing left under them (now removed); slack stays
+open at setup -0.5 ps (SS, one endpoint) and hold -6.3 ps (SS), -5.0 ps
+(FF), -1.4 ps (TT) at `dmrs_loader.point_link_last`, and clock-pin slew at
+TT at 61.6 ps on one pin against 60. The project's clock check (43.3 ps
+against its 30) and power check (partial load 45.12% against 45%) fail.
 
-![Routed layout of run r12](doc/figures/layout_r12.png)
+![Routed layout of run r14](doc/figures/layout_r14.png)
 
-The layout of run r12 after the ECO round and its reroute, after fill, as
+The layout of run r14 after the ECO round and its reroute, after fill, as
 the final report draws it (`make layout-figure FIGURE_FOLDER=base
-FIGURE_RUN=r12`): the SRAMs along the two short edges, the M5 to M7 grid,
+FIGURE_RUN=r14`): the SRAMs along the two short edges, the M5 to M7 grid,
 and no routing-violation marker. The layout of r11 without the round is
 `doc/figures/layout_r11.png`; sign-off's routing, drc and lvs checks pass
 on it.
@@ -90,12 +97,15 @@ layout, so r13 gives no figure below, no layout picture and no sign-off
 run. Its record is complete at commit `d195f04`; the next commit adds
 run f's row to the runs table. The sign-off run of
 r11 read the pending list of commit `7de0fe4`, that of r12 the list of
-commit `b3b09e5`.
+commit `b3b09e5`. Run r14 ran `make signoff` at commit `e35e053` on r11's
+stamped route (ECO round, final stage, views, sign-off and the project's
+checks); its figures, record and pending rows are complete at commit
+`9de9f57`, and rows below that name r14 come from it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | sign-off after the ECO round and its reroute: -14.1 ps on 11 endpoints (func, SS); without the round -2.8 ps on one (r11) | r12, r11 |
-| Hold at SS and FF | >= 0 | sign-off after the ECO round: SS -7.4 ps, TT -8.4 ps, FF -14.7 ps on 21 endpoints (scan hops among `tap_state` gain registers), both modes; without the round FF -20.2 ps (r11) | r12, r11 |
+| Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | sign-off after the ECO round and its reroute: -0.5 ps on 1 endpoint (func, SS) in r14; -14.1 ps on 11 in r12; without the round -2.8 ps on one (r11) | r14, r12, r11 |
+| Hold at SS and FF | >= 0 | sign-off after the ECO round: SS -6.3 ps, TT -1.4 ps, FF -5.0 ps on 4 endpoints (`dmrs_loader.point_link_last` and its neighbours), both modes (r14); r12: FF -14.7 ps; without the round FF -20.2 ps (r11) | r14, r12, r11 |
 | Register clock | 250 MHz | met in sign-off (setup +808 ps at TT on `reg_port`) | r11 |
 | Clock tree | insertion and skew reported | after the ECO round: latency mean 672.0 ps at SS (616.6 to 807.1) and 379.1 ps at FF; register skew 190.5 and 122.9 ps; 5 clock pins over 60 ps of slew at TT, worst 69.8 ps (r11: 670.5 ps, 156.8 ps, 13 pins, 167.9 ps) | `make check-clock` and sign-off on the final database of r12 |
 | Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained from the tree's mean arrival; on the routed layout the 165 registers on the stream and scan port paths are up to 73.7 ps (SS) and 54.1 ps (FF) from the flops' mean, against the check's own 30 ps (sign-off: 67.2 ps against 50); after the ECO round of r12, 50.1 ps (SS) | `make check-clock` on r11's final database (run r12 reading); r12 final database |
@@ -107,11 +117,11 @@ commit `b3b09e5`.
 | Clock gating | >= 90% of flops | 98.79% (11,232 of 11,369 flops) | `make check-gating`, r12 final netlist |
 | SLVT share | <= 28% of cells | 16.25% | `make check-vt`, r12 final database |
 | Idle power | <= 15% of full | 10.37% of 16.851 mW | `make check-power`, r12 final netlist with SPEF |
-| Partial power | <= 45% of full | 45.03%, 0.03 points over the limit, after the ECO round (r11 without it: 44.97%) | `make check-power`, r12 final netlist with SPEF; open in `signoff/pending` |
+| Partial power | <= 45% of full | 45.12% of 16.905 mW after r14's ECO round (958 delay cells), 45.03% after r12's (r11 without it: 44.97%) | `make check-power`, r14 final netlist with SPEF; open in `signoff/pending` |
 | Static IR drop | <= 3% per rail | VDD 0.382%, VSS 0.387%, fed at the M8 crossings on a 20 um pitch; sign-off ir passes | `make check-ir` and sign-off, r12 |
 | Scan | 16 balanced chains | 16 chains of 710 and 711 flops, 931 hops between clock branches; the shift simulation passes on the final netlist | `make check-scan`, r11 and r12 |
 | Pins and layers | streams south, register west, M1 to M7 | pass | floorplan check, r11 (in `make place`) |
-| Routing | clean, M1 to M7 | no violation after seven detailed-routing passes (553,328 um), sign-off routing, drc and lvs pass (r11); after the ECO round's reroute the router is clean (554,704 um) but the database lost its patches, and sign-off's routing, drc and lvs fail (r12) | r10, r11, r12 |
+| Routing | clean, M1 to M7 | no violation after seven detailed-routing passes (553,328 um), sign-off routing, drc and lvs pass (r11); after the ECO round's reroute the router is clean (554,704 um) but the database lost its patches, and sign-off's routing, drc and lvs fail (r12); after r14's round and reroute the router is clean (554,836 um) and sign-off's routing, drc and lvs pass | r10, r11, r12, r14 |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% with the generated tables excluded | `signoff run --only coverage`, in CI |
 
@@ -151,7 +161,14 @@ Closed:
   its own (run r13).
 
 Open:
-- the ECO round (`flow/eco.tcl`) has not closed the layout. In r12 it
+- after r14's ECO round, sign-off's slack (setup -0.5 ps, hold -6.3 ps)
+  and one clock pin's slew at TT (61.6 ps) stay open. A second round that
+  routes only its 25 changed cells' nets, tried by hand on r14's layout,
+  took 37 and 35 min a pass and stopped with DRT-1231 at
+  `power_profile.detector.list_bin[0][6]/SI` as in r13; it is not in the
+  flow. A swap of the few cells on these paths to another threshold
+  voltage of the same footprint needs no routing and is the next step;
+- the history of the ECO round (`flow/eco.tcl`), before r14. In r12 it
   routed the whole layout again (2 h 20 min on 14 threads), which moved
   setup to -14.1 ps and hold to -14.7 ps against its margins (none and 5
   ps); it hung four registers directly on an `ICGx1` gate output (69.8 ps
@@ -210,8 +227,8 @@ Open:
   ps), a listed miss; the floorplan check traces chains in the database
   and does not read the chain file; the gating, threshold and IR checks were
   failed only on inputs far from their limits;
-- CI takes about 34 minutes (34 min 18 s at commit `385080d`), over the
-  20-minute aim, most of it the flow to detailed placement beside the
+- CI takes 22 to 34 minutes (22 min at the last landing, 34 min 18 s at
+  commit `385080d`), over the 20-minute aim, most of it the flow to detailed placement beside the
   mutant run;
 - Verilator 5.046 crashes (V3Localize) on the bench with tracing, so the
   power check records ports on the RTL and replays them on the netlist.
