@@ -158,7 +158,10 @@ Closed:
 - the cause of r12's failed changed-nets route is found and mended: the
   round had extracted the database that it then routed, and the
   extraction drops the router's patches; it now extracts in a session of
-  its own (run r13).
+  its own (run r13);
+- the ECO round with its margins runs to a clean layout (run r14): the
+  reroute converged to no violation, and sign-off's routing, drc, lvs,
+  electrical (data slew) and port-skew checks pass on it.
 
 Open:
 - after r14's ECO round, sign-off's slack (setup -0.5 ps, hold -6.3 ps)
@@ -188,17 +191,14 @@ Open:
   (`ECO_CHANGED_NETS=1`) stopped twice with DRT-1231 on scan pins of flops
   that it did not change (r13); why the router finds no access point
   there is not known;
-- sign-off misses of the routed layout of r11, each in `signoff/pending`
-  with its figure: setup -2.8 ps (SS, one endpoint), hold -20.2 ps (FF, 19
-  endpoints, both modes), clock-pin slew at TT on the port registers that
-  the tree step hangs a level up the tree (167.9 ps against 60), port skew
-  of six `tap_state` gain registers (67.2 ps against 50) and one net's slew
-  at SS (335.2 ps against 320);
-- the partial load's power is 45.03% of the full load's after the ECO
-  round, 0.03 points over the limit (44.97% in r11 without it);
+- the partial load's power is 45.12% of the full load's after r14's ECO
+  round, 0.12 points over the limit (45.03% in r12, 44.97% in r11 without
+  the round);
+- the project's clock check fails on r14's layout: port registers up to
+  43.3 ps from the flops' mean at SS against its own 30 ps;
 - `make signoff` has run from a clean checkout through the detailed route
-  (run r11); the sign-off run came from `make noeco-signoff` on that route,
-  for the reason above;
+  (run r11), and from that stamped route to the end (run r14); the whole
+  rebuild has not been repeated in one run;
 - the tree step balances the port registers on placement estimates, and
   as routed the gated `tap_state` branches came out late and the port
   registers it hangs a level up sit at the end of long leaf nets; the ECO
@@ -209,7 +209,9 @@ Open:
 - a failing bench run, `abandoned_ready` (`make bench-misses`): the frozen
   RTL swaps banks after an ignored readout of an abandoned occasion's link,
   where the specification has no swap. It calls for an RTL change, which
-  has not been made; the run stays out of the sign-off run list, whose
+  has not been made (a candidate fix, one flop that accepts the abandoned
+  link's readout, is not yet in the repository and has an untested case:
+  an abandon with no link in flight); the run stays out of the sign-off run list, whose
   mutant check needs every listed run to pass;
 - the cell count (about 94,000 against the specification's 47,000) and the
   locked planned size (94,000 cells), which counts both modem instances;
@@ -222,9 +224,9 @@ Open:
   and need better tests;
 - weaknesses of the project's checks: the scan shift simulation has zero
   delay and one clock, so it cannot see the lockup latch's polarity, hold on
-  the hops or a flop on the wrong clock; the clock check fails on r11's
-  routed layout (port registers 73.7 ps from the mean at SS against its 30
-  ps), a listed miss; the floorplan check traces chains in the database
+  the hops or a flop on the wrong clock; the clock check fails on r14's
+  layout (port registers 43.3 ps from the mean at SS against its 30 ps), a
+  listed miss; the floorplan check traces chains in the database
   and does not read the chain file; the gating, threshold and IR checks were
   failed only on inputs far from their limits;
 - CI takes 22 to 34 minutes (22 min at the last landing, 34 min 18 s at
