@@ -64,9 +64,10 @@ SCAN_IN    := flow/scan_stitch.tcl
 PLACE_IN   := flow/place_repair.tcl
 CHECK_IN   := flow/flow_check.tcl scripts/check_floorplan.tcl constraints/muscovite_shift.sdc
 CTS_IN     := flow/config_route.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl
-GRT_IN     := flow/route.mk flow/grt_pre.tcl flow/clock_tree.tcl
+GRT_IN     := flow/route.mk flow/grt_pre.tcl flow/grt_layers.tcl flow/clock_tree.tcl
+ECO_IN     := flow/eco.tcl flow/grt_layers.tcl flow/clock_tree.tcl
 ROUTE_IN   := flow/route.mk
-ECO_IN     := flow/eco_extract.tcl flow/eco.tcl flow/clock_tree.tcl
+SWAP_IN    := flow/eco_extract.tcl flow/vt_swap.tcl
 FINAL_IN   := flow/config_route.mk
 VIEWS_IN   := flow/views.tcl flow/layout_picture.py constraints/muscovite_func_mode.sdc constraints/muscovite_shift.sdc
 
@@ -78,22 +79,24 @@ PLACE_HASH  := $(call hash_of,$(SCAN_HASH),$(PLACE_IN))
 CHECK_HASH  := $(call hash_of,$(PLACE_HASH),$(CHECK_IN))
 CTS_HASH    := $(call hash_of,$(PLACE_HASH),$(CTS_IN))
 GRT_HASH    := $(call hash_of,$(CTS_HASH),$(GRT_IN))
-ROUTE_HASH  := $(call hash_of,$(GRT_HASH) $(ROUTE_CORES),$(ROUTE_IN))
-ECO_HASH    := $(call hash_of,$(ROUTE_HASH) $(ROUTE_CORES),$(ECO_IN))
-FINAL_HASH  := $(call hash_of,$(ECO_HASH),$(FINAL_IN))
+ECO_HASH    := $(call hash_of,$(GRT_HASH),$(ECO_IN))
+ROUTE_HASH  := $(call hash_of,$(ECO_HASH) $(ROUTE_CORES),$(ROUTE_IN))
+SWAP_HASH   := $(call hash_of,$(ROUTE_HASH),$(SWAP_IN))
+FINAL_HASH  := $(call hash_of,$(SWAP_HASH),$(FINAL_IN))
 VIEWS_HASH  := $(call hash_of,$(FINAL_HASH),$(VIEWS_IN))
 
 # A stage voids its own stamps and those of the stages after it
-LATER_synth     := floorplan global scan place checks cts grt route eco final views
-LATER_floorplan := global scan place checks cts grt route eco final views
-LATER_global    := scan place checks cts grt route eco final views
-LATER_scan      := place checks cts grt route eco final views
-LATER_place     := checks cts grt route eco final views
+LATER_synth     := floorplan global scan place checks cts grt eco route swap final views
+LATER_floorplan := global scan place checks cts grt eco route swap final views
+LATER_global    := scan place checks cts grt eco route swap final views
+LATER_scan      := place checks cts grt eco route swap final views
+LATER_place     := checks cts grt eco route swap final views
 LATER_checks    :=
-LATER_cts       := grt route eco final views
-LATER_grt       := route eco final views
-LATER_route     := eco final views
-LATER_eco       := final views
+LATER_cts       := grt eco route swap final views
+LATER_grt       := eco route swap final views
+LATER_eco       := route swap final views
+LATER_route     := swap final views
+LATER_swap      := final views
 LATER_final     := views
 LATER_views     :=
 void_from       = rm -f $(foreach stage,$(1) $(LATER_$(1)),$(STAMPS)/$(stage).*)
@@ -105,9 +108,10 @@ $(if $(wildcard $(RESULTS)/3_3_place_gp_unstitched.odb),,$(shell rm -f $(STAMPS)
 $(if $(wildcard $(RESULTS)/3_3_place_gp.odb),,$(shell rm -f $(STAMPS)/scan.*))
 $(if $(wildcard $(RESULTS)/3_place.odb),,$(shell rm -f $(STAMPS)/place.* $(STAMPS)/checks.*))
 $(if $(wildcard $(RESULTS)/4_cts.odb),,$(shell rm -f $(STAMPS)/cts.*))
-$(if $(wildcard $(RESULTS)/5_1_grt.odb),,$(shell rm -f $(STAMPS)/grt.*))
+$(if $(wildcard $(RESULTS)/5_1_grt_pre_eco.odb),,$(shell rm -f $(STAMPS)/grt.*))
+$(if $(wildcard $(RESULTS)/5_1_grt.odb),,$(shell rm -f $(STAMPS)/eco.*))
 $(if $(wildcard $(RESULTS)/5_3_fillcell.odb),,$(shell rm -f $(STAMPS)/route.*))
-$(if $(wildcard $(RESULTS)/5_route.odb),,$(shell rm -f $(STAMPS)/eco.*))
+$(if $(wildcard $(RESULTS)/5_route.odb),,$(shell rm -f $(STAMPS)/swap.*))
 $(if $(wildcard $(RESULTS)/6_final.gds),,$(shell rm -f $(STAMPS)/final.*))
 $(if $(wildcard $(VIEWS)/muscovite.lef),,$(shell rm -f $(STAMPS)/views.*))
 
@@ -128,7 +132,7 @@ $(WORK_HOME)/views/%_fast.lib: $(MEMORY_LIBS)/%.lib
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan global scan place cts grt route eco final views
+.PHONY: synth floorplan global scan place cts grt eco route swap final views
 synth:     $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOOR_HASH)
 global:    $(STAMPS)/global.$(GLOBAL_HASH)
@@ -136,8 +140,9 @@ scan:      $(STAMPS)/scan.$(SCAN_HASH)
 place:     $(STAMPS)/checks.$(CHECK_HASH)
 cts:       $(STAMPS)/cts.$(CTS_HASH)
 grt:       $(STAMPS)/grt.$(GRT_HASH)
-route:     $(STAMPS)/route.$(ROUTE_HASH)
 eco:       $(STAMPS)/eco.$(ECO_HASH)
+route:     $(STAMPS)/route.$(ROUTE_HASH)
+swap:      $(STAMPS)/swap.$(SWAP_HASH)
 final:     $(STAMPS)/final.$(FINAL_HASH)
 views:     $(STAMPS)/views.$(VIEWS_HASH)
 
@@ -184,29 +189,39 @@ $(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH) | $(STAMPS)/checks.$(CH
 	$(ORFS_LATE) do-4_1_cts do-4_cts
 	@echo "$(CTS_IN)" > $@
 
-# Global routing is judged on its own before the detailed router starts
+# Global routing is judged on its own before the detailed router starts.
+# Its database is kept for the ECO round, which writes 5_1_grt.odb.
 $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH) | $(FAST_VIEWS)
 	$(call void_from,grt)
 	$(ORFS_LATE) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_pre_eco.odb
 	@echo "$(GRT_IN)" > $@
 
-$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH) | $(FAST_VIEWS)
+# The ECO round repairs setup, port register arrivals, far clock pins,
+# data slew and hold on the global routes (flow/eco.tcl), in two passes
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/grt.$(GRT_HASH) | $(FAST_VIEWS)
+	$(call void_from,eco)
+	ECO_PASS=1 ECO_INPUT=5_1_grt_pre_eco.odb ECO_OUTPUT=5_1_grt_eco1.odb \
+	    $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_1_eco1
+	ECO_PASS=2 ECO_INPUT=5_1_grt_eco1.odb ECO_OUTPUT=5_1_grt.odb \
+	    $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_1_eco2
+	@echo "$(ECO_IN)" > $@
+
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/eco.$(ECO_HASH) | $(FAST_VIEWS)
 	$(call void_from,route)
 	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	@echo "$(ROUTE_IN)" > $@
 
-# The ECO round reads the filled, routed database and an extraction of it
-# made in a session of its own (the extraction drops the router's patches
-# from the database it reads), and writes 5_route.odb. It routes the whole
-# layout again, about as long as the first detailed route;
-# ECO_CHANGED_NETS=1 routes only the changed nets again (see flow/eco.tcl).
-$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH) | $(FAST_VIEWS)
-	$(call void_from,eco)
-	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	@echo "$(ECO_IN)" > $@
+# Threshold-voltage swaps mend what the route leaves, with no change of
+# footprint or wire. The extraction comes from a session of its own, since
+# extracting drops the router's patches from the database it reads.
+$(STAMPS)/swap.$(SWAP_HASH): $(STAMPS)/route.$(ROUTE_HASH) | $(FAST_VIEWS)
+	$(call void_from,swap)
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_swap
+	@echo "$(SWAP_IN)" > $@
 
-$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH) | $(FAST_VIEWS)
+$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/swap.$(SWAP_HASH) | $(FAST_VIEWS)
 	$(call void_from,final)
 	$(ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@echo "$(FINAL_IN)" > $@
@@ -242,13 +257,13 @@ $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/final.$(FINAL_HASH) | $(FAST_VIEWS)
 # A quick look at a whole layout: the global route of this folder gets one
 # detailed-routing pass on 14 threads, fill, the final report and GDS, in a
 # folder of its own (VARIANT_routed) and outside the stage stamps. Its
-# layout keeps the first pass's routing violations and has no ECO round.
+# layout keeps the first pass's routing violations and has no swaps.
 TRIAL_RESULTS := $(WORK_HOME)/results/asap7/muscovite/$(VARIANT)_routed
 
 .PHONY: trial-final
 trial-final: $(TRIAL_RESULTS)/6_final.gds
 
-$(TRIAL_RESULTS)/6_final.gds: $(STAMPS)/grt.$(GRT_HASH) | $(FAST_VIEWS)
+$(TRIAL_RESULTS)/6_final.gds: $(STAMPS)/eco.$(ECO_HASH) | $(FAST_VIEWS)
 	mkdir -p $(TRIAL_RESULTS)
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(RESULTS)/scan_chains.txt $(RESULTS)/1_2_yosys.v $(TRIAL_RESULTS)/
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROUTE_CONFIG) WORK_HOME=$(WORK_HOME) \
@@ -256,8 +271,8 @@ $(TRIAL_RESULTS)/6_final.gds: $(STAMPS)/grt.$(GRT_HASH) | $(FAST_VIEWS)
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
 	    do-6_report do-gds
 
-# The final stage on the stamped route with no ECO round, in a folder of
-# its own (VARIANT_noeco), for a layout whose ECO round does not finish.
+# The final stage on the stamped route without the swap stage, in a folder
+# of its own (VARIANT_noeco), to judge the swaps by.
 # Its timing misses are those of the routed database.
 NOECO_RESULTS := $(WORK_HOME)/results/asap7/muscovite/$(VARIANT)_noeco
 
@@ -373,3 +388,4 @@ signoff-early: place
 # ----------------------------------------------------------------------
 
 include flow/checks.mk
+include eco/eco.mk

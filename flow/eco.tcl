@@ -1,18 +1,22 @@
 # ----------------------------------------------------------------------
-# eco.tcl    Last repairs on the routed database: setup, the clock
+# eco.tcl    Last repairs ahead of detailed routing: setup, the clock
 #            arrivals of the port registers, far clock pins, data slew
 #            and hold
 # ----------------------------------------------------------------------
 
-# Timing is read from the extraction of the routed database. Setup is
-# repaired on it directly. The clock changes are judged on placement
-# estimates: the estimate of the new stretch below a tap net is added to
-# the extracted arrival at that net's driver, and the hold and setup of
-# the paths through a changed register move by the change of their
-# estimated slack. Only the nets that change are routed again.
+# Timing is read on the global routes' parasitics. Setup is repaired on
+# them directly. The clock changes are judged on placement estimates: the
+# estimate of the new stretch below a tap net is added to the global-route
+# arrival at that net's driver, and the hold and setup of the paths
+# through a changed register move by the change of their estimated slack.
 #
-# The extraction comes from a session of its own (flow/eco_extract.tcl),
-# since extracting drops the router's patches from the database read.
+# The round ran on the routed layout's extraction up to run r14 and then
+# routed the whole layout again, 2 h 50 min on 14 threads after a first
+# detailed route of 3 h 30 min, more than a working session holds with
+# the stages ahead of them. Routing only the changed nets met DRT-1231
+# stops (r13, r14). The round now runs once, on the global routes: on r11
+# they read setup -6.9 ps and hold -23.2 ps where the routed layout's
+# extraction read -2.8 and -20.2 ps.
 #
 # On the r11 layout the extraction read the registers on the port paths
 # of clk_core from 34 ps before to 86 ps after their mean at the slow
@@ -22,36 +26,36 @@
 # step hung a level up had up to 168 ps of clock slew at the typical
 # corner, and one weak driver 335 ps of data slew at the slow corner.
 #
-# ECO_DRY=1 stops before routing, for a look at the plan in the report;
-# ECO_SPEF names another extraction of the same database to read.
-# ECO_CHANGED_NETS=1 routes only the changed nets again, beside the other
-# nets' wires; by default every wire is destroyed and the whole layout is
-# routed again, which converged in r12 (2 h 20 min on 14 threads), where
-# routing the changed nets alone met two DRT-1231 stops, each starting the
-# router again, and passes slower than a full route's (r13).
+# The round runs twice. The plan of the first missed by up to 54 ps on
+# port registers hung on a higher net of the tree, whose global route
+# changes with its new pins (dmrs_loader.input_link_last: planned 746.8
+# ps, read 693.1 ps after the round, run r15), and the second reads the
+# first one's global routes.
+#
+# ECO_INPUT and ECO_OUTPUT name the databases read and written, ECO_PASS
+# the report. ECO_DRY=1 stops before the database is written, for a look
+# at the plan in the report.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set dry  [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)}]
-set full [expr {!([info exists ::env(ECO_CHANGED_NETS)] && $::env(ECO_CHANGED_NETS))}]
-set routed_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$::env(RESULTS_DIR)/5_4_routed.spef"}]
-erase_non_stage_variables route
-load_design 5_3_fillcell.odb 5_route.sdc
+set dry [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)}]
+erase_non_stage_variables grt
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] grt_layers.tcl]
 
 set block  [ord::get_db_block]
-set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+set report [open $::env(REPORTS_DIR)/5_1_eco$::env(ECO_PASS).rpt w]
 source [file join [file dirname [info script]] clock_tree.tcl]
 
 # Hold and setup margins of the round. Routing the whole layout again
 # after the r12 round moved slack by about 15 ps, more than its margins
 # of 5 ps hold (the flow's) and none for setup: sign-off then read hold
-# -14.7 ps and setup -14.1 ps. The full reroute keeps 15 ps of setup,
-# which the repair met (+15.4 ps, dry run of r13), and 10 ps of hold: on
-# r11's extraction 784 endpoints lie under 10 ps and 5,356 under 15 ps,
-# and delay cells for the latter would add 6% to the cells. Routing only
-# the changed nets keeps 10 ps each way for their new routes.
+# -14.7 ps and setup -14.1 ps. With 15 ps of setup and 10 ps of hold the
+# r14 round's reroute ended at -0.5 ps and -6.3 ps. On r11's extraction
+# 784 endpoints lie under 10 ps of hold and 5,356 under 15 ps, and delay
+# cells for the latter would add 6% to the cells.
 set hold_margin  10.0
-set setup_margin [expr {$full ? 15.0 : 10.0}]
+set setup_margin 15.0
 # Registers on port paths are brought within this distance of their mean
 set port_band    25.0
 # A clock pin with more slew than this at the slow corner is far from its
@@ -83,29 +87,12 @@ proc log {text} {
     utl::info FLW 970 $text
 }
 
-# Worst slack over both corners, which share the extracted parasitics
+# Worst slack over both corners
 proc timing_line {label} {
     set setup [sta::format_time [sta::worst_slack_cmd max] 1]
     set hold  [sta::format_time [sta::worst_slack_cmd min] 1]
     set tns   [sta::format_time [sta::total_negative_slack_cmd max] 1]
     return [format "%-16s setup %8s ps   hold %8s ps   setup TNS %10s ps" $label $setup $hold $tns]
-}
-
-# The extraction is read for each corner from a SPEF. Used as extracted,
-# it read +119 ps of setup and -81 ps of hold on the trial layout where
-# sign-off read -76.8 and -37.1 ps; read back, it gave the same.
-proc read_both_corners {spef} {
-    foreach corner [sta::scenes] {
-        read_spef -corner $corner $spef
-    }
-}
-# Only after the repaired database is written: the extraction drops the
-# router's patches from the database in memory
-define_process_corner -ext_model_index 0 X
-proc extract_both_corners {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-    read_both_corners $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
 # The database escapes brackets in names and the timer does not
@@ -254,13 +241,13 @@ proc path_slacks {kind names bound} {
     return $slacks
 }
 
-# An endpoint's slack is predicted as routed plus the change of its
-# estimate; one not found under the baseline bound counts as at it
-proc predicted_slacks {routed before after} {
+# An endpoint's slack is predicted as at global route plus the change of
+# its estimate; one not found under the baseline bound counts as at it
+proc predicted_slacks {start before after} {
     set result [dict create]
     dict for {key entry} $after {
         lassign $entry pin slack
-        set was [expr {[dict exists $routed $key] ? [lindex [dict get $routed $key] 1] : $::baseline}]
+        set was [expr {[dict exists $start $key] ? [lindex [dict get $start $key] 1] : $::baseline}]
         set est [expr {[dict exists $before $key] ? [lindex [dict get $before $key] 1] : $::baseline}]
         dict set result $key [list $pin [expr {$was + $slack - $est}]]
     }
@@ -277,19 +264,14 @@ proc worst_of {plan} {
     return $worst
 }
 # ----------------------------------------------------------------------
-# Timing as routed
+# Timing at global route
 # ----------------------------------------------------------------------
 
-# Estimated ahead of the extraction, the placement estimates after the
-# first changes stopped with EST-0104 (run r12, dry run)
-if {![file exists $routed_spef]} {
-    utl::error FLW 962 "ECO: no extraction of the routed database at $routed_spef"
-}
-read_both_corners $routed_spef
-log [timing_line "routed"]
+estimate_parasitics -global_routing
+log [timing_line "global route"]
 
 # ----------------------------------------------------------------------
-# Misses as routed
+# Misses at global route
 # ----------------------------------------------------------------------
 
 # Hold misses under the margin. Path ends are read out first, since any
@@ -305,9 +287,9 @@ set hold_setup [dict create]
 dict for {key entry} $hold_misses {
     dict set hold_setup $key [get_property [lindex $entry 0] slack_max]
 }
-log [format "hold misses      %d endpoints under %s ps as routed" [dict size $hold_misses] $hold_margin]
+log [format "hold misses      %d endpoints under %s ps at global route" [dict size $hold_misses] $hold_margin]
 
-# Data drivers near their slew limit, at either corner as extracted
+# Data drivers near their slew limit, at either corner
 set slow_drivers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![regexp {x\d+_ASAP7} [[$inst getMaster] getName]]} continue
@@ -322,9 +304,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-log [format "slow drivers     %d over %.0f%% of %.0f ps as routed" [llength $slow_drivers] [expr {100 * $slew_share}] $slew_limit]
+log [format "slow drivers     %d over %.0f%% of %.0f ps at global route" [llength $slow_drivers] [expr {100 * $slew_share}] $slew_limit]
 
-# Port registers of clk_core and their extracted arrivals
+# Port registers of clk_core and their arrivals
 set core_flops [dict create]
 set flop_sum   0.0
 foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
@@ -341,14 +323,14 @@ dict for {name inst} [port_registers] {
     }
 }
 set port_names {}
-set routed [dict create]
-set routed_slew [dict create]
+set arrival_grt [dict create]
+set slew_grt [dict create]
 dict for {name clock} $ports {
     lappend port_names [plain $name]
-    dict set routed $name [arrival $clock]
-    dict set routed_slew $name [get_property [sta_pin $clock] slew_max_rise]
+    dict set arrival_grt $name [arrival $clock]
+    dict set slew_grt $name [get_property [sta_pin $clock] slew_max_rise]
 }
-lassign [port_spread $routed] mean worst worst_name
+lassign [port_spread $arrival_grt] mean worst worst_name
 log [format "port registers   %d on clk_core, mean %.1f ps, worst %+.1f ps at %s" \
     [dict size $ports] $mean $worst [plain $worst_name]]
 
@@ -357,15 +339,15 @@ log [format "port registers   %d on clk_core, mean %.1f ps, worst %+.1f ps at %s
 # ----------------------------------------------------------------------
 
 # Each option is a net on the register's tree path and whether the pin
-# needs a buffer of its own there; its arrival is taken as the extracted
-# arrival at the net's nearest sink, plus about a buffer's delay if one
+# needs a buffer of its own there; its arrival is taken as the
+# global-route arrival at the net's nearest sink, plus about a buffer's delay if one
 # is needed, or, for a buffer on the pin's own net, its own arrival plus
 # that delay. The option nearest the mean is taken; early ones are
 # delayed after.
 set moves [dict create]
 dict for {name clock} $ports {
-    set late [expr {[dict get $routed $name] - $mean}]
-    set far  [expr {[dict get $routed_slew $name] > $far_slew}]
+    set late [expr {[dict get $arrival_grt $name] - $mean}]
+    set far  [expr {[dict get $slew_grt $name] > $far_slew}]
     if {$late <= $port_band && !$far} continue
     set best ""
     set own {}
@@ -381,7 +363,7 @@ dict for {name clock} $ports {
         if {$net eq [$clock getNet]} {
             if {!$far} continue
             set buffered 1
-            set estimate [expr {[dict get $routed $name] + $far_delay}]
+            set estimate [expr {[dict get $arrival_grt $name] + $far_delay}]
         } else {
             set buffered [expr {$gap > $stub_reach}]
             set estimate [expr {[arrival $sink] + ($buffered ? $buffer_delay : 1.0)}]
@@ -502,7 +484,7 @@ set gate_ports [dict create]
 dict for {name clock} $ports {
     set gate [gate_above $clock]
     if {$gate eq ""} continue
-    set value [expr {[dict exists $moves $name] ? [lindex [dict get $moves $name] 2] : [dict get $routed $name]}]
+    set value [expr {[dict exists $moves $name] ? [lindex [dict get $moves $name] 2] : [dict get $arrival_grt $name]}]
     dict lappend gate_ports [$gate getName] [expr {$value - $mean}]
 }
 set judged_names $port_names
@@ -529,8 +511,8 @@ dict for {gate_name offsets} $gate_ports {
         $gate_name $count [llength $chain] $earliest $latest [llength $below]]
 }
 
-set hold_routed  [path_slacks hold  $judged_names $baseline]
-set setup_routed [path_slacks setup $judged_names $baseline]
+set hold_grt  [path_slacks hold  $judged_names $baseline]
+set setup_grt [path_slacks setup $judged_names $baseline]
 
 # ----------------------------------------------------------------------
 # Placement estimates from here on
@@ -569,7 +551,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
-remove_fillers
 global_route -start_incremental
 
 # Gate steps out: the gate's clock pin goes to the net above the last
@@ -682,7 +663,7 @@ dict for {key names} $groups {
             set sum 0.0
             set sum_before 0.0
             foreach name $members {
-                set sum [expr {$sum + [dict get $routed $name]}]
+                set sum [expr {$sum + [dict get $arrival_grt $name]}]
                 set sum_before [expr {$sum_before + [dict get $estimated_before $name]}]
             }
             foreach name $members {
@@ -720,10 +701,10 @@ dict for {name net} $old_nets {
 }
 estimate_parasitics -placement
 
-# Predicted arrival: for a moved pin, extracted at a reference (the
+# Predicted arrival: for a moved pin, at global route at a reference (the
 # nearest old sink of its tap net, or for a buffer that took the pins'
 # place, their mean) plus the change of the estimate from the reference
-# before the changes to the pin now; for one left in place, as routed plus
+# before the changes to the pin now; for one left in place, as read plus
 # the change of its estimate. Referred to the tap net's driver, the
 # estimate of a 58 um leaf net read 70 ps more than its extraction (run
 # r12, dry run). Read at the reference as it is now, the plan missed the
@@ -735,7 +716,7 @@ proc predicted {name} {
         lassign [dict get $::taps $name] reference_arrival reference_before
         return [expr {$reference_arrival + [arrival $clock] - $reference_before}]
     }
-    return [expr {[dict get $::routed $name] + [arrival $clock] - [dict get $::estimated_before $name]}]
+    return [expr {[dict get $::arrival_grt $name] + [arrival $clock] - [dict get $::estimated_before $name]}]
 }
 
 set planned [dict create]
@@ -746,7 +727,7 @@ lassign [port_spread $planned] mean worst worst_name
 log [format "moved            %d port registers: %d behind %d buffers of their own, %d hung on a higher net, %d buffers left with no load removed; %d delay steps ahead of %d gates removed, %d gates sized up; flop mean %.1f ps, worst %+.1f ps at %s" \
     [dict size $moves] [expr {[dict size $moves] - $hung}] $leaf_buffers $hung $removed $steps_removed [dict size $gate_plan] $gates_sized $mean $worst [plain $worst_name]]
 dict for {name move} $moves {
-    log [format "    %-64s %6.1f -> %6.1f ps  (%s, %.1f um, %s)" [plain $name] [dict get $routed $name] \
+    log [format "    %-64s %6.1f -> %6.1f ps  (%s, %.1f um, %s)" [plain $name] [dict get $arrival_grt $name] \
         [dict get $planned $name] [[lindex $move 0] getName] [lindex $move 3] [expr {[lindex $move 1] ? "buffer" : "pin"}]]
 }
 
@@ -773,7 +754,7 @@ lassign [port_spread $planned] mean worst worst_name
 log [format "delayed          %d early port registers; flop mean %.1f ps, worst %+.1f ps at %s" \
     [dict size $delayed] $mean $worst [plain $worst_name]]
 dict for {name count} $delayed {
-    log [format "    %-64s %6.1f -> %6.1f ps  (%d steps)" [plain $name] [dict get $routed $name] \
+    log [format "    %-64s %6.1f -> %6.1f ps  (%d steps)" [plain $name] [dict get $arrival_grt $name] \
         [dict get $planned $name] $count]
 }
 
@@ -783,8 +764,8 @@ dict for {name count} $delayed {
 
 set hold_after  [path_slacks hold  $judged_names 150.0]
 set setup_after [path_slacks setup $judged_names 150.0]
-set hold_plan   [predicted_slacks $hold_routed  $hold_before  $hold_after]
-set setup_plan  [predicted_slacks $setup_routed $setup_before $setup_after]
+set hold_plan   [predicted_slacks $hold_grt  $hold_before  $hold_after]
+set setup_plan  [predicted_slacks $setup_grt $setup_before $setup_after]
 foreach {label plan} [list hold $hold_plan setup $setup_plan] {
     set worst [worst_of $plan]
     if {$worst ne ""} {
@@ -792,7 +773,7 @@ foreach {label plan} [list hold $hold_plan setup $setup_plan] {
     }
 }
 
-# The misses as routed, and those that the moves make on the port
+# The misses at global route, and those that the moves make on the port
 # registers' paths, get delay cells at their own pins as ahead of global
 # routing, where setup leaves room for them. A path through a moved clock
 # pin is predicted on placement estimates, which missed by about 40 ps on
@@ -850,7 +831,7 @@ log [format "hold             %d endpoints given delay cells (%d on paths throug
 # Data slew
 # ----------------------------------------------------------------------
 
-# Drivers found near their slew limit as routed (above) take the next
+# Drivers found near their slew limit (above) take the next
 # drive strength of their family
 set slew_sized 0
 foreach entry $slow_drivers {
@@ -881,23 +862,23 @@ log [format "slew             %d drivers sized up" $slew_sized]
 # Setup
 # ----------------------------------------------------------------------
 
-# Repaired last, on the extraction read again: the nets changed above keep
-# their estimates or, where pins were added, miss those pins. Repaired
-# first, on the extraction alone, the placement estimates after it stopped
-# with EST-0104 (run r12, dry run).
-read_both_corners $routed_spef
+# Repaired last, once the changed nets have global routes of their own.
+# Repaired first, the placement estimates after it stopped with EST-0104
+# (run r12, dry run).
+global_route -end_incremental
+estimate_parasitics -global_routing
 log [timing_line "changed"]
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 log [timing_line "setup repaired"]
 
 # ----------------------------------------------------------------------
-# Legalization and routing of the changed nets
+# Legalization and global routes of the changed nets
 # ----------------------------------------------------------------------
 
 # Unchanged cells are locked while the new and resized ones are legalized,
-# so that no cell moves that the round did not change: each moved cell's
-# nets are routed again beside kept wires, and a moved flop's scan enable
-# pin found no access point in the first route of r13's round (DRT-1231)
+# so that no cell moves that the round did not change and the global
+# routes of the other nets stand
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -910,172 +891,29 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 log [format "legalized        %d unchanged cells locked" [llength $locked]]
 
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name  [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-# Nets whose pins changed without a cell moving: those that a moved clock
-# pin left and the higher nets it was hung on
-dict for {name net} $old_nets {
-    dict set touched $name $net
-}
-dict for {name move} $moves {
-    set net [lindex $move 0]
-    dict set touched [$net getName] $net
-}
-log [format "changed          %d nets routed again" [dict size $touched]]
-
 if {$dry} {
-    log "dry run: stopped before routing"
+    log "dry run: stopped before the global routes of the changed nets"
     close $report
     exit
 }
 
-# By default every net's wire is destroyed and the whole layout routed
-# again from the global routes, as in r12 (2 h 20 min on 14 threads, seven
-# passes to no violation). With ECO_CHANGED_NETS=1 only the changed nets'
-# wires go and every other net keeps its wires and patches: on r11's
-# layout, with the extraction made in its own session, the first pass read
-# 4,028 violations at 30% (r13); made in the same session, the extraction
-# had dropped every patch and the first pass read 928,197 there (r12).
-# That mode then met two DRT-1231 stops, each starting the router again,
-# and passes slower than a full route's (r13, not ended).
-global_route -end_incremental
-set destroyed 0
-if {$full} {
-    set reroute [$block getNets]
-} else {
-    # Looked up by name again: a net that the setup repair merged away is
-    # gone from the database
-    set reroute {}
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
-            lappend reroute $net
-        }
-    }
-}
-foreach net $reroute {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-log [format "rerouted         %d nets' wires destroyed (%s); each keeps its global route" $destroyed \
-    [expr {$full ? "every net" : "the changed nets"}]]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
-
-# The changed database before detailed routing, for routing trials without
-# the 17 minutes of the plan
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
-
-# The router's output is kept for the error's text: the error that it
-# throws names only its number
-proc route_detailed {} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {$failed} {
-        set line [lsearch -inline -regexp [split $output "\n"] {ERROR}]
-        if {$line eq ""} {
-            set line $message
-        }
-        error $line
-    }
-}
-# Destroys the wires of a net if it has any
-proc destroy_wire {net} {
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        return 0
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return 0
-    }
-    odb::dbWire_destroy $wire
-    return 1
-}
-
-# An ECO's detailed route can stop with DRT-1231 (a pin without an access
-# point) on a net that it did not change: on r13's first round it stopped
-# at 50% of its first pass on the scan enable pin of a flop. The wires of
-# every net of that cell and of the cells within 3 um of it are destroyed
-# and the route is run again, up to three times; then the whole layout is
-# routed again.
-set attempt 0
-while {[catch route_detailed message]} {
-    incr attempt
-    if {$full || $attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message all cell_name pin_name]} {
-        if {$full} {
-            error $message
-        }
-        log "detailed route of the changed nets stopped ($message); every wire destroyed and the layout routed again"
-        foreach net [$block getNets] {
-            destroy_wire $net
-        }
-        set full 1
-        route_detailed
-        break
-    }
-    set cell [$block findInst $cell_name]
-    if {$cell eq "NULL"} {
-        set cell [$block findInst [plain $cell_name]]
-    }
-    if {$cell eq "NULL"} {
-        utl::error FLW 963 "ECO: no cell $cell_name named by the detailed router"
-    }
-    set reach [expr {3 * [$block getDbUnitsPerMicron]}]
-    set box   [$cell getBBox]
-    set cleared 0
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
-            [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
-        foreach iterm [$other getITerms] {
-            incr cleared [destroy_wire [$iterm getNet]]
-        }
-    }
-    log "detailed route of the changed nets stopped at $cell_name/$pin_name (attempt $attempt); $cleared more nets' wires destroyed around it and the route run again"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-if {![design_is_routed]} {
-    utl::error FLW 961 "ECO: the design has unrouted nets after the repair"
-}
-
-# Written ahead of the extraction, which drops the router's patches: on
-# the database written after it, sign-off found no patch, 22,649 M2
-# min-area misses in routing and 25,505 V1 enclosure misses in the 69
-# windows that the deck ran on (run r12)
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 
 # ----------------------------------------------------------------------
 # Timing after the repair
 # ----------------------------------------------------------------------
 
-extract_both_corners
+estimate_parasitics -global_routing
 log [timing_line "repaired"]
 set final [dict create]
 dict for {name clock} $ports {
     dict set final $name [arrival $clock]
 }
 lassign [port_spread $final] mean worst worst_name
-log [format "port registers   mean %.1f ps, worst %+.1f ps at %s, as extracted" $mean $worst [plain $worst_name]]
+log [format "port registers   mean %.1f ps, worst %+.1f ps at %s, at global route" $mean $worst [plain $worst_name]]
 close $report
