@@ -23,10 +23,11 @@ set setup_target  2.0
 set hold_target   2.0
 
 # The typical corner's clock-pin slew limit is 60 ps. The flow times the
-# slow and fast corners only, and the slow corner's slew of a clock buffer
-# is about 1.5 times the typical one, so 85 ps at the slow corner stands
-# for 57 ps.
-set clock_slew_limit 85.0
+# slow and fast corners only. A clock buffer's own slew is about 1.5 times
+# the typical one at the slow corner, a long wire's share about the same
+# at both, so 80 ps at the slow corner is taken to cover 60 ps at the
+# typical one.
+set clock_slew_limit 80.0
 
 proc log {text} {
     puts $::report $text
