@@ -191,6 +191,68 @@ dict for {driver entry} $clock_drivers {
 log [format "clock slew       %d drivers of pins over %.0f ps, %d swapped" [dict size $clock_drivers] $clock_slew_limit $clock_swapped]
 
 # ----------------------------------------------------------------------
+# Data slew
+# ----------------------------------------------------------------------
+
+# The libraries' default_max_transition (320 ps; the constraints set no
+# limit). The global routes read one net of the fft_control readout at
+# under 93% of it and the routed layout at 334.1 ps (run r15), so the
+# swaps look again at every net over 95% of it as routed.
+set slew_limit 320.0
+set slew_share 0.95
+
+proc pin_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# Worst slew over a net's driver and loads
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [sta::find_pin "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [pin_slew $pin])}]
+        }
+    }
+    return $worst
+}
+
+set slow_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![swappable $inst]} continue
+    set pin [output_pin $inst]
+    if {$pin eq ""} continue
+    set net [sta::sta_to_db_net [$pin net]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set slew [net_slew $net]
+    if {$slew > $slew_share * $slew_limit} {
+        dict set slow_nets $inst [list $net $slew]
+    }
+}
+set slew_swaps 0
+dict for {inst entry} $slow_nets {
+    lassign $entry net slew
+    set master [[$inst getMaster] getName]
+    set cell   [get_cells [plain [$inst getName]]]
+    set output [output_pin $inst]
+    set guard  [expr {min($hold_target, [slack_ps $output hold])}]
+    while {[set other [flavour_of [[$inst getMaster] getName] 1]] ne ""} {
+        replace_cell $cell $other
+    }
+    set now [net_slew $net]
+    if {$now >= $slew || [slack_ps $output hold] < $guard} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        log [format "    slew   %-60s %s kept: %.1f -> %.1f ps" [plain [$inst getName]] $master $slew $now]
+        continue
+    }
+    log [format "    slew   %-60s %s -> %s  %.1f -> %.1f ps" [plain [$inst getName]] $master \
+        [[$inst getMaster] getName] $slew $now]
+    incr slew_swaps
+}
+log [format "data slew        %d nets over %.0f%% of %.0f ps, %d drivers swapped" [dict size $slow_nets] \
+    [expr {100 * $slew_share}] $slew_limit $slew_swaps]
+
+# ----------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------
 
