@@ -12,56 +12,61 @@ record of its own. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 derates and 30 ps of setup uncertainty. Before the clock tree the clocks are
 ideal and the parasitics are placement estimates. Runs use 8 threads.
 
-=====  =====================  ==========  ============  ========  ========  ========  ========  =====  ===========  ===========================
-Run    RTL                    LANES       Stage         WNS ps    TNS ps    Hold ps   Overflow  DRC    Cells        Decision
-=====  =====================  ==========  ============  ========  ========  ========  ========  =====  ===========  ===========================
-r01    ``64adb92``            4           synthesis     n/a       n/a       n/a       n/a       n/a    133,886      no fine gate was inserted
-r02    ``a52c8ad``            4           synthesis     n/a       n/a       n/a       n/a       n/a    104,479      fine gates inserted; LANES
-                                                                                                                    set to 3
-r03    ``a52c8ad``            4           placement     -43.9     n/a       n/a       n/a       n/a    102,351      setup repair before
-                                                                                                                    legalization
-r04    ``a52c8ad``            4           placement     +12.1     0         n/a       n/a       n/a    102,351      placement meets the target
-r05    ``8e2509f``            3           placement     n/a       n/a       n/a       n/a       n/a    74,002       partial power 47.09%, so
-                                                                                                                    LANES back to 4
-r06    ``e3cba92``            4           placement     -1.8      -16.3     n/a       n/a       n/a    84,639       the design of record
-r07    ``8e2509f``            3           global route  -228.6    -17,864   -64.9     0         n/a    83,186       chains by clock branch,
-                                                                                                                    tree balanced at both corners
-r08    ``e3cba92``            4           tree          +0.3      0         +3.9      n/a       n/a    92,214       delay pushed up the tree
-r08    ``e3cba92``            4           global route  -231.9    -53,112   -84.9     0         n/a    92,214       keep the repair at global
-                                                                                                                    route
-r09    ``e3cba92``            4           global route  -41.6     -95.9     -49.9     0         n/a    93,553       route; first pass 73 min,
-                                                                                                                    trial of two passes
-r09    ``e3cba92``            4           trial route   -773.8    n/a       -456.3    n/a       3,687  93,553       sign-off FAIL; scan_en
-                                                                                                                    to hold low in function mode
-r10    ``e3cba92``            4           global route  +0.5      n/a       +5.0      0         n/a    n/a          route with the new layer
-                                                                                                                    capacities
-r10    ``e3cba92``            4           route         -31.0     n/a       -17.5     n/a       0      n/a          leaf buffers and margins
-                                                                                                                    ahead of routing; ECO
-                                                                                                                    round not seen to end
-r11    ``e3cba92``            4           global route  -6.9      -8.4      -23.2     0         n/a    93,950       rebuild from a clean
-                                                                                                                    checkout; route
-r11    ``e3cba92``            4           route         -2.8      n/a       -20.2     n/a       0      93,950       sign-off FAIL without the
-                                                                                                                    ECO round; its route to be
-                                                                                                                    seen to end
-r12    ``e3cba92``            4           ECO plan      +0.7      0         n/a       n/a       n/a    n/a          reroute the whole layout
-                                                                                                                    after the ECO; port
-                                                                                                                    registers planned to +43.0
-r12    ``e3cba92``            4           ECO reroute   -14.1     -92.4     -14.7     n/a       25,505 n/a          sign-off FAIL: patches
-                                                                                                                    dropped before the write;
-                                                                                                                    margins in the ECO round
-r13    ``e3cba92``            4           ECO plan      +11.7     0         n/a       n/a       n/a    n/a          extraction in its own
-                                                                                                                    session; port registers
-                                                                                                                    planned to +41.3
-r13    ``e3cba92``            4           ECO route     n/a       n/a       n/a       n/a       5,711  n/a          changed nets only: two
-                                                                                                                    DRT-1231 stops; not ended
-                                                                                                                    in the session
-r13    ``e3cba92``            4           ECO reroute   n/a       n/a       n/a       n/a       21,734 n/a          full reroute by default;
-                                                                                                                    run f ended by the session
-                                                                                                                    in its second pass
-r14    ``e3cba92``            4           ECO reroute   -0.5      -0.5      -6.3      n/a       0      94,948       sign-off FAIL on stale rows;
-                                                                                                                    routing, drc, lvs pass; a
-                                                                                                                    fix without routing next
-=====  =====================  ==========  ============  ========  ========  ========  ========  =====  ===========  ===========================
+=====  =====================  ==========  ============  ========  ========  ========  ========  ======  ===========  ===========================
+Run    RTL                    LANES       Stage         WNS ps    TNS ps    Hold ps   Overflow  DRC     Cells        Decision
+=====  =====================  ==========  ============  ========  ========  ========  ========  ======  ===========  ===========================
+r01    ``64adb92``            4           synthesis     n/a       n/a       n/a       n/a       n/a     133,886      no fine gate was inserted
+r02    ``a52c8ad``            4           synthesis     n/a       n/a       n/a       n/a       n/a     104,479      fine gates inserted; LANES
+                                                                                                                     set to 3
+r03    ``a52c8ad``            4           placement     -43.9     n/a       n/a       n/a       n/a     102,351      setup repair before
+                                                                                                                     legalization
+r04    ``a52c8ad``            4           placement     +12.1     0         n/a       n/a       n/a     102,351      placement meets the target
+r05    ``8e2509f``            3           placement     n/a       n/a       n/a       n/a       n/a     74,002       partial power 47.09%, so
+                                                                                                                     LANES back to 4
+r06    ``e3cba92``            4           placement     -1.8      -16.3     n/a       n/a       n/a     84,639       the design of record
+r07    ``8e2509f``            3           global route  -228.6    -17,864   -64.9     0         n/a     83,186       chains by clock branch,
+                                                                                                                     tree balanced at both corners
+r08    ``e3cba92``            4           tree          +0.3      0         +3.9      n/a       n/a     92,214       delay pushed up the tree
+r08    ``e3cba92``            4           global route  -231.9    -53,112   -84.9     0         n/a     92,214       keep the repair at global
+                                                                                                                     route
+r09    ``e3cba92``            4           global route  -41.6     -95.9     -49.9     0         n/a     93,553       route; first pass 73 min,
+                                                                                                                     trial of two passes
+r09    ``e3cba92``            4           trial route   -773.8    n/a       -456.3    n/a       3,687   93,553       sign-off FAIL; scan_en
+                                                                                                                     to hold low in function mode
+r10    ``e3cba92``            4           global route  +0.5      n/a       +5.0      0         n/a     n/a          route with the new layer
+                                                                                                                     capacities
+r10    ``e3cba92``            4           route         -31.0     n/a       -17.5     n/a       0       n/a          leaf buffers and margins
+                                                                                                                     ahead of routing; ECO
+                                                                                                                     round not seen to end
+r11    ``e3cba92``            4           global route  -6.9      -8.4      -23.2     0         n/a     93,950       rebuild from a clean
+                                                                                                                     checkout; route
+r11    ``e3cba92``            4           route         -2.8      n/a       -20.2     n/a       0       93,950       sign-off FAIL without the
+                                                                                                                     ECO round; its route to be
+                                                                                                                     seen to end
+r12    ``e3cba92``            4           ECO plan      +0.7      0         n/a       n/a       n/a     n/a          reroute the whole layout
+                                                                                                                     after the ECO; port
+                                                                                                                     registers planned to +43.0
+r12    ``e3cba92``            4           ECO reroute   -14.1     -92.4     -14.7     n/a       25,505  n/a          sign-off FAIL: patches
+                                                                                                                     dropped before the write;
+                                                                                                                     margins in the ECO round
+r13    ``e3cba92``            4           ECO plan      +11.7     0         n/a       n/a       n/a     n/a          extraction in its own
+                                                                                                                     session; port registers
+                                                                                                                     planned to +41.3
+r13    ``e3cba92``            4           ECO route     n/a       n/a       n/a       n/a       5,711   n/a          changed nets only: two
+                                                                                                                     DRT-1231 stops; not ended
+                                                                                                                     in the session
+r13    ``e3cba92``            4           ECO reroute   n/a       n/a       n/a       n/a       21,734  n/a          full reroute by default;
+                                                                                                                     run f ended by the session
+                                                                                                                     in its second pass
+r14    ``e3cba92``            4           ECO reroute   -0.5      -0.5      -6.3      n/a       0       94,948       sign-off FAIL on stale rows;
+                                                                                                                     routing, drc, lvs pass; a
+                                                                                                                     fix without routing next
+r15    ``e3cba92``            4           grt ECO       +15.3     0         +4.1      0         n/a     n/a          two passes on the global
+                                                                                                                     routes; one detailed route
+r15    ``e3cba92``            4           route, swaps  +9.4      0         +2.6      n/a       0       95,060       SIGNOFF PASS; clock and
+                                                                                                                     power checks of the project
+                                                                                                                     fail
+=====  =====================  ==========  ============  ========  ========  ========  ========  ======  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r03_placement.rst`` (r03, r04), ``r05_three_lanes.rst`` and
@@ -69,11 +74,14 @@ The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r08_clock_tree.rst``, ``r09_first_layout.rst``,
 ``r10_routed_layout.rst``, ``r11_clean_rebuild.rst``,
 ``r12_eco_round.rst``, ``r13_eco_changed_nets.rst`` and
-``r14_eco_signoff.rst``. Cells after placement
+``r14_eco_signoff.rst`` and ``r15_grt_eco_rebuild.rst``. Cells after placement
 leave out taps. ``signoff.csv`` holds the figures of the last whole
-sign-off run, written by ``signoff run --record`` (run r14). From r08 on, hold is the worse of the two corners, and
+sign-off run, written by ``signoff run --record`` (run r15). From r08 on, hold is the worse of the two corners, and
 timing at global route uses the global routes' parasitics, and the trial route's row gives sign-off's worst slack over both modes with its routing violations under DRC. The ECO plan's row gives setup after the round's setup repair on the extraction, before its reroute; the ECO reroute's row gives sign-off's slack and its deck's count of V1 enclosure misses in 69 of 345 windows (the detailed router itself ended with none). r13's ECO route and reroute rows give the
 detailed router's violations after the last pass that ended; neither run
 reached a routed layout, so r13 has no layout picture and no sign-off run.
 r14's row gives sign-off's worst slack over both modes, a clean sign-off
-drc, and the final report's cells without fill, taps and SRAMs.
+drc, and the final report's cells without fill, taps and SRAMs. r15's
+first row gives the ECO round's second pass at global route, and its
+second row sign-off's worst slack over both modes and corners after the
+swap stage, sign-off's drc and the final report's cells as for r14.
