@@ -59,7 +59,7 @@ earlier runs are in `runs/`; r14's layout was the last one with the ECO
 round on the routed layout. The SRAM timing views are typical only, so
 every timing figure that involves an SRAM is an estimate.
 The figures of r15, its record, runs table row and pending rows are
-complete at the commit that adds `runs/r15_grt_eco_rebuild.rst`; the
+complete at commit `600fa06`; the
 sign-off run read the pending list of commit `112a912`.
 
 | Target | Limit | Measured | Source |
