@@ -71,7 +71,7 @@ sign-off run read the pending list of commit `112a912`.
 | Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | constrained from the tree's mean arrival; the 165 registers on the stream and scan port paths lie within 40.3 ps (SS) and 23.6 ps (FF) of the flops' mean, against the clock check's own 30 ps, which fails at SS; sign-off's port skew 43.0 ps against 50 passes | `make check-clock` and sign-off, r15 |
 | Throughput | 26,208 cycles a full symbol | 26,208 | bench `workload` |
 | Start latency | <= 16 cycles | 13 | bench `workload` |
-| Bit-exact against the model | every coefficient | every listed bench run passes on the RTL and on the synthesized and final netlists (sign-off bench 15 of 15 items, gatesim 22 of 22); the run `abandoned_ready`, kept off the list, fails on the RTL | sign-off run of r11, `make bench-misses` |
+| Bit-exact against the model | every coefficient | every listed bench run passes on the RTL and on the synthesized and final netlists (sign-off bench 15 of 15 items, gatesim 22 of 22); the run `abandoned_ready`, kept off the list, fails on the RTL | sign-off run of r15, `make bench-misses` |
 | Cells | about 47,000 | 95,060 in the final report without fill, taps and SRAMs (87,018 at synthesis) | r15; open in `signoff/pending` |
 | Outline | 1.6:1 at 54% | 221.29 x 138.24 um core, 54.00% at start, 59.33% after global route | r06, r11 |
 | Clock gating | >= 90% of flops | 98.79% | `make check-gating`, r15 final netlist |
