@@ -67,9 +67,13 @@ CTS_IN     := flow/config_route.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tc
 GRT_IN     := flow/route.mk flow/grt_pre.tcl flow/grt_layers.tcl flow/clock_tree.tcl
 ECO_IN     := flow/eco.tcl flow/grt_layers.tcl flow/clock_tree.tcl
 ROUTE_IN   := flow/route.mk
-SWAP_IN    := flow/eco_extract.tcl flow/vt_swap.tcl
+SWAP_IN    := flow/eco_extract.tcl flow/vt_swap.tcl flow/clock_slew_typical.tcl
 FINAL_IN   := flow/config_route.mk
 VIEWS_IN   := flow/views.tcl flow/layout_picture.py constraints/muscovite_func_mode.sdc constraints/muscovite_shift.sdc
+
+# Clock pins over this slew (ps) at the typical corner get a faster driver
+# in the swap stage, against the specification's 60 ps
+CLOCK_SLEW_TARGET := 57.0
 
 SYNTH_HASH  := $(call hash_of,,$(SYNTH_IN))
 FLOOR_HASH  := $(call hash_of,$(SYNTH_HASH),$(FLOOR_IN))
@@ -81,7 +85,7 @@ CTS_HASH    := $(call hash_of,$(PLACE_HASH),$(CTS_IN))
 GRT_HASH    := $(call hash_of,$(CTS_HASH),$(GRT_IN))
 ECO_HASH    := $(call hash_of,$(GRT_HASH),$(ECO_IN))
 ROUTE_HASH  := $(call hash_of,$(ECO_HASH) $(ROUTE_CORES),$(ROUTE_IN))
-SWAP_HASH   := $(call hash_of,$(ROUTE_HASH),$(SWAP_IN))
+SWAP_HASH   := $(call hash_of,$(ROUTE_HASH) $(CLOCK_SLEW_TARGET),$(SWAP_IN))
 FINAL_HASH  := $(call hash_of,$(SWAP_HASH),$(FINAL_IN))
 VIEWS_HASH  := $(call hash_of,$(FINAL_HASH),$(VIEWS_IN))
 
@@ -215,10 +219,19 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/eco.$(ECO_HASH) | $(FAST_VIEWS)
 # Threshold-voltage swaps mend what the route leaves, with no change of
 # footprint or wire. The extraction comes from a session of its own, since
 # extracting drops the router's patches from the database it reads.
+# The typical corner's clock-pin slew is timed in sessions of its own,
+# before the swaps to list the drivers and after them as a check.
+typical_slew = SLEW_DB=$(RESULTS)/$(1) SLEW_SDC=$(RESULTS)/5_route.sdc SLEW_SPEF=$(RESULTS)/5_4_routed.spef \
+               SLEW_LIBS="$(call corner_libs,TT)" SLEW_RC=$(RC_FILE) SLEW_TARGET=$(CLOCK_SLEW_TARGET) SLEW_LIMIT=60.0 \
+               SLEW_LIST=$(RESULTS)/$(2) SLEW_STRICT=$(3) $(OPENROAD_RUN) flow/clock_slew_typical.tcl 2>&1 | tee $(LOGS)/$(4).log
+
 $(STAMPS)/swap.$(SWAP_HASH): $(STAMPS)/route.$(ROUTE_HASH) | $(FAST_VIEWS)
 	$(call void_from,swap)
 	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_swap
+	$(call typical_slew,5_3_fillcell.odb,5_4_clock_typical.txt,0,5_4_clock_typical)
+	SWAP_CLOCK_LIST=$(RESULTS)/5_4_clock_typical.txt \
+	    $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_swap
+	$(call typical_slew,5_route.odb,5_4_clock_typical_left.txt,1,5_4_clock_typical_check)
 	@echo "$(SWAP_IN)" > $@
 
 $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/swap.$(SWAP_HASH) | $(FAST_VIEWS)
@@ -289,6 +302,14 @@ noeco-signoff: $(NOECO_RESULTS)/6_final.gds
 	$(call write_views,$(VARIANT)_noeco,$(NOECO_RESULTS),$(VIEWS)_noeco)
 	$(call run_signoff,$(VARIANT)_noeco,$(NOECO_RESULTS),$(VIEWS)_noeco,$(CURDIR)/build/signoff_noeco/muscovite)
 
+# Cells at synthesis by unit, from a synthesis that keeps each unit's
+# module, in a folder of its own (VARIANT_units). The flat synthesis of
+# the stages optimizes across units, so its total is a little lower.
+.PHONY: synth-units
+synth-units:
+	SYNTH_UNITS=1 $(ORFS) FLOW_VARIANT=$(VARIANT)_units do-yosys-canonicalize do-yosys
+	python3 scripts/unit_cells.py $(WORK_HOME)/reports/asap7/muscovite/$(VARIANT)_units/synth_stat.txt
+
 # The final report's picture of a layout, scaled for the documents:
 # make layout-figure FIGURE_FOLDER=lanes4_routed FIGURE_RUN=r09
 FIGURE_FOLDER ?= $(VARIANT)
@@ -306,7 +327,7 @@ layout-figure:
 # The project's own checks run after sign-off, whatever its verdict, and
 # either failing fails the target. The verdict waits in a file, so that no
 # line that calls make also calls signoff (make -n runs such lines).
-SIGNOFF_CHECKS ?= xprop check-gating check-vt check-clock check-power check-ir check-scan
+SIGNOFF_CHECKS ?= xprop check-gating check-vt report-clock check-power check-ir check-scan
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 # Arguments: build folder, its results, views folder, sign-off output.

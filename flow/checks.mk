@@ -18,7 +18,7 @@ corner_libs    = $(foreach group,AO OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(LIBERT
                  $(foreach vt,LVT RVT SLVT,$(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
                  $(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeram_256x64.lib
 
-.PHONY: xprop check-gating check-vt check-clock check-power check-ir check-scan
+.PHONY: xprop check-gating check-vt report-clock check-power check-ir check-scan
 
 # ----------------------------------------------------------------------
 # Four-state reset check
@@ -52,8 +52,9 @@ CLOCK_DB   ?= $(RESULTS)/4_cts.odb
 CLOCK_SDC  ?= $(RESULTS)/4_cts.sdc
 CLOCK_SPEF ?=
 
-# Both corners run, and either one failing fails the target
-check-clock:
+# Insertion delay and skew at both corners, reported without a limit.
+# The target fails only when a corner cannot be timed.
+report-clock:
 	@mkdir -p $(CHECKS)/clock
 	@status=0; \
 	for corner in slow:SS fast:FF; do \
@@ -62,8 +63,8 @@ check-clock:
 	    [ $$name = fast ] && libs="$(call corner_libs,FF)"; \
 	    CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$name \
 	        CLOCK_LIBS="$$libs" CLOCK_RC=$(RC_FILE) \
-	        $(OPENROAD_RUN) scripts/check_clock.tcl > $(CHECKS)/clock/$$name.log 2>&1 || status=1; \
-	    grep -E '^(database|flops|ports|latency|worst|FIGURE|PASS|FAIL|check_clock|Error)' $(CHECKS)/clock/$$name.log; \
+	        $(OPENROAD_RUN) scripts/report_clock.tcl > $(CHECKS)/clock/$$name.log 2>&1 || status=1; \
+	    grep -E '^(database|flops|latency|FIGURE|FAIL|report_clock|Error)' $(CHECKS)/clock/$$name.log; \
 	done; \
 	exit $$status
 

@@ -11,7 +11,9 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Generic synthesis
 # ----------------------------------------------------------------------
 
-synth -flatten -run :fine {*}$::env(SYNTH_ARGS)
+# SYNTH_UNITS=1 keeps one module for each unit, to count cells by unit
+set flatten [expr {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) eq "1" ? "" : "-flatten"}]
+synth {*}$flatten -run :fine {*}$::env(SYNTH_ARGS)
 
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \

@@ -22,12 +22,11 @@ set report [open $::env(REPORTS_DIR)/5_4_swap.rpt w]
 set setup_target  2.0
 set hold_target   2.0
 
-# The typical corner's clock-pin slew limit is 60 ps. The flow times the
-# slow and fast corners only. A clock buffer's own slew is about 1.5 times
-# the typical one at the slow corner, a long wire's share about the same
-# at both, so 80 ps at the slow corner is taken to cover 60 ps at the
-# typical one.
-set clock_slew_limit 80.0
+# The clock-pin slew limit (60 ps) holds at the typical corner, which this
+# session does not time. A session of its own with the typical libraries
+# lists the drivers of clock pins over the target (flow/clock_slew_typical.tcl),
+# and checks the swapped database again after this one.
+set clock_list $::env(SWAP_CLOCK_LIST)
 
 proc log {text} {
     puts $::report $text
@@ -147,21 +146,29 @@ log [timing_line "routed"]
 # ----------------------------------------------------------------------
 
 # The driver of a slow clock pin takes the fastest flavour, where the
-# arrival it moves keeps setup and hold at their targets or as they were
+# arrival it moves keeps setup and hold at their targets or as they were.
+# Its slew is judged here at the slow corner, and at the typical corner
+# by the check after this session.
 set clock_drivers [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew <= $clock_slew_limit} continue
-    set net    [sta::sta_to_db_net [$pin net]]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            dict set clock_drivers [$iterm getInst] [list [get_full_name $pin] $slew]
-        }
+set list [open $clock_list]
+foreach line [split [read $list] "\n"] {
+    if {[llength $line] != 3} continue
+    lassign $line name typical sink
+    set driver [$block findInst $name]
+    if {$driver eq "NULL"} {
+        set driver [$block findInst [string map {[ \\[ ] \\]} $name]]
     }
+    if {$driver eq "NULL"} {
+        utl::error FLW 981 "clock driver $name of the typical-corner list not found"
+    }
+    set pin  [sta::find_pin $sink]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    dict set clock_drivers $driver [list $sink $slew $typical]
 }
+close $list
 set clock_swapped 0
 dict for {driver entry} $clock_drivers {
-    lassign $entry sink slew
+    lassign $entry sink slew typical
     set setup_guard [expr {min($setup_target, [sta::worst_slack_cmd max] * 1e12)}]
     set hold_guard  [expr {min($hold_target, [sta::worst_slack_cmd min] * 1e12)}]
     set master      [[$driver getMaster] getName]
@@ -184,11 +191,11 @@ dict for {driver entry} $clock_drivers {
             [plain [$driver getName]] $master $slew $now $setup $hold]
         continue
     }
-    log [format "    clock  %-60s %s -> %s, slew %.1f -> %.1f ps at %s" [plain [$driver getName]] $master \
-        [[$driver getMaster] getName] $slew $now $sink]
+    log [format "    clock  %-60s %s -> %s, slew %.1f -> %.1f ps (SS) at %s, %.1f ps before (TT)" \
+        [plain [$driver getName]] $master [[$driver getMaster] getName] $slew $now $sink $typical]
     incr clock_swapped
 }
-log [format "clock slew       %d drivers of pins over %.0f ps, %d swapped" [dict size $clock_drivers] $clock_slew_limit $clock_swapped]
+log [format "clock slew       %d drivers listed at the typical corner, %d swapped" [dict size $clock_drivers] $clock_swapped]
 
 # ----------------------------------------------------------------------
 # Data slew

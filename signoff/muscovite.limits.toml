@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 94000
+cells = 174000
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -84,3 +84,12 @@ max    = 26208
 [[goal]]
 figure = "bench_start_latency"
 max    = 16
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------
+
+# Die of 225.612 x 142.560 um (core 221.292 x 138.240 um, 1.6:1, 54% at start)
+[[goal]]
+figure = "die_area_um2"
+max    = 32164

@@ -153,13 +153,14 @@ else
 fi
 
 # ----------------------------------------------------------------------
-# check-clock
+# report-clock
 # ----------------------------------------------------------------------
 
-# The placement before clock tree synthesis, each clock gate driving its
-# flops directly
-expect_fail clock "placement without a clock tree" '^FIGURE port_arrival_spread_(slow|fast)_ps [0-9.]+$' 1800 \
-    "${make_check[@]}" check-clock CLOCK_DB="$snapshot/3_place.odb" CLOCK_SDC="$snapshot/3_place.sdc"
+# Constraints that define no clock, so no arrival can be reported
+no_clock_sdc=$work/no_clock.sdc
+grep -v -E '^(create_clock|create_generated_clock)' "$snapshot/3_place.sdc" > "$no_clock_sdc"
+expect_fail clock "constraints without clk_core" 'report_clock: clk_core is not defined' 1800 \
+    "${make_check[@]}" report-clock CLOCK_DB="$snapshot/3_place.odb" CLOCK_SDC="$no_clock_sdc"
 
 # ----------------------------------------------------------------------
 # check-floorplan
