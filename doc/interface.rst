@@ -166,12 +166,13 @@ south  ``dmrs_valid``, ``dmrs_ready``, ``dmrs_first``,
 3.1 Core reset alone
 --------------------
 
-``rst_core_n`` is synchronized by two stages and a stretch register. Edges
-are counted as the rising edges of ``clk_core`` that sample the pin at its new
-level. After ``rst_core_n`` falls, the internal core reset is applied at edge
-3, and ``dmrs_ready`` and ``coef_valid`` are low from edge 4. After
-``rst_core_n`` rises, the internal reset is released at edge 7, ``dmrs_ready``
-rises at edge 8, and a transfer presented for edge 9 is accepted.
+``rst_core_n`` is synchronized by two stages and a stretch register, and
+every unit takes its own registered copy of the result. Edges are counted as
+the rising edges of ``clk_core`` that sample the pin at its new level. After
+``rst_core_n`` falls, the units' copies of the core reset are applied at edge
+4, and ``dmrs_ready`` and ``coef_valid`` are low from edge 5. After
+``rst_core_n`` rises, the copies are released at edge 8, ``dmrs_ready`` rises
+at edge 9, and a transfer presented for edge 10 is accepted.
 
 While the internal core reset is applied, ``dmrs_ready`` and ``coef_valid``
 are low, and the core side of the register handshake does not acknowledge.

@@ -130,8 +130,12 @@ clocks must run while a reset is applied.
 
 A core reset alone clears the datapath, the configuration registers, the tap
 state, the history pointers and the status flags. The internal core reset is
-held for 4 cycles after the synchronizer releases, and while it is applied
-every clock-gate enable is forced on, so that every gated register sees it.
+held for 4 cycles after the synchronizer releases. Each unit of section 2
+(each lane on its own) takes a registered copy of it, placed with the unit,
+because the reset reaches about 11,000 flops and every fine gate's enable,
+and no path from the synchronizer may cross the die in one cycle. While a
+unit's copy is applied every clock-gate enable of the unit is forced on, so
+that every gated register sees it.
 ``dmrs_ready``, ``coef_valid`` and the core side of the register handshake are
 low throughout. The exact cycle counts at the ports are given in the interface
 description (section 3 of the interface document).

@@ -155,6 +155,30 @@ module muscovite #(
         .reset       (reset)
     );
 
+    // Each unit takes its own registered copy of the core reset, placed
+    // with the unit, so that no path from the synchronizer crosses the die
+    // in one cycle. Keep stops synthesis from merging the equal registers.
+    reg               reset_loader;
+    reg               reset_transform;
+    reg               reset_profile;
+    reg               reset_tracker;
+    reg               reset_tap_state;
+    reg               reset_sequencer;
+    reg               reset_sum;
+    reg               reset_output;
+    reg               reset_bank;
+    reg [LANES-1:0]   reset_lane;
+
+    (* keep *) always @(posedge clk_core) reset_loader    <= reset;
+    (* keep *) always @(posedge clk_core) reset_transform <= reset;
+    (* keep *) always @(posedge clk_core) reset_profile   <= reset;
+    (* keep *) always @(posedge clk_core) reset_tracker   <= reset;
+    (* keep *) always @(posedge clk_core) reset_tap_state <= reset;
+    (* keep *) always @(posedge clk_core) reset_sequencer <= reset;
+    (* keep *) always @(posedge clk_core) reset_sum       <= reset;
+    (* keep *) always @(posedge clk_core) reset_output    <= reset;
+    (* keep *) always @(posedge clk_core) reset_bank      <= reset;
+
     reset_sync #(
         .STRETCH (0)
     ) register_reset_sync (
@@ -169,7 +193,7 @@ module muscovite #(
 
     dmrs_loader dmrs_loader (
         .clk                    (clk_core),
-        .reset                  (reset),
+        .reset                  (reset_loader),
         .scan_en                (scan_en),
         .dmrs_valid             (dmrs_valid),
         .dmrs_ready             (dmrs_ready),
@@ -197,7 +221,7 @@ module muscovite #(
 
     fft_control fft_control (
         .clk                (clk_core),
-        .reset              (reset),
+        .reset              (reset_transform),
         .scan_en            (scan_en),
         .load_busy          (load_busy),
         .load_request       (load_request),
@@ -226,7 +250,7 @@ module muscovite #(
 
     power_profile power_profile (
         .clk                (clk_core),
-        .reset              (reset),
+        .reset              (reset_profile),
         .scan_en            (scan_en),
         .readout_valid      (readout_valid),
         .readout_word       (readout_word),
@@ -248,7 +272,7 @@ module muscovite #(
         .LANES (LANES)
     ) tap_tracker (
         .clk                 (clk_core),
-        .reset               (reset),
+        .reset               (reset_tracker),
         .scan_en             (scan_en),
         .occasion_start      (occasion_start),
         .occasion_symbol     (occasion_symbol),
@@ -291,7 +315,7 @@ module muscovite #(
         .LANES (LANES)
     ) tap_state (
         .clk              (clk_core),
-        .reset            (reset),
+        .reset            (reset_tap_state),
         .tracker_clock    (tracker_clock),
         .bank_claim       (bank_claim),
         .bank_complete    (bank_complete),
@@ -325,7 +349,7 @@ module muscovite #(
         .LANES (LANES)
     ) symbol_sequencer (
         .clk                   (clk_core),
-        .reset                 (reset),
+        .reset                 (reset_sequencer),
         .coef_start            (coef_start),
         .coef_symbol           (coef_symbol),
         .config_lanes          (config_lanes),
@@ -348,12 +372,14 @@ module muscovite #(
     genvar index;
     generate
         for (index = 0; index < LANES; index = index + 1) begin : lane
+            (* keep *) always @(posedge clk_core) reset_lane[index] <= reset;
+
             tap_lane #(
                 .LANES (LANES),
                 .INDEX (index)
             ) tap_lane (
                 .clk                   (clk_core),
-                .reset                 (reset),
+                .reset                 (reset_lane[index]),
                 .scan_en               (scan_en),
                 .symbol_take           (symbol_take),
                 .symbol_number         (symbol_number),
@@ -377,7 +403,7 @@ module muscovite #(
         .LANES (LANES)
     ) lane_sum (
         .clk            (clk_core),
-        .reset          (reset),
+        .reset          (reset_sum),
         .scan_en        (scan_en),
         .symbol_busy    (symbol_busy),
         .issue_valid    (issue_valid),
@@ -394,7 +420,7 @@ module muscovite #(
 
     coef_output coef_output (
         .clk         (clk_core),
-        .reset       (reset),
+        .reset       (reset_output),
         .scan_en     (scan_en),
         .symbol_busy (symbol_busy),
         .sum_valid   (sum_valid),
@@ -436,7 +462,7 @@ module muscovite #(
         .LANES (LANES)
     ) reg_bank (
         .clk                    (clk_core),
-        .reset                  (reset),
+        .reset                  (reset_bank),
         .request                (register_request),
         .request_write          (register_request_write),
         .request_address        (register_request_address),

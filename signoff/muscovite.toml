@@ -71,8 +71,8 @@ reason = "asynchronous reset pins, each sampled by a two-stage synchronizer in i
 scheme   = "synchroniser"
 from     = ["reg_port.request", "reg_bank.acknowledge"]
 modes    = ["func"]
-gated_by = ["register_reset_sync.reset_out", "core_reset_sync.reset_out"]
-reason   = "four-phase request and acknowledge of the register port; each synchronizer's stages take the synchronous reset of their own domain"
+gated_by = ["register_reset_sync.reset_out", "reset_bank"]
+reason   = "four-phase request and acknowledge of the register port; each synchronizer's stages take the synchronous reset of their own domain, the register bank's copy of the core reset on the core side"
 
 [[crossing]]
 scheme = "qualified"

@@ -30,13 +30,13 @@ module muscovite_tb;
     // Reset windows, numbered as the rising edges that sample the reset
     // pin at its new level. A port register that changes at edge n is
     // first seen by the sample at edge n + 1, so the core ports that go
-    // low at edge 4 are checked from sample 5, and dmrs_ready, which rises
-    // at edge 8, is checked low up to sample 8 and high at sample 9. A
+    // low at edge 5 are checked from sample 6, and dmrs_ready, which rises
+    // at edge 9, is checked low up to sample 9 and high at sample 10. A
     // request presented in the cycle after the register reset ends is
     // first sampled at edge 4 and accepted at edge 6.
-    localparam int CORE_LOW_FROM     = 5;
-    localparam int CORE_LOW_UNTIL    = 8;
-    localparam int CORE_READY_AT     = 9;
+    localparam int CORE_LOW_FROM     = 6;
+    localparam int CORE_LOW_UNTIL    = 9;
+    localparam int CORE_READY_AT     = 10;
     localparam int REG_LOW_FROM      = 5;
     localparam int REG_LOW_UNTIL     = 4;
     localparam int REG_FIRST_AT      = 4;
