@@ -86,8 +86,9 @@ check-power:
 
 # The full-load activity is the one that check-power leaves for the same
 # database. The level above is assumed to run M8 straps of each rail every
-# 20 um. At the M7 strap width that takes under 3% of M8 a rail, and no
-# point of an M7 strap lies more than 10 um from a feed.
+# 20 um. At the M7 strap width that takes under 3% of M8 a rail. The strap
+# ends beyond the outer crossings lie up to 15.4 um (VDD, north end) and
+# 12.9 um (VSS, south end) from a feed.
 IR_DB       ?= $(POWER_DB)
 IR_SDC      ?= $(basename $(IR_DB)).sdc
 IR_SAIF     ?= $(CHECKS)/power/workload.saif
