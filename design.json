@@ -71,7 +71,12 @@
       "+test=saturation",
       "+test=restart",
       "+test=slots",
-      "+test=fading"
+      "+test=fading",
+      "+test=abandoned_ready",
+      "+test=abandoned_idle",
+      "+test=abandoned_readout",
+      "+test=abandoned_last_word",
+      "+test=abandoned_pending"
     ]
   },
   "spec": "doc/specification.rst",

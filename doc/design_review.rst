@@ -93,7 +93,8 @@ S5     The plan does not say whether disabled links    medium    only enabled li
 The revised specification and interface were reviewed again by a reviewer
 who had no part in them and read only the requirements and the two documents.
 The failing cases below were worked out in numbers. Rows marked open are
-listed as weaknesses in the README and stay for the next architecture change.
+listed as weaknesses in the README. T2 to T4 were fixed by the architecture
+change of section 4.
 
 =====  ==============================================  ========  ==============================================  ==========================
 ID     Failing case                                    Severity  Fix or reason for none                          Cover
@@ -102,22 +103,22 @@ T1     With DOPPLER0 = DOPPLER1 = 0 after reset,       high      partly: the hos
        both clusters score alike, every tap goes to              with the residual Dopplers that the TRP         them; open for a
        cluster 0 and stays there                                 pre-compensation leaves (section 6.5); seeding  self-seeding block
                                                                  from the measured phase step is not built
-T2     A tap half a bin off has window sidelobes at    high      open: no sidelobe rejection in the detector     none
-       -4 and +5 bins only 19.1 dB down, which pass
-       the threshold and fill all eight slots
-T3     With LANES below 8 the lanes follow slot        high      open: lanes are not assigned by tap strength    none
-       numbers, so a strong tap admitted to slot 4
-       is tracked but never rebuilt
-T4     Two slots converge on one tap when two TRPs'    high      open: no merge of slots within one bin          none
-       delays cross, and their lanes add it twice
-T5     The next occasion's ``dmrs_first`` arrives      high      fixed: the tracker holds the new start until    tracker unit bench;
-       while the previous occasion's links are in                the previous occasion has ended (section        ``workload``
+T2     A tap half a bin off has window sidelobes at    high      fixed: a listed peak rejects a weaker           model test; ``detector``
+       -4 and +5 bins only 19.1 dB down, which pass              candidate below its sidelobe bound at that
+       the threshold and fill all eight slots                    distance, found in passes (section 5.2)
+T3     With LANES below 8 the lanes follow slot        high      fixed: the lanes take the ``LANES`` strongest   model test; ``slots``
+       numbers, so a strong tap admitted to slot 4               ``TRACK`` slots at each occasion end, with
+       is tracked but never rebuilt                              gains copied from the history (section 6.5)
+T4     Two slots converge on one tap when two TRPs'    high      fixed: slots within one bin merge into the      model test; ``slots``
+       delays cross, and their lanes add it twice                stronger at the occasion end (section 6.5)
+T5     The next occasion's ``dmrs_first`` arrives      high      fixed: the tracker holds the new start until    ``workload``,
+       while the previous occasion's links are in                the previous occasion has ended (section        ``abandoned_pending``
        flight, so they are added into the new one                6.5.1)
 T6     "Lane n >> 8" contradicts x[bitrev10(n)]        high      fixed: lane ``2 n[8] + n[9]``                   ``workload`` (bit-exact)
 T7     The 8-bit symbol count aliases gaps longer      medium    open: a gap of 256 symbols or more must be      none
        than 255 symbols, about 11% of long gaps                  announced by the host, which rewrites
                                                                  ``GAP_LIMIT`` or resets the core
-T8     A start taken in the cycle of the tracker's     medium    fixed: the tracker claims the bank a cycle      tracker unit bench
+T8     A start taken in the cycle of the tracker's     medium    fixed: the tracker claims the bank a cycle      not forced by any run
        first bank write swaps in one new gain                    before its first write (section 6.5.1)
 T9     One-cycle events into a unit whose clock is     medium    fixed: the bank select and ``bank_ready`` are   ``idle``, ``core_reset``
        stopped are lost, such as ``bank_swap``                   on the free-running clock, and every receiver
@@ -145,3 +146,42 @@ T17    The link mask comes from a register, not the    low       stated: the hos
 T18    Wrong figures (0.95 dB, twiddle example,        low       fixed in sections 4.3, 5.1 and 6.6              none
        "below 2^31")
 =====  ==============================================  ========  ==============================================  ==========================
+
+4. Review of the tap selection change
+=====================================
+
+The fix of T2 to T4 changed sections 2, 4.4, 5.2, 6.4, 6.5, 7.1 and 8 of the
+specification and section 4 of the interface. Before its RTL was written,
+these sections were read against the requirements by a reviewer who had no
+part in the change. The findings and their fixes are listed below.
+
+=====  ==============================================  ========  ==============================================  ==========================
+ID     Failing case                                    Severity  Fix or reason for none                          Cover
+=====  ==============================================  ========  ==============================================  ==========================
+U1     The candidate test did not wrap: a tap at bin   high      fixed: the test wraps (``R[-1] = R[1023]``,     model test
+       0.6875 gives a candidate at bin 1023, 1.69                ``R[1024] = R[0]``), which restores every
+       bins off, only 0.6 dB inside the bound at                 margin of the table (3.2 dB at least)
+       D = 2, and a tap at 1023.5 gives two
+U2     Lanes ranked by the level ``A``, which reads a  medium    fixed: slots are ranked by the level ``W`` of   model test
+       tap half a bin off up to 2.4 dB low, so the               their written gains, after the window
+       strongest of five taps can lose its lane                  correction; while the delay loop has not
+                                                                 settled, a filtered gain can still read
+                                                                 about 2.5 dB low (KD = 8)
+U3     A start taken in the claiming cycle: whether    medium    stated: the swap takes effect, the claim        not forced by any run
+       the swap or the first write lands first                   applies to the new inactive bank, and the
+       depended on an unstated register stage                    first write comes at least a cycle later
+U4     A swap into a stopped tracker clock is lost     medium    rejected: the bank select and ``bank_ready``    ``idle``
+                                                                 are on the free-running clock (T9)
+U5     Lanes filled in slot order, so ``LANE_EN``      low       fixed: lanes in order of falling ``W``, lane    ``partial``
+       drops an arbitrary tap                                    0 the strongest
+U6     A ``DOPPLER`` write during the occasion end     low       fixed: the window is bounded by the last        not forced by any run
+       had no bounded window                                     link's update and the bank becoming ready,
+                                                                 with the outcome, in section 6.5.1 and the
+                                                                 interface
+U7     A slot made ``IDLE`` by the merge still         low       fixed: slots are judged in order of falling     model test
+       removes its weaker neighbour, so bins 100,                ``W``, and only a surviving slot removes
+       101 and 102 lose two taps                                 others
+U8     The cell counts of section 2 contradict         low       fixed: the planned size and a table of cells    ``synth-units``
+       section 1 and do not fit the area                         by unit at synthesis (sections 1 and 2)
+=====  ==============================================  ========  ==============================================  ==========================
+

@@ -227,13 +227,18 @@ Address     Name                  Type  Reset         Fields
                                                       2 acquire, 3 track), [16+t] cluster of slot t
 0x10+t      ``SLOT_DELAY``        RO    0x00000000    [15:0] delay d of slot t (t = 0 to 7)
 0x80+16i    ``LANE_PARAM``        RO    0x00000000    lane i, active bank: [31] valid, [30] cluster,
-                                                      [23:16] reference symbol, [15:0] delay
+                                                      [26:24] slot, [23:16] reference symbol,
+                                                      [15:0] delay
 0x81+16i    ``LANE_DOPPLER``      RO    0x00000000    lane i, active bank: [15:0] Doppler
 0x88+16i+l  ``LANE_GAIN``         RO    0x00000000    lane i, active bank, link l: [27:14] I, [13:0] Q
 ==========  ====================  ====  ============  ===============================================
 
-``LANE_*`` addresses exist for i below LANES. ``DOPPLER0`` and ``DOPPLER1``
-read the tracked value, and a write loads it.
+``LANE_*`` addresses exist for i below LANES. Lane i carries the tracker slot
+read in ``LANE_PARAM.slot``, and a lane that carries no tap reads zero in
+every field. The lanes are filled strongest tap first, lane 0 carrying the
+tracked tap with the largest gain level (block specification, section 6.5),
+so clearing the high ``LANE_EN`` bits drops the weakest taps. ``DOPPLER0``
+and ``DOPPLER1`` read the tracked value, and a write loads it.
 
 5. Requests that meet
 =====================
@@ -248,7 +253,10 @@ Case                                                       Outcome
 occasion
 ``LINK_EN.coefficient`` or ``LANE_EN`` written during a    takes effect when the next start is taken
 symbol
-``DOPPLER0/1`` written in the cycle of an occasion end     the write wins
+``DOPPLER0/1`` written during an occasion end, from the    the write sets the tracked value, and that end's
+cycle after the last link's per-link update to the cycle   cluster choice and bank Dopplers use the stepped
+in which the bank is marked ready                          values, as if the write came just after the end
+                                                           (block specification, section 6.5.1)
 ``SLOTS``, ``SLOT_DELAY`` read while an occasion ends      the tracker updates each slot in one cycle, so a
                                                            read returns the slot wholly before or wholly
                                                            after its update
@@ -259,6 +267,8 @@ same flag
 ``coef_start`` while no start is pending                   pending, taken when the lanes have drained
 ``coef_start`` while a start is pending                    dropped, ``STATUS.start_dropped`` set
 A start taken while the tracker writes the inactive bank   no swap; the symbol uses the bank it had
+A start taken in the cycle in which the tracker claims     swap; the tracker's claim and writes go to the
+a ready bank                                               bank that is inactive after the swap
 A start taken with a ready inactive bank                   swap; the symbol uses the last complete
                                                            occasion's taps
 DMRS arriving while both buffers are busy                  ``dmrs_ready`` low until a readout ends

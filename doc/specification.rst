@@ -95,9 +95,10 @@ LANES is the sizing parameter of the top level, from 3 to 8 by design. It is
 set to 4. Three lanes came nearest the planned 47,000 cells (76,285 against
 about 84,000 at four), but then one cluster uses two of three lanes, and its
 standard-cell power was 47.1% of full load against the 45% limit. Four
-lanes gave 38.6% (runs/ holds the counts and the power record). Lane
-``i`` serves tracker slot ``i``, so slots ``LANES`` to 7 are tracked but not
-rebuilt.
+lanes gave 38.6% (runs/ holds the counts and the power record). At each
+occasion end the lanes are given the ``LANES`` strongest tracked taps
+(section 6.5), so with more than ``LANES`` taps tracked only the weakest are
+left out of the rebuilt channel.
 
 3. Clocks, resets and modes
 ===========================
@@ -235,7 +236,9 @@ is word ``w`` and word ``w + h/4`` with the butterflies between them. Between
 stages the pipeline drains before the next stage reads, which adds 12 cycles
 a stage. One link's transform therefore takes 5,240 cycles, and one link
 follows another every 5,757 cycles with its readout. An occasion of eight
-links takes 48,737 cycles from its first estimate to the peak list.
+links takes about 48,250 cycles from its first estimate to the peak list
+when the detector needs one pass, and at most about 52,060 with eight passes
+(section 5.2).
 
 The readout then reads the 256 words of the transformed buffer in order, one
 word every second cycle, as the readout stream of section 5. Bin ``m`` of the
@@ -286,17 +289,82 @@ scale reach at most 2^31, so the 32-bit sum never wraps.
 5.2 Peaks
 ---------
 
-After the last link of a complete occasion the detector scans bins 0 to 1023.
-Bin ``m`` is a peak when
+After the last link of a complete occasion the detector searches the profile
+for the channel's taps. Bin ``m`` is a candidate when
 
 ``R[m] >= DETECT_THRESHOLD``, ``R[m] > R[m-1]`` and ``R[m] >= R[m+1]``,
 
-with ``R[-1] = R[1024] = 0``. The detector keeps the eight largest peaks in a
-list ordered by power, largest first. A peak is placed ahead of the first
-entry whose power is strictly smaller, so among equal powers the lower bin
-comes first, and a peak that is not larger than the last entry of a full list
-is dropped. The list, with its length, is handed to the tracker, which uses it
-at the start of the next occasion.
+with bins taken cyclically (``R[-1] = R[1023]`` and ``R[1024] = R[0]``), as
+the distance ``D`` below is, so two adjacent bins, 1023 and 0 included, are
+never both candidates. Candidates are ordered by power, largest first, and
+among equal powers the lower bin comes first. The peak list is built in this
+order. Each candidate is appended unless a peak already in the list rejects it
+as a sidelobe, and the list ends at eight peaks or with the last candidate.
+The list, largest first, and its length are handed to the tracker, which uses
+them at the start of the next occasion.
+
+A listed peak ``a`` rejects a candidate ``c`` when
+
+``R[c] < R[a] >> s(D)``, with ``D = min((c - a) mod 1024, (a - c) mod 1024)``
+
+and the shift ``s`` taken from the table below. Each bound lies at least
+3 dB above the strongest sidelobe that one tap can show in the profile at
+that distance from its own peak, over every fractional delay of the tap (the
+819-point window ``Dw`` of section 6.6). The margin covers the power sum of
+two taps' sidelobes of equal level in one bin (3.0 dB) and the rounding of
+the estimates and the transform (below 0.03 dB in the model). Sidelobes of
+two taps that add in phase on every link can exceed the bound by up to 3 dB
+and can then be listed.
+
+The shifts, with the worst sidelobes as computed by the model's test of this
+table (fractional delays in steps of 1/1,024 bin), are:
+
+============  =====  ========  ==============  ========
+Distance D    s(D)   Bound     Worst sidelobe  Margin
+============  =====  ========  ==============  ========
+2 to 3        4      -12.0 dB  -15.2 dB        3.2 dB
+4 to 5        5      -15.1 dB  -19.1 dB        4.0 dB
+6             6      -18.1 dB  -21.6 dB        3.6 dB
+7 to 11       7      -21.1 dB  -24.5 dB        3.4 dB
+12 to 31      8      -24.1 dB  -29.2 dB        5.1 dB
+32 to 63      11     -33.1 dB  -36.7 dB        3.6 dB
+64 to 127     12     -36.1 dB  -42.0 dB        5.9 dB
+128 to 255    14     -42.1 dB  -47.8 dB        5.7 dB
+256 to 512    16     -48.2 dB  -53.0 dB        4.9 dB
+============  =====  ========  ==============  ========
+
+A genuine tap near a stronger one is lost by the same rule. A tap is not
+listed when its peak lies below the bound of a stronger listed peak, for
+example more than 15.1 dB below it at 4 or 5 bins, more than 21.1 dB below at
+7 to 11 bins, or more than 24.1 dB below at 12 to 31 bins. A tap's peak lies
+1.9 dB (on a bin) to 4.4 dB (half a bin off) below the tap's power, so in
+terms of tap power the limit moves by up to 2.4 dB with the fractional delays
+of the two taps.
+
+The detector finds the list in passes over the profile. A pass reads the 256
+profile words, one every second cycle, and tests two bins a cycle. The first
+word (bins 0 to 3) is held until the pass ends, so that bins 0 and 1023 can be
+compared with each other. The pass keeps a survivor list of the first eight
+candidates, in list order, that come after the pass's starting point in that
+order and are not rejected by a listed peak. The first pass starts ahead of
+every candidate. At the end of a pass the survivors are taken in order, and
+each is appended unless a listed peak (one appended from the same pass
+included) rejects it, until the peak list holds eight. When the survivor list
+was full and the peak list is not, the next pass starts after the last
+survivor. Otherwise the search ends. The result is exactly the list defined
+above, and because each pass appends at least its first survivor, at most
+eight passes are made.
+
+A pass takes 512 cycles of reads, and its pipeline and the survivors add at
+most 32 cycles, so the list must be ready at most 4,352 cycles after the
+last profile write of the occasion. When occasions overlap (section 6.5.1)
+the next occasion's first readout follows the last readout after one
+transform, 5,240 cycles (section 4.4), which leaves 888 cycles for the
+tracker's admission of the list (at most 30 cycles). The DMRS spacing does
+not shorten this. Eight links occupy the transform for 46,056 cycles, so the
+shortest spacing that the block sustains at eight links is two symbols
+(71,428 cycles). Occasions that come closer are held back by ``dmrs_ready``
+and then overlap as above.
 
 6. Tracker
 ==========
@@ -370,11 +438,20 @@ The discriminators are summed over the links of the occasion:
 
 - delay, for ``TRACK``: ``E += (|M+|^2 >> 3) - (|M-|^2 >> 3)``;
 - level, for every state: ``A += |M0|^2 >> 3``;
+- gain level, for every state: ``W += gI^2 + gQ^2``, with ``(gI, gQ)`` the
+  gain written for the link as in the table above;
 - Doppler, for ``TRACK`` without restart: ``D[c] += Im(G x conj(P))``;
 - phase step, for ``ACQUIRE`` without restart: ``S += G x conj(g_prev)``.
 
-The gains of slots below LANES are written into the inactive bank of
-``tap_state`` as well.
+Every sum is cleared at the first link of the occasion. ``W`` is 32 bits
+unsigned and reaches at most 8 x 2 x 2^26 = 2^30. ``A`` is the power of the
+captured bin, which falls with the tap's fractional delay (section 5.2), and
+is used for the drop and the delay step of section 6.5. ``W`` is taken after
+the window correction, so it ranks the taps for the merge and the lanes
+without that loss.
+
+The gains are written to the history row only. The lanes receive them at
+the occasion end (section 6.5, step 7).
 
 6.5 Occasion end
 ----------------
@@ -390,37 +467,66 @@ previous complete occasion, when ``gap`` is 0 or when it exceeds
    ``E' = E - ((Rd[f] x A) >>> 12)``: ``d = d + KD`` when ``E' > 0``,
    ``d - KD`` when ``E' < 0``, and no move when it is 0. ``Rd`` is the table
    of section 6.6.
-3. Each cluster with at least one contribution moves its Doppler by ``KF``:
+3. The slots that are not ``IDLE`` are taken in order of falling ``W`` (on
+   equal ``W`` the lower slot first). Each slot taken that is still not
+   ``IDLE`` makes ``IDLE`` every slot not yet taken that is not ``IDLE`` and
+   whose bin lies within one bin of its own (cyclically, bins as moved in
+   step 2). A slot made ``IDLE`` in this step removes no other slot, so of
+   three slots at bins 100, 101 and 102 with falling ``W`` those at 100 and
+   102 are kept.
+4. Each cluster with at least one contribution moves its Doppler by ``KF``:
    ``F[c] = F[c] + KF`` when ``D[c] > 0``, ``F[c] - KF`` when ``D[c] < 0``,
    wrapping in 16 bits, and no move when it is 0.
-4. An ``ACQUIRE`` slot without restart is assigned the cluster whose Doppler,
-   as updated in step 3, best explains its phase step, the one with the larger
+5. An ``ACQUIRE`` slot without restart is assigned the cluster whose Doppler,
+   as updated in step 4, best explains its phase step, the one with the larger
    ``Re(S x conj(cos phi_c + j sin phi_c))`` (cluster 0 on a tie), and becomes
    ``TRACK``. On a restart it stays ``ACQUIRE``.
-5. A ``NEW`` slot becomes ``ACQUIRE``.
-6. The history row advances, the symbol is kept as the previous one, and the
-   inactive bank receives each lane's delay, cluster, cluster Doppler, the
-   occasion's ``dmrs_symbol`` and a valid bit, set for ``TRACK`` slots. The
+6. A ``NEW`` slot becomes ``ACQUIRE``.
+7. The ``LANES`` ``TRACK`` slots with the largest ``W``, or every ``TRACK``
+   slot when there are fewer, are given to the lanes in order of falling
+   ``W``, lane 0 taking the strongest (on equal ``W`` the lower slot first).
+   Each such lane of the inactive bank receives its slot's number, delay and
+   cluster, the cluster's Doppler, the occasion's ``dmrs_symbol``, a valid
+   bit set to 1, and the slot's gains of all eight links from the current
+   history row. Every other lane is written with zero in every field. The
    bank is then marked ready.
+8. The history row advances and the symbol is kept as the previous one.
 
-The bank is marked not ready when the tracker first writes it in an occasion.
-Before step 1, every slot that was not ``IDLE`` during the occasion gets a
-zero gain for each link that is not in the occasion, in the history row and,
-below LANES, in the inactive bank.
+The inactive bank is written in step 7 only, and is claimed for that write
+as section 6.5.1 describes. A start taken while an occasion is received
+therefore swaps in the bank of the last complete occasion. Before step 1,
+every slot that was not ``IDLE`` during the occasion gets a zero gain in the
+history row for each link that is not in the occasion, so its lane carries
+zero gains for those links.
 
-A slot admitted at an occasion start is given cluster 0 until step 4 assigns
+The gain level ``W`` of the occasion ranks the taps, so that with more than
+``LANES`` taps tracked the lanes rebuild the strongest, and clearing the
+high bits of ``LANE_EN`` leaves out the weakest. The order of the lanes has
+no other effect on the coefficients. Two slots within one bin capture
+nearly the same values and cannot tell two taps apart. Without step 3 the
+weaker slot follows the stronger tap after two delays have crossed, and two
+lanes rebuild that tap. While two taps of different clusters lie within one
+bin of each other, only the stronger is rebuilt. The weaker is found again
+only when it also passes the sidelobe bound of section 5.2 at its distance,
+for example when its peak lies within 12.0 dB of the stronger one's at
+``D`` = 2 or 3.
+
+A slot admitted at an occasion start is given cluster 0 until step 5 assigns
 one. A peak that finds no ``IDLE`` slot is dropped, and every ``dmrs_first``
 empties the list. ``GAP_LIMIT`` and the loop gains are read at ``dmrs_first``,
 the thresholds at the occasion end. A gap equal to ``GAP_LIMIT`` is not a
-restart. Slots are handled in ascending order in every step.
+restart. Slots are handled in ascending order in every step but 3 and 7.
+Steps 1 to 8 must be complete within 4,352 cycles of the last profile
+write, the detector's own limit (section 5.2), so that they never hold back
+the admission of the next list.
 
 The accumulators are wide enough never to wrap: ``A`` 32 bits unsigned,
 ``E`` 33 bits and ``D[c]`` 35 bits signed, each part of ``S`` 32 bits signed,
-and the cluster score of step 4 44 bits signed.
+and the cluster score of step 5 44 bits signed.
 
 The host seeds ``DOPPLER0`` and ``DOPPLER1`` with the residual Doppler that
 the TRP-based pre-compensation leaves for each TRP before the first occasion.
-With equal seeds both clusters score alike in step 4, and every tap goes to
+With equal seeds both clusters score alike in step 5, and every tap goes to
 cluster 0.
 
 6.5.1 Overlapping occasions
@@ -431,22 +537,42 @@ occasion's links are still in the transform. The tracker then holds the new
 occasion's start, with its symbol, link mask, loop gains and ``GAP_LIMIT``
 taken at the event, and applies it only after the previous occasion's end and
 its peak list. A newer start replaces a held one. Readouts that arrive while
-no occasion is open, or for a link outside the mask, are ignored.
+no occasion is open, or for a link outside the mask of the open occasion, are
+ignored. This holds for a complete link of an abandoned occasion too
+(section 6.5.2): its readout is taken by the occasion that is open when it
+arrives, under that occasion's mask.
 
-The tracker claims the inactive bank (clears ``bank_ready``) at least one
-cycle before its first bank write, so a start taken in the claiming cycle
-swaps the bank before any write lands. A ``DOPPLER0`` or ``DOPPLER1`` write
-during an occasion end sets the tracked value, and the rest of that end
-(cluster choice, bank Dopplers) uses the stepped values, as if the write had
-come just after the end.
+The tracker claims the inactive bank for step 7 by clearing ``bank_ready``.
+A start taken in a cycle in which ``bank_ready`` is 1 swaps the banks, also
+when the tracker claims in that same cycle, and the claim then applies to
+the bank that is inactive after the swap. The tracker's first bank write
+comes at least one cycle after its claim and goes to the bank that is
+inactive after any swap, so no start swaps in a bank that is partly
+written.
+
+Seen from the register port, the occasion end runs from the cycle after the
+last link's per-link update to the cycle in which the bank is marked ready,
+and lies within the limit of section 6.5. A ``DOPPLER0`` or ``DOPPLER1`` write
+in that window sets the tracked value, and the rest of that end (the cluster
+choice of step 5 and the Dopplers written to the bank in step 7) uses the
+values stepped in step 4, as if the write had come just after the end. A write
+in the same cycle as the step-4 update wins over it.
 
 6.5.2 Abandoned occasion
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 A link that was only partly received is never transformed. Complete links of
-an occasion that is later abandoned are transformed, can set
-``STATUS.transform_saturated``, and make their per-link writes, so the bank is
-left not ready. The row does not advance and no zeros are written.
+an occasion that is later abandoned are transformed and can set
+``STATUS.transform_saturated``. Their readouts are taken or ignored as
+section 6.5.1 states. A readout that is taken makes its per-link writes to
+the current history row and adds to the discriminators, and neither is ever
+read. The next complete occasion clears the discriminators at its first
+link and writes every link of every slot that it handles in that row
+(a gain or a zero) before the row advances, and a slot that it does not
+handle is ``IDLE`` and is next read only after a complete occasion has
+written it. The bank is written only at the end of a complete occasion, so
+an abandoned occasion leaves a ready bank ready, the row does not advance
+and no zeros are written.
 
 6.6 Window correction
 ---------------------
@@ -488,12 +614,13 @@ and entered the output FIFO. Taking it swaps the banks of ``tap_state`` if the
 inactive bank is ready, and captures ``LANE_EN`` and the coefficient-side
 link mask. A start with no coefficient-side link enabled is taken like any
 other, swapping the banks if the inactive bank is ready, and issues nothing.
-A swap clears ``bank_ready``. A lane whose slot is not ``TRACK`` keeps its old
-gains, which ``LANE_GAIN`` reads back, and contributes nothing. Because the
-lane pipeline has drained by then, no coefficient of
-the previous symbol reads the new bank or loses its lane clock. The tracker
-writes only the inactive bank, and a bank that the tracker is writing is not
-ready, so it is never swapped in half written.
+A swap clears ``bank_ready``. A lane that carries no tap holds zeros and
+contributes nothing. Because the lane pipeline has drained by then, no
+coefficient of the previous symbol reads the new bank or loses its lane
+clock. The tracker writes only the inactive bank, and a bank that the
+tracker is writing is not ready, so it is never swapped in half written.
+The bank select and ``bank_ready`` are held on the free-running clock, so a
+swap is never lost while the tracker's clock is stopped.
 
 7.2 Coefficient order
 ---------------------
@@ -547,8 +674,8 @@ The register map and the moments at which each setting takes effect are given
 in the interface document (section 4). Loop gains (``KG``, ``KD``, ``KF``) and
 the transform-side link mask are taken at ``dmrs_first``. ``LANE_EN`` and the
 coefficient-side link mask are taken when a start is taken. A write of a
-cluster Doppler loads the tracker's value at once, and wins over an occasion
-end in the same cycle.
+cluster Doppler loads the tracker's value at once, and during an occasion
+end it has the outcome given in section 6.5.1.
 
 9. Memories
 ===========

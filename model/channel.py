@@ -14,12 +14,18 @@ CYCLIC_PREFIX_BINS = 288
 
 
 class Tap:
-    def __init__(self, delay, cluster, gains):
+    """A tap at delay + drift x symbol bins."""
+
+    def __init__(self, delay, cluster, gains, drift=0.0):
         if not 0 <= delay < CYCLIC_PREFIX_BINS:
             raise ValueError("tap delay lies outside the cyclic prefix")
         self.delay = delay
         self.cluster = cluster
         self.gains = np.asarray(gains, dtype=complex)
+        self.drift = drift
+
+    def delay_at(self, symbol):
+        return self.delay + self.drift * symbol
 
 
 class Channel:
@@ -41,7 +47,7 @@ class Channel:
         result = np.zeros((LINKS, len(subcarriers)), dtype=complex)
         for tap in self.taps:
             rotation = np.exp(2j * math.pi * self.dopplers[tap.cluster] * symbol * SYMBOL_SECONDS)
-            delay_phase = np.exp(-2j * math.pi * subcarriers * tap.delay / 4096)
+            delay_phase = np.exp(-2j * math.pi * subcarriers * tap.delay_at(symbol) / 4096)
             result += np.outer(tap.gains * rotation, delay_phase)
         return result
 
@@ -61,7 +67,7 @@ class Channel:
 
     def with_tap_scaled(self, index, factor):
         """The same channel with the gains of one tap multiplied by factor."""
-        taps = [Tap(tap.delay, tap.cluster, tap.gains * (factor if position == index else 1.0))
+        taps = [Tap(tap.delay, tap.cluster, tap.gains * (factor if position == index else 1.0), tap.drift)
                 for position, tap in enumerate(self.taps)]
         return Channel(taps, self.dopplers)
 

@@ -157,8 +157,13 @@ class Run:
         self.command(OPCODE_REG_RESET, cycles)
         self.model.reset_register()
 
+    def next_bank(self):
+        """The bank that the next start uses."""
+        model = self.model
+        return model.banks[1 - model.active] if model.bank_ready else model.banks[model.active]
+
     def tracked_lanes(self):
-        return [lane for lane in range(LANES) if self.model.slot_state[lane] == TRACK]
+        return [lane for lane in range(LANES) if self.next_bank().valid[lane]]
 
     def lane_readback(self, lanes=range(LANES), links=range(8)):
         for lane in lanes:
@@ -263,7 +268,7 @@ def partial():
 
     # Two lanes of one cluster
     for cluster in (0, 1):
-        lanes = [lane for lane in run.tracked_lanes() if run.model.slot_cluster[lane] == cluster]
+        lanes = [lane for lane in run.tracked_lanes() if run.next_bank().cluster[lane] == cluster]
         if len(lanes) >= 2:
             break
     require(len(lanes) >= 2, "partial: no cluster with two taps in lanes")
@@ -648,20 +653,23 @@ def fading():
     require(run.model.slot_state[1] == IDLE and run.model.slot_state[0] != IDLE, "fading: slot 1 not dropped alone")
     run.symbol(symbol + 5)
     run.sync()
-    run.lane_readback((1,))
-    held = run.model.banks[1].gains[1][5]
-    require(held != (0, 0), "fading: lane 1 link 5 holds no gain")
+    run.lane_readback()
+    bank = run.model.banks[1]
+    require(1 not in [bank.slot[lane] for lane in range(LANES) if bank.valid[lane]] and not all(bank.valid),
+            "fading: slot 1 still has a lane, or no lane is left over")
 
-    # An idle lane's gains are not zeroed for links outside the occasion, so
-    # bank 1 keeps lane 1's link-5 gain over occasions without link 5.
+    # Occasions without link 5 give every lane a zero link-5 gain, and the
+    # lane left over stays zero in every field
     run.write(ADDRESS_DROP, 0x400)
     run.write(ADDRESS_LINK_EN, 0x2101)
     for _ in range(2):
         symbol += 14
         run.occasion(symbol, estimates=faded.estimates(symbol, (0,)))
         run.symbol(symbol + 5)
-    require(run.model.active == 1 and run.model.slot_state[1] == IDLE and run.model.banks[1].gains[1][5] == held,
-            "fading: lane 1 link 5 of bank 1 not held")
+    bank = run.model.banks[1]
+    require(run.model.active == 1 and any(bank.valid) and not all(bank.valid) and
+            all(bank.gains[lane][5] == (0, 0) for lane in range(LANES)),
+            "fading: a lane of bank 1 holds a link-5 gain")
     run.sync()
     run.lane_readback()
     run.slot_readback()
@@ -706,7 +714,6 @@ def fading():
 
 
 def abandoned_ready():
-    """A known miss of the frozen RTL, kept out of the sign-off run list."""
     run = Run("abandoned_ready", train_channel(seed=12))
     run.configure(0x0303)
     last = acquire(run)
@@ -725,8 +732,8 @@ def abandoned_ready():
     run.wait(14000)
     run.read(ADDRESS_STATUS)
 
-    # The link's per-link writes keep the bank from being ready, so this
-    # start does not swap banks
+    # The per-link writes go to the history only, so the complete
+    # occasion's bank is still ready and this start swaps it in
     run.symbol(last + 47)
     run.sync()
     run.lane_readback(range(LANES), range(2))
@@ -738,6 +745,128 @@ def abandoned_ready():
     run.lane_readback(range(LANES), range(2))
     run.finish()
     return run
+
+
+# ----------------------------------------------------------------------
+# Abandoned occasions
+# ----------------------------------------------------------------------
+
+# Cycles from the end of an occasion's estimates, first link complete and
+# 160 estimates of the second sent, to the next dmrs_first, as the bench
+# drives it. They place the abandon against the readout of that first
+# link, which starts about 5,070 cycles after those estimates end.
+MID_READOUT_WAIT = 5300
+LAST_WORD_WAIT = 5589
+
+
+def ready_bank(run):
+    """Tracked lanes, a symbol, and a complete occasion whose bank no start takes."""
+    last = acquire(run)
+    run.symbol(last + 5)
+    run.sync()
+    run.occasion(last + 14)
+    return last
+
+
+def start_then_complete(run, last, enable, ready):
+    """A start after the abandon, then a complete occasion and a start that swaps banks."""
+    run.sync()
+    run.wait(14000)
+    require(run.read(ADDRESS_STATUS) & 0x4, "%s: occasion_abandoned not set" % run.name)
+    require(run.model.bank_ready == ready, "%s: the bank is %sready before the start" % (run.name, "not " if ready else ""))
+    run.symbol(last + 47)
+    run.sync()
+    run.lane_readback(range(LANES), range(2))
+    run.slot_readback()
+    run.write(ADDRESS_LINK_EN, enable)
+    run.occasion(last + 56)
+    run.symbol(last + 61)
+    run.sync()
+    run.lane_readback(range(LANES), range(2))
+    run.finish()
+    return run
+
+
+def abandoned_idle():
+    run = Run("abandoned_idle", train_channel(seed=13))
+    run.configure(0x0303)
+    last = ready_bank(run)
+
+    # Abandon with no link in the transform: the occasion sends part of its
+    # first link only, and the next one leaves that link out of its mask.
+    # No per-link write is made, so the bank stays ready and the start
+    # swaps banks.
+    run.occasion(last + 28, count=200)
+    run.sync()
+    run.write(ADDRESS_LINK_EN, 0x0302)
+    run.occasion(last + 35, count=300)
+    run.sync()
+    run.wait(14000)
+    require(run.model.bank_ready, "abandoned_idle: the bank is not ready")
+    run.symbol(last + 40)
+    run.sync()
+    run.lane_readback(range(LANES), range(2))
+
+    # A second abandon, also with no link in the transform, whose first
+    # link was read out long before it. The start above took the bank, so
+    # none is ready, and the next occasion reads out only link 1.
+    run.write(ADDRESS_LINK_EN, 0x0303)
+    run.occasion(last + 42, count=ESTIMATES + 160)
+    run.sync()
+    run.wait(12000)
+    run.write(ADDRESS_LINK_EN, 0x0302)
+    run.occasion(last + 44, count=200)
+    return start_then_complete(run, last, 0x0303, False)
+
+
+def abandoned_readout():
+    run = Run("abandoned_readout", train_channel(seed=14))
+    run.configure(0x0303)
+    last = ready_bank(run)
+
+    # Abandon while the first link is being read out, by an occasion that
+    # leaves that link out of its mask. The complete occasion's bank stays
+    # ready, and the start after the abandon swaps it in.
+    run.occasion(last + 28, count=ESTIMATES + 160)
+    run.sync()
+    run.wait(MID_READOUT_WAIT)
+    run.write(ADDRESS_LINK_EN, 0x0302)
+    run.occasion(last + 42, count=200)
+    return start_then_complete(run, last, 0x0303, True)
+
+
+def abandoned_last_word():
+    run = Run("abandoned_last_word", train_channel(seed=15))
+    run.configure(0x0303)
+    last = ready_bank(run)
+
+    # Abandon timed so that the first link's last word reaches the tracker
+    # in the cycle after the abandon, when no occasion is open, with the
+    # link in both masks
+    run.occasion(last + 28, count=ESTIMATES + 160)
+    run.sync()
+    run.wait(LAST_WORD_WAIT)
+    run.occasion(last + 42, count=200)
+    return start_then_complete(run, last, 0x0303, True)
+
+
+def abandoned_pending():
+    run = Run("abandoned_pending", train_channel(seed=16))
+    run.configure(0x0303)
+    last = acquire(run)
+    run.symbol(last + 5)
+    run.sync()
+
+    # The second occasion starts right after the first one's estimates, so
+    # the tracker holds its start until the first one has ended. It is
+    # abandoned while held, with its first link in the transform, by an
+    # occasion that leaves that link out of its mask.
+    run.occasion(last + 14, settle=False)
+    run.occasion(last + 28, count=ESTIMATES + 160)
+    run.sync()
+    run.write(ADDRESS_LINK_EN, 0x0302)
+    run.occasion(last + 42, count=200)
+    return start_then_complete(run, last, 0x0303, True)
 
 
 RUNS = {
@@ -753,6 +882,10 @@ RUNS = {
     "slots": slots,
     "fading": fading,
     "abandoned_ready": abandoned_ready,
+    "abandoned_idle": abandoned_idle,
+    "abandoned_readout": abandoned_readout,
+    "abandoned_last_word": abandoned_last_word,
+    "abandoned_pending": abandoned_pending,
 }
 
 
@@ -765,7 +898,7 @@ def main():
         run = RUNS[name]()
         run.save(arguments.output)
         occasions = sum(1 for value in run.program if value >> 24 == OPCODE_OCCASION)
-        print("%-13s %6d program words  %6d estimates  %6d coefficients  %d symbols" % (
+        print("%-19s %6d program words  %6d estimates  %6d coefficients  %d symbols" % (
             name, len(run.program), len(run.estimates), len(run.expected), len(run.symbols)))
 
 

@@ -152,24 +152,92 @@ def transform(points):
 # Detector
 # ----------------------------------------------------------------------
 
-def find_peaks(profile, threshold):
-    padded = np.concatenate([[0], profile, [0]])
+# Sidelobe bound: (last distance in bins, shift) by ascending distance
+SIDELOBE_SHIFTS = (
+    (3, 4),
+    (5, 5),
+    (6, 6),
+    (11, 7),
+    (31, 8),
+    (63, 11),
+    (127, 12),
+    (255, 14),
+    (512, 16),
+)
+
+LIST_LENGTH = 8
+
+
+def bin_distance(first, second):
+    return min((first - second) % BINS, (second - first) % BINS)
+
+
+def sidelobe_shift(distance):
+    for last, shift in SIDELOBE_SHIFTS:
+        if distance <= last:
+            return shift
+    raise ValueError("distance beyond half the transform")
+
+
+def rejects(peak, candidate):
+    shift = sidelobe_shift(bin_distance(peak[0], candidate[0]))
+    return candidate[1] < peak[1] >> shift
+
+
+def follows(candidate, start):
+    """True when the candidate comes after start in the list order."""
+    return candidate[1] < start[1] or (candidate[1] == start[1] and candidate[0] > start[0])
+
+
+def local_peaks(profile, threshold):
+    padded = np.concatenate([profile[-1:], profile, profile[:1]])
     peaks = []
     for bin_index in range(BINS):
         power = int(padded[bin_index + 1])
-        if power < threshold:
-            continue
-        if not (power > padded[bin_index] and power >= padded[bin_index + 2]):
-            continue
-        position = len(peaks)
-        for entry, (_, entry_power) in enumerate(peaks):
-            if entry_power < power:
-                position = entry
-                break
-        if position < 8:
-            peaks.insert(position, (bin_index, power))
-            del peaks[8:]
+        if power >= threshold and power > padded[bin_index] and power >= padded[bin_index + 2]:
+            peaks.append((bin_index, power))
     return peaks
+
+
+def search_peaks(profile, threshold):
+    """Peak list and the number of passes the detector makes."""
+    candidates = local_peaks(profile, threshold)
+    peaks = []
+    start = None
+    passes = 0
+    while True:
+        passes += 1
+
+        # Scan: the first survivors after the start, in list order
+        survivors = []
+        for candidate in candidates:
+            if start is not None and not follows(candidate, start):
+                continue
+            if any(rejects(peak, candidate) for peak in peaks):
+                continue
+            position = len(survivors)
+            for entry, (_, entry_power) in enumerate(survivors):
+                if entry_power < candidate[1]:
+                    position = entry
+                    break
+            if position < LIST_LENGTH:
+                survivors.insert(position, candidate)
+                del survivors[LIST_LENGTH:]
+
+        # Survivors taken in order
+        for survivor in survivors:
+            if len(peaks) == LIST_LENGTH:
+                break
+            if not any(rejects(peak, survivor) for peak in peaks):
+                peaks.append(survivor)
+
+        if len(peaks) == LIST_LENGTH or len(survivors) < LIST_LENGTH:
+            return peaks, passes
+        start = survivors[-1]
+
+
+def find_peaks(profile, threshold):
+    return search_peaks(profile, threshold)[0]
 
 
 # ----------------------------------------------------------------------
@@ -179,6 +247,7 @@ def find_peaks(profile, threshold):
 class Bank:
     def __init__(self, lanes):
         self.valid = [0] * lanes
+        self.slot = [0] * lanes
         self.cluster = [0] * lanes
         self.delay = [0] * lanes
         self.doppler = [0] * lanes
@@ -269,7 +338,8 @@ class Muscovite:
                 return 0
             bank = self.banks[self.active]
             if item == 0:
-                return (bank.valid[lane] << 31) | (bank.cluster[lane] << 30) | (bank.reference[lane] << 16) | bank.delay[lane]
+                return ((bank.valid[lane] << 31) | (bank.cluster[lane] << 30) | (bank.slot[lane] << 24) |
+                        (bank.reference[lane] << 16) | bank.delay[lane])
             if item == 1:
                 return bank.doppler[lane] & 0xFFFF
             if item >= 8:
@@ -319,6 +389,7 @@ class Muscovite:
         admitted = self.admit_peaks()
 
         level = [0] * SLOTS
+        gain_level = [0] * SLOTS
         delay_error = [0] * SLOTS
         phase_step = [(0, 0)] * SLOTS
         doppler_error = [0, 0]
@@ -388,6 +459,7 @@ class Muscovite:
                     step_imag += gain[1] * previous[0] - gain[0] * previous[1]
                     phase_step[slot] = (step_real, step_imag)
                 level[slot] += (centre[0] ** 2 + centre[1] ** 2) >> 3
+                gain_level[slot] += written[0] ** 2 + written[1] ** 2
 
                 self.write_gain(slot, link, written)
                 gains[slot] = {"measured": gain, "written": written}
@@ -405,7 +477,7 @@ class Muscovite:
                     self.write_gain(slot, link, (0, 0))
 
         trace.update({
-            "profile": profile, "level": level, "delay_error": delay_error,
+            "profile": profile, "level": level, "gain_level": gain_level, "delay_error": delay_error,
             "doppler_error": doppler_error, "phase_step": phase_step,
         })
 
@@ -422,6 +494,19 @@ class Muscovite:
                     self.slot_delay[slot] = (self.slot_delay[slot] + delay_step) & 0xFFFF
                 elif delay_error[slot] < 0:
                     self.slot_delay[slot] = (self.slot_delay[slot] - delay_step) & 0xFFFF
+
+        # Merge, strongest first
+        ranked = sorted((slot for slot in range(SLOTS) if self.slot_state[slot] != IDLE),
+                        key=lambda slot: (-gain_level[slot], slot))
+        merged = []
+        for position, slot in enumerate(ranked):
+            if self.slot_state[slot] == IDLE:
+                continue
+            for other in ranked[position + 1:]:
+                if self.slot_state[other] != IDLE and bin_distance(self.slot_bin(slot), self.slot_bin(other)) <= 1:
+                    self.slot_state[other] = IDLE
+                    merged.append(other)
+        trace["merged"] = merged
 
         for cluster in range(2):
             if contributed[cluster]:
@@ -441,19 +526,36 @@ class Muscovite:
             elif self.slot_state[slot] == NEW:
                 self.slot_state[slot] = ACQUIRE
 
-        self.row = (self.row + 1) % HISTORY_ROWS
-        self.previous_symbol = symbol
+        # Lanes, strongest first
+        tracked = [slot for slot in range(SLOTS) if self.slot_state[slot] == TRACK]
+        carried = sorted(tracked, key=lambda slot: (-gain_level[slot], slot))[: self.lanes]
         bank = self.banks[1 - self.active]
         for lane in range(self.lanes):
-            cluster = self.slot_cluster[lane]
-            bank.valid[lane] = 1 if self.slot_state[lane] == TRACK else 0
-            bank.cluster[lane] = cluster
-            bank.delay[lane] = self.slot_delay[lane]
-            bank.doppler[lane] = self.doppler[cluster]
-            bank.reference[lane] = symbol
+            if lane < len(carried):
+                slot = carried[lane]
+                cluster = self.slot_cluster[slot]
+                bank.valid[lane] = 1
+                bank.slot[lane] = slot
+                bank.cluster[lane] = cluster
+                bank.delay[lane] = self.slot_delay[slot]
+                bank.doppler[lane] = self.doppler[cluster]
+                bank.reference[lane] = symbol
+                bank.gains[lane] = list(self.history[self.row][slot])
+            else:
+                bank.valid[lane] = 0
+                bank.slot[lane] = 0
+                bank.cluster[lane] = 0
+                bank.delay[lane] = 0
+                bank.doppler[lane] = 0
+                bank.reference[lane] = 0
+                bank.gains[lane] = [(0, 0)] * LINKS
         self.bank_ready = True
+        trace["lanes"] = carried
 
-        self.peak_list = find_peaks(profile, self.registers[ADDRESS_DETECT])
+        self.row = (self.row + 1) % HISTORY_ROWS
+        self.previous_symbol = symbol
+
+        self.peak_list, trace["passes"] = search_peaks(profile, self.registers[ADDRESS_DETECT])
         trace["peaks"] = list(self.peak_list)
 
     def admit_peaks(self):
@@ -461,10 +563,7 @@ class Muscovite:
         for peak_bin, _ in self.peak_list:
             occupied = False
             for slot in range(SLOTS):
-                if self.slot_state[slot] == IDLE:
-                    continue
-                slot_bin = ((self.slot_delay[slot] + 32) >> 6) % BINS
-                if min((peak_bin - slot_bin) % BINS, (slot_bin - peak_bin) % BINS) <= 1:
+                if self.slot_state[slot] != IDLE and bin_distance(peak_bin, self.slot_bin(slot)) <= 1:
                     occupied = True
             if occupied:
                 continue
@@ -478,11 +577,11 @@ class Muscovite:
         self.peak_list = []
         return admitted
 
+    def slot_bin(self, slot):
+        return ((self.slot_delay[slot] + 32) >> 6) % BINS
+
     def write_gain(self, slot, link, gain):
         self.history[self.row][slot][link] = gain
-        if slot < self.lanes:
-            self.banks[1 - self.active].gains[slot][link] = gain
-            self.bank_ready = False
 
     # ------------------------------------------------------------------
     # Symbol
