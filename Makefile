@@ -409,4 +409,3 @@ signoff-early: place
 # ----------------------------------------------------------------------
 
 include flow/checks.mk
-include eco/eco.mk

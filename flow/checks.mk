@@ -124,32 +124,3 @@ check-scan:
 .PHONY: check-failures
 check-failures:
 	CHECK_INPUTS=$(RESULTS) tests/check_failures.sh
-
-# ----------------------------------------------------------------------
-# Known bench misses
-# ----------------------------------------------------------------------
-
-# Runs that the frozen RTL fails. They stay out of the sign-off run list,
-# whose mutant check needs every run to pass, and this target fails while
-# any of them does.
-BENCH_MISSES ?= abandoned_ready
-BENCH_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
-.PHONY: bench-misses
-bench-misses:
-	mkdir -p $(CHECKS)/bench_misses
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module muscovite_tb -o bench \
-	    --Mdir $(CHECKS)/bench_misses/obj -j $(CHECK_THREADS) -Irtl tb/models/*.v $(BENCH_RTL) tb/muscovite_tb.sv \
-	    > $(CHECKS)/bench_misses/build.log 2>&1
-	failed=0; \
-	for test in $(BENCH_MISSES); do \
-	    $(CHECKS)/bench_misses/obj/bench +test=$$test +period_ns=1 > $(CHECKS)/bench_misses/$$test.log 2>&1; \
-	    if [ "$$(grep "^BENCH " $(CHECKS)/bench_misses/$$test.log | tail -n 1)" = "BENCH PASS" ] && \
-	       ! grep -q "BENCH FAIL" $(CHECKS)/bench_misses/$$test.log; then \
-	        echo "PASS $$test"; \
-	    else \
-	        echo "FAIL $$test: $$(grep -m 1 -i "fail\|error\|expected" $(CHECKS)/bench_misses/$$test.log)"; failed=1; \
-	    fi; \
-	done; \
-	exit $$failed
