@@ -124,3 +124,79 @@ check-scan:
 .PHONY: check-failures
 check-failures:
 	CHECK_INPUTS=$(RESULTS) tests/check_failures.sh
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The abstract and GDS against the final database and the interface
+# document, then each corner's Liberty against an STA session of the final
+# database with that corner's SPEF and the model SDC (about 5 min). An
+# empty VIEWS_CORNERS leaves the Liberty unchecked, which fails the target.
+VIEWS_DIR     ?= $(CURDIR)/build/views
+VIEWS_DB      ?= $(RESULTS)/6_final.odb
+VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/muscovite
+VIEWS_CORNERS ?= slow fast
+VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+VIEWS_THREADS := 2
+
+VIEWS_RUN      = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_WORK=$(CHECKS)/views \
+                 openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/check_views.tcl
+
+.PHONY: check-views
+check-views:
+	@mkdir -p $(CHECKS)/views
+	@status=0; \
+	VIEWS_STEP=layout VIEWS_INTERFACE=doc/interface.rst VIEWS_PYTHON=$(VIEWS_PYTHON) \
+	    VIEWS_LAYERS=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	    $(VIEWS_RUN) > $(CHECKS)/views/layout.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|NOTE|Error|\[ERROR)' $(CHECKS)/views/layout.log || status=1; \
+	for corner in $(VIEWS_CORNERS); do \
+	    libs="$(call corner_libs,SS)"; \
+	    [ $$corner = fast ] && libs="$(call corner_libs,FF)"; \
+	    rm -f $(CHECKS)/views/ports_$$corner.tsv; \
+	    VIEWS_STEP=timing VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" \
+	        $(VIEWS_RUN) > $(CHECKS)/views/timing_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(FAIL|Error|\[ERROR)' $(CHECKS)/views/timing_$$corner.log; \
+	done; \
+	if [ -n "$(strip $(VIEWS_CORNERS))" ]; then \
+	    python3 scripts/check_views_liberty.py --views $(VIEWS_DIR) --work $(CHECKS)/views \
+	        --signoff $(VIEWS_SIGNOFF) --corners $(VIEWS_CORNERS) | tee $(CHECKS)/views/liberty.txt || status=1; \
+	else \
+	    echo "FAIL  e-arcs     not run, VIEWS_CORNERS is empty"; status=1; \
+	fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------
+# Power by cell group and unit
+# ----------------------------------------------------------------------
+
+# Takes the activity that check-power left for the same database, so
+# check-power runs first. The three windows run side by side on one
+# thread each.
+BREAKDOWN_RUN ?= $(POWER_DB)
+BREAKDOWN_RST ?= $(CHECKS)/power_breakdown/tables.rst
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(CHECKS)/power_breakdown
+	@status=0; pids=""; \
+	for window in idle partial workload; do \
+	    POWER_DB=$(POWER_DB) POWER_SDC=$(POWER_SDC) POWER_SPEF=$(POWER_SPEF) \
+	        POWER_SAIF=$(CHECKS)/power/$$window.saif POWER_SCOPE=power_replay/dut \
+	        POWER_LIBS="$(call corner_libs,TT)" POWER_RC=$(RC_FILE) \
+	        BREAKDOWN_CELLS=$(CHECKS)/power_breakdown/$$window.cells.tsv \
+	        openroad -no_init -no_splash -threads 1 -exit scripts/power_breakdown.tcl \
+	        > $(CHECKS)/power_breakdown/$$window.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for window in idle partial workload; do \
+	    echo "$$window: $$(grep -E '^(FIGURE breakdown_total|PASS|FAIL)' $(CHECKS)/power_breakdown/$$window.log | tr '\n' ' ')"; \
+	    grep -A2 '^FAIL' $(CHECKS)/power_breakdown/$$window.log; \
+	done; \
+	[ $$status -eq 0 ] || exit 1; \
+	python3 scripts/power_units.py --run "$(BREAKDOWN_RUN)" --rst $(BREAKDOWN_RST) \
+	    --window idle=$(CHECKS)/power_breakdown/idle.cells.tsv \
+	    --window partial=$(CHECKS)/power_breakdown/partial.cells.tsv \
+	    --window full=$(CHECKS)/power_breakdown/workload.cells.tsv
