@@ -61,7 +61,7 @@ The units and their clock gates are listed in the table below.
 =====================  ==================================================  ===========
 Unit                   Function                                            Clock gate
 =====================  ==================================================  ===========
-``dmrs_loader``        input registers (free-running), pair average,       loader
+``dmrs_loader``        input registers (outside the gate), pair average,   loader
                        bit-reversed placement, zero fill, link count
 ``fft_control``        buffer ownership, stage and address sequencing,     transform
                        in-place schedule, readout
@@ -118,8 +118,13 @@ Clock          Function    Shift            Use
 Every unit of section 2 has one architectural clock gate near the root of the
 tree, with its enable taken from a register. Synthesis adds fine gates on
 register enables. With no DMRS and no symbols only the sequencer, the register
-bank, the register port, the synchronizers and the DMRS input registers are
-clocked. The port registers of both streams are clocked without fine gates.
+bank, the register port, the synchronizers and the DMRS input control
+registers are clocked. The DMRS input data registers load only with a
+transfer, so their fine gate opens only when an estimate is taken, and its
+enable comes from ``dmrs_valid`` and ``dmrs_ready`` in the same cycle. The
+other port registers of both streams are clocked without fine gates. A lane
+that is not active holds its subcarrier phase, so that its sine table does
+not toggle (run r15: 0.04 to 0.05 mW in each disabled lane at partial load).
 
 3.2 Resets
 ----------

@@ -114,18 +114,24 @@ module dmrs_loader (
             space <= space_next;
 
             // Input registers
-            input_i          <= dmrs_i;
-            input_q          <= dmrs_q;
-            input_symbol     <= dmrs_symbol;
-            input_links      <= mask;
-            input_start      <= transfer & dmrs_first;
-            input_abandon    <= transfer & dmrs_first & active;
-            input_take       <= transfer & (dmrs_first ? (mask != 8'd0) : active);
-            input_index      <= dmrs_first ? 11'd0 : index;
-            input_link       <= dmrs_first ? lowest_link(mask) : lowest_link(pending);
-            input_link_first <= dmrs_first | first_link;
-            input_link_last  <= dmrs_first ? mask_single : pending_single;
-            input_link_end   <= ~dmrs_first & index_last;
+            input_start   <= transfer & dmrs_first;
+            input_abandon <= transfer & dmrs_first & active;
+            input_take    <= transfer & (dmrs_first ? (mask != 8'd0) : active);
+
+            // The data registers load only with a transfer, so that synthesis
+            // gates their clock while the stream is idle. Every use of them
+            // is qualified by input_take or input_start.
+            if (transfer) begin
+                input_i          <= dmrs_i;
+                input_q          <= dmrs_q;
+                input_symbol     <= dmrs_symbol;
+                input_links      <= mask;
+                input_index      <= dmrs_first ? 11'd0 : index;
+                input_link       <= dmrs_first ? lowest_link(mask) : lowest_link(pending);
+                input_link_first <= dmrs_first | first_link;
+                input_link_last  <= dmrs_first ? mask_single : pending_single;
+                input_link_end   <= ~dmrs_first & index_last;
+            end
 
             // Link and estimate position
             if (transfer & dmrs_first) begin

@@ -103,13 +103,14 @@ module tap_lane #(
         end
     end
 
-    // Subcarrier phase
+    // Subcarrier phase. An inactive lane holds its phase, so that the sine
+    // table, which synthesis moves ahead of its register, stays quiet.
     always @(posedge lane_clock) begin
         if (reset) begin
             theta <= 18'd0;
         end else if (phase_ready) begin
             theta <= {doppler_phase, 2'b00} + {2'b00, delay};
-        end else if (issue_valid & issue_next_subcarrier) begin
+        end else if (issue_valid & issue_next_subcarrier & active) begin
             theta <= theta - {2'b00, delay};
         end
     end
