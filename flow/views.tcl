@@ -24,9 +24,13 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
+# The extraction is written and read back, since the timer does not time
+# with it otherwise: r15's views were written without parasitics, and their
+# clock-to-output arcs were up to 292 ps early
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $dir/muscovite_$corner.spef
+read_spef $dir/muscovite_$corner.spef
 
 report_worst_slack -max
 report_worst_slack -min
