@@ -370,13 +370,22 @@ flow-check:
 	FLOW_CHECK_DB=$(CHECK_DB) FLOW_CHECK_MODE=shift FLOW_CHECK_SDC=$(CURDIR)/constraints/muscovite_shift.sdc \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/flow_check.tcl RUN_LOG_NAME_STEM=3_3_flow_check_shift
 
-# Placed design against the floorplan and scan targets
+# Placed design against the floorplan and scan targets. On a global
+# placement, CHECK_PLAN names the stitcher's plan for its chains.
 CHECK_DESIGN ?= $(RESULTS)/3_place.odb
+CHECK_PLAN   ?=
 
 .PHONY: check-floorplan
 check-floorplan:
 	CHECK_DESIGN=$(abspath $(CHECK_DESIGN)) CHECK_SIZE=$(REPORTS)/2_floorplan_size.rpt \
+	    CHECK_PLAN=$(if $(CHECK_PLAN),$(abspath $(CHECK_PLAN))) \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
+
+# The chains that the stitcher would build on the global placement,
+# written to scan_plan.txt with no database changed
+.PHONY: scan-plan
+scan-plan:
+	SCAN_PLAN_ONLY=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_3_scan_plan
 
 # Cells, thresholds and worst paths of the placement
 .PHONY: place-report
@@ -399,10 +408,17 @@ stage-report:
 	    REPORT_FILE=$(REPORTS)/$(REPORT_STAGE)_stage_report.rpt \
 	    $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_stage_report
 
-# Constraints and taps of the placement before routing
+# Constraints and taps of the placement before routing. CI reads the
+# stitched global placement instead (EARLY_STAGE=scan).
+EARLY_STAGE    ?= place
+EARLY_DB_place := 3_place.odb
+EARLY_DB_scan  := 3_3_place_gp.odb
+EARLY_OUT      ?= build/signoff_early
+
 .PHONY: signoff-early
-signoff-early: place
-	signoff run -j $(NUM_CORES) signoff/muscovite.toml -D variant=$(VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff_early
+signoff-early: $(EARLY_STAGE)
+	signoff run -j $(SIGNOFF_CORES) signoff/muscovite.toml -D variant=$(VARIANT) \
+	    --early $(RESULTS)/$(EARLY_DB_$(EARLY_STAGE)) --out $(EARLY_OUT)
 
 # ----------------------------------------------------------------------
 # Project checks beside sign-off

@@ -6,6 +6,8 @@
 # the settings and the LEFs:
 #   CHECK_DESIGN   placed database (.odb) or DEF (.def)
 #   CHECK_SIZE     outline report written when the floorplan was sized
+#   CHECK_PLAN     chain plan of the stitcher (SCAN_PLAN_ONLY=1), given when
+#                  the design is a global placement, not yet stitched or legal
 
 if {[file extension $::env(CHECK_DESIGN)] eq ".def"} {
     read_lef $::env(TECH_LEF)
@@ -17,6 +19,8 @@ if {[file extension $::env(CHECK_DESIGN)] eq ".def"} {
 } else {
     read_db $::env(CHECK_DESIGN)
 }
+
+set plan [expr {[info exists ::env(CHECK_PLAN)] ? $::env(CHECK_PLAN) : ""}]
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -161,7 +165,14 @@ foreach inst $macros {
 }
 verdict "keep-out settings" [expr {$::env(MACRO_ROWS_HALO_X) >= 4.0 && $::env(MACRO_ROWS_HALO_Y) >= 2.0}] \
     "$::env(MACRO_ROWS_HALO_X) um at the pin edges, $::env(MACRO_ROWS_HALO_Y) um at the ends"
-verdict "keep-outs" [expr {$row_hits == 0 && $cell_hits == 0}] "$row_hits rows and $cell_hits cells inside a halo"
+if {$plan eq ""} {
+    verdict "keep-outs" [expr {$row_hits == 0 && $cell_hits == 0}] "$row_hits rows and $cell_hits cells inside a halo"
+} else {
+    # Global placement leaves cells inside the halos, and detailed
+    # placement moves them out, so only the rows are judged here
+    verdict "keep-outs" [expr {$row_hits == 0}] "$row_hits rows inside a halo"
+    verdict "keep-out cells" skip "$cell_hits cells inside a halo before legalization, judged on 3_place.odb"
+}
 
 # ----------------------------------------------------------------------
 # Pins
@@ -374,7 +385,125 @@ foreach bit [bus scan_in 16] {
     }
 }
 
-if {!$stitched} {
+# Flops of each chain by name, from the plan or the netlist
+set chain_names [dict create]
+
+if {$plan ne ""} {
+    # Each flop of the plan is held to the database by name and by the
+    # clock traced from its pin
+    set clock_of [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            dict set clock_of [$inst getName] [clock_port [[$inst findITerm CLK] getNet]]
+        }
+    }
+
+    set problems {}
+    set entries  [dict create]
+    set file     [open $plan]
+    set number   0
+    foreach line [split [read $file] "\n"] {
+        incr number
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[regexp {^([0-9]+) ([0-9]+) (\S+) (port|flop|latch) (\S+)$} $line -> chain position element kind clock]} {
+            dict lappend entries $chain [list $position $element $kind $clock]
+        } else {
+            lappend problems "line $number unreadable"
+        }
+    }
+    close $file
+
+    # Chain ports as the interface gives them
+    foreach port [concat [bus scan_in 16] [bus scan_out 16]] {
+        set bterm [$block findBTerm $port]
+        set direction [expr {[string match scan_in* $port] ? "INPUT" : "OUTPUT"}]
+        if {$bterm eq "NULL" || [$bterm getIoType] ne $direction} {
+            lappend problems "no [string tolower $direction] port $port"
+        }
+    }
+    foreach chain [dict keys $entries] {
+        if {$chain >= 16} {
+            lappend problems "chain $chain has no ports"
+        }
+    }
+
+    set reg_count [llength [lsearch -all -exact [dict values $clock_of] clk_reg]]
+    set head_problems {}
+    set chain_of [dict create]
+    set lengths  {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set list {}
+        if {[dict exists $entries $chain]} {
+            set list [dict get $entries $chain]
+        }
+        set ends [list [lindex $list 0 1] [lindex $list end 1]]
+        if {$ends ne [list "scan_in\[$chain\]" "scan_out\[$chain\]"]} {
+            lappend problems "chain $chain runs from '[lindex $ends 0]' to '[lindex $ends 1]'"
+        }
+        set flops {}
+        set index 0
+        foreach entry $list {
+            lassign $entry position element kind clock
+            if {$position != $index} {
+                lappend problems "chain $chain has position $position in place of $index"
+                break
+            }
+            incr index
+            if {$kind eq "port"} {
+                if {$position != 0 && $position != [llength $list] - 1} {
+                    lappend problems "chain $chain passes $element"
+                }
+                continue
+            }
+
+            # clk_reg flops, then the lockup latch, only at the head of chain 0
+            set inner [expr {$position - 1}]
+            if {$kind eq "latch"} {
+                set actual "latch on $clock"
+            } elseif {[dict exists $clock_of $element]} {
+                set actual "flop on [dict get $clock_of $element]"
+            } else {
+                set actual "flop on no traced clock"
+            }
+            if {$chain == 0 && $inner < $reg_count} {
+                set expected "flop on clk_reg"
+            } elseif {$chain == 0 && $reg_count && $inner == $reg_count} {
+                set expected "latch on clk_reg"
+            } else {
+                set expected "flop on clk_core"
+            }
+            if {$actual ne $expected} {
+                lappend head_problems "chain $chain position $position: $actual, $expected expected"
+            }
+            if {$kind eq "latch"} continue
+
+            if {![dict exists $clock_of $element]} {
+                lappend problems "$element on chain $chain is no scan flop"
+            } elseif {[dict exists $chain_of $element]} {
+                lappend problems "$element on chains [dict get $chain_of $element] and $chain"
+            } elseif {$clock ne [dict get $clock_of $element]} {
+                lappend head_problems "$element planned on $clock, clocked by [dict get $clock_of $element]"
+            }
+            dict set chain_of $element $chain
+            lappend flops $element
+        }
+        lappend lengths [llength $flops]
+        dict set chain_names $chain $flops
+    }
+
+    set spread  [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    set covered [dict size $chain_of]
+    if {$covered != $scan_flops} {
+        set problems [linsert $problems 0 "$covered of $scan_flops scan flops on a chain"]
+    }
+    if {$spread > 1} {
+        set problems [linsert $problems 0 "lengths differ by $spread"]
+    }
+    verdict "scan chains" [expr {![llength $problems]}] \
+        [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "16 chains of [lsort -integer -unique $lengths] flops in the plan"}]
+    verdict "scan clock order" [expr {![llength $head_problems]}] \
+        [expr {[llength $head_problems] ? [join [lrange $head_problems 0 3] "; "] : "chain 0 starts with $reg_count clk_reg flops and a lockup latch"}]
+} elseif {!$stitched} {
     verdict "scan chains" skip "no chain stitched yet ($scan_flops scan flops)"
 } else {
     set lengths {}
@@ -454,20 +583,30 @@ if {!$stitched} {
     verdict "scan clock order" [expr {![llength $head_problems]}] \
         [expr {[llength $head_problems] ? [join $head_problems "; "] : "chain 0 starts with $reg_count clk_reg flops and a lockup latch"}]
 
-    # A synchronizer's first stage feeds its own second stage and never
-    # ends a chain
+    dict for {chain flops} $chain_flops {
+        set names {}
+        foreach inst $flops {
+            lappend names [$inst getName]
+        }
+        dict set chain_names $chain $names
+    }
+}
+
+# A synchronizer's first stage feeds its own second stage and never ends
+# a chain
+if {[dict size $chain_names]} {
     set sync_problems {}
     set first_stages 0
-    dict for {chain flops} $chain_flops {
+    dict for {chain flops} $chain_names {
         set last [lindex $flops end]
-        if {$last ne "" && [regexp {_sync\.stage1\$} [$last getName]]} {
-            lappend sync_problems "chain $chain ends on [$last getName]"
+        if {[regexp {_sync\.stage1\$} $last]} {
+            lappend sync_problems "chain $chain ends on $last"
         }
         for {set index 0} {$index < [llength $flops] - 1} {incr index} {
-            set name [[lindex $flops $index] getName]
+            set name [lindex $flops $index]
             if {![regexp {^(.*_sync\.)stage1\$} $name -> prefix]} continue
             incr first_stages
-            set follower [[lindex $flops [expr {$index + 1}]] getName]
+            set follower [lindex $flops [expr {$index + 1}]]
             if {![regexp {^(.*_sync\.)stage2\$} $follower -> follower_prefix] || $follower_prefix ne $prefix} {
                 lappend sync_problems "$name followed by $follower"
             }

@@ -249,6 +249,39 @@ else
     unbuilt floorplan "placement with chain 0 one flop longer, logs in $work"
 fi
 
+# The chain plan of the global placement, which CI checks in place of
+# stitched chains, with the last flop of chain 1 moved to the end of chain
+# 0. The snapshot's chain file is that plan, since the stitcher writes the
+# chains of its plan.
+long_plan=$work/long_plan.txt
+rm -f "$long_plan"
+if [ -f "$snapshot/3_3_place_gp_unstitched.odb" ] && [ -f "$size_report" ] \
+    && python3 - "$snapshot/scan_chains.txt" "$long_plan" <<'EOF'
+import sys
+
+chains = {}
+for line in open(sys.argv[1]):
+    if not line.startswith("#"):
+        chain, position, element, kind, clock = line.split()
+        chains.setdefault(int(chain), []).append((element, kind, clock))
+moved = chains[1].pop(-2)
+if moved[1] != "flop":
+    sys.exit(1)
+chains[0].insert(-1, moved)
+with open(sys.argv[2], "w") as plan:
+    plan.write("# chain position element kind clock\n")
+    for chain in sorted(chains):
+        for position, (element, kind, clock) in enumerate(chains[chain]):
+            plan.write("%d %d %s %s %s\n" % (chain, position, element, kind, clock))
+print("%s moved to the end of chain 0" % moved[0])
+EOF
+then
+    expect_fail floorplan_plan "chain plan with chain 0 one flop longer" '^FAIL +scan chains +lengths differ by 2' 1800 \
+        "${make_check[@]}" check-floorplan CHECK_DESIGN="$snapshot/3_3_place_gp_unstitched.odb" CHECK_PLAN="$long_plan"
+else
+    unbuilt floorplan_plan "chain plan with chain 0 one flop longer, from $snapshot/scan_chains.txt"
+fi
+
 # ----------------------------------------------------------------------
 # check-power
 # ----------------------------------------------------------------------

@@ -8,11 +8,17 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 logs=build/ci
+results=build/flow/results/asap7/muscovite/base
 
-# Steps that run side by side with the flow
-signoff run signoff/muscovite.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci \
-    > $logs/function.log 2>&1 &
-function_job=$!
+# Thread counts are fixed, so that runs repeat, and never add up to more
+# than the 15 cores: flow 8, function checks 6 and model test 1, and after
+# global placement the early run 6 and the plan and constraint checks 1
+# each. The flow keeps the implementation's 8, since its stage hashes
+# include the count. CI_FLOW_CORES, CI_FUNCTION_CORES and CI_EARLY_CORES
+# lower them for a run on a busy machine.
+flow_cores=${CI_FLOW_CORES:-8}
+function_cores=${CI_FUNCTION_CORES:-6}
+early_cores=${CI_EARLY_CORES:-6}
 
 passed=0
 failed=0
@@ -26,29 +32,56 @@ record() {
     fi
 }
 
-# Reference model, tables and vectors against their generators
-python3 model/test_model.py > $logs/model.log 2>&1
-record model $? $logs/model.log
+# Steps beside the flow
+python3 model/test_model.py > $logs/model.log 2>&1 &
+model_job=$!
+signoff run -j $function_cores signoff/muscovite.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff_ci > $logs/function.log 2>&1 &
+function_job=$!
 
-# Flow to legal placement: the constraint, macro and supply checks after
-# global placement, scan stitching, detailed placement. The floorplan check
-# needs legal cells and stitched chains, so it reads the detailed placement.
-make place > $logs/flow.log 2>&1
+# Flow to global placement, with the constraint, macro and supply checks
+make global NUM_CORES=$flow_cores > $logs/flow.log 2>&1
 flow_status=$?
 record flow $flow_status $logs/flow.log
 
-# Placed design against the floorplan and scan targets
+wait $model_job
+record model $? $logs/model.log
+
 if [ $flow_status -eq 0 ]; then
-    make check-floorplan > $logs/floorplan.log 2>&1
+    # Floorplan and scan targets on the global placement, with the chains
+    # of the stitcher's plan
+    (make scan-plan NUM_CORES=1 \
+        && make check-floorplan NUM_CORES=1 CHECK_DESIGN=$results/3_3_place_gp_unstitched.odb \
+            CHECK_PLAN=$results/scan_plan.txt) > $logs/floorplan.log 2>&1 &
+    floorplan_job=$!
+
+    # The scan ports reach no flop before stitching, so the constraint
+    # checks and the early sign-off run read the stitched global placement
+    make scan NUM_CORES=$flow_cores > $logs/scan.log 2>&1
+    scan_status=$?
+    record scan $scan_status $logs/scan.log
+    if [ $scan_status -eq 0 ]; then
+        make flow-check NUM_CORES=1 > $logs/scan_constraints.log 2>&1 &
+        constraints_job=$!
+        make signoff-early NUM_CORES=$flow_cores EARLY_STAGE=scan SIGNOFF_CORES=$early_cores EARLY_OUT=build/signoff_early_ci \
+            > $logs/early.log 2>&1
+        status=$?
+        grep -q "^SIGNOFF PARTIAL" $logs/early.log || status=1
+        record early $status $logs/early.log
+        wait $constraints_job
+        record scan-constraints $? $logs/scan_constraints.log
+    else
+        record early 1 "the scan log"
+        record scan-constraints 1 "the scan log"
+    fi
+
+    wait $floorplan_job
     record floorplan $? $logs/floorplan.log
-    signoff run signoff/muscovite.toml --early build/flow/results/asap7/muscovite/base/3_place.odb \
-        --out build/signoff_early_ci > $logs/early.log 2>&1
-    status=$?
-    grep -q "^SIGNOFF PARTIAL" $logs/early.log || status=1
-    record early $status $logs/early.log
 else
     record floorplan 1 "the flow log"
+    record scan 1 "the flow log"
     record early 1 "the flow log"
+    record scan-constraints 1 "the flow log"
 fi
 
 # Function checks
