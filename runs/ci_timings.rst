@@ -1,0 +1,67 @@
+..
+   ----------------------------------------------------------------------
+   ci_timings.rst    Continuous-integration time before and after
+   ----------------------------------------------------------------------
+
+#########################
+CI time before and after
+#########################
+
+1. Change
+=========
+
+CI took 1,497 s at the last landing before this change, against the aim of
+20 minutes. The flow to detailed placement was the critical path, and the
+function checks (lock, design, bench, coverage, mutants) finished beside it
+in 4 minutes. The flow in CI now stops at the stitched global placement,
+which is what the requirements ask CI to run. Resize and detailed placement
+stay in ``make place``. The floorplan and scan check reads the stitcher's
+plan on the global placement (``SCAN_PLAN_ONLY=1`` writes the chains it
+would stitch and changes no database), the early sign-off run reads the
+stitched global placement, and the model test and the function checks run
+beside the flow. Thread counts are pinned (flow 8, function checks 6, early
+run 6, the small checks 1 each) and never add up to more than the 15 cores.
+
+2. Timings
+==========
+
+The table below gives each step's time. "Before" comes from the log and
+stamp times of the last CI run. "After" was measured by ``tests/ci.sh`` on
+a clean copy of the checkout at reduced thread counts (flow 4, function
+checks 3, early run 3) while other jobs kept the one-minute load between 3.8
+and 11.5, so it is pessimistic.
+
+=========================================  ==========  =========  ==============================
+Step                                       Before (s)  After (s)  Where it runs now
+=========================================  ==========  =========  ==============================
+model test                                 6           6          beside the flow
+function checks                            239         706        beside the flow (3 threads)
+synthesis                                  226         218        flow
+floorplan                                  124         133        flow
+IO placement steps                         41          48         flow
+global placement                           478         452        flow
+flow check after global placement          103         95         flow
+scan stitching                             27          33         flow
+resize and detailed placement              229                    left CI
+flow check on the stitched database        91          118        beside the early run
+floorplan check on the placed database     52                     replaced by the next two rows
+scan plan                                              31         beside stitching
+floorplan check on the plan                            28         after the plan
+early sign-off run                         109         244        critical path (3 threads)
+total                                      1,497       1,224
+=========================================  ==========  =========  ==============================
+
+The early run alone took 151 s at CI's 6 threads, which puts the whole run
+at about 1,131 s. That figure combines two runs and is an estimate until a
+landing's CI measures it.
+
+3. What CI no longer checks
+===========================
+
+Resize and detailed placement no longer run in CI. On the global placement
+the floorplan check reports cells inside macro halos as not checked (222 in
+the measured run, which detailed placement moves out), and the lockup
+latch's cell and wiring are checked only on the placed database, since the
+plan names the latch without its connections. The early run judges tap
+distance only for cells already on a row (84,601 of 84,803). All of these
+are still checked by ``make place`` and its floorplan check.
