@@ -192,7 +192,8 @@ read as below (ps), against 634.6 and 585.8 ps in the views of r15.
 What is left is mostly the SDC's 5% derate, which ``write_timing_model``
 leaves out, so each arc is about 4% to 5% optimistic for the top (up to 46
 ps at SS on the DMRS inputs), and the single clock-to-output table, made
-from the latest arrival, which the top also reads for hold (up to 89 ps
-pessimistic there). The rebuilt views of the next signed-off run carry the
+from the latest arrival, which the top also reads for hold, where it is up
+to 89 ps late and so optimistic. The top must keep that much hold margin on
+paths from the block's outputs. The rebuilt views of the next signed-off run carry the
 fix; r15's views in the build folder do not.
 
