@@ -425,3 +425,21 @@ signoff-early: $(EARLY_STAGE)
 # ----------------------------------------------------------------------
 
 include flow/checks.mk
+
+# ----------------------------------------------------------------------
+# Unit picture
+# ----------------------------------------------------------------------
+
+# Placed cells coloured by unit, for the documents, with the table of
+# instances kept in the build folder: make unit-picture UNIT_RUN=r15
+UNIT_DB     ?= $(RESULTS)/6_final.odb
+UNIT_RUN    ?= latest
+UNIT_FOLDER ?= $(CURDIR)/build/units
+UNIT_FIGURE ?= doc/figures/units_$(UNIT_RUN).png
+
+.PHONY: unit-picture
+unit-picture:
+	mkdir -p $(UNIT_FOLDER)
+	UNIT_DB=$(abspath $(UNIT_DB)) UNIT_TABLE=$(UNIT_FOLDER)/units_$(UNIT_RUN).tsv \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/unit_placement.tcl
+	python3 scripts/unit_picture.py $(UNIT_FOLDER)/units_$(UNIT_RUN).tsv $(UNIT_FIGURE) --run $(UNIT_RUN)
