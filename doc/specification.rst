@@ -777,6 +777,27 @@ order of the interface document (section 2). The register port, clocks,
 resets and ``scan_en`` are on the west edge, and the scan chain pins on the
 north edge.
 
+The placer has no fences, so the units land where it puts them. The figure
+below shows the placed cells of run r15 by unit (``make unit-picture``), each
+unnamed cell drawn in the unit that its loads reach.
+
+.. figure:: figures/units_r15.png
+   :width: 100%
+
+   Placed cells by unit, run r15.
+
+The SRAMs, the register port, the reset synchronizers and the output FIFO
+landed as planned, and the loader and transform control lie mostly in the
+transform channel (76% and 73% of their area). The butterfly landed along
+the south edge east of buffer 1 (x from 84 to 145 um), and the lanes spread
+over the west and the centre (about 15% of their area in the south-east),
+next to ``tap_state`` in the north-west, with the adder tree (92% in the
+south-east) between them and the output FIFO. This departs from the planned
+south-east region for the lanes, because their inputs come from the tap
+state and the profile side of the die as much as their outputs go south.
+It is accepted, because timing, routing and the port budgets closed with it
+in run r15.
+
 11.3 Power grid and layers
 --------------------------
 
