@@ -793,10 +793,9 @@ the south edge east of buffer 1 (x from 84 to 145 um), and the lanes spread
 over the west and the centre (about 15% of their area in the south-east),
 next to ``tap_state`` in the north-west, with the adder tree (92% in the
 south-east) between them and the output FIFO. This departs from the planned
-south-east region for the lanes, because their inputs come from the tap
-state and the profile side of the die as much as their outputs go south.
-It is accepted, because timing, routing and the port budgets closed with it
-in run r15.
+south-east region for the lanes, where the butterfly and the profile logic
+landed instead. It is accepted without fences, because timing, routing and
+the port budgets closed with it in run r15.
 
 11.3 Power grid and layers
 --------------------------
