@@ -72,11 +72,7 @@
       "+test=restart",
       "+test=slots",
       "+test=fading",
-      "+test=abandoned_ready",
-      "+test=abandoned_idle",
-      "+test=abandoned_readout",
-      "+test=abandoned_last_word",
-      "+test=abandoned_pending"
+      "+test=abandoned"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,7 +15,7 @@ import numpy as np
 if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model.channel import Channel, edge_channel, ladder_channel, train_channel
+from model.channel import Channel, Tap, edge_channel, ladder_channel, link_gains, train_channel
 from model.muscovite import (
     ADDRESS_DETECT, ADDRESS_DOPPLER0, ADDRESS_DOPPLER1, ADDRESS_DROP, ADDRESS_GAP_LIMIT, ADDRESS_ID,
     ADDRESS_LANE, ADDRESS_LANE_EN, ADDRESS_LINK_EN, ADDRESS_LOOP, ADDRESS_SLOT_DELAY, ADDRESS_SLOTS,
@@ -869,6 +869,103 @@ def abandoned_pending():
     return start_then_complete(run, last, 0x0303, True)
 
 
+# ----------------------------------------------------------------------
+# Detector passes and slot merge
+# ----------------------------------------------------------------------
+
+# Three equal taps half a bin off, whose sidelobes 4 and 5 bins out fill the
+# first pass's survivors, and three taps about 21 dB down and at least 128
+# bins from them, whose own sidelobes clear the first three's bound there
+# and fill the second pass. Each row is delay, loss in dB and phase in turns.
+SIDELOBE_LAYOUT = (
+    (0.5, 0.0, 0.0), (20.5, 0.0, 0.3), (40.5, 0.3, 0.6),
+    (180.5, 20.5, 0.1), (220.5, 21.0, 0.7), (260.5, 21.5, 0.4),
+)
+SIDELOBE_AMPLITUDE = 9000
+SIDELOBE_THRESHOLD = 0x40
+CLOSE_THRESHOLD = 0x40000
+CLOSE_LOOP = 0x00082002
+
+
+def sidelobe_channel():
+    taps = [Tap(delay, 0, [SIDELOBE_AMPLITUDE * 10 ** (-loss / 20) * np.exp(2j * math.pi * turn)] * LINKS)
+            for delay, loss, turn in SIDELOBE_LAYOUT]
+    return Channel(taps)
+
+
+def passes():
+    run = Run("passes", sidelobe_channel())
+    run.configure(0x0101)
+    run.write(ADDRESS_DETECT, SIDELOBE_THRESHOLD)
+
+    # Every list of this channel takes three passes. The second occasion
+    # admits the first list, and the third tracks more taps than lanes.
+    symbol = 0
+    run.occasion(symbol)
+    require(run.model.trace["passes"] >= 3, "passes: the list took %d passes" % run.model.trace["passes"])
+    for _ in range(2):
+        symbol += 14
+        run.occasion(symbol)
+        run.slot_readback()
+    require(run.model.slot_state.count(TRACK) > LANES, "passes: not more TRACK slots than lanes")
+    require(nonzero(run.symbol(symbol + 5)), "passes: symbol is zero")
+    run.sync()
+    run.lane_readback()
+
+    # Two taps two bins apart. The delay loop, widened to half a bin, moves
+    # their slots to within one bin, the weaker is merged, admitted again
+    # and merged again.
+    run.core_reset()
+    run.read(ADDRESS_ID, first=True)
+    closing = Channel([Tap(100.0, 0, link_gains(5000, 1)), Tap(102.0, 0, link_gains(4000, 2))])
+    run.configure(0x0101)
+    run.write(ADDRESS_DETECT, CLOSE_THRESHOLD)
+    run.write(ADDRESS_LOOP, CLOSE_LOOP)
+    merged = 0
+    for index in range(6):
+        symbol = 100 + 14 * index
+        run.occasion(symbol, estimates=closing.estimates(symbol, (0,)))
+        merged += len(run.model.trace["merged"])
+        run.slot_readback()
+    require(merged >= 2, "passes: %d merges" % merged)
+    require(nonzero(run.symbol(symbol + 5)), "passes: symbol after the merges is zero")
+    run.sync()
+    run.lane_readback()
+    run.finish()
+    return run
+
+
+# ----------------------------------------------------------------------
+# Chained runs
+# ----------------------------------------------------------------------
+
+def chain(name, parts):
+    """Runs one after another as one bench run, each after a core reset."""
+    run = parts[0]
+    run.name = name
+    for part in parts[1:]:
+        require(run.program[-1] == OPCODE_END << 24, "%s: a part does not end" % name)
+        run.program.pop()
+        run.core_reset()
+        run.read(ADDRESS_ID, first=True)
+        run.program.extend(part.program)
+        run.estimates.extend(part.estimates)
+        run.expected.extend(part.expected)
+        run.symbols.extend(part.symbols)
+    return run
+
+
+# The bench takes twelve runs at most, so the detector passes follow the
+# slots run and the abandoned occasions make one run
+def slots_and_passes():
+    return chain("slots", [slots(), passes()])
+
+
+def abandoned():
+    return chain("abandoned", [abandoned_ready(), abandoned_idle(), abandoned_readout(),
+                               abandoned_last_word(), abandoned_pending()])
+
+
 RUNS = {
     "workload": workload,
     "backpressure": backpressure,
@@ -879,13 +976,9 @@ RUNS = {
     "registers": registers,
     "saturation": saturation,
     "restart": restart,
-    "slots": slots,
+    "slots": slots_and_passes,
     "fading": fading,
-    "abandoned_ready": abandoned_ready,
-    "abandoned_idle": abandoned_idle,
-    "abandoned_readout": abandoned_readout,
-    "abandoned_last_word": abandoned_last_word,
-    "abandoned_pending": abandoned_pending,
+    "abandoned": abandoned,
 }
 
 

@@ -77,12 +77,12 @@ module muscovite #(
     wire                  tracker_clock;
     wire                  bank_claim;
     wire                  bank_complete;
-    wire                  bank_gain_write;
-    wire                  bank_param_write;
+    wire                  bank_write;
     wire [2:0]            bank_lane;
     wire [7:0]            bank_links;
-    wire [27:0]           bank_gain;
+    wire [111:0]          bank_gains;
     wire                  bank_valid;
+    wire [2:0]            bank_slot;
     wire                  bank_cluster;
     wire [15:0]           bank_delay;
     wire [15:0]           bank_doppler;
@@ -299,12 +299,12 @@ module muscovite #(
         .tracker_clock       (tracker_clock),
         .bank_claim          (bank_claim),
         .bank_complete       (bank_complete),
-        .bank_gain_write     (bank_gain_write),
-        .bank_param_write    (bank_param_write),
+        .bank_write          (bank_write),
         .bank_lane           (bank_lane),
         .bank_links          (bank_links),
-        .bank_gain           (bank_gain),
+        .bank_gains          (bank_gains),
         .bank_valid          (bank_valid),
+        .bank_slot           (bank_slot),
         .bank_cluster        (bank_cluster),
         .bank_delay          (bank_delay),
         .bank_doppler        (bank_doppler),
@@ -319,12 +319,12 @@ module muscovite #(
         .tracker_clock    (tracker_clock),
         .bank_claim       (bank_claim),
         .bank_complete    (bank_complete),
-        .bank_gain_write  (bank_gain_write),
-        .bank_param_write (bank_param_write),
+        .bank_write       (bank_write),
         .bank_lane        (bank_lane),
         .bank_links       (bank_links),
-        .bank_gain        (bank_gain),
+        .bank_gains       (bank_gains),
         .bank_valid       (bank_valid),
+        .bank_slot        (bank_slot),
         .bank_cluster     (bank_cluster),
         .bank_delay       (bank_delay),
         .bank_doppler     (bank_doppler),

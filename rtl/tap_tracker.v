@@ -38,12 +38,12 @@ module tap_tracker #(
     output wire         tracker_clock,
     output reg          bank_claim,
     output reg          bank_complete,
-    output reg          bank_gain_write,
-    output reg          bank_param_write,
+    output reg          bank_write,
     output reg  [2:0]   bank_lane,
     output reg  [7:0]   bank_links,
-    output reg  [27:0]  bank_gain,
+    output wire [111:0] bank_gains,
     output reg          bank_valid,
+    output reg  [2:0]   bank_slot,
     output reg          bank_cluster,
     output reg  [15:0]  bank_delay,
     output reg  [15:0]  bank_doppler,
@@ -72,8 +72,20 @@ module tap_tracker #(
     localparam [4:0] STATE_END_DROP      = 5'd13;
     localparam [4:0] STATE_END_CHOOSE    = 5'd14;
     localparam [4:0] STATE_END_APPLY     = 5'd15;
-    localparam [4:0] STATE_END_BANK      = 5'd16;
-    localparam [4:0] STATE_END_DONE      = 5'd17;
+    localparam [4:0] STATE_RANK_SLOT     = 5'd16;
+    localparam [4:0] STATE_RANK_COMPARE  = 5'd17;
+    localparam [4:0] STATE_RANK_PLACE    = 5'd18;
+    localparam [4:0] STATE_MERGE_PICK    = 5'd19;
+    localparam [4:0] STATE_MERGE_LOAD    = 5'd20;
+    localparam [4:0] STATE_MERGE_MARK    = 5'd21;
+    localparam [4:0] STATE_BANK_CLAIM    = 5'd22;
+    localparam [4:0] STATE_BANK_PICK     = 5'd23;
+    localparam [4:0] STATE_BANK_READ     = 5'd24;
+    localparam [4:0] STATE_BANK_READ_TOP = 5'd25;
+    localparam [4:0] STATE_BANK_LOW      = 5'd26;
+    localparam [4:0] STATE_BANK_HIGH     = 5'd27;
+    localparam [4:0] STATE_BANK_FILL     = 5'd28;
+    localparam [4:0] STATE_END_DONE      = 5'd29;
 
     // Operation cycles: two serial products, then results
     localparam [4:0] PHASE_SECOND   = 5'd9;
@@ -101,6 +113,7 @@ module tap_tracker #(
     localparam [4:0] OP_SCORE_HIGH1     = 5'd15;
     localparam [4:0] OP_REFERENCE_LOW   = 5'd16;
     localparam [4:0] OP_REFERENCE_HIGH  = 5'd17;
+    localparam [4:0] OP_WEIGHT          = 5'd18;
 
     function [13:0] saturate14;
         input [19:0] value;
@@ -194,8 +207,12 @@ module tap_tracker #(
     reg [4:0]  operation;
     reg [4:0]  operation_phase;
     reg        finishing;
+    reg        stepping;
     reg [2:0]  peak_index;
     reg [3:0]  clear_count;
+    reg [2:0]  subject;
+    reg [2:0]  order_index;
+    reg [3:0]  lane_count;
 
     // Occasion
     reg        start_pending;
@@ -232,6 +249,7 @@ module tap_tracker #(
     wire [255:0] capture_early_all;
     wire [255:0] capture_late_all;
     wire [255:0] slot_level_all;
+    wire [247:0] slot_weight_all;
     wire [263:0] slot_real_all;
     wire [255:0] slot_imag_all;
 
@@ -253,12 +271,12 @@ module tap_tracker #(
     wire [31:0] slot_early     = capture_early_all[32*slot +: 32];
     wire [31:0] slot_late      = capture_late_all[32*slot +: 32];
     wire [31:0] slot_level     = slot_level_all[32*slot +: 32];
+    wire [30:0] slot_weight    = slot_weight_all[31*slot +: 31];
     wire [32:0] slot_real      = slot_real_all[33*slot +: 33];
     wire [31:0] slot_imag      = slot_imag_all[32*slot +: 32];
     wire        slot_active    = (slot_mode != IDLE);
     wire        slot_tracking  = (slot_mode == TRACK);
     wire        slot_acquiring = (slot_mode == ACQUIRE);
-    wire        slot_is_lane   = ({1'b0, slot} < LANES);
     wire        slot_last      = (slot == 3'd7);
     wire        needs_previous = (slot_tracking | slot_acquiring) & ~restart;
 
@@ -411,7 +429,11 @@ module tap_tracker #(
                     operand_b = {{2{reference_value[13]}}, reference_value};
                 end
             end
-            // OP_SCORE_HIGH1, the last of the codes in use
+            OP_WEIGHT: begin
+                operand_a = second_pair ? {{3{written_q[13]}}, written_q} : {{3{written_i[13]}}, written_i};
+                operand_b = second_pair ? {{2{written_q[13]}}, written_q} : {{2{written_i[13]}}, written_i};
+            end
+            // OP_SCORE_HIGH1
             default: begin
                 operand_a      = second_pair ? {slot_imag[31], slot_imag[31:16]} : {slot_real[31], slot_real[31:16]};
                 operand_b      = second_pair ? {{2{rotation_one_sin[13]}}, rotation_one_sin} : {{2{rotation_one_cos[13]}}, rotation_one_cos};
@@ -580,6 +602,8 @@ module tap_tracker #(
                 accumulate_base <= {{3{slot_imag[31]}}, slot_imag};
             end else if (operation == OP_DOPPLER) begin
                 accumulate_base <= cluster_doppler_error;
+            end else if (operation == OP_WEIGHT) begin
+                accumulate_base <= {4'd0, slot_weight};
             end else begin
                 accumulate_base <= {{2{slot_real[32]}}, slot_real};
             end
@@ -597,6 +621,7 @@ module tap_tracker #(
     wire [17:0] high_add         = {accumulate_base[34:18], 1'b1} + {increment_term[34:18], sum_carry};
     wire [34:0] accumulate_sum   = {high_add[17:1], sum_low};
     wire        level_write      = write_cycle & (operation == OP_LEVEL);
+    wire        weight_write     = write_cycle & (operation == OP_WEIGHT);
     wire        real_write       = write_cycle & ((((operation == OP_LATE) | (operation == OP_EARLY)) & slot_tracking) |
                                                   ((operation == OP_STEP_REAL) & slot_acquiring & ~restart));
     wire        imag_write       = write_cycle & (operation == OP_STEP_IMAG) & slot_acquiring & ~restart;
@@ -694,6 +719,12 @@ module tap_tracker #(
     wire [63:0] history_out_one;
 
     wire [3:0]  previous_row = history_row - 4'd1;
+
+    // Lanes taken by the bank writes
+    wire        lanes_full   = (lane_count == LANES);
+    wire        lane_taken   = slot_tracking & ~lanes_full;
+    wire        bank_read    = ((state == STATE_BANK_READ) & lane_taken) | (state == STATE_BANK_READ_TOP);
+
     wire [63:0] history_word = link_number[2] ? history_read_one : history_read_zero;
     wire [63:0] merged_word  = link_number[0] ? {8'd0, written_i, written_q, history_word[27:0]} :
                                                 {8'd0, history_word[55:28], written_i, written_q};
@@ -747,6 +778,11 @@ module tap_tracker #(
             history_write       <= 1'b1;
             history_address     <= {history_row, slot, link_number[1]};
             history_data        <= merged_word;
+        end else if (bank_read) begin
+            history_enable_zero <= 1'b1;
+            history_enable_one  <= 1'b1;
+            history_write       <= 1'b0;
+            history_address     <= {history_row, slot, (state == STATE_BANK_READ_TOP)};
         end else begin
             history_enable_zero <= 1'b0;
             history_enable_one  <= 1'b0;
@@ -776,6 +812,10 @@ module tap_tracker #(
         end
     end
 
+    // A lane's gains go to the bank straight from the read registers, four
+    // links a word pair: links 0, 1, 4 and 5 first, then 2, 3, 6 and 7.
+    assign bank_gains = {history_read_one[55:0], history_read_zero[55:0]};
+
     // The previous row's word is in the read register for this one cycle
     // only, before the current row's word replaces it.
     always @(posedge tracker_clock) begin
@@ -804,6 +844,8 @@ module tap_tracker #(
     reg        admit_pending;
     reg  [2:0] admit_slot;
     wire       admit_write = (state == STATE_ADMIT_WRITE) & admit_pending;
+    wire       merge_load  = (state == STATE_MERGE_LOAD);
+    wire [9:0] centre_bin  = merge_load ? slot_bin_all[10*slot +: 10] : listed_bin;
     integer    search;
 
     always @(*) begin
@@ -838,10 +880,10 @@ module tap_tracker #(
             candidate       <= 10'd0;
             candidate_below <= 10'd0;
             candidate_above <= 10'd0;
-        end else if (state == STATE_ADMIT_LOAD) begin
-            candidate       <= listed_bin;
-            candidate_below <= listed_bin - 10'd1;
-            candidate_above <= listed_bin + 10'd1;
+        end else if ((state == STATE_ADMIT_LOAD) | merge_load) begin
+            candidate       <= centre_bin;
+            candidate_below <= centre_bin - 10'd1;
+            candidate_above <= centre_bin + 10'd1;
         end
     end
 
@@ -849,6 +891,9 @@ module tap_tracker #(
     // Occasion end
     // ------------------------------------------------------------------
 
+    // The end runs over the slots three times: drop and delay step, then
+    // cluster choice and state steps once the merge is known, then the
+    // bank writes in order of falling weight.
     reg        drop_flag;
     reg        slot_was_active;
     reg [31:0] end_level;
@@ -857,10 +902,12 @@ module tap_tracker #(
     reg        next_group;
     reg [15:0] next_delay;
 
-    wire       apply_write    = (state == STATE_END_APPLY);
+    wire       apply_write = (state == STATE_END_APPLY);
+    wire       delay_write = apply_write & ~stepping;
 
     // The slot's level and delay are copied to registers first, so that the
     // threshold compare and the delay step do not follow the slot select.
+    // The ranking holds the weight of its slot in the same register.
     always @(posedge tracker_clock) begin
         if (reset) begin
             end_level       <= 32'd0;
@@ -870,6 +917,8 @@ module tap_tracker #(
             end_level       <= slot_level;
             end_delay       <= slot_delay;
             slot_was_active <= slot_active;
+        end else if (state == STATE_RANK_SLOT) begin
+            end_level       <= {1'b0, slot_weight};
         end
     end
 
@@ -881,11 +930,81 @@ module tap_tracker #(
         end
     end
 
+    // Ranking by weight, the lower slot first among equal weights. The
+    // ranked slot waits in subject while slot runs over the others, and
+    // takes the place in order given by the count of stronger slots. Each
+    // compare is registered before it is counted, so the last one is added
+    // to the count as the place is written.
+    reg        stronger_seen;
+    reg  [2:0] rank_count;
+    reg  [2:0] order [0:7];
+    wire       stronger   = (slot_weight > end_level[30:0]) | ((slot_weight == end_level[30:0]) & (slot < subject));
+    wire [2:0] rank_place = rank_count + {2'd0, stronger_seen};
+    integer    place;
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            stronger_seen <= 1'b0;
+        end else begin
+            stronger_seen <= (state == STATE_RANK_COMPARE) & stronger;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset | (state == STATE_RANK_SLOT)) begin
+            rank_count <= 3'd0;
+        end else if (stronger_seen) begin
+            rank_count <= rank_place;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        for (place = 0; place < 8; place = place + 1) begin
+            if (reset) begin
+                order[place] <= 3'd0;
+            end else if ((state == STATE_RANK_PLACE) & (rank_place == place[2:0])) begin
+                order[place] <= subject;
+            end
+        end
+    end
+
+    // Merge: a slot taken in order that is still active marks every other
+    // active slot within one bin of it. occupied_by holds the states left
+    // by the drop, since no slot state changes until the marks are done.
+    reg  [7:0] merged;
+    reg        acting;
+    wire       slot_merged = merged[slot];
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            acting <= 1'b0;
+        end else if (merge_load) begin
+            acting <= slot_active & ~slot_merged;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset | (state == STATE_END_DOPPLER)) begin
+            merged <= 8'd0;
+        end else if ((state == STATE_MERGE_MARK) & acting) begin
+            merged <= merged | (occupied_by & ~(8'd1 << slot));
+        end
+    end
+
     always @(*) begin
         next_mode  = slot_mode;
         next_group = slot_group;
         next_delay = end_delay;
-        if (drop_flag) begin
+        if (stepping) begin
+            if (slot_merged) begin
+                next_mode = IDLE;
+            end else if (slot_acquiring & ~restart) begin
+                next_mode  = TRACK;
+                next_group = cluster_choice;
+            end else if (slot_mode == NEW) begin
+                next_mode = ACQUIRE;
+            end
+        end else if (drop_flag) begin
             next_mode = IDLE;
         end else if (slot_tracking) begin
             if (move_later) begin
@@ -893,13 +1012,6 @@ module tap_tracker #(
             end else if (move_earlier) begin
                 next_delay = end_delay - {8'd0, delay_step};
             end
-        end else if (slot_acquiring) begin
-            if (!restart) begin
-                next_mode  = TRACK;
-                next_group = cluster_choice;
-            end
-        end else if (slot_mode == NEW) begin
-            next_mode = ACQUIRE;
         end
     end
 
@@ -917,6 +1029,7 @@ module tap_tracker #(
             reg  [31:0] early;
             reg  [31:0] late;
             reg  [31:0] level;
+            reg  [30:0] weight;
             reg  [32:0] real_sum;
             reg  [31:0] imag_sum;
 
@@ -932,14 +1045,21 @@ module tap_tracker #(
                 if (reset) begin
                     mode  <= IDLE;
                     group <= 1'b0;
-                    delay <= 16'd0;
                 end else if (admit_write & (admit_slot == index)) begin
                     mode  <= NEW;
                     group <= 1'b0;
-                    delay <= {candidate, 6'd0};
                 end else if (apply_write & selected) begin
                     mode  <= next_mode;
                     group <= next_group;
+                end
+            end
+
+            always @(posedge tracker_clock) begin
+                if (reset) begin
+                    delay <= 16'd0;
+                end else if (admit_write & (admit_slot == index)) begin
+                    delay <= {candidate, 6'd0};
+                end else if (delay_write & selected) begin
                     delay <= next_delay;
                 end
             end
@@ -968,6 +1088,13 @@ module tap_tracker #(
                 end
             end
 
+            // At most 2^30, so 31 bits hold the 32-bit sum
+            always @(posedge tracker_clock) begin
+                if (sum_clear | (weight_write & selected)) begin
+                    weight <= sum_clear ? 31'd0 : accumulate_sum[30:0];
+                end
+            end
+
             always @(posedge tracker_clock) begin
                 if (sum_clear | (real_write & selected)) begin
                     real_sum <= sum_clear ? 33'd0 : accumulate_sum[32:0];
@@ -988,6 +1115,7 @@ module tap_tracker #(
             assign capture_early_all[32*index +: 32]  = early;
             assign capture_late_all[32*index +: 32]   = late;
             assign slot_level_all[32*index +: 32]     = level;
+            assign slot_weight_all[31*index +: 31]    = weight;
             assign slot_real_all[33*index +: 33]      = real_sum;
             assign slot_imag_all[32*index +: 32]      = imag_sum;
         end
@@ -1001,7 +1129,6 @@ module tap_tracker #(
     wire       start_ready = start_pending & ~occasion_open & ~peaks_expected & ~start_event;
     wire       idle        = (state == STATE_IDLE);
     wire       admit_start = idle & ~clear_request & ~link_request & start_ready;
-    wire       lanes_busy  = |(~idle_slots & ((8'd1 << LANES) - 8'd1));
 
     // A start that arrives before the previous one was taken replaces it,
     // and its abandon then refers to that pending start.
@@ -1122,6 +1249,11 @@ module tap_tracker #(
     // A register load wins over the occasion end in the same cycle. The
     // end itself works on its own copy, so that a load during the end acts
     // as if it came after it, and the bank gets the stepped values.
+    // The register bank holds a load for three cycles to open the gate, and
+    // only the first cycle that the tracker sees loads, so that a load held
+    // into the Doppler step does not undo it.
+    reg  [1:0]  doppler_seen;
+    wire [1:0]  doppler_load    = doppler_write & ~doppler_seen;
     wire        doppler_update  = (state == STATE_END_DOPPLER) & ~restart;
     wire        error_zero_up   = ~doppler_error_zero[34] & (|doppler_error_zero[33:0]);
     wire        error_one_up    = ~doppler_error_one[34] & (|doppler_error_one[33:0]);
@@ -1145,8 +1277,16 @@ module tap_tracker #(
 
     always @(posedge tracker_clock) begin
         if (reset) begin
+            doppler_seen <= 2'b00;
+        end else begin
+            doppler_seen <= doppler_write;
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
             doppler_zero <= 16'd0;
-        end else if (doppler_write[0]) begin
+        end else if (doppler_load[0]) begin
             doppler_zero <= doppler_data;
         end else if (doppler_update) begin
             doppler_zero <= stepped_zero;
@@ -1156,7 +1296,7 @@ module tap_tracker #(
     always @(posedge tracker_clock) begin
         if (reset) begin
             doppler_one <= 16'd0;
-        end else if (doppler_write[1]) begin
+        end else if (doppler_load[1]) begin
             doppler_one <= doppler_data;
         end else if (doppler_update) begin
             doppler_one <= stepped_one;
@@ -1191,7 +1331,9 @@ module tap_tracker #(
 
     wire operation_done = rotation_cycle;
     wire sequence_done  = operation_done & ((operation == OP_PHASE1) | (operation == OP_STEP_IMAG) |
-                                            (operation == OP_SCORE_HIGH1) | (operation == OP_REFERENCE_HIGH));
+                                            (operation == OP_SCORE_HIGH1) | (operation == OP_REFERENCE_HIGH) |
+                                            (operation == OP_WEIGHT));
+    wire order_last     = (order_index == 3'd7);
 
     always @(posedge tracker_clock) begin
         if (reset) begin
@@ -1200,8 +1342,12 @@ module tap_tracker #(
             operation       <= OP_PHASE0;
             operation_phase <= 5'd0;
             finishing       <= 1'b0;
+            stepping        <= 1'b0;
             peak_index      <= 3'd0;
             clear_count     <= 4'd0;
+            subject         <= 3'd0;
+            order_index     <= 3'd0;
+            lane_count      <= 4'd0;
         end else begin
             case (state)
                 STATE_IDLE: begin
@@ -1248,6 +1394,7 @@ module tap_tracker #(
                     end
                 end
 
+                // Per-link update
                 STATE_LINK_SLOT: begin
                     if (slot_active) begin
                         state <= STATE_LINK_READ;
@@ -1269,6 +1416,8 @@ module tap_tracker #(
                     if (sequence_done) begin
                         if (operation == OP_STEP_IMAG) begin
                             state <= STATE_DIFFERENCE;
+                        end else if (operation == OP_WEIGHT) begin
+                            state <= STATE_LINK_WRITE;
                         end else if ((operation == OP_SCORE_HIGH1) | (operation == OP_REFERENCE_HIGH)) begin
                             state <= STATE_END_APPLY;
                         end else if (finishing) begin
@@ -1286,7 +1435,8 @@ module tap_tracker #(
                 end
 
                 STATE_GAIN: begin
-                    state <= STATE_LINK_WRITE;
+                    operation <= OP_WEIGHT;
+                    state     <= STATE_OPERATE;
                 end
 
                 STATE_LINK_WRITE: begin
@@ -1299,8 +1449,10 @@ module tap_tracker #(
                     end
                 end
 
+                // Doppler step, then drop and delay step slot by slot
                 STATE_END_DOPPLER: begin
                     slot      <= 3'd0;
+                    stepping  <= 1'b0;
                     operation <= OP_PHASE0;
                     state     <= STATE_OPERATE;
                 end
@@ -1314,10 +1466,10 @@ module tap_tracker #(
                 end
 
                 STATE_END_CHOOSE: begin
-                    if (slot_tracking & ~drop_flag) begin
+                    if (~stepping & slot_tracking & ~drop_flag) begin
                         operation <= OP_REFERENCE_LOW;
                         state     <= STATE_OPERATE;
-                    end else if (slot_acquiring & ~restart & ~drop_flag) begin
+                    end else if (stepping & slot_acquiring & ~restart & ~slot_merged) begin
                         operation <= OP_SCORE_LOW0;
                         state     <= STATE_OPERATE;
                     end else begin
@@ -1326,15 +1478,103 @@ module tap_tracker #(
                 end
 
                 STATE_END_APPLY: begin
-                    state <= STATE_END_BANK;
-                end
-
-                STATE_END_BANK: begin
                     if (slot_last) begin
-                        state <= STATE_END_DONE;
+                        slot  <= 3'd0;
+                        state <= stepping ? STATE_BANK_CLAIM : STATE_RANK_SLOT;
                     end else begin
                         slot  <= slot + 3'd1;
-                        state <= STATE_END_SLOT;
+                        state <= stepping ? STATE_END_CHOOSE : STATE_END_SLOT;
+                    end
+                end
+
+                // Ranking by weight
+                STATE_RANK_SLOT: begin
+                    subject <= slot;
+                    slot    <= 3'd0;
+                    state   <= STATE_RANK_COMPARE;
+                end
+
+                STATE_RANK_COMPARE: begin
+                    if (slot_last) begin
+                        state <= STATE_RANK_PLACE;
+                    end else begin
+                        slot <= slot + 3'd1;
+                    end
+                end
+
+                STATE_RANK_PLACE: begin
+                    order_index <= 3'd0;
+                    if (subject == 3'd7) begin
+                        state <= STATE_MERGE_PICK;
+                    end else begin
+                        slot  <= subject + 3'd1;
+                        state <= STATE_RANK_SLOT;
+                    end
+                end
+
+                // Merge in order, then cluster choice and state steps
+                STATE_MERGE_PICK: begin
+                    slot  <= order[order_index];
+                    state <= STATE_MERGE_LOAD;
+                end
+
+                STATE_MERGE_LOAD: begin
+                    state <= STATE_MERGE_MARK;
+                end
+
+                STATE_MERGE_MARK: begin
+                    order_index <= order_index + 3'd1;
+                    if (order_last) begin
+                        slot     <= 3'd0;
+                        stepping <= 1'b1;
+                        state    <= STATE_END_CHOOSE;
+                    end else begin
+                        state <= STATE_MERGE_PICK;
+                    end
+                end
+
+                // Bank writes in order
+                STATE_BANK_CLAIM: begin
+                    order_index <= 3'd0;
+                    lane_count  <= 4'd0;
+                    state       <= STATE_BANK_PICK;
+                end
+
+                STATE_BANK_PICK: begin
+                    slot  <= order[order_index];
+                    state <= STATE_BANK_READ;
+                end
+
+                STATE_BANK_READ: begin
+                    if (lane_taken) begin
+                        state <= STATE_BANK_READ_TOP;
+                    end else if (order_last) begin
+                        state <= STATE_BANK_FILL;
+                    end else begin
+                        order_index <= order_index + 3'd1;
+                        state       <= STATE_BANK_PICK;
+                    end
+                end
+
+                STATE_BANK_READ_TOP: begin
+                    state <= STATE_BANK_LOW;
+                end
+
+                STATE_BANK_LOW: begin
+                    state <= STATE_BANK_HIGH;
+                end
+
+                STATE_BANK_HIGH: begin
+                    lane_count  <= lane_count + 4'd1;
+                    order_index <= order_index + 3'd1;
+                    state       <= order_last ? STATE_BANK_FILL : STATE_BANK_PICK;
+                end
+
+                STATE_BANK_FILL: begin
+                    if (lanes_full) begin
+                        state <= STATE_END_DONE;
+                    end else begin
+                        lane_count <= lane_count + 4'd1;
                     end
                 end
 
@@ -1351,45 +1591,54 @@ module tap_tracker #(
     // ------------------------------------------------------------------
 
     // The claim comes at least a cycle ahead of the first write, so a swap
-    // taken at the same time has settled before any write lands.
+    // taken at the same time has settled before any write lands. A lane's
+    // two writes come in the cycles in which the read registers hold its
+    // history words, three cycles after each read.
     always @(posedge tracker_clock) begin
         if (reset) begin
-            bank_claim       <= 1'b0;
-            bank_complete    <= 1'b0;
-            bank_gain_write  <= 1'b0;
-            bank_param_write <= 1'b0;
+            bank_claim    <= 1'b0;
+            bank_complete <= 1'b0;
+            bank_write    <= 1'b0;
         end else begin
-            bank_claim       <= (idle & ~clear_request & link_request & lanes_busy) | (state == STATE_END_DOPPLER);
-            bank_complete    <= (state == STATE_END_DONE);
-            bank_gain_write  <= ((state == STATE_LINK_WRITE) & slot_is_lane) |
-                                ((state == STATE_END_BANK) & slot_is_lane & slot_was_active);
-            bank_param_write <= (state == STATE_END_BANK) & slot_is_lane;
+            bank_claim    <= (state == STATE_BANK_CLAIM);
+            bank_complete <= (state == STATE_END_DONE);
+            bank_write    <= (state == STATE_BANK_LOW) | (state == STATE_BANK_HIGH) |
+                             ((state == STATE_BANK_FILL) & ~lanes_full);
+        end
+    end
+
+    always @(posedge tracker_clock) begin
+        if (reset) begin
+            bank_links <= 8'd0;
+        end else if (state == STATE_BANK_LOW) begin
+            bank_links <= 8'h33;
+        end else if (state == STATE_BANK_HIGH) begin
+            bank_links <= 8'hCC;
+        end else if (state == STATE_BANK_FILL) begin
+            bank_links <= 8'hFF;
         end
     end
 
     always @(posedge tracker_clock) begin
         if (reset) begin
             bank_lane      <= 3'd0;
-            bank_links     <= 8'd0;
-            bank_gain      <= 28'd0;
             bank_valid     <= 1'b0;
+            bank_slot      <= 3'd0;
             bank_cluster   <= 1'b0;
             bank_delay     <= 16'd0;
             bank_doppler   <= 16'd0;
             bank_reference <= 8'd0;
-        end else if (state == STATE_LINK_WRITE) begin
-            bank_lane      <= slot;
-            bank_links     <= 8'd1 << link_number;
-            bank_gain      <= {written_i, written_q};
-        end else if (state == STATE_END_BANK) begin
-            bank_lane      <= slot;
-            bank_links     <= ~current_links;
-            bank_gain      <= 28'd0;
-            bank_valid     <= slot_tracking;
+        end else if ((state == STATE_BANK_READ) & lane_taken) begin
+            bank_lane      <= lane_count[2:0];
+            bank_valid     <= 1'b1;
+            bank_slot      <= slot;
             bank_cluster   <= slot_group;
             bank_delay     <= slot_delay;
             bank_doppler   <= cluster_doppler;
             bank_reference <= current_symbol;
+        end else if (state == STATE_BANK_FILL) begin
+            bank_lane      <= lane_count[2:0];
+            bank_valid     <= 1'b0;
         end
     end
 
@@ -1398,7 +1647,7 @@ module tap_tracker #(
     // ------------------------------------------------------------------
 
     assign busy = ~idle | clear_request | link_request | start_ready |
-                  bank_claim | bank_complete | bank_gain_write | bank_param_write |
+                  bank_claim | bank_complete | bank_write |
                   history_enable_zero | history_enable_one | history_loaded_zero | history_loaded_one;
 
     // ------------------------------------------------------------------
