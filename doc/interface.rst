@@ -257,9 +257,11 @@ symbol
 cycle after the last link's per-link update to the cycle   cluster choice and bank Dopplers use the stepped
 in which the bank is marked ready                          values, as if the write came just after the end
                                                            (block specification, section 6.5.1)
-``SLOTS``, ``SLOT_DELAY`` read while an occasion ends      the tracker updates each slot in one cycle, so a
-                                                           read returns the slot wholly before or wholly
-                                                           after its update
+``SLOTS``, ``SLOT_DELAY`` read while an occasion ends      the tracker moves the delays and the states in
+                                                           different end steps, so a ``SLOTS`` read and a
+                                                           ``SLOT_DELAY`` read in one end can pair a moved
+                                                           delay with the old state; the values are final
+                                                           once the bank is marked ready
 ``LANE_*`` read                                            reads the active bank, which changes only when a
                                                            start is taken, between two symbols
 ``STATUS`` written with a 1 in the cycle that sets the     the flag stays set

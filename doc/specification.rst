@@ -348,8 +348,8 @@ of the two taps.
 
 The detector finds the list in passes over the profile. A pass reads the 256
 profile words, one every second cycle, and tests two bins a cycle. The first
-word (bins 0 to 3) is held until the pass ends, so that bins 0 and 1023 can be
-compared with each other. The pass keeps a survivor list of the first eight
+word (bins 0 to 3) is read again after the last, so that bins 0 and 1023 can
+be compared with each other, and a pass takes 532 cycles. The pass keeps a survivor list of the first eight
 candidates, in list order, that come after the pass's starting point in that
 order and are not rejected by a listed peak. The first pass starts ahead of
 every candidate. At the end of a pass the survivors are taken in order, and
@@ -448,8 +448,8 @@ The discriminators are summed over the links of the occasion:
 - Doppler, for ``TRACK`` without restart: ``D[c] += Im(G x conj(P))``;
 - phase step, for ``ACQUIRE`` without restart: ``S += G x conj(g_prev)``.
 
-Every sum is cleared at the first link of the occasion. ``W`` is 32 bits
-unsigned and reaches at most 8 x 2 x 2^26 = 2^30. ``A`` is the power of the
+Every sum is cleared at the first link of the occasion. ``W`` is unsigned
+and reaches at most 8 x 2 x 2^26 = 2^30, so 31 bits hold it. ``A`` is the power of the
 captured bin, which falls with the tap's fractional delay (section 5.2), and
 is used for the drop and the delay step of section 6.5. ``W`` is taken after
 the window correction, so it ranks the taps for the merge and the lanes
@@ -561,7 +561,8 @@ and lies within the limit of section 6.5. A ``DOPPLER0`` or ``DOPPLER1`` write
 in that window sets the tracked value, and the rest of that end (the cluster
 choice of step 5 and the Dopplers written to the bank in step 7) uses the
 values stepped in step 4, as if the write had come just after the end. A write
-in the same cycle as the step-4 update wins over it.
+in the same cycle as the step-4 update wins over it. The register bank holds
+a write's value for three cycles, and the tracker takes it in the first.
 
 6.5.2 Abandoned occasion
 ^^^^^^^^^^^^^^^^^^^^^^^^
