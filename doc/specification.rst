@@ -22,7 +22,8 @@ carrier, two in all.
 
 The level is ``muscovite``, one flat hard macro in ASAP7, closed at 1.0 GHz at
 the slow corner (SS, 0.63 V, 100 C) and held for hold at the fast corner (FF).
-It contains about 47,000 standard cells and five single-port SRAMs.
+It contains five single-port SRAMs and about 93,000 standard cells at
+synthesis (section 2.1).
 
 The Python reference model in ``model/`` is the executable form of sections 4
 to 8. RTL and model agree bit for bit on every coefficient, register readback
@@ -92,13 +93,51 @@ of ``tap_state``. At the next symbol start the banks are swapped and the lanes
 rebuild the channel from the new taps.
 
 LANES is the sizing parameter of the top level, from 3 to 8 by design. It is
-set to 4. Three lanes came nearest the planned 47,000 cells (76,285 against
-about 84,000 at four), but then one cluster uses two of three lanes, and its
-standard-cell power was 47.1% of full load against the 45% limit. Four
-lanes gave 38.6% (runs/ holds the counts and the power record). At each
-occasion end the lanes are given the ``LANES`` strongest tracked taps
-(section 6.5), so with more than ``LANES`` taps tracked only the weakest are
-left out of the rebuilt channel.
+set to 4. With three lanes one cluster uses two of the three, and its
+standard-cell power was 47.1% of full load against the 45% limit (run r05).
+Four lanes gave 38.6%. At each occasion end the lanes are given the
+``LANES`` strongest tracked taps (section 6.5), so with more than ``LANES``
+taps tracked only the weakest are left out of the rebuilt channel.
+
+2.1 Size
+--------
+
+The requirements estimated about 47,000 standard cells before the units
+were sized. At four lanes the block synthesizes to 93,428 standard cells
+(flat synthesis of the flow, run r16), so the planned size is about 93,000
+cells. Before the revision that added the sidelobe rejection, the tap
+ranking and the per-unit reset copies, it was 87,013 (run r15). The table
+below gives the cells of each unit from a synthesis that keeps the units'
+modules (``make synth-units``). It does not optimize across units and so
+counts 10% more in all (102,705).
+
+=====================  =========  ======  ==================================================
+Unit                   Cells      Share   What sets its size
+=====================  =========  ======  ==================================================
+``tap_lane`` (x4)      32,006     31.2%   per lane: Doppler and subcarrier phase, its own
+                                          sine table, the 14 x 14 complex product of the
+                                          gain and the rotation, split for 750 ps a stage
+``tap_tracker``        20,541     20.0%   captures of three bins for eight slots, the
+                                          serial multiplier and its accumulators (A, E,
+                                          D, S, W), window-correction and delay-reference
+                                          tables, its sine table, slot states and ranking
+``fft_control``        18,618     18.1%   the butterfly's complex multiplier with stage
+                                          scaling and saturation, its sine table, and the
+                                          buffer addressing of the in-place schedule
+``power_profile``      18,520     18.0%   bin powers and the 32-bit read-modify-write of
+                                          the profile; the detector's candidate tests,
+                                          eight sidelobe bounds and survivor list
+``tap_state``          6,924      6.7%    two banks of four lanes, each with eight gains
+                                          of 28 bits and the lane parameters, and the
+                                          readback
+``lane_sum``           1,806      1.8%    adder tree, rounding and saturation
+``dmrs_loader``        1,578      1.5%    input registers, pair average, placement
+``coef_output``        1,151      1.1%    eight-entry FIFO, skid and port registers
+``reg_bank``           814        0.8%    register map and readback
+``symbol_sequencer``   395        0.4%    start handling and counters
+``reg_port``           251        0.2%    register-domain handshake
+resets and top level   101        0.1%    synchronizers and the unit reset copies
+=====================  =========  ======  ==================================================
 
 3. Clocks, resets and modes
 ===========================
