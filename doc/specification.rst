@@ -775,7 +775,12 @@ netlist by that formula. The first full synthesis (four lanes) gave
 The RTL is frozen at four lanes, and with it the outline. The frozen RTL
 synthesizes to 10,901.0 um2 of cells, which with the SRAMs gives the fixed
 outline below. A later RTL change needs a reason from a report, a review or
-a failing test, and keeps this outline.
+a failing test, and keeps this outline. The revision after run r15 was made
+under that rule (a failing bench run, design review rows T2 to T4, the
+reset fan-out on r15's worst path and r15's power breakdown) and frozen
+again at commit ``7bfe837``. Its cells take 11,654 um2 at synthesis (run
+r16), 7% more, so the same formula gives 57.7% at the start on this
+outline.
 
 ===========================  =====================================
 Item                         Value
