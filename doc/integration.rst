@@ -173,8 +173,14 @@ off at the other, which the top carries in its own skew budget.
 
 The Liberty views of r15 carry clock-tree-path values that do not agree
 with the mean (``clk_core`` from 310.9 to 527.8 ps at SS and from 181.6 to
-309.2 ps at FF, rising edge). The cause has not been traced, and the top
-balances against the table, not against these values.
+309.2 ps at FF, rising edge), because they were timed without parasitics.
+The view script now reads its extraction back, and views of r15 written
+again with it follow the block's timing within its 5% derate, which the
+timing model leaves out (up to 46 ps at SS on the DMRS inputs). Their one
+clock-to-output table is made from the latest arrival and is up to 89 ps
+late for hold, so the top keeps that margin on paths from the block's
+outputs. The top balances against the table above, not against the
+Liberty's clock values.
 
 6. Port budgets
 ===============
@@ -265,7 +271,8 @@ An access takes 5 to 8 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``.
 1. ``LINK_EN``, the transform links in bits 7 to 0 and the coefficient links
    in bits 15 to 8. The transform mask must not be zero.
 2. ``LANE_EN``, ``LOOP`` (``KG``, ``KD``, ``KF``), ``DETECT_THRESHOLD`` and
-   ``DROP_THRESHOLD``.
+   ``DROP_THRESHOLD``. Lane 0 carries the strongest tracked tap, so clearing
+   the high ``LANE_EN`` bits leaves out the weakest taps.
 3. ``GAP_LIMIT``, at least the longest symbol gap between two DMRS
    occasions of the pattern in use (reset value 28).
 4. ``DOPPLER0`` and ``DOPPLER1``, the residual Doppler that the TRP-based
@@ -342,17 +349,14 @@ A read near a core reset can return zero                                T10
 A register reset can cut an access                                      T11
 A link enabled again starts from a zero prediction                      T12
 Every gap of the DMRS pattern at most ``GAP_LIMIT``                     T13
-A bank swapped after an abandoned occasion (below)                      ``rtl-abandoned-ready``
 Partial-load power 45.61% of the full load's 17.048 mW, against the     ``power-partial``
 specification's 45%
-Views from a rebuild run stage by stage, not from one ``make signoff``  ``clean-signoff``
-in an empty build folder
+Views of r15 are of the RTL before the revision; the revised RTL has    ``clean-signoff``
+not yet been rebuilt to views
+Liberty arcs without the block's 5% derate, and one clock-to-output     ``views-liberty``
+table for setup and hold (section 5)
 ======================================================================  =======================
 
-With a ready bank not yet taken, a complete link of an abandoned occasion
-that the next mask leaves out keeps the bank ready, and the next start
-swaps it in where the specification has none. The fix stands as a patch on
-a copy of the RTL and is not in r15's netlist. The demodulator avoids the
-case by never cutting an occasion short. The other open items (the CI time
+The other open items (the CI time
 and two surviving mutants) concern the project's own checks and do not
 change the views.
