@@ -874,6 +874,36 @@ the tree. The ``clk_reg`` flops form the head of one
 chain, followed by a lockup latch, and no chain ends on the first stage of a
 synchronizer.
 
+11.5 Power
+----------
+
+Power is taken at the typical corner from testbench activity replayed on the
+final netlist with its extraction (``make check-power``), in three windows:
+idle (no DMRS, no symbols), partial load (one cluster: two lanes and four
+links) and full load (the ``workload`` run). The table below gives the
+standard-cell power of run r15 by group (``make power-breakdown``), with
+each group's share of that load's total. The clock network holds the clock
+gates, the tree and its balancing cells and the registers' clock pins.
+
+========================  ============  ===============  ============
+Group (run r15)           Idle          Partial          Full
+========================  ============  ===============  ============
+clock network             1.200 mW      3.602 mW         6.728 mW
+registers (data)          0.113 mW      0.822 mW         1.904 mW
+combinational             0.612 mW      3.353 mW         8.418 mW
+standard cells            1.924 mW      7.777 mW         17.049 mW
+share of full load        11.3%         45.6%            100%
+SRAM macros (apart)       0.644 mW      3.776 mW         6.634 mW
+========================  ============  ===============  ============
+
+Leakage is 0.249 mW of each standard-cell total. Combinational power
+includes the hold, repair and port buffers. The SRAM figures come from their
+typical-only Liberty and are estimates. The IR drop analysis assumes 2 mW for
+each SRAM (10 mW in all) instead of these figures. The limits are 15% of full
+load at idle and 45% at partial load, on standard cells. r15 missed the
+partial limit, and the revised RTL (section 11.1) changes the two causes
+that the breakdown found (``runs/``).
+
 12. Unit connections
 ====================
 
