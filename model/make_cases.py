@@ -19,7 +19,8 @@ from model.channel import Channel, Tap, edge_channel, ladder_channel, link_gains
 from model.muscovite import (
     ADDRESS_DETECT, ADDRESS_DOPPLER0, ADDRESS_DOPPLER1, ADDRESS_DROP, ADDRESS_GAP_LIMIT, ADDRESS_ID,
     ADDRESS_LANE, ADDRESS_LANE_EN, ADDRESS_LINK_EN, ADDRESS_LOOP, ADDRESS_SLOT_DELAY, ADDRESS_SLOTS,
-    ACQUIRE, ADDRESS_STATUS, ESTIMATES, IDLE, LINKS, SLOTS, TRACK, Muscovite, find_peaks, pair_average, transform,
+    ACQUIRE, ADDRESS_STATUS, ESTIMATES, IDLE, LINKS, SLOTS, TRACK, Muscovite, bin_distance, find_peaks, pair_average,
+    transform,
 )
 
 RULE = "// " + "-" * 70
@@ -935,6 +936,35 @@ def passes():
     return run
 
 
+# A strong tap far from the closing pair ranks first, so the merge is made
+# by the second slot in order of W and the weaker one is taken third
+FAR_DELAY, FAR_AMPLITUDE = 200.0, 7000
+
+
+def ranked_merge():
+    run = Run("ranked_merge", Channel([Tap(100.0, 0, link_gains(5000, 1)), Tap(102.0, 0, link_gains(4000, 2)),
+                                       Tap(FAR_DELAY, 0, link_gains(FAR_AMPLITUDE, 3))]))
+    run.configure(0x0101)
+    run.write(ADDRESS_DETECT, CLOSE_THRESHOLD)
+    run.write(ADDRESS_LOOP, CLOSE_LOOP)
+    late_merges = 0
+    for index in range(4):
+        symbol = 100 + 14 * index
+        run.occasion(symbol, estimates=run.channel.estimates(symbol, (0,)))
+        run.slot_readback()
+        level = run.model.trace["gain_level"]
+        strongest = max(range(SLOTS), key=lambda slot: (level[slot], -slot))
+        for slot in run.model.trace["merged"]:
+            if bin_distance(run.model.slot_bin(slot), run.model.slot_bin(strongest)) > 1:
+                late_merges += 1
+    require(late_merges >= 1, "ranked_merge: no merge away from the strongest slot")
+    require(nonzero(run.symbol(symbol + 5)), "ranked_merge: symbol after the merge is zero")
+    run.sync()
+    run.lane_readback()
+    run.finish()
+    return run
+
+
 # ----------------------------------------------------------------------
 # Chained runs
 # ----------------------------------------------------------------------
@@ -955,10 +985,10 @@ def chain(name, parts):
     return run
 
 
-# The bench takes twelve runs at most, so the detector passes follow the
-# slots run and the abandoned occasions make one run
+# The bench takes twelve runs at most, so the detector passes and the
+# ranked merge follow the slots run and the abandoned occasions make one run
 def slots_and_passes():
-    return chain("slots", [slots(), passes()])
+    return chain("slots", [slots(), passes(), ranked_merge()])
 
 
 def abandoned():
