@@ -114,24 +114,18 @@ module dmrs_loader (
             space <= space_next;
 
             // Input registers
-            input_start   <= transfer & dmrs_first;
-            input_abandon <= transfer & dmrs_first & active;
-            input_take    <= transfer & (dmrs_first ? (mask != 8'd0) : active);
-
-            // The data registers load only with a transfer, so that synthesis
-            // gates their clock while the stream is idle. Every use of them
-            // is qualified by input_take or input_start.
-            if (transfer) begin
-                input_i          <= dmrs_i;
-                input_q          <= dmrs_q;
-                input_symbol     <= dmrs_symbol;
-                input_links      <= mask;
-                input_index      <= dmrs_first ? 11'd0 : index;
-                input_link       <= dmrs_first ? lowest_link(mask) : lowest_link(pending);
-                input_link_first <= dmrs_first | first_link;
-                input_link_last  <= dmrs_first ? mask_single : pending_single;
-                input_link_end   <= ~dmrs_first & index_last;
-            end
+            input_i          <= dmrs_i;
+            input_q          <= dmrs_q;
+            input_symbol     <= dmrs_symbol;
+            input_links      <= mask;
+            input_start      <= transfer & dmrs_first;
+            input_abandon    <= transfer & dmrs_first & active;
+            input_take       <= transfer & (dmrs_first ? (mask != 8'd0) : active);
+            input_index      <= dmrs_first ? 11'd0 : index;
+            input_link       <= dmrs_first ? lowest_link(mask) : lowest_link(pending);
+            input_link_first <= dmrs_first | first_link;
+            input_link_last  <= dmrs_first ? mask_single : pending_single;
+            input_link_end   <= ~dmrs_first & index_last;
 
             // Link and estimate position
             if (transfer & dmrs_first) begin
@@ -222,8 +216,12 @@ module dmrs_loader (
     reg               point_link_last;
     reg               phase;
 
-    wire signed [16:0] pair_sum_i = even_i + input_i + 17'sd1;
-    wire signed [16:0] pair_sum_q = even_q + input_q + 17'sd1;
+    // The input registers follow the bus in every cycle, so the pair sum
+    // sees them only with an estimate taken, to keep the adders quiet
+    wire signed [15:0] taken_i    = input_take ? input_i : 16'sd0;
+    wire signed [15:0] taken_q    = input_take ? input_q : 16'sd0;
+    wire signed [16:0] pair_sum_i = even_i + taken_i + 17'sd1;
+    wire signed [16:0] pair_sum_q = even_q + taken_q + 17'sd1;
     wire signed [15:0] average_i  = pair_sum_i[16:1];
     wire signed [15:0] average_q  = pair_sum_q[16:1];
 
