@@ -62,7 +62,7 @@ The units and their clock gates are listed in the table below.
 =====================  ==================================================  ===========
 Unit                   Function                                            Clock gate
 =====================  ==================================================  ===========
-``dmrs_loader``        input registers (outside the gate), pair average,   loader
+``dmrs_loader``        input registers (free-running), pair average,       loader
                        bit-reversed placement, zero fill, link count
 ``fft_control``        buffer ownership, stage and address sequencing,     transform
                        in-place schedule, readout
@@ -158,10 +158,12 @@ Every unit of section 2 has one architectural clock gate near the root of the
 tree, with its enable taken from a register. Synthesis adds fine gates on
 register enables. With no DMRS and no symbols only the sequencer, the register
 bank, the register port, the synchronizers and the DMRS input control
-registers are clocked. The DMRS input data registers load only with a
-transfer, so their fine gate opens only when an estimate is taken, and its
-enable comes from ``dmrs_valid`` and ``dmrs_ready`` in the same cycle. The
-other port registers of both streams are clocked without fine gates. A lane
+registers are clocked. The port registers of both streams are clocked
+without fine gates, so that they hang on the tree near the flops' mean
+arrival (run r16 gated the DMRS input data registers, and the ECO round
+left them 55 to 65 ps late at global route). The DMRS input registers follow
+the bus in every cycle, and the pair average takes them only with an
+estimate taken, so that its adders do not toggle on an idle bus. A lane
 that is not active holds its subcarrier phase, so that its sine table does
 not toggle (run r15: 0.04 to 0.05 mW in each disabled lane at partial load).
 
@@ -778,9 +780,10 @@ outline below. A later RTL change needs a reason from a report, a review or
 a failing test, and keeps this outline. The revision after run r15 was made
 under that rule (a failing bench run, design review rows T2 to T4, the
 reset fan-out on r15's worst path and r15's power breakdown) and frozen
-again at commit ``7bfe837``. Its cells take 11,654 um2 at synthesis (run
-r16), 7% more, so the same formula gives 57.7% at the start on this
-outline.
+again at commit ``7bfe837``, and once more after run r16 for the DMRS port
+registers (section 3.1) at commit ``1b01538``. Its cells take 11,654 um2 at
+synthesis (run r16), 7% more, so the same formula gives 57.7% at the start
+on this outline.
 
 ===========================  =====================================
 Item                         Value
