@@ -66,6 +66,9 @@ r15    ``e3cba92``            4           grt ECO       +15.3     0         +4.1
 r15    ``e3cba92``            4           route, swaps  +9.4      0         +2.6      n/a       0       95,060       SIGNOFF PASS; clock and
                                                                                                                      power checks of the project
                                                                                                                      fail
+r16    ``7bfe837``            4           grt ECO       +20.1     0         -7.2      0         n/a     93,433       gated port registers 55 ps
+                                                                                                                     from the mean; free-running
+                                                                                                                     again
 =====  =====================  ==========  ============  ========  ========  ========  ========  ======  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
@@ -74,7 +77,9 @@ The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r08_clock_tree.rst``, ``r09_first_layout.rst``,
 ``r10_routed_layout.rst``, ``r11_clean_rebuild.rst``,
 ``r12_eco_round.rst``, ``r13_eco_changed_nets.rst`` and
-``r14_eco_signoff.rst`` and ``r15_grt_eco_rebuild.rst``. Cells after placement
+``r14_eco_signoff.rst``, ``r15_grt_eco_rebuild.rst`` (with
+``r15_power_breakdown.rst`` and ``r15_views_readback.rst``) and
+``r16_revised_rtl_grt.rst``. Cells after placement
 leave out taps. ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (run r15). From r08 on, hold is the worse of the two corners, and
 timing at global route uses the global routes' parasitics, and the trial route's row gives sign-off's worst slack over both modes with its routing violations under DRC. The ECO plan's row gives setup after the round's setup repair on the extraction, before its reroute; the ECO reroute's row gives sign-off's slack and its deck's count of V1 enclosure misses in 69 of 345 windows (the detailed router itself ended with none). r13's ECO route and reroute rows give the
@@ -85,3 +90,5 @@ drc, and the final report's cells without fill, taps and SRAMs. r15's
 first row gives the ECO round's second pass at global route, and its
 second row sign-off's worst slack over both modes and corners after the
 swap stage, sign-off's drc and the final report's cells as for r14.
+r16's row gives the ECO round's second pass at global route and the cells at
+synthesis.
