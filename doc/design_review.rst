@@ -103,7 +103,7 @@ T1     With DOPPLER0 = DOPPLER1 = 0 after reset,       high      partly: the hos
        both clusters score alike, every tap goes to              with the residual Dopplers that the TRP         them; open for a
        cluster 0 and stays there                                 pre-compensation leaves (section 6.5); seeding  self-seeding block
                                                                  from the measured phase step is not built
-T2     A tap half a bin off has window sidelobes at    high      fixed: a listed peak rejects a weaker           model test; ``detector``
+T2     A tap half a bin off has window sidelobes at    high      fixed: a listed peak rejects a weaker           model test; ``slots``
        -4 and +5 bins only 19.1 dB down, which pass              candidate below its sidelobe bound at that
        the threshold and fill all eight slots                    distance, found in passes (section 5.2)
 T3     With LANES below 8 the lanes follow slot        high      fixed: the lanes take the ``LANES`` strongest   model test; ``slots``
