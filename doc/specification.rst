@@ -103,18 +103,18 @@ taps tracked only the weakest are left out of the rebuilt channel.
 --------
 
 The requirements estimated about 47,000 standard cells before the units
-were sized. At four lanes the block synthesizes to 93,428 standard cells
-(flat synthesis of the flow, run r16), so the planned size is about 93,000
+were sized. At four lanes the block synthesizes to 92,751 standard cells
+(flat synthesis of the flow, run r17), so the planned size is about 93,000
 cells. Before the revision that added the sidelobe rejection, the tap
 ranking and the per-unit reset copies, it was 87,013 (run r15). The table
 below gives the cells of each unit from a synthesis that keeps the units'
 modules (``make synth-units``). It does not optimize across units and so
-counts 10% more in all (102,705).
+counts 11% more in all (102,918).
 
 =====================  =========  ======  ==================================================
 Unit                   Cells      Share   What sets its size
 =====================  =========  ======  ==================================================
-``tap_lane`` (x4)      32,006     31.2%   per lane: Doppler and subcarrier phase, its own
+``tap_lane`` (x4)      32,006     31.1%   per lane: Doppler and subcarrier phase, its own
                                           sine table, the 14 x 14 complex product of the
                                           gain and the rotation, split for 750 ps a stage
 ``tap_tracker``        20,541     20.0%   captures of three bins for eight slots, the
@@ -124,14 +124,14 @@ Unit                   Cells      Share   What sets its size
 ``fft_control``        18,618     18.1%   the butterfly's complex multiplier with stage
                                           scaling and saturation, its sine table, and the
                                           buffer addressing of the in-place schedule
-``power_profile``      18,520     18.0%   bin powers and the 32-bit read-modify-write of
+``power_profile``      18,696     18.2%   bin powers and the 32-bit read-modify-write of
                                           the profile; the detector's candidate tests,
                                           eight sidelobe bounds and survivor list
 ``tap_state``          6,924      6.7%    two banks of four lanes, each with eight gains
                                           of 28 bits and the lane parameters, and the
                                           readback
 ``lane_sum``           1,806      1.8%    adder tree, rounding and saturation
-``dmrs_loader``        1,578      1.5%    input registers, pair average, placement
+``dmrs_loader``        1,615      1.6%    input registers, pair average, placement
 ``coef_output``        1,151      1.1%    eight-entry FIFO, skid and port registers
 ``reg_bank``           814        0.8%    register map and readback
 ``symbol_sequencer``   395        0.4%    start handling and counters
@@ -781,8 +781,8 @@ a failing test, and keeps this outline. The revision after run r15 was made
 under that rule (a failing bench run, design review rows T2 to T4, the
 reset fan-out on r15's worst path and r15's power breakdown) and frozen
 again at commit ``7bfe837``, and once more after run r16 for the DMRS port
-registers (section 3.1) at commit ``1b01538``. Its cells take 11,654 um2 at
-synthesis (run r16), 7% more, so the same formula gives 57.7% at the start
+registers (section 3.1) at commit ``1b01538``. Its cells take 11,586 um2 at
+synthesis (run r17), 6% more, so the same formula gives 57.4% at the start
 on this outline.
 
 ===========================  =====================================
