@@ -30,8 +30,11 @@ the project's own check (45.61% against 45%). The RTL has since been revised
 and frozen again at `1b01538` (sidelobe rejection, tap ranking and slot
 merge in the tracker, a registered reset copy for each unit, and two power
 fixes), and the revised RTL has been taken through placement, the clock tree,
-global route and the ECO round only (runs r16 and r17). The rebuild of the revised
-RTL from an empty build folder by one `make signoff` has not yet run.
+global route and the ECO round only (runs r16 and r17). There the ECO round
+leaves the port registers up to 48.9 ps from the flops' mean (24.1 ps in
+r15), which would likely fail sign-off's port skew after routing, so the
+rebuild of the frozen RTL by one `make signoff` from an empty build folder
+has not yet been started.
 
 ## Targets and results
 
@@ -39,10 +42,10 @@ Each figure names its run. r15's figures are of the RTL before the revision.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | sign-off +9.4 ps; R16SETUP | r15 sign-off; r16 at global route |
-| Hold at SS, TT and FF | >= 0 | sign-off SS +23.1, TT +13.2, FF +2.6 ps, both modes; R16HOLD | r15 sign-off; r16 at global route |
+| Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | sign-off +9.4 ps; +17.7 ps after the ECO round at global route | r15 sign-off; r17 |
+| Hold at SS, TT and FF | >= 0 | sign-off SS +23.1, TT +13.2, FF +2.6 ps, both modes; -7.6 ps after the ECO round at global route (+5.5 ps after a third pass by hand) | r15 sign-off; r17 |
 | Register clock | 250 MHz | met (setup +808 ps at TT on `reg_port`) | r11 sign-off |
-| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | sign-off port skew 43.0 ps against 50 | r15 sign-off |
+| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | sign-off port skew 43.0 ps against 50; port registers 48.9 ps from the mean at global route (r15: 24.1 ps), open | r15 sign-off; r17 |
 | Clock-pin slew | 60 ps at TT | 56.1 ps (sign-off); the swap stage now times TT itself and read 56.1 ps on r15's route | r15 |
 | Throughput | 26,208 cycles a full symbol | 26,208 | bench `workload`, revised RTL |
 | Start latency | <= 16 cycles | 13 | bench `workload`, revised RTL |
@@ -51,15 +54,18 @@ Each figure names its run. r15's figures are of the RTL before the revision.
 | Outline | 1.6:1 at 54%, fixed at freeze | 221.29 x 138.24 um core, die 32,163.2 um2 against the goal of 32,164 | r06, unchanged |
 | Clock gating | >= 90% of flops | 98.79% | `make check-gating`, r15 |
 | SLVT share | <= 28% of cells | 16.12% | `make check-vt`, r15 |
-| Idle power | <= 15% of full | 11.29% of 17.048 mW | `make check-power`, r15 |
-| Partial power | <= 45% of full | 45.61% (fails); about 43.9% estimated for the revised RTL from r15's activity | `make check-power` and `make power-breakdown`, r15 |
+| Idle power | <= 15% of full | 11.29% of 17.048 mW; 10.86% of 16.730 mW at global route | `make check-power`, r15 routed; r17 with placement estimates |
+| Partial power | <= 45% of full | 45.61% (fails); 44.83% at global route for the frozen RTL, not yet measured on a routed layout | `make check-power`, r15 routed; r17 with placement estimates |
 | Static IR drop | <= 3% per rail | VDD 0.382%, VSS 0.406%; sign-off 0.252%, 0.291% | `make check-ir` and sign-off, r15 |
 | Scan | 16 balanced chains | 16 chains of 710 and 711 flops, shift simulation passes | `make check-scan`, r15 |
 | Routing | clean on M1 to M7 | no violation after seven passes; sign-off routing, drc and lvs pass | r15 |
 
 The figures of r15 are in `runs/r15_grt_eco_rebuild.rst`, its power
 breakdown in `runs/r15_power_breakdown.rst` and its hand-off views read back
-in `runs/r15_views_readback.rst`; `runs/README.rst` has the table of runs.
+in `runs/r15_views_readback.rst`; r16 and r17 are in
+`runs/r16_revised_rtl_grt.rst` and `runs/r17_frozen_rtl_grt.rst`, and
+`runs/README.rst` has the table of runs. The figures of this README are
+complete at the commit that adds r17's record.
 The SRAM timing views are typical only, so every timing figure that involves
 an SRAM is an estimate.
 
@@ -81,10 +87,12 @@ Closed:
 - sign-off of r15's layout (SIGNOFF PASS, 28 checks).
 
 Open (each with its figure in `signoff/pending`):
-- the rebuild of the revised RTL by one `make signoff` from an empty build
+- the port registers after the ECO round on the frozen RTL (48.9 ps from the
+  mean at global route in r17), whose fix comes before the rebuild;
+- the rebuild of the frozen RTL by one `make signoff` from an empty build
   folder, and with it every figure of the revised design after global route;
-- partial-load power, measured at 45.61% on r15, estimated at 43.9% for the
-  revised RTL;
+- partial-load power, measured at 45.61% on r15's layout and 44.83% at
+  global route on r17, not yet on a routed layout of the frozen RTL;
 - CI time (1,224 s measured at reduced threads, about 1,131 s estimated,
   against the 20-minute aim);
 - three surviving mutants and the weaknesses listed in `signoff/pending`
