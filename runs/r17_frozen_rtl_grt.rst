@@ -78,8 +78,9 @@ judged on r17's databases at global route in a few minutes.
 ==========================
 
 Against r15's routed layout, ``dmrs_loader`` fell from 0.881 to 0.631 mW at
-partial load and the disabled lanes' sine tables no longer toggle, while
-the clock tree and the register clock pins stayed near their r15 figures.
+partial load and the sine tables from 0.350 to 0.293 mW, while the clock
+tree and the register clock pins stayed near their r15 figures. These are
+estimates before routing.
 The tables below come from ``make power-breakdown`` on the second pass's
 database.
 
