@@ -319,6 +319,7 @@ FIGURE_RUN    ?= latest
 layout-figure:
 	convert $(WORK_HOME)/reports/asap7/muscovite/$(FIGURE_FOLDER)/final_all.webp.png -resize 1200x -colors 64 \
 	    doc/figures/layout_$(FIGURE_RUN).png
+	convert doc/figures/layout_$(FIGURE_RUN).png -resize 640x -colors 64 doc/figures/layout_$(FIGURE_RUN)_small.png
 
 # ----------------------------------------------------------------------
 # Sign-off
