@@ -51,9 +51,11 @@ early sign-off run                         109         244        critical path 
 total                                      1,497       1,224
 =========================================  ==========  =========  ==============================
 
-The early run alone took 151 s at CI's 6 threads, which puts the whole run
-at about 1,131 s. That figure combines two runs and is an estimate until a
-landing's CI measures it.
+The early run alone took 151 s at CI's 6 threads, which put the whole run
+at about 1,131 s. A whole ``make test`` at CI's own thread counts on a
+clean copy of commit ``f43159e``, with an empty home and its own build
+folder, then took 1,090 s (18 min 10 s) with 7 checks passing, while the
+machine ran nothing else of weight.
 
 3. What CI no longer checks
 ===========================

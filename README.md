@@ -84,7 +84,9 @@ Closed:
 - the project's own checks (four-state reset, gating, thresholds, power, IR
   drop, scan shift, hand-off views), each seen to fail on a bad input, and
   the clock report;
-- sign-off of r15's layout (SIGNOFF PASS, 28 checks).
+- sign-off of r15's layout (SIGNOFF PASS, 28 checks);
+- CI within the 20-minute aim: 1,090 s for `make test` on a clean copy of
+  commit `f43159e` (`runs/ci_timings.rst`).
 
 Open (each with its figure in `signoff/pending`):
 - the port registers after the ECO round on the frozen RTL (48.9 ps from the
@@ -93,8 +95,6 @@ Open (each with its figure in `signoff/pending`):
   folder, and with it every figure of the revised design after global route;
 - partial-load power, measured at 45.61% on r15's layout and 44.83% at
   global route on r17, not yet on a routed layout of the frozen RTL;
-- CI time (1,224 s measured at reduced threads, about 1,131 s estimated,
-  against the 20-minute aim);
 - three surviving mutants and the weaknesses listed in `signoff/pending`
   and the design review (rows T1, T7, T10 to T13 stay open).
 
