@@ -17,7 +17,7 @@ in the ASAP7 kit at 1.0 GHz, with five SRAMs and four tap lanes.
 ![Routed layout of run r15](doc/figures/layout_r15_small.png)
 
 The routed layout of run r15, north up: the two transform buffers in the
-south-west corner with the loader and butterfly channel between them, the
+south-west corner with the transform channel between them, the
 power profile on the north edge at the centre and the two tap histories
 stacked in the north-east, as `flow/macro_place.tcl` places them, under the
 M5 to M7 grid. The DMRS pins are on the south edge in the transform channel,
