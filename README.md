@@ -65,7 +65,8 @@ breakdown in `runs/r15_power_breakdown.rst` and its hand-off views read back
 in `runs/r15_views_readback.rst`; r16 and r17 are in
 `runs/r16_revised_rtl_grt.rst` and `runs/r17_frozen_rtl_grt.rst`, and
 `runs/README.rst` has the table of runs. The figures of this README are
-complete at the commit that adds r17's record.
+complete at commit `1c38c0e` (r17's record and power tables at `f43159e`,
+the CI timing at `1c38c0e`); the RTL they describe is `1b01538`.
 The SRAM timing views are typical only, so every timing figure that involves
 an SRAM is an estimate.
 
@@ -122,3 +123,5 @@ checkout. `build/` is a link to a folder outside the checkout, for example
 
 The specification, interface, design review and integration notes are in
 `doc/`, the run records in `runs/`, and the open items in `signoff/pending`.
+There is no `tb/pending`: every one of the bench's twelve runs passes on the
+frozen RTL, so the bench has no known miss.
