@@ -32,6 +32,14 @@
 # ps, read 693.1 ps after the round, run r15), and the second reads the
 # first one's global routes.
 #
+# On the frozen RTL (run r17) the tree step left 22 dmrs_loader input
+# registers on two trunk nets, 121 to 146 ps of clock slew at the slow
+# corner on the global routes; a buffer of their own at their centre made
+# them 26 to 56 ps late, and the second pass hung them back on the trunk
+# (+48.9 ps). The plan now keeps a pin off a net where it would be far,
+# offers near leaves of the pin's own tree, and moves the buffer that takes
+# far pins' place on a trunk to the trunk's driver or above it.
+#
 # ECO_INPUT and ECO_OUTPUT name the databases read and written, ECO_PASS
 # the report. ECO_DRY=1 stops before the database is written, for a look
 # at the plan in the report.
@@ -65,7 +73,21 @@ set far_slew     55.0
 # nearest sink there, and behind a buffer of its own beyond it; buffered
 # pins of one tap net within the group reach share a buffer
 set stub_reach   30.0
-set group_reach   8.0
+set group_reach  15.0
+# A leaf net of the register's own tree within this reach of the pin, whose
+# registers' clock slew stays under leaf_slew at the slow corner, may take
+# the pin directly; each leaf takes at most leaf_room moved pins. On run
+# r17's global routes 22 dmrs_loader input registers, hung a level up by
+# the tree step, sat on trunk nets with 121 to 146 ps of slew, and a buffer
+# of their own put them 26 to 56 ps after the mean (planned), which the
+# second pass moved back to the trunk (+48.9 ps after it)
+set leaf_reach   20.0
+set leaf_slew    35.0
+set leaf_room     4
+# Leaves driven by weaker buffers are left out: the dry run of this plan on
+# r17 hung pins on the tree step's BUFx4 leaves of one register each, 12
+# to 16 um away, and planned them 50 to 80 ps late
+set leaf_drive    8
 # About the slow corner's delay of a BUFx4 leaf, for the plan only: fed
 # from a higher net, and taking the place of far pins at the end of a long
 # net, whose slew slows it (52 to 59 ps on the estimates of the r12 dry
@@ -344,6 +366,39 @@ log [format "port registers   %d on clk_core, mean %.1f ps, worst %+.1f ps at %s
 # is needed, or, for a buffer on the pin's own net, its own arrival plus
 # that delay. The option nearest the mean is taken; early ones are
 # delayed after.
+# Leaf nets of the tree: driven by a buffer, loaded by flops only, with
+# the root of their tree (a clock gate's output or the port's net)
+set leaf_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUFx(\d+)} [[$driver getMaster] getName] all drive] || $drive < $leaf_drive} continue
+    set flops 0
+    set other 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[is_flop [$iterm getInst]]} {
+            incr flops
+        } else {
+            incr other
+        }
+    }
+    if {!$flops || $other} continue
+    dict lappend leaf_nets [[tree_root $net] getName] $net
+}
+set leaf_taken [dict create]
+
+# Worst rising clock slew over a net's flop sinks
+proc sink_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_flop [$iterm getInst]]} {
+            set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max_rise])}]
+        }
+    }
+    return $worst
+}
+
 set moves [dict create]
 dict for {name clock} $ports {
     set late [expr {[dict get $arrival_grt $name] - $mean}]
@@ -359,21 +414,41 @@ dict for {name clock} $ports {
         }
         if {$sink eq "" || $driver eq ""} continue
         # On its own net a pin gains only from a buffer of its own, which
-        # serves a far pin; a higher net takes a near pin directly
+        # serves a far pin; a higher net takes a near pin directly, unless
+        # the pin would be far there: the nearest sink's slew tells
         if {$net eq [$clock getNet]} {
             if {!$far} continue
             set buffered 1
             set estimate [expr {[dict get $arrival_grt $name] + $far_delay}]
         } else {
             set buffered [expr {$gap > $stub_reach}]
+            if {!$buffered && [get_property [sta_pin $sink] slew_max_rise] > $far_slew} continue
             set estimate [expr {[arrival $sink] + ($buffered ? $buffer_delay : 1.0)}]
         }
         if {$best eq "" || abs($estimate - $mean) < abs([lindex $best 2] - $mean)} {
             set best [list $net $buffered $estimate $gap $sink [arrival $sink] [lrange $own 0 end-1]]
         }
     }
+    # A near leaf of the same tree with room and a low slew
+    set root [[tree_root [$clock getNet]] getName]
+    if {[dict exists $leaf_nets $root]} {
+        foreach net [dict get $leaf_nets $root] {
+            if {$net eq [$clock getNet]} continue
+            if {[dict exists $leaf_taken [$net getName]] && [dict get $leaf_taken [$net getName]] >= $leaf_room} continue
+            lassign [nearest_sink $net $clock] sink gap
+            if {$sink eq "" || $gap > $leaf_reach} continue
+            if {[sink_slew $net] > $leaf_slew} continue
+            set estimate [expr {[arrival $sink] + 1.0}]
+            if {$best eq "" || abs($estimate - $mean) < abs([lindex $best 2] - $mean)} {
+                set best [list $net 0 $estimate $gap $sink [arrival $sink] {}]
+            }
+        }
+    }
     if {$best ne ""} {
         dict set moves $name $best
+        if {![lindex $best 1]} {
+            dict incr leaf_taken [[lindex $best 0] getName]
+        }
     }
 }
 
@@ -623,6 +698,7 @@ dict for {name move} $moves {
 # stopped with EST-0104 (run r12, dry runs)
 estimate_parasitics -placement
 set leaf_buffers 0
+set port_leaf_groups {}
 dict for {key names} $groups {
     set net [$block findNet [lindex $key 0]]
     while {[llength $names]} {
@@ -666,6 +742,7 @@ dict for {key names} $groups {
                 set sum [expr {$sum + [dict get $arrival_grt $name]}]
                 set sum_before [expr {$sum_before + [dict get $estimated_before $name]}]
             }
+            lappend port_leaf_groups [list [net_driver $leaf] $members]
             foreach name $members {
                 dict set taps $name [list [expr {$sum / $count}] [expr {$sum_before / $count}]]
             }
@@ -719,6 +796,83 @@ proc predicted {name} {
     return [expr {[dict get $::arrival_grt $name] + [arrival $clock] - [dict get $::estimated_before $name]}]
 }
 
+# A port leaf buffer that takes far pins' place on their own net is a
+# BUFx12, moved towards the net's driver, or fed at the driver from the net
+# above it, wherever its members' planned mean lies nearest the flops'
+# mean; fed from above and early, it gets BUFx2 steps of its own. At the
+# pins' centre the buffer's input is the far end of a trunk net, and its
+# members were planned 48 to 71 ps late whether it was a BUFx4, x8 or x12
+# (dry run on r17's global routes, mean 683.9 ps); halfway to the driver
+# 40 to 51 ps, at the driver 14 to 26 ps.
+proc place_leaf {buffer option} {
+    lassign $option fraction net x0 y0 x1 y1
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+    }
+    $buffer setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
+}
+set leaf_steps 0
+foreach entry $port_leaf_groups {
+    lassign $entry buffer members
+    set input [[$buffer findITerm A] getNet]
+    set driver [net_driver $input]
+    if {$driver eq ""} continue
+    replace_cell [get_cells [plain [$buffer getName]]] [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
+    lassign [$buffer getLocation] centre_x centre_y
+    lassign [$driver getLocation] driver_x driver_y
+    set options [list [list 0.5 $input $driver_x $driver_y $centre_x $centre_y] \
+                      [list 0.0 $input $driver_x $driver_y $centre_x $centre_y]]
+    set labels {halfway "at the driver"}
+    if {[string match BUF* [[$driver getMaster] getName]] && [[$driver findITerm A] getNet] ne "NULL"} {
+        lappend options [list 0.0 [[$driver findITerm A] getNet] $driver_x $driver_y $centre_x $centre_y]
+        lappend labels "from above"
+    }
+    set offsets {}
+    foreach option $options {
+        place_leaf $buffer $option
+        estimate_parasitics -placement
+        set sum 0.0
+        foreach name $members {
+            set sum [expr {$sum + [predicted $name]}]
+        }
+        lappend offsets [expr {$sum / [llength $members] - $flop_mean}]
+    }
+    # Fed from above, an early buffer is credited with its steps
+    set scores {}
+    foreach offset $offsets label $labels {
+        set steps 0
+        if {$label eq "from above" && $offset < 0} {
+            set steps [expr {int(round(-$offset / $step_delay))}]
+        }
+        lappend scores [expr {abs($offset + $steps * $step_delay)}]
+    }
+    set chosen 0
+    for {set index 1} {$index < [llength $options]} {incr index} {
+        if {[lindex $scores $index] < [lindex $scores $chosen]} {
+            set chosen $index
+        }
+    }
+    place_leaf $buffer [lindex $options $chosen]
+    set steps 0
+    if {[lindex $labels $chosen] eq "from above" && [lindex $offsets $chosen] < 0} {
+        set steps [expr {int(round(-[lindex $offsets $chosen] / $step_delay))}]
+    }
+    for {set step 0} {$step < $steps} {incr step} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta_pin [$buffer findITerm A]] \
+            -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] -buffer_name port_leaf_delay
+        [[$buffer findITerm A] getNet] setSigType CLOCK
+    }
+    incr leaf_steps $steps
+    log [format "port leaf        %s (BUFx12) for %d registers: %s ps from the mean %s of %s; %s taken, %d delay steps" \
+        [$buffer getName] [llength $members] [join [lmap value $offsets {format %+.1f $value}] " / "] \
+        [join $labels " / "] [$driver getName] [lindex $labels $chosen] $steps]
+}
+if {[llength $port_leaf_groups]} {
+    estimate_parasitics -placement
+}
+
 set planned [dict create]
 dict for {name clock} $ports {
     dict set planned $name [predicted $name]
@@ -731,11 +885,13 @@ dict for {name move} $moves {
         [dict get $planned $name] [[lindex $move 0] getName] [lindex $move 3] [expr {[lindex $move 1] ? "buffer" : "pin"}]]
 }
 
-# Early ones are delayed back with BUFx2 steps at their clock pin
+# Early ones are delayed back with BUFx2 steps at their clock pin, from
+# half the band on: at the band itself the dry run on r17 left
+# dmrs_loader.gate_enable planned at -23.2 ps, with routing still to widen it
 set delayed [dict create]
 dict for {name clock} $ports {
     set early [expr {$mean - [dict get $planned $name]}]
-    if {$early <= $port_band} continue
+    if {$early <= $port_band / 2.0} continue
     set count [expr {int(round($early / $step_delay))}]
     set inst [$clock getInst]
     lassign [$inst getLocation] x y
