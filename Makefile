@@ -302,6 +302,26 @@ noeco-signoff: $(NOECO_RESULTS)/6_final.gds
 	$(call write_views,$(VARIANT)_noeco,$(NOECO_RESULTS),$(VIEWS)_noeco)
 	$(call run_signoff,$(VARIANT)_noeco,$(NOECO_RESULTS),$(VIEWS)_noeco,$(CURDIR)/build/signoff_noeco/muscovite)
 
+# The final stage on the swap stage's database as it stands, in a folder of
+# its own (VARIANT_swapped) and outside the stamps, for a sign-off run
+# when the swap stage's own slew check has failed: sign-off then judges
+# the clock-pin slew that the check found. Run r18 took this way, once
+# its mend step did not converge.
+SWAPPED_RESULTS := $(WORK_HOME)/results/asap7/muscovite/$(VARIANT)_swapped
+
+.PHONY: swapped-final swapped-signoff
+swapped-final: $(SWAPPED_RESULTS)/6_final.gds
+
+$(SWAPPED_RESULTS)/6_final.gds: $(STAMPS)/route.$(ROUTE_HASH) | $(FAST_VIEWS)
+	test -e $(RESULTS)/5_route.odb
+	mkdir -p $(SWAPPED_RESULTS)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/scan_chains.txt $(RESULTS)/1_2_yosys.v $(SWAPPED_RESULTS)/
+	$(ORFS_LATE) FLOW_VARIANT=$(VARIANT)_swapped do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+swapped-signoff: $(SWAPPED_RESULTS)/6_final.gds
+	$(call write_views,$(VARIANT)_swapped,$(SWAPPED_RESULTS),$(VIEWS)_swapped)
+	$(call run_signoff,$(VARIANT)_swapped,$(SWAPPED_RESULTS),$(VIEWS)_swapped,$(CURDIR)/build/signoff_swapped/muscovite)
+
 # Cells at synthesis by unit, from a synthesis that keeps each unit's
 # module, in a folder of its own (VARIANT_units). The flat synthesis of
 # the stages optimizes across units, so its total is a little lower.
@@ -325,9 +345,13 @@ layout-figure:
 # Sign-off
 # ----------------------------------------------------------------------
 
-# The project's own checks run after sign-off, whatever its verdict, and
-# either failing fails the target. The verdict waits in a file, so that no
-# line that calls make also calls signoff (make -n runs such lines).
+# The project's own checks run beside sign-off, whatever its verdict, and
+# either failing fails the target. They start first, in the background,
+# with their log and exit status in files; the verdicts wait in files, so
+# that no line that calls make also calls signoff (make -n runs such
+# lines). Side by side they save about half an hour of the 72 minutes
+# that sign-off (40) and the checks (32) took one after the other (r15):
+# give sign-off the cores that the checks' 4 threads leave.
 SIGNOFF_CHECKS ?= xprop check-gating check-vt report-clock check-power check-ir check-scan
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
@@ -337,13 +361,17 @@ SIGNOFF_CORES ?= $(NUM_CORES)
 
 define run_signoff
 	mkdir -p $(dir $(4))
-	rm -f $(4).failed
-	signoff run -j $(SIGNOFF_CORES) signoff/muscovite.toml -D variant=$(1) $(SIGNOFF_FLAGS) --out $(4) || touch $(4).failed
-	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) NETLIST=$(3)/muscovite.v \
+	rm -f $(4).failed $(4).checks_status $(4).checks.log
+	$(if $(SIGNOFF_CHECKS),($(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) NETLIST=$(3)/muscovite.v \
 	    VT_DB=$(2)/6_final.odb CLOCK_DB=$(2)/6_final.odb CLOCK_SDC=$(2)/6_final.sdc \
 	    CLOCK_SPEF=$(3)/muscovite_slow.spef POWER_DB=$(2)/6_final.odb POWER_SDC=$(2)/6_final.sdc \
 	    POWER_SPEF=$(3)/muscovite_slow.spef SCAN_NETLIST=$(3)/muscovite.v XPROP_NETLIST=$(3)/muscovite.v \
-	    SCAN_CHAINS=$(3)/muscovite_scan_chains.txt CHECKS=$(dir $(4))checks)
+	    SCAN_CHAINS=$(3)/muscovite_scan_chains.txt CHECKS=$(dir $(4))checks > $(4).checks.log 2>&1; \
+	    echo $$? > $(4).checks_status) &,echo 0 > $(4).checks_status)
+	signoff run -j $(SIGNOFF_CORES) signoff/muscovite.toml -D variant=$(1) $(SIGNOFF_FLAGS) --out $(4) || touch $(4).failed
+	while [ ! -e $(4).checks_status ]; do sleep 10; done; \
+	    if [ -e $(4).checks.log ]; then cat $(4).checks.log; fi; \
+	    test "$$(cat $(4).checks_status)" = 0
 	test ! -e $(4).failed
 endef
 
@@ -444,3 +472,4 @@ unit-picture:
 	UNIT_DB=$(abspath $(UNIT_DB)) UNIT_TABLE=$(UNIT_FOLDER)/units_$(UNIT_RUN).tsv \
 	    openroad -no_init -no_splash -threads 2 -exit scripts/unit_placement.tcl
 	python3 scripts/unit_picture.py $(UNIT_FOLDER)/units_$(UNIT_RUN).tsv $(UNIT_FIGURE) --run $(UNIT_RUN)
+include formal/formal.mk
