@@ -16,7 +16,11 @@ scan. The modem places one instance for each 100 MHz carrier, two in all.
 The die is 225.612 x 142.560 um with the core 2.16 um inside each edge, and
 signals and supplies use M1 to M7, leaving M8 and M9 to the top. Ports and
 registers are defined in the interface document. Every figure below is from
-run r15 (RTL ``e3cba92``), whose layout passed sign-off.
+run r15 (RTL ``e3cba92``), whose layout passed sign-off, except the scan
+chains of section 9, which are those of run r18 (the frozen RTL). r18's
+die grew to 230.04 x 145.53 um with the revised netlist, against the
+outline above, which the next build restores, so r15's pin positions
+stand for the frozen outline.
 
 ``make views`` writes the hand-off views below into ``build/views``. None
 of them is committed, and each is rebuilt from the checkout.
@@ -307,29 +311,29 @@ The block has 16 chains, stitched by location after global placement and
 one clock gate at a time within each chain's strip. They shift at 100 MHz
 with ``scan_en`` high and both clock pins on one tester clock, while every
 SRAM chip enable is held off and every clock gate is open. In function mode
-``scan_en`` must be held low. The chains of run r15 are listed below.
+``scan_en`` must be held low. The chains of run r18 are listed below.
 
-=======  ===============================  =====  =======================================  =========
-Chain    Ports                            Flops  Order from ``scan_in``                   At output
-=======  ===============================  =====  =======================================  =========
-0        ``scan_in[0]``, ``scan_out[0]``  711    84 ``clk_reg`` flops, the lockup latch,  inverted
-                                                 then ``clk_core`` flops
-1 to 8   ``scan_in[n]``, ``scan_out[n]``  711    ``clk_core`` flops                       inverted
-9 to 15  ``scan_in[n]``, ``scan_out[n]``  710    ``clk_core`` flops                       true
-=======  ===============================  =====  =======================================  =========
+========  ===============================  =====  =======================================  =========
+Chain     Ports                            Flops  Order from ``scan_in``                   At output
+========  ===============================  =====  =======================================  =========
+0         ``scan_in[0]``, ``scan_out[0]``  754    84 ``clk_reg`` flops, the lockup latch,  true
+                                                   then ``clk_core`` flops
+1 to 11   ``scan_in[n]``, ``scan_out[n]``  754    ``clk_core`` flops                       true
+12 to 15  ``scan_in[n]``, ``scan_out[n]``  753    ``clk_core`` flops                       inverted
+========  ===============================  =====  =======================================  =========
 
 The lockup latch (``scan_lockup_0``, a ``DLLx1`` on ``clk_reg``) is
 transparent while ``clk_reg`` is low and holds the bit of the last
 ``clk_reg`` flop for the first ``clk_core`` flop. Each scan flop drives the
-next from its inverting output, and a chain of 711 flops therefore delivers
-its data inverted. The chain file gives no polarity, which the test tool
+next from its inverting output, so a chain of an odd number of flops
+delivers its data inverted. The chain file gives no polarity, which the test tool
 takes from the cells.
 
 The chain file is written by the flow's scan stitching and copied by ``make
 views``. Each line gives the chain, the position (``scan_in`` at 0), the
 element, its kind and its clock. Because the order follows the placement,
 the file must come from the same run as the netlist. The project's shift
-simulation passes through every chain of r15's final netlist, but with zero
+simulation passes through every chain of r18's final netlist, but with zero
 delay and one clock, so the latch's polarity and hold on the hops rest on
 sign-off's shift-mode timing (hold +2.6 ps at FF, run r15). No test patterns
 have been made, and sign-off's fault check does not apply to the block.

@@ -864,7 +864,11 @@ so after it the registers are brought up to the 90th percentile of their
 arrivals by delay buffers placed as high in the tree as the latest register
 below allows. The registers on the stream and scan port paths are then
 brought within about 10 ps of the mean arrival, by a move to an earlier leaf
-and delay buffers of their own. SRAM clock pins are joined to the register
+and delay buffers of their own. On the global routes the ECO round brings
+them within 25 ps of the mean again. Port registers that the tree step left
+at the far end of a trunk net get a leaf buffer of their own, fed at the
+trunk's driver or from the net above it, because one placed among them
+inherits the trunk's slew and comes out 25 to 55 ps late. SRAM clock pins are joined to the register
 tree after it is built. Synthesis adds fine gates on register enables of at least four
 flops, with the enable taken outside the synchronous reset so that the
 reset still reaches every register.

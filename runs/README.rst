@@ -72,6 +72,11 @@ r16    ``7bfe837``            4           grt ECO       +20.1     0         -7.2
 r17    ``1b01538``            4           grt ECO       +17.7     0         -7.6      0         n/a     92,756       port registers 48.9 ps
                                                                                                                      from the mean; ECO plan to
                                                                                                                      count added load first
+r18    ``1b01538``            4           grt ECO       +17.7     0         +5.5      0         n/a     92,756       port registers +17.7 ps
+                                                                                                                     from the mean
+r18    ``1b01538``            4           route, swaps  +3.5      0         +2.0      n/a       0       99,442       SIGNOFF FAIL: clock slew
+                                                                                                                     88.3 ps at TT, die area;
+                                                                                                                     xprop, partial power fail
 =====  =====================  ==========  ============  ========  ========  ========  ========  ======  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
@@ -82,9 +87,11 @@ The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r12_eco_round.rst``, ``r13_eco_changed_nets.rst`` and
 ``r14_eco_signoff.rst``, ``r15_grt_eco_rebuild.rst`` (with
 ``r15_power_breakdown.rst`` and ``r15_views_readback.rst``) and
-``r16_revised_rtl_grt.rst`` and ``r17_frozen_rtl_grt.rst``. Cells after placement
+``r16_revised_rtl_grt.rst``, ``r17_frozen_rtl_grt.rst`` and
+``r18_frozen_rtl_signoff.rst``; the mutant equivalence proofs are in
+``mutant_proofs.rst``. Cells after placement
 leave out taps. ``signoff.csv`` holds the figures of the last whole
-sign-off run, written by ``signoff run --record`` (run r15). From r08 on, hold is the worse of the two corners, and
+sign-off run, written by ``signoff run --record`` (run r18, a failing run). From r08 on, hold is the worse of the two corners, and
 timing at global route uses the global routes' parasitics, and the trial route's row gives sign-off's worst slack over both modes with its routing violations under DRC. The ECO plan's row gives setup after the round's setup repair on the extraction, before its reroute; the ECO reroute's row gives sign-off's slack and its deck's count of V1 enclosure misses in 69 of 345 windows (the detailed router itself ended with none). r13's ECO route and reroute rows give the
 detailed router's violations after the last pass that ended; neither run
 reached a routed layout, so r13 has no layout picture and no sign-off run.
@@ -95,3 +102,6 @@ second row sign-off's worst slack over both modes and corners after the
 swap stage, sign-off's drc and the final report's cells as for r14.
 r16's and r17's rows give the ECO round's second pass at global route and
 the cells at synthesis with the SRAMs.
+r18's first row gives the ECO round's second pass at global route and the
+cells at synthesis; its second row sign-off's worst slack on the swapped
+layout and the final report's cells.

@@ -14,9 +14,9 @@ every symbol rebuilds one coefficient a cycle for each of the 3,276
 subcarriers and each enabled link. It is one flat hard macro, `muscovite`,
 in the ASAP7 kit at 1.0 GHz, with five SRAMs and four tap lanes.
 
-![Routed layout of run r15](doc/figures/layout_r15_small.png)
+![Routed layout of run r18](doc/figures/layout_r18_small.png)
 
-The routed layout of run r15, north up: the two transform buffers in the
+The routed layout of run r18 (the frozen RTL), north up: the two transform buffers in the
 south-west corner with the transform channel between them, the
 power profile on the north edge at the centre and the two tap histories
 stacked in the north-east, as `flow/macro_place.tcl` places them, under the
@@ -24,50 +24,50 @@ M5 to M7 grid. The DMRS pins are on the south edge in the transform channel,
 the coefficient pins on the south edge east of it, and the register port on
 the west edge.
 
-**The block is not signed off.** Run r15 gave SIGNOFF PASS (28 checks) on a
-layout of the RTL as frozen at `e3cba92`, but its partial-load power failed
-the project's own check (45.61% against 45%). The RTL has since been revised
-and frozen again at `1b01538` (sidelobe rejection, tap ranking and slot
-merge in the tracker, a registered reset copy for each unit, and two power
-fixes), and the revised RTL has been taken through placement, the clock tree,
-global route and the ECO round only (runs r16 and r17). There the ECO round
-leaves the port registers up to 48.9 ps from the flops' mean (24.1 ps in
-r15), which would likely fail sign-off's port skew after routing, so the
-rebuild of the frozen RTL by one `make signoff` from an empty build folder
-has not yet been started.
+**The block is not signed off, and there is no release.** Run r18 rebuilt
+the frozen RTL (`1b01538`) from an empty build folder to a routed layout
+with no routing violation, and sign-off of that layout passed 26 checks
+(setup, hold, port skew, drc, lvs, IR, bench, gatesim, equivalence among
+them) but failed two: clock-pin slew at the typical corner (88.3 ps against
+60 on 12 registers beside the driver of a tap history SRAM's long clock
+wire) and the die-area goal (the floorplan grew the die with the revised
+RTL's netlist). The project's four-state reset and partial-load power
+checks fail too (45.03% against 45%). Each has its row in
+`signoff/pending`; the fixes need a new build from the floorplan.
 
 ## Targets and results
 
-Each figure names its run. r15's figures are of the RTL before the revision.
+Each figure names its run. r18 is the frozen RTL, its layout signed off
+after the swap stage (`make swapped-signoff`); r15 is the RTL before the
+revision.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | sign-off +9.4 ps; +17.7 ps after the ECO round at global route | r15 sign-off; r17 |
-| Hold at SS, TT and FF | >= 0 | sign-off SS +23.1, TT +13.2, FF +2.6 ps, both modes; -7.6 ps after the ECO round at global route (+5.5 ps after a third pass by hand) | r15 sign-off; r17 |
-| Register clock | 250 MHz | met (setup +808 ps at TT on `reg_port`) | r11 sign-off |
-| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | sign-off port skew 43.0 ps against 50; port registers 48.9 ps from the mean at global route (r15: 24.1 ps), open | r15 sign-off; r17 |
-| Clock-pin slew | 60 ps at TT | 56.1 ps (sign-off); the swap stage now times TT itself and read 56.1 ps on r15's route | r15 |
-| Throughput | 26,208 cycles a full symbol | 26,208 | bench `workload`, revised RTL |
-| Start latency | <= 16 cycles | 13 | bench `workload`, revised RTL |
-| Bit-exact against the model | every coefficient | all 12 bench runs pass on the revised RTL and on its synthesized netlist; coverage 6 of 6; mutants pass, with two equivalent survivors | `signoff run --only lock,design,bench,coverage,mutants`, and gatesim on r17's synthesis, at `1b01538` |
-| Cells | 174,000 (twice the planned size) | 92,751 at synthesis (87,013 in r15) | r17 synthesis (sign-off size check) |
-| Outline | 1.6:1 at 54%, fixed at freeze | 221.29 x 138.24 um core, die 32,163.2 um2 against the goal of 32,164 | r06, unchanged |
-| Clock gating | >= 90% of flops | 98.79% | `make check-gating`, r15 |
-| SLVT share | <= 28% of cells | 16.12% | `make check-vt`, r15 |
-| Idle power | <= 15% of full | 11.29% of 17.048 mW; 10.86% of 16.730 mW at global route | `make check-power`, r15 routed; r17 with placement estimates |
-| Partial power | <= 45% of full | 45.61% (fails); 44.83% at global route for the frozen RTL, not yet measured on a routed layout | `make check-power`, r15 routed; r17 with placement estimates |
-| Static IR drop | <= 3% per rail | VDD 0.382%, VSS 0.406%; sign-off 0.252%, 0.291% | `make check-ir` and sign-off, r15 |
-| Scan | 16 balanced chains | 16 chains of 710 and 711 flops, shift simulation passes | `make check-scan`, r15 |
-| Routing | clean on M1 to M7 | no violation after seven passes; sign-off routing, drc and lvs pass | r15 |
+| Core clock at SS (setup) | 1.0 GHz, WNS >= 0 | +3.5 ps (function), +440.3 ps (shift) | r18 sign-off |
+| Hold at SS, TT and FF | >= 0 | +19.1, +13.9, +2.0 ps, both modes | r18 sign-off |
+| Register clock | 250 MHz | met within sign-off's setup at each corner | r18 sign-off |
+| Port budgets | DMRS 400 ps, coefficient 450 ps, register 2.0 ns | met; port registers within 26.5 ps of the mean (limit 50) | r18 sign-off |
+| Clock-pin slew | 60 ps at TT | 88.3 ps on 12 registers, **fails** | r18 sign-off |
+| Throughput | 26,208 cycles a full symbol | 26,208 | r18 sign-off, bench `workload` |
+| Start latency | <= 16 cycles | 13 | r18 sign-off, bench `workload` |
+| Bit-exact against the model | every coefficient | 16 bench items and 24 gatesim items pass; coverage 6 of 6; mutants pass with two equivalent survivors | r18 sign-off |
+| Cells | 174,000 | 92,751 at synthesis, 99,442 after routing | r18 sign-off |
+| Outline | die 225.612 x 142.560 um, at most 32,164 um2 | 230.04 x 145.53 um, 33,478 um2, **fails** | r18 sign-off |
+| Clock gating | >= 90% of flops | 98.73% | `make check-gating`, r18 |
+| SLVT share | <= 28% of cells | 17.33% | `make check-vt`, r18 |
+| Four-state reset | control outputs known after reset | 6,000 of 31,476 samples unknown, **fails** | `make swapped-signoff` | the final stage, views, sign-off and the project's checks on the swap stage's database as it stands, outside the stamps, when the swap stage has failed its own slew check (run r18) |
+| `make xprop`, r18 |
+| Idle power | <= 15% of full | 11.16% of 16.658 mW | `make check-power`, r18 |
+| Partial power | <= 45% of full | 45.03%, **fails** | `make check-power`, r18 |
+| Static IR drop | <= 3% per rail | VDD 0.535%, VSS 0.743%; sign-off 0.83% | `make check-ir` and sign-off, r18 |
+| Scan | 16 balanced chains | 16 chains of 753 and 754 flops, shift simulation passes | `make check-scan`, r18 |
+| Routing | clean on M1 to M7 | no violation after seven passes; sign-off routing, drc and lvs pass | r18 |
 
-The figures of r15 are in `runs/r15_grt_eco_rebuild.rst`, its power
-breakdown in `runs/r15_power_breakdown.rst` and its hand-off views read back
-in `runs/r15_views_readback.rst`; r16 and r17 are in
-`runs/r16_revised_rtl_grt.rst` and `runs/r17_frozen_rtl_grt.rst`, and
-`runs/README.rst` has the table of runs. The figures of this README are
-complete at commit `1c38c0e` (r17's record and power tables at `f43159e`,
-the CI timing at `1c38c0e`); the RTL they describe is `1b01538`.
-The SRAM timing views are typical only, so every timing figure that involves
+r18 is in `runs/r18_frozen_rtl_signoff.rst` with its power breakdown, and
+`runs/README.rst` has the table of runs; `runs/signoff.csv` holds r18's
+sign-off figures. The figures of this README are those of r18, whose last
+command ran at commit `42fca4d` (the mutant proofs at `d66284b`); the RTL they describe is `1b01538`. The
+SRAM timing views are typical only, so every timing figure that involves
 an SRAM is an estimate.
 
 ## Status
@@ -85,19 +85,28 @@ Closed:
 - the project's own checks (four-state reset, gating, thresholds, power, IR
   drop, scan shift, hand-off views), each seen to fail on a bad input, and
   the clock report;
-- sign-off of r15's layout (SIGNOFF PASS, 28 checks);
+- the rebuild of the frozen RTL to a routed layout (r18), whose sign-off
+  passes 26 of 28 checks, with port skew, setup and hold met;
+- equivalence proofs of the two surviving mutants (`make mutant-proofs`, both
+  pass; `make mutant-proofs-bad` fails as it should; `runs/mutant_proofs.rst`);
 - CI within the 20-minute aim: 1,090 s for `make test` on a clean copy of
   commit `f43159e` (`runs/ci_timings.rst`).
 
 Open (each with its figure in `signoff/pending`):
-- the port registers after the ECO round on the frozen RTL (48.9 ps from the
-  mean at global route in r17), whose fix comes before the rebuild;
-- the rebuild of the frozen RTL by one `make signoff` from an empty build
-  folder, and with it every figure of the revised design after global route;
-- partial-load power, measured at 45.61% on r15's layout and 44.83% at
-  global route on r17, not yet on a routed layout of the frozen RTL;
-- three surviving mutants and the weaknesses listed in `signoff/pending`
-  and the design review (rows T1, T7, T10 to T13 stay open).
+- clock-pin slew at TT (88.3 ps): the tree step hangs each tap history SRAM
+  on a leaf about 105 um away, and the ECO round builds port leaves with no
+  slew bound; a mend on the routed layout did not converge and was taken
+  out;
+- the outline: the floorplan must take fixed die and core areas;
+- the four-state reset check (outputs unknown one edge early, six scan
+  outputs unknown) and partial-load power (45.03%), both on r18;
+- a whole `make signoff` from an empty build folder that passes, and with
+  it release 1.0 (`signoff run --release` not yet run);
+- the hand-off views of r18 not yet read back (`make check-views`), and the
+  integration notes' pin positions, which are r15's;
+- the two surviving mutants, still listed by sign-off though proved
+  equivalent (104 under the timing assumptions of specification section 5.2), the Liberty views' missing derate, and
+  the design review's open rows (T1, T7, T10 to T13).
 
 ## Building
 
