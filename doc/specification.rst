@@ -768,9 +768,12 @@ and some skew. The rules below follow from it.
 ------------
 
 The outline is a rectangle of 1.6:1 with the long side south. Its starting
-utilization is 54%, counted as synthesized cell area plus macro area over
-core area, and the floorplan script computes the core from the synthesized
-netlist by that formula. The first full synthesis (four lanes) gave
+utilization was set at 54%, counted as synthesized cell area plus macro area
+over core area, and until run r18 the floorplan script computed the core
+from the synthesized netlist by that formula. Since then the script takes
+the fixed core and die of the table below, and reports the utilization;
+the floorplan check holds the outline to the table and the starting
+utilization to at most 60%. The first full synthesis (four lanes) gave
 12,581.5 um2 of cells and 5,617.9 um2 of macros, for a core of 232.0 x
 145.3 um, and the three-lane trial 9,625.5 um2 for 212.49 x 132.84 um.
 

@@ -1,9 +1,12 @@
 # ----------------------------------------------------------------------
-# floorplan.tcl    Core outline sized from the synthesized area
+# floorplan.tcl    Fixed core outline, and its utilization by the netlist
 # ----------------------------------------------------------------------
 
-# The outline is set here, before the stock script initializes the floorplan,
-# from the netlist as synthesis left it
+# The outline is set here, before the stock script initializes the
+# floorplan. It is the frozen outline of the specification (section 11.1),
+# given as fixed core and die sizes: an outline sized from the synthesized
+# area at a fixed utilization grew the die with the revised RTL's netlist
+# (run r18, 230.04 x 145.53 um). The areas are counted for the report.
 set block       [ord::get_db_block]
 set cell_area   0.0
 set macro_area  0.0
@@ -29,13 +32,14 @@ foreach inst [$block getInsts] {
 # Width on the site grid, height on whole rows, long side along the south edge
 set site_width  0.054
 set row_height  0.270
-set target      $::env(FLOORPLAN_UTILIZATION)
-set aspect      $::env(FLOORPLAN_ASPECT)
+set core_width  $::env(FLOORPLAN_CORE_WIDTH)
+set core_height $::env(FLOORPLAN_CORE_HEIGHT)
 set margin      $::env(FLOORPLAN_MARGIN)
-
-set core_area   [expr {($cell_area + $macro_area) / $target}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        utl::error FLW 902 "Core size $size um is off the grid of $step um"
+    }
+}
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

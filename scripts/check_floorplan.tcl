@@ -66,15 +66,19 @@ if {$cell_area eq "" || $macro_area eq ""} {
     verdict utilization 0 "areas missing from $::env(CHECK_SIZE)"
 } else {
     set utilization [expr {($cell_area + $macro_area) / $core_area}]
-    set target $::env(FLOORPLAN_UTILIZATION)
-    verdict "utilization target" [expr {abs($target - 0.54) < 0.005}] "FLOORPLAN_UTILIZATION $target"
-    verdict utilization [expr {abs($utilization - 0.54) <= 0.01}] \
-        [format "(%.1f + %.1f) / %.1f um2 = %.2f%%" $cell_area $macro_area $core_area [expr {100 * $utilization}]]
+    set ceiling $::env(FLOORPLAN_UTILIZATION_MAX)
+    verdict utilization [expr {$utilization <= $ceiling}] \
+        [format "(%.1f + %.1f) / %.1f um2 = %.2f%%, at most %.0f%%" $cell_area $macro_area $core_area \
+            [expr {100 * $utilization}] [expr {100 * $ceiling}]]
 }
 
-set aspect [expr {$core_width / $core_height}]
-verdict "outline" [expr {abs($aspect - 1.6) <= 0.03}] \
-    [format "core %.3f x %.3f um, %.3f:1, long side south" $core_width $core_height $aspect]
+# The frozen outline of the specification, section 11.1
+set die_width  [microns [$die dx]]
+set die_height [microns [$die dy]]
+verdict "outline" [expr {abs($core_width - 221.292) < 0.001 && abs($core_height - 138.240) < 0.001 \
+    && abs($die_width - 225.612) < 0.001 && abs($die_height - 142.560) < 0.001}] \
+    [format "core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2), long side south" \
+        $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]]
 
 # ----------------------------------------------------------------------
 # Macros
@@ -307,7 +311,8 @@ verdict "supply layers" [expr {$high_supply == 0}] "$high_supply supply shapes a
 # ----------------------------------------------------------------------
 
 # A chain runs from scan_in[i] through SI and QN of each scan flop, past
-# buffers, inverters and lockup latches, to scan_out[i]
+# buffers, inverters and lockup latches, to scan_out[i], at the end through
+# the input A of the gate that holds the port low in function mode
 proc chain_next {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -317,7 +322,7 @@ proc chain_next {net} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI" && [string match SDF* $master]} {
             lappend found [list flop $inst]
-        } elseif {[regexp {^(BUF|INV|HB|DLL|DHL)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|DLL|DHL)} $master] || ([string match AND2* $master] && $pin eq "A")} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend found {*}[chain_next [$out getNet]]
