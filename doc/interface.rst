@@ -122,7 +122,7 @@ Port                   Dir   Width   Function
 ``rst_reg_n``          in    1       register reset, asynchronous, active low
 ``scan_en``            in    1       scan shift enable, low in function mode
 ``scan_in``            in    16      scan chain inputs
-``scan_out``           out   16      scan chain outputs
+``scan_out``           out   16      scan chain outputs; low while ``scan_en`` is low
 =====================  ====  ======  ==================================================
 
 2. Timing and pin placement

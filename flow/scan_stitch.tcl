@@ -12,10 +12,20 @@ set chains 16
 
 set lockup_cell DLLx1_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
+# Each chain ends at its port through an AND with scan_en, so that the
+# port is low in function mode as the RTL ties it: in run r18 six chains
+# ended on flops that the reset does not clear, and scan_out[5:0] stayed
+# unknown throughout the four-state reset check
+set out_gate    AND2x2_ASAP7_75t_L
 set lockup_master [$db findMaster $lockup_cell]
 set buffer_master [$db findMaster $port_buffer]
-if {$lockup_master eq "NULL" || $buffer_master eq "NULL"} {
-    utl::error FLW 930 "no master for $lockup_cell or $port_buffer"
+set gate_master   [$db findMaster $out_gate]
+if {$lockup_master eq "NULL" || $buffer_master eq "NULL" || $gate_master eq "NULL"} {
+    utl::error FLW 930 "no master for $lockup_cell, $port_buffer or $out_gate"
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    utl::error FLW 939 "scan_en reaches no cell"
 }
 
 # ----------------------------------------------------------------------
@@ -346,7 +356,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set last $inst
     }
 
-    # Output buffer at the port, in place of the tie that held it low
+    # Output gate at the port, in place of the tie that held it low: it
+    # passes the chain while scan_en is high and holds the port low
+    # otherwise
     set port_net [$scan_out getNet]
     foreach iterm [$port_net getITerms] {
         set driver [$iterm getInst]
@@ -354,10 +366,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             odb::dbInst_destroy $driver
         }
     }
-    set output_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    place_near $output_buffer [port_point $scan_out]
-    drive_from [$output_buffer findITerm A] $net
-    [$output_buffer findITerm Y] connect $port_net
+    set output_gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    place_near $output_gate [port_point $scan_out]
+    drive_from [$output_gate findITerm A] $net
+    drive_from [$output_gate findITerm B] $scan_enable
+    [$output_gate findITerm Y] connect $port_net
 }
 
 global_connect

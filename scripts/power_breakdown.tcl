@@ -136,7 +136,7 @@ proc cell_group {name master} {
     if {[regexp {^(place|wire|rebuffer|split|clone|load_slew)\d} $name]} {
         return repair
     }
-    if {[regexp {^(input|output|scan_in_buffer|scan_out_buffer)} $name]} {
+    if {[regexp {^(input|output|scan_in_buffer|scan_out_buffer|scan_out_gate)} $name]} {
         return port_buffer
     }
     return logic

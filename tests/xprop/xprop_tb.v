@@ -12,7 +12,8 @@ module xprop_tb;
 
     localparam int RUN_CYCLES      = 6000;
     localparam int RESET_CYCLES    = 10;
-    localparam int FIRST_CHECK     = 5;
+    localparam int FIRST_CORE_CHECK = 6;
+    localparam int FIRST_REG_CHECK  = 5;
     localparam int SYMBOL_LENGTH   = 3276;
     localparam int ACCESS_TIMEOUT  = 64;
     localparam int REPORT_LIMIT    = 10;
@@ -133,8 +134,12 @@ module xprop_tb;
     // Unknown checks
     // ------------------------------------------------------------------
 
-    // A sample at edge n sees the value left by edge n - 1, so the check
-    // starts at the fifth edge, one after the ports are cleared.
+    // A sample at edge n sees the value left by edge n - 1. The units'
+    // copies of the core reset are applied at edge 4 and the core's
+    // outputs are low from edge 5 (interface, section 3.1), so the core's
+    // check starts at the sixth edge (it started at the fifth before the
+    // per-unit reset copies added an edge). The register port's check
+    // keeps its start at the fifth edge.
     int unknown_samples;
     int checked_samples;
 
@@ -148,7 +153,7 @@ module xprop_tb;
     endtask
 
     always @(posedge clk_core) begin
-        if (core_edges + 1 >= FIRST_CHECK) begin
+        if (core_edges + 1 >= FIRST_CORE_CHECK) begin
             judge("dmrs_ready", {15'd0, dmrs_ready}, core_edges + 1);
             judge("coef_valid", {15'd0, coef_valid}, core_edges + 1);
             judge("coef_first", {15'd0, coef_first}, core_edges + 1);
@@ -158,7 +163,7 @@ module xprop_tb;
     end
 
     always @(posedge clk_reg) begin
-        if (reg_edges + 1 >= FIRST_CHECK)
+        if (reg_edges + 1 >= FIRST_REG_CHECK)
             judge("reg_ack", {15'd0, reg_ack}, reg_edges + 1);
     end
 
