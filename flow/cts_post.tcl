@@ -107,6 +107,40 @@ utl::info FLW 955 [format "Leaf buffers: %d for %d register clock pins over 18 u
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
+# SRAM clock buffers
+# ----------------------------------------------------------------------
+
+# An SRAM whose nearest leaf driver is far gets a BUFx12 of its own beside
+# that driver, fed from the net above it, so that the long clock wire to
+# the SRAM is no load of a register leaf. In run r18 each tap history SRAM
+# hung on a leaf whose driver stood about 105 um away, and registers
+# beside that driver reached 88.3 ps of clock slew at the typical corner,
+# against 60 ps.
+set sram_reach [ord::microns_to_dbu 30.0]
+set sram_buffers 0
+dict for {name net_name} $::sram_clocks {
+    set pin    [[$block findInst $name] findITerm clk]
+    set leaf   [$pin getNet]
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] x y
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$span <= $sram_reach} continue
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [sta::find_pin "$name/clk"] \
+        -location [list [microns $x] [microns $y]] -buffer_name sram_clock
+    set own [$pin getNet]
+    $own setSigType CLOCK
+    lift_clock_leaf $own
+    incr sram_buffers
+    utl::info FLW 956 [format "SRAM %s clocked by [[net_driver $own] getName] beside %s, %.1f um from its pin" \
+        $name [$driver getName] [microns $span]]
+}
+if {$sram_buffers} {
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------
 # Register arrivals
 # ----------------------------------------------------------------------
 
@@ -170,9 +204,42 @@ proc latest_below {inst} {
     return $value
 }
 
+# The architectural gate of a unit, at the root of its tree
+proc is_unit_gate {inst} {
+    return [expr {[string match ICG* [[$inst getMaster] getName]] && [regexp {gate\.gate$} [$inst getName]]}]
+}
+
+# A chain of count BUFx2 steps between a unit gate and all its loads, at
+# the gate; returns the net that then feeds the loads
+proc delay_below_gate {inst count} {
+    set net  [output_net $inst]
+    set pins {}
+    set first ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$first eq ""} {
+            set first $iterm
+        }
+    }
+    lassign [$inst getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins \
+            -location [list [microns $x] [microns $y]] -buffer_name clock_delay
+        [$first getNet] setSigType CLOCK
+    }
+    return [$first getNet]
+}
+
 # Delay buffers go as high in the tree as the latest register below
 # allows, so that a branch that arrives early as a whole is delayed once
-# at its top rather than at each leaf
+# at its top rather than at each leaf; but not above a unit's gate, where
+# they would toggle with the free clock in every load. In run r18 the
+# balancing cells drew 0.495 mW at idle, 0.678 at partial and 0.856 at
+# full load, 27% of the idle load's standard-cell power, most of it
+# ahead of the unit gates (run record r18, section 6). Below the gate, the
+# gate's own clock pin arrives earlier by the chain, which its enable,
+# launched by registers of the unit's tree, must meet.
 proc push_delays {net inherited} {
     global target delay_step inserted
     set loads {}
@@ -187,6 +254,14 @@ proc push_delays {net inherited} {
         set latest [latest_below $inst]
         if {$latest < 0} continue
         set count [expr {max(0, int(floor(($target - $latest) / $delay_step)) - $inherited)}]
+        if {$count && [is_unit_gate $inst]} {
+            # A unit's delay goes below its gate, where it stops with the
+            # unit's clock
+            set below [delay_below_gate $inst $count]
+            incr inserted $count
+            push_delays $below [expr {$inherited + $count}]
+            continue
+        }
         set pin [clock_input $inst]
         lassign [$inst getLocation] x y
         for {set step 0} {$step < $count} {incr step} {

@@ -88,6 +88,9 @@ set leaf_room     4
 # r17 hung pins on the tree step's BUFx4 leaves of one register each, 12
 # to 16 um away, and planned them 50 to 80 ps late
 set leaf_drive    8
+# A port leaf buffer whose members lie farther than this from the trunk
+# driver drives them through a stage of its own at their centre
+set leaf_span    40.0
 # About the slow corner's delay of a BUFx4 leaf, for the plan only: fed
 # from a higher net, and taking the place of far pins at the end of a long
 # net, whose slew slows it (52 to 59 ps on the estimates of the r12 dry
@@ -822,6 +825,25 @@ foreach entry $port_leaf_groups {
     replace_cell [get_cells [plain [$buffer getName]]] [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
     lassign [$buffer getLocation] centre_x centre_y
     lassign [$driver getLocation] driver_x driver_y
+    # Members beyond leaf_span of the driver get a BUFx4 stage at their
+    # centre behind the BUFx12, so that no long wire hangs on their pins:
+    # in run r18 a BUFx12 at the trunk driver drove four registers 65 to
+    # 73 um away, and their clock pins read 62.0 ps at the typical corner
+    set span 0
+    set pins {}
+    foreach name $members {
+        set clock [dict get $ports $name]
+        lassign [$clock getAvgXY] found x y
+        set span [expr {max($span, abs($x - $driver_x) + abs($y - $driver_y))}]
+        lappend pins [sta_pin $clock]
+    }
+    set staged [expr {$span > [ord::microns_to_dbu $leaf_span]}]
+    if {$staged} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name port_leaf_stage \
+            -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+        [[dict get $ports [lindex $members 0]] getNet] setSigType CLOCK
+        estimate_parasitics -placement
+    }
     set options [list [list 0.5 $input $driver_x $driver_y $centre_x $centre_y] \
                       [list 0.0 $input $driver_x $driver_y $centre_x $centre_y]]
     set labels {halfway "at the driver"}
@@ -865,8 +887,9 @@ foreach entry $port_leaf_groups {
         [[$buffer findITerm A] getNet] setSigType CLOCK
     }
     incr leaf_steps $steps
-    log [format "port leaf        %s (BUFx12) for %d registers: %s ps from the mean %s of %s; %s taken, %d delay steps" \
-        [$buffer getName] [llength $members] [join [lmap value $offsets {format %+.1f $value}] " / "] \
+    log [format "port leaf        %s (BUFx12%s) for %d registers %.1f um from the driver: %s ps from the mean %s of %s; %s taken, %d delay steps" \
+        [$buffer getName] [expr {$staged ? " and a BUFx4 stage at their centre" : ""}] [llength $members] \
+        [ord::dbu_to_microns $span] [join [lmap value $offsets {format %+.1f $value}] " / "] \
         [join $labels " / "] [$driver getName] [lindex $labels $chosen] $steps]
 }
 if {[llength $port_leaf_groups]} {
