@@ -249,6 +249,26 @@ else
     unbuilt floorplan "placement with chain 0 one flop longer, logs in $work"
 fi
 
+# The placement with its die 4.428 um wider and 2.970 um taller, the
+# outline that run r18's sized floorplan gave
+wide_die=$work/wide_die.odb
+cat > "$work/wide_die.tcl" <<'EOF'
+read_db $::env(BAD_IN)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] \
+    [expr {[$die xMax] + [ord::microns_to_dbu 4.428]}] [expr {[$die yMax] + [ord::microns_to_dbu 2.970]}]]
+write_db $::env(BAD_OUT)
+EOF
+rm -f "$wide_die"
+BAD_IN=$snapshot/3_place.odb BAD_OUT=$wide_die "${openroad_run[@]}" "$work/wide_die.tcl" > "$work/wide_die.log" 2>&1
+if [ -f "$wide_die" ] && [ -f "$size_report" ]; then
+    expect_fail floorplan_outline "placement with a die of 230.040 x 145.530 um" '^FAIL +outline +.*die 230.040 x 145.530' 1800 \
+        "${make_check[@]}" check-floorplan CHECK_DESIGN="$wide_die"
+else
+    unbuilt floorplan_outline "placement with a wider die, logs in $work"
+fi
+
 # The chain plan of the global placement, which CI checks in place of
 # stitched chains, with the last flop of chain 1 moved to the end of chain
 # 0. The snapshot's chain file is that plan, since the stitcher writes the
