@@ -311,7 +311,9 @@ The block has 16 chains, stitched by location after global placement and
 one clock gate at a time within each chain's strip. They shift at 100 MHz
 with ``scan_en`` high and both clock pins on one tester clock, while every
 SRAM chip enable is held off and every clock gate is open. In function mode
-``scan_en`` must be held low. The chains of run r18 are listed below.
+``scan_en`` must be held low, and each ``scan_out`` is then low: every
+chain reaches its port through an AND with ``scan_en`` and a buffer
+(``scan_out_gate_N``, input A from the chain). The chains of run r18 are listed below.
 
 ========  ===============================  =====  =======================================  =========
 Chain     Ports                            Flops  Order from ``scan_in``                   At output

@@ -370,7 +370,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     place_near $output_gate [port_point $scan_out]
     drive_from [$output_gate findITerm A] $net
     drive_from [$output_gate findITerm B] $scan_enable
-    [$output_gate findITerm Y] connect $port_net
+    # and a buffer between the gate and the port, as sign-off wants of
+    # every port (run r19 failed port_buffers on the 16 gates)
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$output_gate findITerm Y] connect $gated_net
+    set output_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    place_near $output_buffer [port_point $scan_out]
+    drive_from [$output_buffer findITerm A] $gated_net
+    [$output_buffer findITerm Y] connect $port_net
 }
 
 global_connect
