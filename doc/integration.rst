@@ -313,7 +313,9 @@ with ``scan_en`` high and both clock pins on one tester clock, while every
 SRAM chip enable is held off and every clock gate is open. In function mode
 ``scan_en`` must be held low, and each ``scan_out`` is then low: every
 chain reaches its port through an AND with ``scan_en`` and a buffer
-(``scan_out_gate_N``, input A from the chain). The chains of run r18 are listed below.
+(``scan_out_gate_N``, input A from the chain, then ``scan_out_buffer_N``;
+run r19's layout has the gate without the buffer). The chains of run r18
+are listed below; r19's have the same lengths.
 
 ========  ===============================  =====  =======================================  =========
 Chain     Ports                            Flops  Order from ``scan_in``                   At output

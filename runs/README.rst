@@ -77,6 +77,12 @@ r18    ``1b01538``            4           grt ECO       +17.7     0         +5.5
 r18    ``1b01538``            4           route, swaps  +3.5      0         +2.0      n/a       0       99,442       SIGNOFF FAIL: clock slew
                                                                                                                      88.3 ps at TT, die area;
                                                                                                                      xprop, partial power fail
+r19    ``1b01538``            4           grt ECO       +19.3     0         +9.9      0         n/a     92,751       fixed outline, port
+                                                                                                                     registers +13.4 ps
+r19    ``1b01538``            4           route, swaps  +3.2      0         +2.0      n/a       0       99,838       SIGNOFF FAIL: electrical
+                                                                                                                     (scan port buffers, two
+                                                                                                                     slow nets); partial power
+                                                                                                                     45.13%
 =====  =====================  ==========  ============  ========  ========  ========  ========  ======  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
@@ -87,11 +93,11 @@ The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r12_eco_round.rst``, ``r13_eco_changed_nets.rst`` and
 ``r14_eco_signoff.rst``, ``r15_grt_eco_rebuild.rst`` (with
 ``r15_power_breakdown.rst`` and ``r15_views_readback.rst``) and
-``r16_revised_rtl_grt.rst``, ``r17_frozen_rtl_grt.rst`` and
-``r18_frozen_rtl_signoff.rst``; the mutant equivalence proofs are in
+``r16_revised_rtl_grt.rst``, ``r17_frozen_rtl_grt.rst``,
+``r18_frozen_rtl_signoff.rst`` and ``r19_fixed_outline_signoff.rst``; the mutant equivalence proofs are in
 ``mutant_proofs.rst``. Cells after placement
 leave out taps. ``signoff.csv`` holds the figures of the last whole
-sign-off run, written by ``signoff run --record`` (run r18, a failing run). From r08 on, hold is the worse of the two corners, and
+sign-off run, written by ``signoff run --record`` (run r19, a failing run, the one whole ``make signoff`` from an empty build folder). From r08 on, hold is the worse of the two corners, and
 timing at global route uses the global routes' parasitics, and the trial route's row gives sign-off's worst slack over both modes with its routing violations under DRC. The ECO plan's row gives setup after the round's setup repair on the extraction, before its reroute; the ECO reroute's row gives sign-off's slack and its deck's count of V1 enclosure misses in 69 of 345 windows (the detailed router itself ended with none). r13's ECO route and reroute rows give the
 detailed router's violations after the last pass that ended; neither run
 reached a routed layout, so r13 has no layout picture and no sign-off run.
@@ -105,3 +111,5 @@ the cells at synthesis with the SRAMs.
 r18's first row gives the ECO round's second pass at global route and the
 cells at synthesis; its second row sign-off's worst slack on the swapped
 layout and the final report's cells.
+r19's rows are as r18's; r19 was one ``make signoff`` from an empty build
+folder at ``0c1a157``.
