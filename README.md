@@ -82,7 +82,6 @@ Closed:
 - the project's own checks, each seen to fail on a bad input;
 - in r19: the die area, the clock-pin slew at TT and the four-state reset
   check, which r18 missed;
-- CI within the 20-minute aim (`runs/ci_timings.rst`).
 
 Open (each with its row in `signoff/pending`):
 - sign-off's electrical group on r19: the scan port buffer is now in the
@@ -94,6 +93,10 @@ Open (each with its row in `signoff/pending`):
   shorter gated tree;
 - with these, a whole `make signoff` that passes, the views read back and
   release 1.0 (`signoff run --release` not run);
+- CI time: `.ci/run` on a clean checkout of `f30716e` passed its 7 steps
+  in 22 min 59 s on an otherwise idle machine, over the 20-minute aim
+  (1,090 s for `make test` at `f43159e`, `runs/ci_timings.rst`); where the
+  time went was not measured;
 - the Liberty views' missing derate, and the design review's open rows
   (T1, T7, T10 to T13).
 
