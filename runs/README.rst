@@ -83,6 +83,9 @@ r19    ``1b01538``            4           route, swaps  +3.2      0         +2.0
                                                                                                                      (scan port buffers, two
                                                                                                                      slow nets); partial power
                                                                                                                      45.13%
+r19t   ``1b01538``            4           tree          +0.6      0         +2.0      n/a       n/a     92,751       tree without the builder's
+                                                                                                                     insertion delay: partial
+                                                                                                                     45.50%, not taken
 =====  =====================  ==========  ============  ========  ========  ========  ========  ======  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
@@ -113,3 +116,6 @@ cells at synthesis; its second row sign-off's worst slack on the swapped
 layout and the final report's cells.
 r19's rows are as r18's; r19 was one ``make signoff`` from an empty build
 folder at ``0c1a157``.
+r19t is the trial on r19's placement in a scratch folder (record
+``r19_fixed_outline_signoff.rst``, section 6), with the tree step's figures
+on placement parasitics and the cells at synthesis.

@@ -124,4 +124,6 @@ checkout. `build/` is a link to a folder outside the checkout, for example
 
 The specification, interface, design review and integration notes are in
 `doc/`, the run records and the table of runs in `runs/`, and the open items
-in `signoff/pending`.
+in `signoff/pending`. There is no `tb/pending`: all 16 bench items pass on
+the frozen RTL and all 24 gatesim items on r19's netlists, so the bench has
+no known miss.
