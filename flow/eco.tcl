@@ -101,7 +101,12 @@ set step_delay   20.0
 # The libraries' default_max_transition (320 ps; the constraints set no
 # limit), and the share of it above which a driver is sized up
 set slew_limit  320.0
-set slew_share    0.93
+set slew_share    0.85
+# A slow net of at least this many loads has the far half of them put
+# behind a buffer of their own (split_cell) at their centre, since a
+# stronger driver does not shorten the net itself
+set split_loads  16
+set split_cell   BUFx8_ASAP7_75t_L
 # Slack of the port registers' paths is compared under this bound; a path
 # not found under it counts as at it
 set baseline    400.0
@@ -314,7 +319,12 @@ dict for {key entry} $hold_misses {
 }
 log [format "hold misses      %d endpoints under %s ps at global route" [dict size $hold_misses] $hold_margin]
 
-# Data drivers near their slew limit, at either corner
+# Data nets near their slew limit, at either corner, judged at the driver
+# and at every load pin. Judged at the driver alone, two repair-buffer
+# nets of 90 and 96 loads in boxes of about 15 x 10 um passed at global
+# route, and sign-off read 341 ps at SS and 370 ps at FF on their load
+# pins (run r19): on a net of that many pins the load pins' slew is the
+# one that binds, and the estimate reads it short.
 set slow_drivers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![regexp {x\d+_ASAP7} [[$inst getMaster] getName]]} continue
@@ -322,9 +332,16 @@ foreach inst [$block getInsts] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
         set pin   [sta_pin $iterm]
         set slew  [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set loads 0
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+            set load_pin [sta_pin $load]
+            set slew [expr {max($slew, [get_property $load_pin slew_max_rise], [get_property $load_pin slew_max_fall])}]
+            incr loads
+        }
         set limit $slew_limit
         if {$slew > $slew_share * $limit} {
-            lappend slow_drivers [list [$inst getName] $slew $limit]
+            lappend slow_drivers [list [$inst getName] $slew $limit [$iterm getNet] $loads]
         }
     }
 }
@@ -1010,13 +1027,39 @@ log [format "hold             %d endpoints given delay cells (%d on paths throug
 # Data slew
 # ----------------------------------------------------------------------
 
-# Drivers found near their slew limit (above) take the next
-# drive strength of their family
+# Nets found near their slew limit (above) with many loads are split:
+# the half of the loads farther from the driver goes behind a buffer at
+# their centre. Other drivers take the next drive strength of their family.
 set slew_sized 0
+set slew_split 0
 foreach entry $slow_drivers {
-    lassign $entry name slew limit
+    lassign $entry name slew limit net loads
     set inst   [$block findInst $name]
     set master [[$inst getMaster] getName]
+    if {$loads >= $split_loads} {
+        lassign [[driver_iterm $net] getAvgXY] found driver_x driver_y
+        set keyed {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend keyed [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] [sta_pin $iterm] $x $y]
+        }
+        set far   [lrange [lsort -real -index 0 $keyed] [expr {[llength $keyed] / 2}] end]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach item $far {
+            set sum_x [expr {$sum_x + [lindex $item 2]}]
+            set sum_y [expr {$sum_y + [lindex $item 3]}]
+        }
+        set count [llength $far]
+        insert_buffer -buffer_cell $split_cell -load_pins [lmap item $far {lindex $item 1}] \
+            -location [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] \
+                            [ord::dbu_to_microns [expr {round($sum_y / $count)}]]] -buffer_name slew_split
+        log [format "    slew %.1f ps of %.1f at %s (%s, %d loads): far %d loads behind a %s" \
+            $slew $limit [plain $name] $master $loads $count $split_cell]
+        incr slew_split
+        continue
+    }
     regexp {^(.+?)x(\d+)(_ASAP7_75t_.+)$} $master all family drive suffix
     set stronger ""
     foreach cell [get_lib_cells "*/${family}x*${suffix}"] {
@@ -1035,6 +1078,7 @@ foreach entry $slow_drivers {
     log [format "    slew %.1f ps of %.1f at %s: %s for %s" $slew $limit [plain $name] [lindex $stronger 2] $master]
     incr slew_sized
 }
+log [format "slew             %d nets split" $slew_split]
 log [format "slew             %d drivers sized up" $slew_sized]
 
 # ----------------------------------------------------------------------
