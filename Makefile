@@ -425,11 +425,14 @@ trial-signoff: $(TRIAL_RESULTS)/6_final.gds
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: flow-check
+# The two modes are checked side by side, one thread each, and the target
+# fails if either does
 flow-check:
 	FLOW_CHECK_DB=$(CHECK_DB) FLOW_CHECK_MODE=func FLOW_CHECK_SDC=$(CURDIR)/constraints/muscovite_func.sdc \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/flow_check.tcl RUN_LOG_NAME_STEM=3_3_flow_check_func
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/flow_check.tcl RUN_LOG_NAME_STEM=3_3_flow_check_func & func=$$!; \
 	FLOW_CHECK_DB=$(CHECK_DB) FLOW_CHECK_MODE=shift FLOW_CHECK_SDC=$(CURDIR)/constraints/muscovite_shift.sdc \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/flow_check.tcl RUN_LOG_NAME_STEM=3_3_flow_check_shift
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/flow_check.tcl RUN_LOG_NAME_STEM=3_3_flow_check_shift; shift=$$?; \
+	wait $$func && test $$shift -eq 0
 
 # Placed design against the floorplan and scan targets. On a global
 # placement, CHECK_PLAN names the stitcher's plan for its chains.

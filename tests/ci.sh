@@ -11,14 +11,16 @@ logs=build/ci
 results=build/flow/results/asap7/muscovite/base
 
 # Thread counts are fixed, so that runs repeat, and never add up to more
-# than the 15 cores: flow 8, function checks 6 and model test 1, and after
-# global placement the early run 6 and the plan and constraint checks 1
-# each. The flow keeps the implementation's 8, since its stage hashes
-# include the count. CI_FLOW_CORES, CI_FUNCTION_CORES and CI_EARLY_CORES
-# lower them for a run on a busy machine.
+# than the 15 cores: flow 8, function checks 6 and model test 1; after
+# stitching, once the function checks have ended (they take about 9
+# minutes, the flow to stitching about 16), the early run 13 and the plan
+# and constraint checks 1 each. The flow keeps the implementation's 8,
+# since its stage hashes include the count. CI_FLOW_CORES,
+# CI_FUNCTION_CORES and CI_EARLY_CORES lower them for a run on a busy
+# machine.
 flow_cores=${CI_FLOW_CORES:-8}
 function_cores=${CI_FUNCTION_CORES:-6}
-early_cores=${CI_EARLY_CORES:-6}
+early_cores=${CI_EARLY_CORES:-13}
 
 passed=0
 failed=0
@@ -60,6 +62,9 @@ if [ $flow_status -eq 0 ]; then
     make scan NUM_CORES=$flow_cores > $logs/scan.log 2>&1
     scan_status=$?
     record scan $scan_status $logs/scan.log
+    # The early run takes the function checks' threads
+    wait $function_job
+    function_status=$?
     if [ $scan_status -eq 0 ]; then
         make flow-check NUM_CORES=1 > $logs/scan_constraints.log 2>&1 &
         constraints_job=$!
@@ -85,8 +90,11 @@ else
 fi
 
 # Function checks
-wait $function_job
-status=$?
+if [ -z "${function_status:-}" ]; then
+    wait $function_job
+    function_status=$?
+fi
+status=$function_status
 grep -q "^SIGNOFF PARTIAL" $logs/function.log || status=1
 record function $status $logs/function.log
 
