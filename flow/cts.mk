@@ -17,21 +17,6 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export CTS_CLUSTER_SIZE       = 12
 export CTS_CLUSTER_DIAMETER   = 20
 
-# The tree builder balances the gated subtrees against each other with
-# delay buffers (BUFx8, named delaybuf_*) ahead of the clock gates, where
-# they toggle with the free clock in every load: 84 of them drew 0.440 mW
-# of the idle load's power on run r19's tree (run record r19, section 6),
-# and the partial load missed its limit by 0.13 points. With a derate of
-# 0 it inserts none; the tree step's own balancing (flow/cts_post.tcl)
-# then puts BUFx2 steps below each unit gate, where they stop with the
-# unit's clock. CTS_ARGS replaces the flags that the settings above
-# would give, so they are repeated here.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-                                -buf_list {$(CTS_BUF_LIST)} \
-                                -delay_buffer_derate 0
-
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------

@@ -141,6 +141,36 @@ if {$sram_buffers} {
 }
 
 # ----------------------------------------------------------------------
+# The tree builder's delay buffers
+# ----------------------------------------------------------------------
+
+# The tree builder balances the free registers' subtrees and the clock
+# gates' subtrees against the deepest gated trees with chains of delay
+# buffers (delaybuf_*), cut from the largest tree buffer, BUFx8. On run
+# r19's tree, 84 of them on the free clock drew 0.440 mW of the idle
+# load's power, toggling in every load (run record r19, section 6), and
+# the partial load missed its limit by 0.13 points. Its option
+# -delay_buffer_derate 0 left them in place (140 on clk_core, 3 on
+# clk_reg, run r20's first tree). Each keeps its place and takes the
+# smallest cell that serves its loads: a BUFx2 for one load, a BUFx4 for
+# more. The balancing below then evens out the small change in delay.
+set delay_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    set cell [expr {$loads > 1 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
+    dict incr delay_cells $cell
+}
+utl::info FLW 957 "Tree builder's delay buffers resized: [dict get $delay_cells]"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Register arrivals
 # ----------------------------------------------------------------------
 
