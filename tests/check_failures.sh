@@ -172,20 +172,31 @@ long_chain=$work/long_chain.odb
 cat > "$work/long_chain.tcl" <<'EOF'
 read_db $::env(BAD_IN)
 
-# The input of the scan_out buffer of a chain and the flop that drives it
+# The input pin, on the chain's side, of the gate that ends a chain and
+# the flop that drives it, found from the port back through the port
+# buffer and the gate (each on pin A)
 proc chain_end {chain} {
-    set port_net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set input [[$iterm getInst] findITerm A]
-            foreach driver [[$input getNet] getITerms] {
-                if {[$driver isOutputSignal]} {
-                    return [list $input [$driver getInst]]
-                }
+    set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
+    set input ""
+    for {set hop 0} {$hop < 4} {incr hop} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
         }
+        if {$driver eq ""} break
+        if {[regexp {^(SDF|DLL)} [[$driver getMaster] getName]]} {
+            if {$input ne ""} {
+                return [list $input $driver]
+            }
+            break
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
     }
-    puts stderr "no buffered end on chain $chain"
+    puts stderr "no gated end on chain $chain"
     exit 1
 }
 
