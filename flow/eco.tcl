@@ -99,9 +99,15 @@ set buffer_delay 25.0
 set far_delay    50.0
 set step_delay   20.0
 # The libraries' default_max_transition (320 ps; the constraints set no
-# limit), and the share of it above which a driver is sized up
+# limit), and the share of it above which a net is split or its driver
+# sized up. The extraction of the routed layout reads load pins' slew up
+# to about a third above this estimate: 401.8 ps against 320 in run r09,
+# and in run r19 two nets of 90 and 96 loads that the estimate held
+# under 298 ps at their drivers read 341 and 370 ps. At 70% of the limit
+# (224 ps), run r20's global routes had 13 nets of 24 loads or more
+# above the share, the worst at 255 ps; at 85%, none.
 set slew_limit  320.0
-set slew_share    0.85
+set slew_share    0.70
 # A slow net of at least this many loads has the far half of them put
 # behind a buffer of their own (split_cell) at their centre, since a
 # stronger driver does not shorten the net itself
