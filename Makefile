@@ -322,38 +322,6 @@ swapped-signoff: $(SWAPPED_RESULTS)/6_final.gds
 	$(call write_views,$(VARIANT)_swapped,$(SWAPPED_RESULTS),$(VIEWS)_swapped)
 	$(call run_signoff,$(VARIANT)_swapped,$(SWAPPED_RESULTS),$(VIEWS)_swapped,$(CURDIR)/build/signoff_swapped/muscovite)
 
-# The mend stage (flow/mend.tcl) on the swap stage's database, in a
-# folder of its own (VARIANT_mended) and outside the stamps, then the
-# final stage, views, sign-off and the project's checks there. Run r19's
-# sign-off failed on the scan ports' missing buffers and two slow data
-# nets, which a threshold swap cannot mend. These targets take the swap
-# stage's results as they stand and depend on no stamp, so that they never
-# start a new build.
-MENDED_RESULTS := $(WORK_HOME)/results/asap7/muscovite/$(VARIANT)_mended
-
-.PHONY: mended-final mended-signoff mend-dry
-mended-final: $(MENDED_RESULTS)/6_final.gds
-
-define mend_inputs
-	test -e $(RESULTS)/5_route.odb -a -e $(RESULTS)/5_4_routed.spef
-	mkdir -p $(MENDED_RESULTS)
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/5_4_routed.spef $(RESULTS)/scan_chains.txt \
-	    $(RESULTS)/1_2_yosys.v $(MENDED_RESULTS)/
-endef
-
-mend-dry: | $(FAST_VIEWS)
-	$(mend_inputs)
-	MEND_DRY=1 $(ORFS_LATE) FLOW_VARIANT=$(VARIANT)_mended run RUN_SCRIPT=$(CURDIR)/flow/mend.tcl RUN_LOG_NAME_STEM=5_5_mend_dry
-
-$(MENDED_RESULTS)/6_final.gds: flow/mend.tcl | $(FAST_VIEWS)
-	$(mend_inputs)
-	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(VARIANT)_mended run RUN_SCRIPT=$(CURDIR)/flow/mend.tcl RUN_LOG_NAME_STEM=5_5_mend
-	$(ORFS_LATE) FLOW_VARIANT=$(VARIANT)_mended do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-
-mended-signoff: $(MENDED_RESULTS)/6_final.gds
-	$(call write_views,$(VARIANT)_mended,$(MENDED_RESULTS),$(VIEWS)_mended)
-	$(call run_signoff,$(VARIANT)_mended,$(MENDED_RESULTS),$(VIEWS)_mended,$(CURDIR)/build/signoff_mended/muscovite)
-
 # Cells at synthesis by unit, from a synthesis that keeps each unit's
 # module, in a folder of its own (VARIANT_units). The flat synthesis of
 # the stages optimizes across units, so its total is a little lower.
