@@ -16,11 +16,9 @@ scan. The modem places one instance for each 100 MHz carrier, two in all.
 The die is 225.612 x 142.560 um with the core 2.16 um inside each edge, and
 signals and supplies use M1 to M7, leaving M8 and M9 to the top. Ports and
 registers are defined in the interface document. Every figure below is from
-run r15 (RTL ``e3cba92``), whose layout passed sign-off, except the scan
-chains of section 9, which are those of run r18 (the frozen RTL). r18's
-die grew to 230.04 x 145.53 um with the revised netlist, against the
-outline above, which the next build restores, so r15's pin positions
-stand for the frozen outline.
+run r20, the release run: one ``make signoff`` from an empty build folder of
+the frozen RTL (``1b01538``), whose flow files are those of commit
+``cae27ff`` (``runs/r20_release_signoff.rst``).
 
 ``make views`` writes the hand-off views below into ``build/views``. None
 of them is committed, and each is rebuilt from the checkout.
@@ -43,8 +41,8 @@ scan chain order    ``muscovite_scan_chains.txt``  each chain from ``scan_in`` t
 layout picture      ``muscovite_layout.png``       the layout as the final report draws it
 ==================  =============================  ==============================================
 
-The two SPEF files of r15 differ only in their date line, because the kit
-has one extraction corner. Shift timing at the top needs the netlist and
+The two SPEF files differ only in their date line, because the kit has
+one extraction corner. Shift timing at the top needs the netlist and
 SPEF, because the Liberty views hold ``scan_en`` low. The SRAM timing views are
 typical only, so every figure that rests on them is an estimate.
 
@@ -81,7 +79,7 @@ along the south and north edges and 0.192 x 0.024 um shapes on M4 along the
 west edge. The table below gives them by edge in placement order, with the
 centre of the first and the last pin of each group measured from the
 lower-left corner (x on the south and north edges, y on the west edge), as
-the LEF of run r15 has them.
+the LEF of run r20 has them (the same positions as r15's and r19's).
 
 =====  =====  =========================================  ========  =======  ========
 Edge   Layer  Pins in order                              First um  Last um  Pitch um
@@ -117,7 +115,7 @@ so the LEF of every new run must be compared with this table.
 
 The supply pins are the M7 straps of the block's grid, running from south
 to north with each VSS strap 0.072 um west of its VDD strap. The table below
-gives them as the LEF of run r15 has them.
+gives them as the LEF of run r20 has them.
 
 =====  =====  ========  ========  =====  ==============  =============  ===================
 Rail   Layer  Width um  Pitch um  Count  First centre x  Last centre x  Extent y
@@ -248,10 +246,6 @@ request held from the next cycle accepted, no access   ``clk_reg`` edge 6
 in flight
 =====================================================  ==========================
 
-The views of run r15 are of the frozen RTL, in which every unit takes the
-synchronizer's output directly. Each ``clk_core`` count is one edge earlier
-in them.
-
 At power-up the top starts both clocks, holds ``scan_en`` low and holds both
 reset pins low for at least four rising edges of each clock, so that every
 copy of each reset is applied. The pins can be released in either order.
@@ -313,9 +307,8 @@ with ``scan_en`` high and both clock pins on one tester clock, while every
 SRAM chip enable is held off and every clock gate is open. In function mode
 ``scan_en`` must be held low, and each ``scan_out`` is then low: every
 chain reaches its port through an AND with ``scan_en`` and a buffer
-(``scan_out_gate_N``, input A from the chain, then ``scan_out_buffer_N``;
-run r19's layout has the gate without the buffer). The chains of run r18
-are listed below; r19's have the same lengths.
+(``scan_out_gate_N``, input A from the chain, then ``scan_out_buffer_N``).
+The chains of run r20 are listed below.
 
 ========  ===============================  =====  =======================================  =========
 Chain     Ports                            Flops  Order from ``scan_in``                   At output
@@ -337,9 +330,9 @@ The chain file is written by the flow's scan stitching and copied by ``make
 views``. Each line gives the chain, the position (``scan_in`` at 0), the
 element, its kind and its clock. Because the order follows the placement,
 the file must come from the same run as the netlist. The project's shift
-simulation passes through every chain of r18's final netlist, but with zero
+simulation passes through every chain of r20's final netlist, but with zero
 delay and one clock, so the latch's polarity and hold on the hops rest on
-sign-off's shift-mode timing (hold +2.6 ps at FF, run r15). No test patterns
+sign-off's shift-mode timing. No test patterns
 have been made, and sign-off's fault check does not apply to the block.
 
 10. Known limitations

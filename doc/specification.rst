@@ -829,24 +829,30 @@ resets and ``scan_en`` are on the west edge, and the scan chain pins on the
 north edge.
 
 The placer has no fences, so the units land where it puts them. The figure
-below shows the placed cells of run r15 by unit (``make unit-picture``), each
-unnamed cell drawn in the unit that its loads reach.
+below shows the placed cells of run r20, the release run, by unit (``make
+unit-picture``), each unnamed cell drawn in the unit that its loads reach.
 
-.. figure:: figures/units_r15.png
+.. figure:: figures/units_r20.png
    :width: 100%
 
-   Placed cells by unit, run r15.
+   Placed cells by unit, run r20.
 
-The SRAMs, the register port, the reset synchronizers and the output FIFO
-landed as planned, and the loader and transform control lie mostly in the
-transform channel (76% and 73% of their area). The butterfly landed along
-the south edge east of buffer 1 (x from 84 to 145 um), and the lanes spread
-over the west and the centre (about 15% of their area in the south-east),
-next to ``tap_state`` in the north-west, with the adder tree (92% in the
-south-east) between them and the output FIFO. This departs from the planned
-south-east region for the lanes, where the butterfly and the profile logic
-landed instead. It is accepted without fences, because timing, routing and
-the port budgets closed with it in run r15.
+The SRAMs, the register port and the reset synchronizers landed as
+planned, the output FIFO (``coef_output``, y 3 to 10 um) and the adder
+tree (``lane_sum``, x 171 to 219 um) in the south-east next to the
+coefficient pins, and the loader and transform control in and around the
+transform channel (x 24 to 38 um and 24 to 74 um, 10th to 90th
+percentile). The butterfly landed along the south edge east of buffer 1
+(x 77 to 138 um, y 5 to 30 um). The four lanes take the east half (x 120
+to 217 um) over most of the core's height rather than the south-east
+alone, with ``tap_state`` above them beside the tap histories, and the
+twiddle table spread between the butterfly and the lanes; ``tap_tracker``
+holds the centre and ``tap_detector`` the north-west, beside
+``power_profile``. The lanes depart from the planned south-east region
+because they read ``tap_state`` in the north-east and the adder tree in
+the south-east every cycle, and the placer put them between the two. This
+is accepted without fences, since timing, routing and the port budgets
+closed with it (run r20, ``runs/r20_release_signoff.rst``).
 
 11.3 Power grid and layers
 --------------------------
@@ -862,7 +868,11 @@ only where the top's M8 straps are assumed to cross the M7 pins.
 --------------------
 
 The architectural gate of each unit sits near the root of the ``clk_core``
-tree. The tree builder balances gated against free branches only coarsely,
+tree. The tree builder balances the gated and free subtrees with chains of
+delay buffers that it cuts from its largest tree buffer; many stand on the
+free clock and toggle in every load, so each is resized in place to a
+BUFx2, or a BUFx4 where it drives more than one load. The tree builder
+balances gated against free branches only coarsely,
 so after it the registers are brought up to the 90th percentile of their
 arrivals by delay buffers placed as high in the tree as the latest register
 below allows. The registers on the stream and scan port paths are then
@@ -891,28 +901,34 @@ Power is taken at the typical corner from testbench activity replayed on the
 final netlist with its extraction (``make check-power``), in three windows:
 idle (no DMRS, no symbols), partial load (one cluster: two lanes and four
 links) and full load (the ``workload`` run). The table below gives the
-standard-cell power of run r15 by group (``make power-breakdown``), with
-each group's share of that load's total. The clock network holds the clock
-gates, the tree and its balancing cells and the registers' clock pins.
+standard-cell power of run r20, the release run, by group (``make
+power-breakdown``), with each group's share of that load's total. The
+clock network holds the clock gates, the tree and its balancing cells and
+the registers' clock pins; combinational power includes the hold, repair,
+port and scan buffers.
 
 ========================  ============  ===============  ============
-Group (run r15)           Idle          Partial          Full
+Group (run r20)           Idle          Partial          Full
 ========================  ============  ===============  ============
-clock network             1.200 mW      3.602 mW         6.728 mW
-registers (data)          0.113 mW      0.822 mW         1.904 mW
-combinational             0.612 mW      3.353 mW         8.418 mW
-standard cells            1.924 mW      7.777 mW         17.049 mW
-share of full load        11.3%         45.6%            100%
-SRAM macros (apart)       0.644 mW      3.776 mW         6.634 mW
+clock network             0.959 mW      3.344 mW         6.447 mW
+registers (data)          0.103 mW      0.804 mW         1.866 mW
+combinational             0.560 mW      3.070 mW         8.051 mW
+standard cells            1.622 mW      7.218 mW         16.361 mW
+share of full load        9.92%         44.12%           100%
+of which leakage          0.312 mW      0.275 mW         0.248 mW
+SRAM macros (apart)       0.644 mW      3.801 mW         6.694 mW
 ========================  ============  ===============  ============
 
-Leakage is 0.249 mW of each standard-cell total. Combinational power
-includes the hold, repair and port buffers. The SRAM figures come from their
-typical-only Liberty and are estimates. The IR drop analysis assumes 2 mW for
-each SRAM (10 mW in all) instead of these figures. The limits are 15% of full
-load at idle and 45% at partial load, on standard cells. r15 missed the
-partial limit, and the revised RTL (section 11.1) changes the two causes
-that the breakdown found (``runs/``).
+Leakage depends on the cells' input states, so it differs a little between
+the windows; it is counted inside each group above. The SRAM figures come
+from their typical-only Liberty and are estimates; the IR drop analysis
+assumes 2 mW for each SRAM (10 mW in all) instead of them. The limits are
+15% of full load at idle and 45% at partial load, on standard cells, and
+r20 meets both. Against r19 (45.13%), the tree builder's delay buffers
+are resized from BUFx8 to BUFx2 and BUFx4: r20's balancing and delay cells
+draw 0.297 mW at idle (r19's tree, on placement parasitics: 0.523 mW), and
+the partial load fell by one point; the free-running ``dmrs_loader``, ``symbol_sequencer`` and
+``reg_bank`` still draw 0.97 mW in every load (run record r20).
 
 12. Unit connections
 ====================

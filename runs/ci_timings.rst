@@ -67,3 +67,38 @@ latch's cell and wiring are checked only on the placed database, since the
 plan names the latch without its connections. The early run judges tap
 distance only for cells already on a row (84,601 of 84,803). All of these
 are still checked by ``make place`` and its floorplan check.
+
+4. Second cut
+=============
+
+``.ci/run`` on a clean checkout of ``f30716e`` took 1,379 s on an
+otherwise idle machine, and the landing CI of the same work 1,382 s, over
+the 20-minute aim. The steps were timed again beside the first stages of
+run r20 (commit ``721dfe3``), at CI's own thread counts for the flow (8)
+and the function checks (6), from the stage logs and ``time``:
+
+=========================================  ========  =====================================
+Step                                       Time (s)  Note
+=========================================  ========  =====================================
+function checks (design, bench, coverage,  534       mutants 532 s of it, beside the rest
+mutants), 6 threads
+synthesis                                  234       one thread in the main
+floorplan                                  151       four steps, 23 to 61 s each
+IO placement steps                         64
+global placement                           386       190% CPU: the placer barely threads
+flow check after global placement          80        the two modes one after the other
+scan stitching                             24
+early sign-off run, 6 threads              103       the machine loaded with r20's placement
+flow to stitching, in all                  939
+=========================================  ========  =====================================
+
+The flow is the critical path and the function checks end about 400 s
+before it does. Two changes (``d5a1f5c``): the two modes' flow checks run
+side by side, which saves about 40 s of the global stage, and the early run
+waits for the function checks, which have ended by then, and takes their
+threads (13 in place of 6), so that it no longer shares the machine with
+them. From the figures above CI should take about 939 - 40 + 60 = 960 s of
+flow and early run, plus installation and start-up. A whole ``.ci/run``
+after the change was not timed on an idle machine in this session, since
+run r20's detailed routing held 14 of the 15 cores; the landing CI gives
+that figure.
