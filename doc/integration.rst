@@ -136,11 +136,12 @@ VDD   20 um  5, 25, 45, 65, 85, 105, 125 um   7          147
 VSS   20 um  15, 35, 55, 75, 95, 115, 135 um  7          147
 ====  =====  ===============================  =========  =========
 
-With these feeds the project's IR check of r15 gives a static drop of 2.68
-mV (0.382%) on VDD and 2.84 mV (0.406%) on VSS at 0.7 V, with the full-load
-activity and 2 mW for each SRAM (r15 run record, section 6). Sign-off, which
-feeds the whole length of every M7 pin, gives 0.252% and 0.291%, and puts
-the workload's power at 22.105 mW at the typical corner (run r15).
+With these feeds the project's IR check of r20 gives a static drop of 2.75
+mV (0.393%) on VDD and 3.15 mV (0.450%) on VSS at 0.7 V, with the full-load
+activity and 2 mW for each SRAM (r20 run record, section 7). Sign-off, which
+feeds the whole length of every M7 pin, gives 0.45% (3.16 mV) on the worse
+rail, and puts the workload's power at 21.653 mW at the typical corner,
+13.920 mW of it in the SRAMs (run r20).
 
 The top must run M8 straps of each rail across the whole height of the
 block at a pitch of 20 um or less, with vias to every M7 strap of the same
@@ -156,33 +157,35 @@ which the constraints measure on the layout at each corner. The top treats
 each clock pin of the block as a sink whose insertion delay is that mean,
 so that the block's registers and the neighbours' see the same edge on
 average. It does not balance against the latest register. The figures below
-are from the sign-off run of r15 (function and shift mode alike).
+are from the sign-off run of r20 (function and shift mode alike).
 
 =================================================  ========  ========  ========
-Figure (run r15, sign-off)                         SS        TT        FF
+Figure (run r20, sign-off)                         SS        TT        FF
 =================================================  ========  ========  ========
-``clk_core`` mean arrival at the registers         628.7 ps  453.5 ps  355.4 ps
-``clk_core`` port registers, widest from the mean  43.0 ps   32.3 ps   24.4 ps
-``clk_reg`` mean arrival at the registers          158.0 ps  112.5 ps  87.3 ps
-``clk_reg`` port registers, widest from the mean   11.9 ps   7.3 ps    5.1 ps
+``clk_core`` mean arrival at the registers         594.5 ps  420.8 ps  324.1 ps
+``clk_reg`` mean arrival at the registers          145.1 ps  104.4 ps  81.4 ps
 =================================================  ========  ========  ========
 
-The port rows cover the 165 ``clk_core`` registers of the stream and scan
-ports and the 75 of the register port. The project's clock check of r15
-reads the flops' late arrival at a mean of 671.4 ps (latest 775.6 ps) at SS
-and 378.4 ps (latest 456.7 ps) at FF. A top tree balanced at one corner is
-off at the other, which the top carries in its own skew budget.
+Sign-off holds the port registers of both clocks (the 165 ``clk_core``
+registers of the stream and scan ports and the 75 of the register port)
+within 27.1 ps of the mean at worst, against its limit of 50 ps; it gives
+that figure over all corners, not one a corner. The project's clock report
+of r20 reads the flops' late arrival at a mean of 634.4 ps (latest 703.6
+ps) at SS and 345.0 ps (latest 386.2 ps) at FF. A top tree balanced at one
+corner is off at the other, which the top carries in its own skew budget.
 
-The Liberty views of r15 carry clock-tree-path values that do not agree
-with the mean (``clk_core`` from 310.9 to 527.8 ps at SS and from 181.6 to
-309.2 ps at FF, rising edge), because they were timed without parasitics.
-The view script now reads its extraction back, and views of r15 written
-again with it follow the block's timing within its 5% derate, which the
-timing model leaves out (up to 46 ps at SS on the DMRS inputs). Their one
-clock-to-output table is made from the latest arrival and is up to 89 ps
-late for hold, so the top keeps that margin on paths from the block's
-outputs. The top balances against the table above, not against the
-Liberty's clock values.
+The Liberty views of r20 carry the clock insertion of the block's STA
+without derates (``clk_core`` from 440.4 to 601.9 ps at SS and from 256.0
+to 377.6 ps at FF, ``clk_reg`` from 119.6 to 137.5 ps and from 68.9 to
+79.3 ps, rising edge). Their input arcs leave out the constraints' 5%
+derate, which the timing model does not apply (6 to 43 ps at SS). Their
+one clock-to-output table for each output is made from the latest arrival
+and is up to 76 ps late for hold (the coefficient outputs at SS), so the
+top keeps that margin on paths from the block's outputs; on the
+coefficient outputs, ``dmrs_ready`` and the register port it also lies 9
+to 27 ps above the block's own timing for setup, for a reason not found
+(r20 run record, section 9). The top balances against the table above,
+not against the Liberty's clock values.
 
 6. Port budgets
 ===============
@@ -213,8 +216,8 @@ must not change before the mean arrival. For an output, the wire, the
 neighbour's setup and its skew must fit within the output budget. Every
 port but ``coef_ready`` is registered at the boundary. ``coef_ready`` drives
 the output register, the skid register and the FIFO pop, and its path to
-``coef_output.fifo_count[4]`` is r15's worst setup path at TT (+193.7 ps)
-and FF (+273.3 ps).
+``coef_output.fifo_count[1]`` is r20's worst setup path at TT (+202.3 ps)
+and FF (+283.0 ps).
 
 The block was timed with a ``BUFx2`` cell driving each input and 10 fF on
 each output. The Liberty views leave the driver to the top and tabulate the
@@ -342,7 +345,7 @@ The open items below affect the top. Each is a row of the design review
 (section 3) or of the list of open sign-off items.
 
 ======================================================================  =======================
-Limitation (figures from run r15)                                       Row
+Limitation (figures from run r20)                                       Row
 ======================================================================  =======================
 Residual Dopplers seeded by the host (section 8)                        T1
 Symbol gaps of 256 or more announced by the host (section 8)            T7
@@ -350,12 +353,11 @@ A read near a core reset can return zero                                T10
 A register reset can cut an access                                      T11
 A link enabled again starts from a zero prediction                      T12
 Every gap of the DMRS pattern at most ``GAP_LIMIT``                     T13
-Partial-load power 45.61% of the full load's 17.048 mW, against the     ``power-partial``
-specification's 45%
-Views of r15 are of the RTL before the revision; the revised RTL has    ``clean-signoff``
-not yet been rebuilt to views
-Liberty arcs without the block's 5% derate, and one clock-to-output     ``views-liberty``
-table for setup and hold (section 5)
+Liberty arcs without the block's 5% derate, one clock-to-output table   ``views-liberty``
+for setup and hold, and clock-to-output values 9 to 27 ps above the
+block's timing on some outputs (section 5)
+SRAM timing and power from typical-only views, so every figure that     (estimate)
+rests on them is an estimate
 ======================================================================  =======================
 
 The other open items (the CI time
