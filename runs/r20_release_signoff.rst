@@ -336,5 +336,20 @@ check-failures`` was not run again after the fix.
 
 CI (``.ci/run``) was not run on a clean checkout in this session; the CI
 steps were timed beside the first stages of this run
-(``runs/ci_timings.rst``, section 4). The release run is recorded in the
-README's section "Release 1.0".
+(``runs/ci_timings.rst``, section 4).
+
+12. Release run
+===============
+
+``signoff run signoff/muscovite.toml --release`` ran once on this build,
+from 02:55 to 03:51 UTC on 15 threads (``--out
+build/signoff_release/muscovite``), after the pending list had lost the
+rows that r20 closed. Its first 29 minutes ran beside a CI run of the
+checkout at 2 threads a step. It gave the same groups and figures as the
+sign-off above, with the record group compared against
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS muscovite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -105,6 +105,34 @@ Open (each with its row in `signoff/pending`):
 - the design review's open rows (T1, T7, T10 to T13), which the integration
   notes hand to the host.
 
+## Release 1.0
+
+Release 1.0 is the layout of run r20: the frozen RTL `1b01538`, built by
+one `make signoff` from an empty build folder with the flow files of
+commit `cae27ff` (record `runs/r20_release_signoff.rst`); its figures are
+those of the tables above. On that build, `signoff run
+signoff/muscovite.toml --release` ran once (15 threads, 52 min, the first 29 minutes beside a CI run of the
+checkout at 2 threads a step) and said:
+
+```
+PASS  record       20 of 20 items passed, 0 s
+SIGNOFF PASS muscovite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+with the release bars applied (`report.json`: release true, nothing not
+run). The release commit is the one that adds this section. No stage
+input has changed since `cae27ff` (`make -n views` in r20's build folder
+finds every stage current), so `make signoff` from its checkout rebuilds
+r20's layout and figures; that rebuild itself was not run again.
+
+Items still open in `signoff/pending`, each with its figure and cause:
+
+| Row | Figure | Cause |
+|---|---|---|
+| `views-liberty` | input arcs 6 to 43 ps from the block's derated timing at SS; clock-to-output 43 to 76 ps late for hold; 9 to 27 ps above the block's timing on some outputs | `write_timing_model` leaves out the 5% derate and writes one clock-to-output table from the latest arrival; the last difference has no cause found |
+| `mutant-survivors` | mutants 26 and 104 survive | both proved equivalent by `make mutant-proofs`; sign-off still lists them |
+| `ci-time` | 22 min 59 s at `f30716e`, over the 20-minute aim | two cuts made; see `runs/ci_timings.rst` |
+
 ## Building
 
 The repository needs the installed tools below and nothing outside its own
