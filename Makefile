@@ -162,11 +162,15 @@ $(STAMPS)/floorplan.$(FLOOR_HASH): $(STAMPS)/synth.$(SYNTH_HASH) | $(FAST_VIEWS)
 	@echo "$(FLOOR_IN)" > $@
 
 # The flow check stops the stage as soon as global placement is done. The
-# open-chain database is kept for the scan stage to start from.
+# open-chain database is kept for the scan stage to start from. CI sets
+# GLOBAL_CHECK=0, since it runs the same check on the stitched global
+# placement right after, beside the early sign-off run.
+GLOBAL_CHECK ?= 1
+
 $(STAMPS)/global.$(GLOBAL_HASH): $(STAMPS)/floorplan.$(FLOOR_HASH) | $(FAST_VIEWS)
 	$(call void_from,global)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(MAKE) --no-print-directory flow-check
+	$(if $(filter 1,$(GLOBAL_CHECK)),$(MAKE) --no-print-directory flow-check)
 	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_3_place_gp_unstitched.odb
 	@echo "$(GLOBAL_IN)" > $@
 

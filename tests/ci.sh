@@ -41,8 +41,10 @@ signoff run -j $function_cores signoff/muscovite.toml --only lock,design,bench,c
     --out build/signoff_ci > $logs/function.log 2>&1 &
 function_job=$!
 
-# Flow to global placement, with the constraint, macro and supply checks
-make global NUM_CORES=$flow_cores > $logs/flow.log 2>&1
+# Flow to global placement. Its constraint, macro and supply checks run
+# on the stitched global placement below, beside the early run, rather
+# than on the open chains in the flow's critical path (about 50 s).
+make global NUM_CORES=$flow_cores GLOBAL_CHECK=0 > $logs/flow.log 2>&1
 flow_status=$?
 record flow $flow_status $logs/flow.log
 
