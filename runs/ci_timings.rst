@@ -98,7 +98,27 @@ side by side, which saves about 40 s of the global stage, and the early run
 waits for the function checks, which have ended by then, and takes their
 threads (13 in place of 6), so that it no longer shares the machine with
 them. From the figures above CI should take about 939 - 40 + 60 = 960 s of
-flow and early run, plus installation and start-up. A whole ``.ci/run``
-after the change was not timed on an idle machine in this session, since
-run r20's detailed routing held 14 of the 15 cores; the landing CI gives
-that figure.
+flow and early run, plus installation and start-up.
+
+Two whole runs of ``.ci/run`` were then timed on clean checkouts with an
+empty home and an otherwise idle machine:
+
+=========================================  ===========  ===========
+Step (end time from the start)             ``e352505``  ``f89a39e``
+=========================================  ===========  ===========
+synthesis                                  224 s        307 s
+floorplan                                  375 s        508 s
+global placement                           958 s        1,017 s
+scan stitching                             1,049 s      1,051 s
+whole run, 7 of 7 passing                  1,220.7 s    1,204.1 s
+=========================================  ===========  ===========
+
+The first run took 20.7 s over the aim. Its global stage checked the
+constraints on the open chains (about 50 s) before stitching, and CI checks
+them again on the stitched placement beside the early run; CI now skips
+the first of the two (``GLOBAL_CHECK=0``, ``f89a39e``, timed on a checkout
+of the same tree). The second run saved that, but its synthesis and
+floorplan took 133 s longer than the first's on the same inputs, so it
+still ended 4.1 s over the aim. The spread between the two runs (83 s in
+synthesis alone, single-threaded, with the function checks beside it)
+was not explained, and no further cut was made.

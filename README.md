@@ -99,9 +99,10 @@ Open (each with its row in `signoff/pending`):
   (`views-liberty`);
 - sign-off lists two mutants as survivors, which `make mutant-proofs`
   proves equivalent (`mutant-survivors`);
-- CI time: `.ci/run` on a clean checkout of `f30716e` took 22 min 59 s,
-  over the 20-minute aim; two cuts are made (`runs/ci_timings.rst`,
-  section 4) but a whole run after them has not been timed (`ci-time`);
+- CI time: `.ci/run` on a clean checkout took 1,204.1 s after three cuts
+  (22 min 59 s before them), still 4 s over the 20-minute aim, with a
+  spread between runs that is not explained (`runs/ci_timings.rst`,
+  section 4; `ci-time`);
 - the design review's open rows (T1, T7, T10 to T13), which the integration
   notes hand to the host.
 
@@ -131,7 +132,7 @@ Items still open in `signoff/pending`, each with its figure and cause:
 |---|---|---|
 | `views-liberty` | input arcs 6 to 43 ps from the block's derated timing at SS; clock-to-output 43 to 76 ps late for hold; 9 to 27 ps above the block's timing on some outputs | `write_timing_model` leaves out the 5% derate and writes one clock-to-output table from the latest arrival; the last difference has no cause found |
 | `mutant-survivors` | mutants 26 and 104 survive | both proved equivalent by `make mutant-proofs`; sign-off still lists them |
-| `ci-time` | 22 min 59 s at `f30716e`, over the 20-minute aim | two cuts made; see `runs/ci_timings.rst` |
+| `ci-time` | 22 min 59 s at `f30716e`, over the 20-minute aim | two cuts made; see `runs/ci_timings.rst` (a third cut after the release: 1,204.1 s, still 4 s over) |
 
 ## Building
 
