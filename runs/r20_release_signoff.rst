@@ -334,9 +334,10 @@ check-failures`` was not run again after the fix.
 11. Not run
 ===========
 
-CI (``.ci/run``) was not run on a clean checkout in this session; the CI
-steps were timed beside the first stages of this run
-(``runs/ci_timings.rst``, section 4).
+The whole ``make signoff`` was not run again from an empty build folder at
+the release commit; its stage inputs are those of ``cae27ff``. CI
+(``.ci/run``) ran on clean checkouts after this run, in 1,220.7 s and
+1,204.1 s (``runs/ci_timings.rst``, section 4).
 
 12. Release run
 ===============
