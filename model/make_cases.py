@@ -37,6 +37,7 @@ OPCODE_REG_RESET = 0x08
 OPCODE_START_ONLY = 0x09
 OPCODE_READ_FIRST = 0x0A
 OPCODE_PARTIAL = 0x0B
+OPCODE_ACCESS_RESET = 0x0C
 
 # The lane count is the top level's parameter, read from its RTL
 LANES = int(re.search(r"parameter\s+LANES\s*=\s*(\d+)",
@@ -152,6 +153,27 @@ class Run:
 
     def core_reset(self, cycles=8):
         self.command(OPCODE_CORE_RESET, cycles)
+        self.model.reset_core()
+
+    def access_reset(self, delay, cycles, first, second):
+        """An access from idle with a core reset delay cycles after it is posted and
+        the next access chained to it, each (write, address, data). The bench
+        takes each access as performed before the reset or after it, and the
+        words give the read data, or the value that a write leaves, for each."""
+        require(first[1] != second[1], "access_reset: the two accesses share an address")
+        after_reset = copy.deepcopy(self.model)
+        after_reset.reset_core()
+        self.command(OPCODE_ACCESS_RESET, (cycles << 8) | delay)
+        for write, address, data in (first, second):
+            if write:
+                written = copy.deepcopy(after_reset)
+                written.write(address, data)
+                before, after = after_reset.read(address), written.read(address)
+            else:
+                before, after = self.model.read(address), after_reset.read(address)
+            self.program.extend([(int(write) << 8) | address, data & 0xFFFFFFFF, before, after])
+        # A write performed after the reset leaves its value, which the model
+        # does not hold; the caller writes both registers again
         self.model.reset_core()
 
     def register_reset(self, cycles=4):
@@ -441,6 +463,32 @@ def registers():
     run.lane_readback(range(LANES), range(4))
     run.finish()
     return run
+
+
+# Core resets that fall from before a register access is taken to after it
+# is acknowledged, with the host's next access chained to it
+HANDSHAKE_DELAYS = range(0, 36)
+
+
+def handshake_reset():
+    run = Run("handshake_reset", train_channel(seed=8))
+    for write in (False, True):
+        for delay in HANDSHAKE_DELAYS:
+            cycles = 4 + delay % 7
+            run.write(ADDRESS_LINK_EN, 0x0505)
+            run.write(ADDRESS_GAP_LIMIT, 0x33)
+            run.access_reset(delay, cycles, (write, ADDRESS_LINK_EN, 0x0A0A + delay),
+                             (write, ADDRESS_GAP_LIMIT, 0x40 + delay))
+    run.write(ADDRESS_LINK_EN, 0xFFFF)
+    run.write(ADDRESS_GAP_LIMIT, 0x1C)
+    run.read(ADDRESS_LINK_EN)
+    run.read(ADDRESS_GAP_LIMIT)
+    run.finish()
+    return run
+
+
+def registers_and_handshake():
+    return chain("registers", [registers(), handshake_reset()])
 
 
 def saturation():
@@ -991,9 +1039,74 @@ def slots_and_passes():
     return chain("slots", [slots(), passes(), ranked_merge()])
 
 
+# Estimates sent of a link before the next dmrs_first cuts it: one and two
+# after the estimates that complete points 256, 512 and 768, whose merges
+# into word 0 are then in flight
+MERGE_CUTS = (514, 515, 1026, 1027, 1538, 1539)
+
+
+def abandoned_merge():
+    run = Run("abandoned_merge", train_channel(seed=17))
+    run.configure(0x0101)
+    last = acquire(run)
+    run.symbol(last + 5)
+    run.sync()
+
+    # Each cut link's buffer takes the next occasion's link, whose gains
+    # and coefficients must not see the cut link's points
+    symbol = last + 14
+    for count in MERGE_CUTS:
+        run.occasion(symbol, count=count)
+        run.occasion(symbol + 14)
+        run.symbol(symbol + 19)
+        run.sync()
+        run.lane_readback(range(LANES), range(1))
+        symbol += 28
+    run.read(ADDRESS_STATUS)
+    run.finish()
+    return run
+
+
+# One static tap a quarter of a bin off, so that the delay loop moves its
+# slot by the occasion's delay step each time, one way or the other
+HELD_CHANNEL_TAP = (100.25, 5500)
+HELD_DELAY_STEPS = (4, 17, 40)
+
+
+def held_start():
+    delay, amplitude = HELD_CHANNEL_TAP
+    run = Run("held_start", Channel([Tap(delay, 0, link_gains(amplitude, 9))]))
+    run.configure(0x0101)
+    last = acquire(run)
+    require(run.model.slot_state.count(TRACK) == 1, "held_start: not one TRACK slot")
+    run.slot_readback()
+
+    # A, B and C at one estimate a cycle, each as soon as dmrs_ready
+    # allows. B's start is held while A is in the transform, and C's
+    # dmrs_first comes while it is still held. Each LOOP write comes after
+    # the dmrs_first before it and takes effect at the next one.
+    delays = []
+    for index, step in enumerate(HELD_DELAY_STEPS):
+        run.write(ADDRESS_LOOP, 0x00080002 | (step << 8))
+        run.occasion(last + 14 * (index + 1), settle=False)
+        delays.append(run.model.slot_delay[run.model.slot_state.index(TRACK)])
+        if index == 1:
+            run.sync()
+    require(len(set(delays)) == 3, "held_start: an occasion leaves the slot's delay where it was")
+    run.sync()
+    run.wait(3 * LINK_CYCLES + 2 * END_CYCLES)
+    run.slot_readback()
+    run.write(ADDRESS_LOOP, 0x00080402)
+    require(nonzero(run.symbol(last + 47)), "held_start: symbol is zero")
+    run.sync()
+    run.lane_readback(range(LANES), range(1))
+    run.finish()
+    return run
+
+
 def abandoned():
     return chain("abandoned", [abandoned_ready(), abandoned_idle(), abandoned_readout(),
-                               abandoned_last_word(), abandoned_pending()])
+                               abandoned_last_word(), abandoned_pending(), abandoned_merge(), held_start()])
 
 
 RUNS = {
@@ -1003,7 +1116,7 @@ RUNS = {
     "idle": idle,
     "core_reset": core_reset,
     "reg_reset": reg_reset,
-    "registers": registers,
+    "registers": registers_and_handshake,
     "saturation": saturation,
     "restart": restart,
     "slots": slots_and_passes,

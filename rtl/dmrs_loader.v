@@ -17,6 +17,9 @@ module dmrs_loader (
 
     input  wire [7:0]   config_links_transform,
 
+    // The tracker holds an occasion start, or is taking one
+    input  wire         start_held,
+
     // Occasion events
     output reg          occasion_start,
     output reg  [7:0]   occasion_symbol,
@@ -88,6 +91,18 @@ module dmrs_loader (
     wire       link_end        = transfer & ~dmrs_first & active & index_last;
     wire       space_next      = (space & ~link_end) | load_grant;
 
+    // The tracker holds one occasion start. Once the links of an occasion
+    // are all in, dmrs_ready stays low while its start is on its way to the
+    // tracker or held there, so that the next dmrs_first cannot replace the
+    // start of a complete occasion. Within an occasion it stays high: a
+    // dmrs_first that cuts the occasion short replaces only the start of
+    // the occasion that it abandons.
+    wire       first_taken     = transfer & dmrs_first;
+    wire       active_next     = first_taken ? (mask != 8'd0) :
+                                 link_end    ? (pending_cleared != 8'd0) : active;
+    wire       start_waiting   = first_taken | input_start | occasion_start | start_held;
+    wire       ready_next      = space_next & ~(start_waiting & ~active_next);
+
     always @(posedge clk) begin
         if (reset) begin
             ready            <= 1'b0;
@@ -110,7 +125,7 @@ module dmrs_loader (
             input_link_last  <= 1'b0;
             input_link_end   <= 1'b0;
         end else begin
-            ready <= space_next;
+            ready <= ready_next;
             space <= space_next;
 
             // Input registers
@@ -253,7 +268,7 @@ module dmrs_loader (
                 point_link       <= input_link;
                 point_link_first <= input_link_first;
                 point_link_last  <= input_link_last;
-            end else if (point_issue) begin
+            end else if (point_issue | input_abandon) begin
                 point_valid <= 1'b0;
             end
         end
@@ -267,6 +282,14 @@ module dmrs_loader (
     // x[bitrev10(n)] = p[n]. Points below 256 write a whole word with lane 0,
     // the rest read the word at slot 0 and write it back merged three cycles
     // later into lane 1, 2 or 3.
+    // A dmrs_first that cuts a link short cancels the link's point and merges
+    // still in flight in the cycle after it (input_abandon), when the new
+    // link has written nothing yet. A merge's write-back of a word read
+    // before the cut would otherwise land after the new link's whole-word
+    // write of point 0, 1, 2 or 3 and restore the cut link's point. The
+    // writes in that cycle land before the new link's first. A complete
+    // link has none in flight then, since dmrs_ready is low from its last
+    // estimate until its buffer is handed over.
     wire [7:0] point_word = {point_number[0], point_number[1], point_number[2], point_number[3],
                              point_number[4], point_number[5], point_number[6], point_number[7]};
     wire [1:0] point_lane = {point_number[8], point_number[9]};
@@ -309,9 +332,9 @@ module dmrs_loader (
             merge2_tag   <= 5'd0;
             merge3_tag   <= 5'd0;
         end else begin
-            merge1_valid <= point_issue & point_rmw;
-            merge2_valid <= merge1_valid;
-            merge3_valid <= merge2_valid;
+            merge1_valid <= point_issue & point_rmw & ~input_abandon;
+            merge2_valid <= merge1_valid & ~input_abandon;
+            merge3_valid <= merge2_valid & ~input_abandon;
             merge1_word  <= point_word;
             merge2_word  <= merge1_word;
             merge3_word  <= merge2_word;

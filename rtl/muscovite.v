@@ -50,6 +50,7 @@ module muscovite #(
     wire [7:0]            occasion_symbol;
     wire [7:0]            occasion_links;
     wire                  occasion_abandon;
+    wire                  start_held;
     wire                  load_busy;
     wire                  load_request;
     wire [2:0]            load_link;
@@ -202,6 +203,7 @@ module muscovite #(
         .dmrs_i                 (dmrs_i),
         .dmrs_q                 (dmrs_q),
         .config_links_transform (config_links_transform),
+        .start_held             (start_held),
         .occasion_start         (occasion_start),
         .occasion_symbol        (occasion_symbol),
         .occasion_links         (occasion_links),
@@ -278,6 +280,7 @@ module muscovite #(
         .occasion_symbol     (occasion_symbol),
         .occasion_links      (occasion_links),
         .occasion_abandon    (occasion_abandon),
+        .start_held          (start_held),
         .readout_valid       (readout_valid),
         .readout_word        (readout_word),
         .readout_data        (readout_data),

@@ -47,12 +47,18 @@ module reg_bank #(
     reg  [7:0]  access_address;
     reg  [31:0] access_data;
 
-    // Request synchronizer
+    // The four phases stay in order across a core reset: the request
+    // synchronizer, the acknowledge and its data take no core reset, so an
+    // acknowledge raised before the reset stays high, with its data, until
+    // the register port has lowered its request. The register reset clears
+    // them through that request, which it lowers. The core reset clears
+    // access_pending and blocks an access in its cycles, so an access that
+    // is not performed before it is performed once after it.
     sync_cell #(
         .RESET_VALUE (1'b0)
     ) request_sync (
         .clk      (clk),
-        .reset    (reset),
+        .reset    (1'b0),
         .data_in  (request),
         .data_out (request_seen)
     );
@@ -86,11 +92,7 @@ module reg_bank #(
 
     // Acknowledge, held until the request falls
     always @(posedge clk) begin
-        if (reset) begin
-            acknowledge <= 1'b0;
-        end else begin
-            acknowledge <= access_pending | (acknowledge & request_seen);
-        end
+        acknowledge <= (access_pending & ~reset) | (acknowledge & request_seen);
     end
 
     // ------------------------------------------------------------------
@@ -255,9 +257,7 @@ module reg_bank #(
 
     // A write returns zero, and the value is held until the next access.
     always @(posedge clk) begin
-        if (reset) begin
-            acknowledge_data <= 32'd0;
-        end else if (access_pending) begin
+        if (access_pending & ~reset) begin
             acknowledge_data <= access_write ? 32'd0 : read_value;
         end
     end

@@ -13,6 +13,7 @@ module tap_tracker #(
     input  wire [7:0]   occasion_symbol,
     input  wire [7:0]   occasion_links,
     input  wire         occasion_abandon,
+    output wire         start_held,
     input  wire         readout_valid,
     input  wire [7:0]   readout_word,
     input  wire [127:0] readout_data,
@@ -1130,8 +1131,11 @@ module tap_tracker #(
     wire       idle        = (state == STATE_IDLE);
     wire       admit_start = idle & ~clear_request & ~link_request & start_ready;
 
-    // A start that arrives before the previous one was taken replaces it,
-    // and its abandon then refers to that pending start.
+    // The loader keeps dmrs_ready low from the end of an occasion's links
+    // while its start is on its way here or held (start_held), so a start
+    // that arrives before the previous one was taken comes from a dmrs_first
+    // that cut the previous occasion short. It replaces the start of that
+    // abandoned occasion, and its abandon then refers to that held start.
     always @(posedge tracker_clock) begin
         if (reset) begin
             start_pending        <= 1'b0;
@@ -1153,6 +1157,8 @@ module tap_tracker #(
             start_pending        <= 1'b0;
         end
     end
+
+    assign start_held = start_event | start_pending;
 
     always @(posedge tracker_clock) begin
         if (reset) begin

@@ -30,8 +30,9 @@ sdc  = ["constraints/muscovite_shift.sdc"]
 # Ports the specification leaves to the implementation
 # ----------------------------------------------------------------------
 
-# Scan ports in function mode take the DMRS budget, so that a shift
-# launched from the core clock could run at speed
+# Scan ports in function mode take the DMRS budget that the flow's
+# constraints give them. No mode times a transition of scan_en, so no
+# capture at speed is timed or claimed
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
@@ -71,8 +72,8 @@ reason = "asynchronous reset pins, each sampled by a two-stage synchronizer in i
 scheme   = "synchroniser"
 from     = ["reg_port.request", "reg_bank.acknowledge"]
 modes    = ["func"]
-gated_by = ["register_reset_sync.reset_out", "reset_bank"]
-reason   = "four-phase request and acknowledge of the register port; each synchronizer's stages take the synchronous reset of their own domain, the register bank's copy of the core reset on the core side"
+gated_by = ["register_reset_sync.reset_out"]
+reason   = "four-phase request and acknowledge of the register port; the register port's synchronizer takes the register-domain reset, and the register bank's takes no reset, so that the four phases keep their order across a core reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -54,6 +54,7 @@ module muscovite_tb;
     localparam logic [7:0] OP_START_ONLY = 8'h09;
     localparam logic [7:0] OP_READ_FIRST = 8'h0A;
     localparam logic [7:0] OP_PARTIAL    = 8'h0B;
+    localparam logic [7:0] OP_ACCESS_RESET = 8'h0C;
 
     localparam logic [7:0]  ADDRESS_ID      = 8'h00;
     localparam logic [7:0]  ADDRESS_LINK_EN = 8'h01;
@@ -247,6 +248,7 @@ module muscovite_tb;
                     position += 1;
                 end
                 OP_SYNC, OP_CORE_RESET, OP_REG_RESET, OP_START_ONLY: position += 1;
+                OP_ACCESS_RESET: position += 9;
                 default: begin
                     fail($sformatf("program.hex word %0d has unknown opcode %02h", position, opcode));
                     program_length = 0;
@@ -358,6 +360,8 @@ module muscovite_tb;
     real         access_ack_time;
     int          access_min_seen;
     int          access_max_seen;
+    int          access_reset_count;
+    int          access_reset_before;
 
     // Progress and figures
     int          core_cycle;
@@ -946,6 +950,139 @@ module muscovite_tb;
         wait (reg_reset_done);
     endtask
 
+    // An access raised from idle with a core reset close to it, and the next
+    // access chained to it, as the host raises it in the cycle after reg_ack.
+    // Edges are counted from the fall of rst_core_n as interface section 3.1
+    // counts them. The core side performs an access three clk_core edges
+    // after the edge at which its synchronizer takes the request, the first
+    // rising edge of clk_core after the rising edge of clk_reg that takes
+    // reg_req. So the first access is performed before the reset if that
+    // edge is edge 1 or earlier, and once after the reset otherwise; the
+    // bench predicts which. The chained access may go either way, which its
+    // read data or the value that it writes tells, but after the reset if
+    // the first one does. Each access is performed once: its read data, or
+    // the value that a write leaves, is the one that the program gives for
+    // the side of the reset that it is performed on, and no acknowledge
+    // comes in fewer cycles than an access takes. A register reset is not
+    // applied.
+    task automatic access_across_core_reset(input int position);
+        logic [23:0] argument;
+        bit          write     [0:1];
+        logic [7:0]  address   [0:1];
+        logic [31:0] data      [0:1];
+        logic [31:0] value_before[0:1];
+        logic [31:0] value_after[0:1];
+        bit          performed_before [0:1];
+        logic [31:0] rdata     [0:1];
+        int          cycles    [0:1];
+        real         ack_time  [0:1];
+        bit          chained2;
+        logic [31:0] value;
+        int          take_edge;
+        int          read_cycles;
+
+        argument = program_words[position][23:0];
+        for (int index = 0; index < 2; index++) begin
+            write[index]   = program_words[position + 1 + 4*index][8];
+            address[index] = program_words[position + 1 + 4*index][7:0];
+            data[index]    = program_words[position + 2 + 4*index];
+            value_before[index]  = program_words[position + 3 + 4*index];
+            value_after[index]   = program_words[position + 4 + 4*index];
+        end
+
+        // The reset, argument[7:0] clk_core cycles after the first access is
+        // posted, once the last acknowledge has fallen, held low for
+        // argument[15:8] cycles
+        repeat (6)
+            @(posedge clk_reg);
+        core_reset_cycles  = int'(argument[15:8]);
+        core_reset_done    = 1'b0;
+        core_reset_applied = 1'b0;
+        fork
+            begin
+                wait_core_cycles(int'(argument[7:0]));
+                core_reset_request = 1'b1;
+            end
+        join_none
+
+        // First access, from idle
+        access_first   = 1'b0;
+        access_write   = write[0];
+        access_address = address[0];
+        access_wdata   = data[0];
+        access_done    = 1'b0;
+        access_request = 1'b1;
+        wait (access_busy);
+        @(posedge clk_reg);
+        @(posedge clk_core);
+        take_edge = core_cycle;
+        wait (access_done);
+        access_done = 1'b0;
+        rdata[0]    = access_rdata;
+        cycles[0]   = access_cycles;
+        ack_time[0] = access_ack_time;
+
+        // Chained access, posted before the next falling edge of clk_reg
+        access_first   = 1'b1;
+        access_write   = write[1];
+        access_address = address[1];
+        access_wdata   = data[1];
+        access_request = 1'b1;
+        wait (access_done);
+        access_done = 1'b0;
+        chained2    = access_chained;
+        rdata[1]    = access_rdata;
+        cycles[1]   = access_cycles;
+        ack_time[1] = access_ack_time;
+        access_first = 1'b0;
+        wait (core_reset_done);
+
+        if (!chained2)
+            fail("ACCESS_RESET: the second access was not chained to the first");
+        // Values: read data, or what the write left
+        for (int index = 0; index < 2; index++) begin
+            if (write[index]) begin
+                register_access(1'b0, address[index], 32'h0, 1'b0, value, read_cycles);
+                check_access_time(read_cycles, address[index]);
+                rdata[index] = value;
+            end
+        end
+        performed_before[0] = take_edge <= fall_edge;
+        performed_before[1] = rdata[1] == value_before[1] && rdata[1] != value_after[1];
+        $display("ACCESS_RESET %s, reset %0d cycles after the request: taken at edge %0d, performed %s the reset; chained access performed %s it",
+                 write[0] ? "writes" : "reads", int'(argument[7:0]), take_edge - fall_edge + 1,
+                 performed_before[0] ? "before" : "after", performed_before[1] ? "before" : "after");
+        if (!performed_before[0] && performed_before[1])
+            fail("ACCESS_RESET: the chained access was performed before the reset, the first after it");
+
+        // Times: an access performed before the reset takes 5 to 8 cycles,
+        // or 6 to 8 chained; one performed after it ends after the release
+        for (int index = 0; index < 2; index++) begin
+            if (cycles[index] < (index == 0 ? ACCESS_MIN : CHAINED_MIN))
+                fail($sformatf("ACCESS_RESET: access %0d to %02h acknowledged after %0d clk_reg cycles",
+                               index + 1, address[index], cycles[index]));
+            if (performed_before[index] && cycles[index] > ACCESS_MAX)
+                fail($sformatf("ACCESS_RESET: access %0d to %02h, performed before the reset, took %0d clk_reg cycles",
+                               index + 1, address[index], cycles[index]));
+            if (!performed_before[index] && ack_time[index] <= core_release_time)
+                fail($sformatf("ACCESS_RESET: access %0d to %02h, performed after the reset, acknowledged before its end",
+                               index + 1, address[index]));
+        end
+
+        // Read data, and the values that the writes leave
+        for (int index = 0; index < 2; index++) begin
+            value = rdata[index];
+            if (value != (performed_before[index] ? value_before[index] : value_after[index]))
+                fail($sformatf("ACCESS_RESET (%0d cycles before the fall, edge %0d): %s %0d of %02h %s %08h, expected %08h for an access performed %s the reset",
+                               int'(argument[7:0]), take_edge - fall_edge + 1, write[index] ? "write" : "read",
+                               index + 1, address[index], write[index] ? "left" : "returned", value,
+                               performed_before[index] ? value_before[index] : value_after[index],
+                               performed_before[index] ? "before" : "after"));
+        end
+        access_reset_count  += 1;
+        access_reset_before += performed_before[0];
+    endtask
+
     string read_name [0:1] = '{"READ", "READ_FIRST"};
 
     task automatic run_program();
@@ -1051,6 +1188,11 @@ module muscovite_tb;
                         read_across_core_reset();
                     wait (core_reset_done);
                     position += 1;
+                end
+
+                OP_ACCESS_RESET: begin
+                    access_across_core_reset(position);
+                    position += 9;
                 end
 
                 OP_REG_RESET: begin
@@ -1169,6 +1311,8 @@ module muscovite_tb;
         access_ack_time       = 0.0;
         access_start_edge     = 0;
         access_min_seen       = 1 << 30;
+        access_reset_count    = 0;
+        access_reset_before   = 0;
         access_max_seen       = 0;
         last_ack              = 1'b0;
         settle_pending        = SETTLE_LOOSE;
@@ -1224,6 +1368,9 @@ module muscovite_tb;
         $display("FIGURE cycles %0d", core_cycle);
         $display("FIGURE register_access_min %0d", access_min_seen);
         $display("FIGURE register_access_max %0d", access_max_seen);
+        if (access_reset_count > 0)
+            $display("BENCH %0d accesses across a core reset, %0d of them performed before it",
+                     access_reset_count, access_reset_before);
         if (workload) begin
             if (symbol_cycles_seen == 0)
                 fail("workload has no full symbol with coef_ready high");
