@@ -414,7 +414,7 @@ CHECK_PLAN   ?=
 .PHONY: check-floorplan
 check-floorplan:
 	CHECK_DESIGN=$(abspath $(CHECK_DESIGN)) CHECK_SIZE=$(REPORTS)/2_floorplan_size.rpt \
-	    CHECK_PLAN=$(if $(CHECK_PLAN),$(abspath $(CHECK_PLAN))) \
+	    CHECK_PLAN=$(if $(CHECK_PLAN),$(abspath $(CHECK_PLAN))) CHECK_PENDING=$(CURDIR)/signoff/pending \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
 
 # The chains that the stitcher would build on the global placement,

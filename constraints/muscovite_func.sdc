@@ -86,8 +86,10 @@ set_output_delay {*}$register_outside -min 0    $register_outputs
 
 # scan_en is left free, not held low, so that the shift paths through the
 # scan inputs of the flops are timed and repaired with the function paths.
-# The DMRS budget is assumed for it and for the chain ports, which lets a
-# launch-off-shift capture run at speed.
+# The chain ports and scan_en take the DMRS budget for that repair. No
+# mode times a transition of scan_en (sign-off holds it at 0 in function
+# mode and at 1 in shift mode), so no capture at speed is timed or claimed;
+# scan is specified for shift at 100 MHz.
 set chain_inputs {}
 for {set chain 1} {$chain < 16} {incr chain} {
     lappend chain_inputs "scan_in\[$chain\]"

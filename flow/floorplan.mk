@@ -8,13 +8,13 @@
 
 export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan.tcl
 # The frozen outline (specification section 11.1): core 221.292 x 138.240
-# um, 1.601:1, and die 225.612 x 142.560 um. The revised RTL fills it to
-# about 57% at the start; FLOORPLAN_UTILIZATION_MAX is the floorplan
-# check's ceiling for that starting figure.
+# um, 1.601:1, and die 225.612 x 142.560 um. FLOORPLAN_UTILIZATION_MAX is
+# the requirements' starting utilization, which the floorplan check holds
+# the placed design's start to.
 export FLOORPLAN_CORE_WIDTH     = 221.292
 export FLOORPLAN_CORE_HEIGHT    = 138.240
 export FLOORPLAN_MARGIN         = 2.16
-export FLOORPLAN_UTILIZATION_MAX = 0.60
+export FLOORPLAN_UTILIZATION_MAX = 0.54
 
 export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_replace.tcl
 

@@ -8,6 +8,7 @@
 #   CHECK_SIZE     outline report written when the floorplan was sized
 #   CHECK_PLAN     chain plan of the stitcher (SCAN_PLAN_ONLY=1), given when
 #                  the design is a global placement, not yet stitched or legal
+#   CHECK_PENDING  the open sign-off items (signoff/pending), which list misses
 
 if {[file extension $::env(CHECK_DESIGN)] eq ".def"} {
     read_lef $::env(TECH_LEF)
@@ -28,14 +29,37 @@ set dbu   [$tech getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
 
+# A miss is listed when the open items have a row of the item's name. A
+# listed miss is printed as MISS and does not fail the check; a listed
+# item that passes fails it, so that the listing goes when the miss does.
+set listed {}
+set misses 0
+if {[catch {open $::env(CHECK_PENDING)} pending]} {
+    puts "FAIL         pending                      the open items (CHECK_PENDING) cannot be read"
+    exit 1
+}
+foreach line [split [read $pending] "\n"] {
+    if {[regexp {^([a-z0-9-]+)\s} $line -> row]} {
+        lappend listed $row
+    }
+}
+close $pending
+
 set failures 0
-proc verdict {item passed detail} {
+proc verdict {item passed detail {row ""}} {
     if {$passed eq "skip"} {
         puts [format "%-12s %-28s %s" "NOT CHECKED" $item $detail]
         return
     }
-    if {$passed} {
+    set is_listed [expr {$row ne "" && [lsearch -exact $::listed $row] >= 0}]
+    if {$passed && $is_listed} {
+        puts [format "%-12s %-28s %s" "FAIL" $item "$detail; passes, but signoff/pending lists it as $row"]
+        incr ::failures
+    } elseif {$passed} {
         puts [format "%-12s %-28s %s" "PASS" $item $detail]
+    } elseif {$is_listed} {
+        puts [format "%-12s %-28s %s" "MISS" $item "$detail; a listed miss, signoff/pending row $row"]
+        incr ::misses
     } else {
         puts [format "%-12s %-28s %s" "FAIL" $item $detail]
         incr ::failures
@@ -69,7 +93,7 @@ if {$cell_area eq "" || $macro_area eq ""} {
     set ceiling $::env(FLOORPLAN_UTILIZATION_MAX)
     verdict utilization [expr {$utilization <= $ceiling}] \
         [format "(%.1f + %.1f) / %.1f um2 = %.2f%%, at most %.0f%%" $cell_area $macro_area $core_area \
-            [expr {100 * $utilization}] [expr {100 * $ceiling}]]
+            [expr {100 * $utilization}] [expr {100 * $ceiling}]] start-utilization
 }
 
 # The frozen outline of the specification, section 11.1
@@ -629,4 +653,8 @@ if {$failures} {
     puts "FLOORPLAN CHECK FAILED: $failures items"
     exit 1
 }
-puts "FLOORPLAN CHECK PASSED"
+if {$misses} {
+    puts "FLOORPLAN CHECK PASSED with $misses listed misses"
+} else {
+    puts "FLOORPLAN CHECK PASSED"
+}
