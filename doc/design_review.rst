@@ -112,8 +112,10 @@ T3     With LANES below 8 the lanes follow slot        high      fixed: the lane
 T4     Two slots converge on one tap when two TRPs'    high      fixed: slots within one bin merge into the      model test; ``slots``
        delays cross, and their lanes add it twice                stronger at the occasion end (section 6.5)
 T5     The next occasion's ``dmrs_first`` arrives      high      fixed: the tracker holds the new start until    ``workload``,
-       while the previous occasion's links are in                the previous occasion has ended (section        ``abandoned_pending``
-       flight, so they are added into the new one                6.5.1)
+       while the previous occasion's links are in                the previous occasion has ended, and            ``abandoned_pending``,
+       flight, so they are added into the new one,               ``dmrs_ready`` keeps the next ``dmrs_first``    ``held_start``
+       and a third ``dmrs_first`` replaced a held                out while a complete occasion's start is held
+       start of a complete occasion                              (section 6.5.1)
 T6     "Lane n >> 8" contradicts x[bitrev10(n)]        high      fixed: lane ``2 n[8] + n[9]``                   ``workload`` (bit-exact)
 T7     The 8-bit symbol count aliases gaps longer      medium    open: a gap of 256 symbols or more must be      none
        than 255 symbols, about 11% of long gaps                  announced by the host, which rewrites
@@ -123,9 +125,13 @@ T8     A start taken in the cycle of the tracker's     medium    fixed: the trac
 T9     One-cycle events into a unit whose clock is     medium    fixed: the bank select and ``bank_ready`` are   ``idle``, ``core_reset``
        stopped are lost, such as ``bank_swap``                   on the free-running clock, and every receiver
                                                                  wakes its gate from the event
-T10    A core reset can clear the acknowledge and      medium    open: reset clears the held read data and the   ``core_reset`` (at
-       read data while the register domain samples               acknowledge; a read within about 3 ``clk_reg``  power-up only)
-       them                                                      cycles of a core reset can return zero
+T10    A core reset can clear the acknowledge and      medium    fixed: the core side's synchronizer,            ``registers`` (part
+       read data while the register domain samples               acknowledge and read data take no core reset;   ``handshake_reset``,
+       them, and the register port then takes the                an access taken by the core side's              72 accesses across a
+       host's held request again                                 synchronizer at ``clk_core`` edge 1 after       core reset)
+                                                                 ``rst_core_n`` falls or earlier is performed
+                                                                 before the reset, one taken at edge 2 or later
+                                                                 once after it (interface section 3.1)
 T11    A register reset can clear the held address     medium    open: the holding registers are reset; the      ``reg_reset``
        and data while the core captures them, and the            host must repeat an access that a register
        host repeats the write                                    reset interrupted
@@ -145,6 +151,10 @@ T17    The link mask comes from a register, not the    low       stated: the hos
        stream, and a zero mask is undefined                      between occasions; a zero mask is not allowed
 T18    Wrong figures (0.95 dB, twiddle example,        low       fixed in sections 4.3, 5.1 and 6.6              none
        "below 2^31")
+T19    A link cut just after point 256, 512 or 768     high      fixed: the cut cancels the cut link's point     ``abandoned_merge``
+       leaves a merge of word 0 in flight, whose                 and merges in flight (section 4.2)
+       write-back restores the cut link's point 0
+       over the next link's
 =====  ==============================================  ========  ==============================================  ==========================
 
 4. Review of the tap selection change

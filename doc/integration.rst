@@ -205,7 +205,7 @@ Coefficient output  ``coef_start``, ``coef_symbol``, ``coef_ready``,  clk_core  
                     ``coef_i``, ``coef_q``
 Register port       ``reg_req``, ``reg_write``, ``reg_addr``,         clk_reg   2.0 ns  2.0 ns
                     ``reg_wdata``, ``reg_ack``, ``reg_rdata``
-Scan ports          ``scan_en``, ``scan_in[15:1]``, ``scan_out``      clk_core  400 ps  400 ps
+Scan ports          ``scan_in[15:1]``, ``scan_out``                   clk_core  400 ps  400 ps
 Chain 0 input       ``scan_in[0]``                                    clk_reg   400 ps
 Resets              ``rst_core_n``, ``rst_reg_n``                     none
 ==================  ================================================  ========  ======  ======
@@ -221,9 +221,10 @@ and FF (+283.0 ps).
 
 The block was timed with a ``BUFx2`` cell driving each input and 10 fF on
 each output. The Liberty views leave the driver to the top and tabulate the
-outputs up to 92.16 fF. The function-mode scan budgets let a launch-off-shift
-capture run at speed, and in shift mode every data port has 2.0 ns of the 10
-ns period. The reset pins are asynchronous and reach only the first stage of
+outputs up to 92.16 fF. Sign-off holds ``scan_en`` at 0 in function mode
+and at 1 in shift mode, so no mode times a transition of ``scan_en`` and no
+capture at speed is timed; in shift mode every data port has 2.0 ns of the
+10 ns period. The reset pins are asynchronous and reach only the first stage of
 their synchronizers. They need a clean level and no timing.
 
 7. Resets
@@ -244,6 +245,8 @@ applied
 ``rst_core_n`` rises, copies released                  ``clk_core`` edge 8
 ``dmrs_ready`` rises                                   ``clk_core`` edge 9
 first DMRS transfer accepted                           ``clk_core`` edge 10
+``rst_reg_n`` falls, register-domain reset applied     ``clk_reg`` edge 3
+``reg_ack`` low                                        from ``clk_reg`` edge 4
 ``rst_reg_n`` rises, register-domain reset released    ``clk_reg`` edge 3
 request held from the next cycle accepted, no access   ``clk_reg`` edge 6
 in flight
@@ -251,7 +254,9 @@ in flight
 
 At power-up the top starts both clocks, holds ``scan_en`` low and holds both
 reset pins low for at least four rising edges of each clock, so that every
-copy of each reset is applied. The pins can be released in either order.
+copy of each reset is applied. The pins can be released in either order. At power-up, ``coef_valid`` is
+low from edge 6; every other count holds. A low level of a reset pin that one
+edge samples is a reset.
 The demodulator then waits for ``dmrs_ready``, and the host can present its
 first request in the cycle after the register-domain reset ends.
 
@@ -267,7 +272,10 @@ register port and keeps the configuration.
 After reset the host reads ``ID`` (0x4D430001 at address 0x00) and writes
 the registers below before the demodulator sends the first occasion. The
 register map and reset values are in the interface document (section 4).
-An access takes 5 to 8 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``.
+An access takes 5 to 8 ``clk_reg`` cycles, counting every cycle in which
+``reg_req`` is high for it up to and including the cycle in which
+``reg_ack`` is high; the design gives 5 to 6 for a single access and 6 to 7
+back to back.
 
 1. ``LINK_EN``, the transform links in bits 7 to 0 and the coefficient links
    in bits 15 to 8. The transform mask must not be zero.
@@ -290,9 +298,14 @@ of the design review (section 3).
   writes ``GAP_LIMIT`` to 0, which makes that occasion a restart, and
   restores it once the occasion's first estimate is accepted. A core reset
   followed by the programming above serves as well.
-- Repeat an access that a register reset interrupted (row T11), and a read
-  made within about 3 ``clk_reg`` cycles of a core reset, which can return
-  zero (row T10).
+- Repeat an access that a register reset interrupted (row T11).
+- Program the registers again after a core reset. An access whose request
+  the core side's synchronizer takes at ``clk_core`` edge 1 after
+  ``rst_core_n`` falls, or earlier, is performed before the reset, which
+  undoes a write; one taken at edge 2 or later is performed once after the
+  reset, on the reset configuration (interface document, section 3.1; row
+  T10). No access is lost or repeated, and no read returns zero in place of
+  its value.
 - Expect a link enabled again to start from a zero prediction, its first
   gain 25% of the measured one at ``KG`` = 2 (row T12). A ``KG`` of 0 for
   that occasion would take every gain of it unfiltered and avoid the step,
@@ -349,7 +362,6 @@ Limitation (figures from run r20)                                       Row
 ======================================================================  =======================
 Residual Dopplers seeded by the host (section 8)                        T1
 Symbol gaps of 256 or more announced by the host (section 8)            T7
-A read near a core reset can return zero                                T10
 A register reset can cut an access                                      T11
 A link enabled again starts from a zero prediction                      T12
 Every gap of the DMRS pattern at most ``GAP_LIMIT``                     T13

@@ -20,7 +20,8 @@ the block boundary except ``coef_ready``.
 
 The DMRS input is a valid/ready stream. A transfer takes place in a cycle in
 which ``dmrs_valid`` and ``dmrs_ready`` are both high, and carries one
-estimate.
+estimate. ``dmrs_valid`` can fall, and the estimate change, in any cycle
+without a transfer.
 
 =====================  ====  ======  ==================================================
 Port                   Dir   Width   Function
@@ -51,10 +52,15 @@ same count that ``coef_symbol`` uses. The symbol distance between two
 occasions is therefore known for gaps of up to 255 symbols (18 slots), and a
 gap beyond ``GAP_LIMIT`` restarts the Doppler estimate.
 
-``dmrs_ready`` is low while neither transform buffer is free, for 8 cycles at
-each hand-over of a full buffer to the transform, and while the core is in
-reset. The demodulator can hold ``dmrs_valid`` high with the same
-estimate for as long as ``dmrs_ready`` is low.
+``dmrs_ready`` is low while the core is in reset and while neither transform
+buffer is free. After the transfer of a link's last estimate it is low for 8
+cycles, or until a transform buffer is free if that is later; a full buffer
+that the transform then takes adds no low cycles. After the last link of an
+occasion it also stays low while the tracker still holds that occasion's
+start (block specification, section 6.5.1), so the next ``dmrs_first`` is
+accepted only once the start is taken. The demodulator can hold
+``dmrs_valid`` high with the same estimate for as long as ``dmrs_ready`` is
+low.
 
 1.2 Coefficient output
 ----------------------
@@ -106,9 +112,12 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and holds all four until it sees ``reg_ack`` high for one cycle.
 The access is then complete. A request still high in the cycle after
 ``reg_ack`` is a new request. The block crosses the request into the core
-domain with a four-phase handshake. From ``reg_req`` to ``reg_ack`` an access
-takes 5 to 8 ``clk_reg`` cycles with both clocks at their function-mode
-frequency, and back-to-back accesses repeat every 6 to 8 cycles.
+domain with a four-phase handshake. An access's cycles are every ``clk_reg``
+cycle in which ``reg_req`` is high for it, up to and including the cycle in
+which ``reg_ack`` is high. With both clocks at their function-mode frequency
+an access takes 5 to 8 such cycles, and back-to-back accesses repeat every 6
+to 8 cycles; the design gives 5 to 6 cycles for a single access and 6 to 7
+back to back.
 
 1.4 Clocks, resets and scan
 ---------------------------
@@ -175,7 +184,7 @@ the rising edges of ``clk_core`` that sample the pin at its new level. After
 at edge 9, and a transfer presented for edge 10 is accepted.
 
 While the internal core reset is applied, ``dmrs_ready`` and ``coef_valid``
-are low, and the core side of the register handshake does not acknowledge.
+are low, and the core side of the register handshake performs no access.
 The reset clears the transform, profile, tracker, tap state, lanes, output
 FIFO and sequencer, the configuration registers to their reset values and the
 status flags. Coefficients in the output FIFO are lost, and a symbol in
@@ -183,16 +192,29 @@ progress ends without ``coef_last``. An estimate held on the DMRS input is
 taken again after the reset as the start of an occasion only if it carries
 ``dmrs_first``.
 
-A register access in flight is completed after the core reset ends: the
-request that the register domain holds is seen again by the core side, which
-performs it on the reset configuration and acknowledges.
+A register access near a core reset is performed once and acknowledged
+once, and the next request is the host's own. The register port passes a
+request to the core side at the first rising edge of ``clk_reg`` that samples
+``reg_req`` with no access in flight, and the core side's synchronizer takes
+it at the next rising edge of ``clk_core``. The core side performs the access
+and raises its acknowledge three edges later. An access whose request the
+synchronizer takes at edge 1 or earlier is performed at edge 4 or earlier,
+before the reset: a read returns the value before the reset, and a write is
+undone by the reset. An access taken at edge 2 or later is performed after
+the reset ends, on the reset configuration, and acknowledged then. The core
+reset clears neither the acknowledge nor its read data, which stay until the
+register port lowers its request, so no read returns zero in place of its
+register's value.
 
 3.2 Register reset alone
 ------------------------
 
-``rst_reg_n`` is synchronized by two stages in the ``clk_reg`` domain, and the
-register-domain reset is released at the third rising edge of ``clk_reg`` that
-samples ``rst_reg_n`` high. A request held from the next cycle is accepted at
+``rst_reg_n`` is synchronized by two stages in the ``clk_reg`` domain. With
+edges counted as in section 3.1, the register-domain reset is applied at
+``clk_reg`` edge 3 after ``rst_reg_n`` falls and ``reg_ack`` is low from edge
+4, so an acknowledge before then still completes its access; a low level that
+one edge samples is a reset. The register-domain reset is released at the
+third rising edge of ``clk_reg`` that samples ``rst_reg_n`` high. A request held from the next cycle is accepted at
 edge 6 when no access is in flight. It clears ``reg_port`` only: ``reg_ack`` is low,
 a request held by the host is not accepted, and the configuration in the core
 domain is kept. A core-side access in flight is completed by the core side and
@@ -238,7 +260,9 @@ read in ``LANE_PARAM.slot``, and a lane that carries no tap reads zero in
 every field. The lanes are filled strongest tap first, lane 0 carrying the
 tracked tap with the largest gain level (block specification, section 6.5),
 so clearing the high ``LANE_EN`` bits drops the weakest taps. ``DOPPLER0``
-and ``DOPPLER1`` read the tracked value, and a write loads it.
+and ``DOPPLER1`` read the tracked value, and a write loads it. A slot that
+becomes ``IDLE`` keeps its ``SLOT_DELAY`` and its cluster bit in ``SLOTS``
+until it is admitted again.
 
 5. Requests that meet
 =====================
@@ -253,10 +277,18 @@ Case                                                       Outcome
 occasion
 ``LINK_EN.coefficient`` or ``LANE_EN`` written during a    takes effect when the next start is taken
 symbol
+``DOPPLER0/1`` written while an occasion is open, before   the write sets the tracked value; the occasion's
+its last link's per-link update                            predictions keep the rotations taken at its
+                                                           start, and its end steps the written value
+                                                           (block specification, section 6.4)
 ``DOPPLER0/1`` written during an occasion end, from the    the write sets the tracked value, and that end's
 cycle after the last link's per-link update to the cycle   cluster choice and bank Dopplers use the stepped
 in which the bank is marked ready                          values, as if the write came just after the end
                                                            (block specification, section 6.5.1)
+``DROP_THRESHOLD`` written during step 1 of an occasion    the slots taken in step 1 after the write use it
+end
+``DETECT_THRESHOLD`` written during a peak search          the bins tested after the write, in that pass and
+                                                           the later ones, use it
 ``SLOTS``, ``SLOT_DELAY`` read while an occasion ends      the tracker moves the delays and the states in
                                                            different end steps, so a ``SLOTS`` read and a
                                                            ``SLOT_DELAY`` read in one end can pair a moved
@@ -266,7 +298,10 @@ in which the bank is marked ready                          values, as if the wri
                                                            start is taken, between two symbols
 ``STATUS`` written with a 1 in the cycle that sets the     the flag stays set
 same flag
-``coef_start`` while no start is pending                   pending, taken when the lanes have drained
+``coef_start`` while no start is pending                   pending, taken when the lanes have drained; with
+                                                           the lanes drained, taken in the cycle after
+                                                           ``coef_start``, so a second ``coef_start`` one
+                                                           cycle later is pending
 ``coef_start`` while a start is pending                    dropped, ``STATUS.start_dropped`` set
 A start taken while the tracker writes the inactive bank   no swap; the symbol uses the bank it had
 A start taken in the cycle in which the tracker claims     swap; the tracker's claim and writes go to the
@@ -274,5 +309,8 @@ a ready bank                                               bank that is inactive
 A start taken with a ready inactive bank                   swap; the symbol uses the last complete
                                                            occasion's taps
 DMRS arriving while both buffers are busy                  ``dmrs_ready`` low until a readout ends
-``dmrs_first`` before an occasion is complete              occasion abandoned, new occasion starts
+``dmrs_first`` before an occasion is complete              occasion abandoned, new occasion starts; its start
+                                                           replaces the abandoned one's if that is held
+Next ``dmrs_first`` after a complete occasion whose start  ``dmrs_ready`` low until the tracker takes the
+the tracker holds                                          held start
 =========================================================  ==================================================

@@ -234,7 +234,10 @@ whole word with the other three lanes zero. Points 256 to 818 are placed by
 read-modify-write, since the SRAM has no write mask. A point arrives at most
 every second cycle, so the read and the write of one point fit the single
 port. Lanes that no point reaches keep the zeros of the first write, which is
-the zero fill.
+the zero fill. A ``dmrs_first`` that cuts a link short cancels the link's
+point and merges still in flight in the cycle after it, so no write of the
+cut link lands after the first write of the link that follows it into the
+same buffer.
 
 4.3 Butterfly and stage scaling
 -------------------------------
@@ -475,7 +478,10 @@ Slot state        Gain written
 ================  =========================================================
 
 Here ``P`` is the prediction, the slot's previous gain for that link from the
-previous row rotated by the cluster's phase ``phi = (F[c] x gap) mod 2^16``:
+previous row rotated by the cluster's phase ``phi = (F[c] x gap) mod 2^16``,
+which the tracker computes for each cluster once, when it takes the
+occasion's start; a ``DOPPLER0`` or ``DOPPLER1`` write after that sets
+``F[c]`` but not this occasion's ``phi``:
 ``P = sat14((g_prev x (cos phi + j sin phi)) >>> 12)``. The table of section
 4.5 is read with quadrant ``phi[15:14]`` and index ``phi[13:6]``. ``gap`` is
 the symbol distance of section 6.5.
@@ -559,9 +565,11 @@ for example when its peak lies within 12.0 dB of the stronger one's at
 
 A slot admitted at an occasion start is given cluster 0 until step 5 assigns
 one. A peak that finds no ``IDLE`` slot is dropped, and every ``dmrs_first``
-empties the list. ``GAP_LIMIT`` and the loop gains are read at ``dmrs_first``,
-the thresholds at the occasion end. A gap equal to ``GAP_LIMIT`` is not a
-restart. Slots are handled in ascending order in every step but 3 and 7.
+empties the list. ``GAP_LIMIT`` and the loop gains are read at ``dmrs_first``.
+``DROP_THRESHOLD`` is compared as each slot is taken in step 1, and
+``DETECT_THRESHOLD`` as each bin is tested in each pass of the search, so a
+write during step 1 or a search applies to the slots or bins handled after
+it. A gap equal to ``GAP_LIMIT`` is not a restart. Slots are handled in ascending order in every step but 3 and 7.
 Steps 1 to 8 must be complete within 4,352 cycles of the last profile
 write, the detector's own limit (section 5.2), so that they never hold back
 the admission of the next list.
@@ -582,7 +590,12 @@ The loader can accept the next occasion's ``dmrs_first`` while the previous
 occasion's links are still in the transform. The tracker then holds the new
 occasion's start, with its symbol, link mask, loop gains and ``GAP_LIMIT``
 taken at the event, and applies it only after the previous occasion's end and
-its peak list. A newer start replaces a held one. Readouts that arrive while
+its peak list. Once the links of an occasion are all in, the loader keeps
+``dmrs_ready`` low while the tracker holds that occasion's start or is taking
+it, so the next ``dmrs_first`` comes only after the start is applied. A held
+start is therefore replaced only by the start of an occasion whose
+``dmrs_first`` cut the held start's occasion short, and every complete
+occasion is processed with its own start. Readouts that arrive while
 no occasion is open, or for a link outside the mask of the open occasion, are
 ignored. This holds for a complete link of an abandoned occasion too
 (section 6.5.2): its readout is taken by the occasion that is open when it
@@ -608,7 +621,9 @@ a write's value for three cycles, and the tracker takes it in the first.
 6.5.2 Abandoned occasion
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-A link that was only partly received is never transformed. Complete links of
+A link that was only partly received is never transformed, and none of its
+writes lands after the next link's first write to its buffer (section 4.2).
+Complete links of
 an occasion that is later abandoned are transformed and can set
 ``STATUS.transform_saturated``. Their readouts are taken or ignored as
 section 6.5.1 states. A readout that is taken makes its per-link writes to
@@ -657,7 +672,9 @@ is not corrected.
 The sequencer holds one pending start. A start that arrives while one is
 pending is dropped and sets ``STATUS.start_dropped``. The pending start is
 taken when the previous symbol's last coefficient has left the lane pipeline
-and entered the output FIFO. Taking it swaps the banks of ``tap_state`` if the
+and entered the output FIFO; with the lanes drained, a start is taken in the
+cycle after ``coef_start``, so a second ``coef_start`` one cycle later is
+pending. Taking it swaps the banks of ``tap_state`` if the
 inactive bank is ready, and captures ``LANE_EN`` and the coefficient-side
 link mask. A start with no coefficient-side link enabled is taken like any
 other, swapping the banks if the inactive bank is ready, and issues nothing.
@@ -721,8 +738,11 @@ The register map and the moments at which each setting takes effect are given
 in the interface document (section 4). Loop gains (``KG``, ``KD``, ``KF``) and
 the transform-side link mask are taken at ``dmrs_first``. ``LANE_EN`` and the
 coefficient-side link mask are taken when a start is taken. A write of a
-cluster Doppler loads the tracker's value at once, and during an occasion
-end it has the outcome given in section 6.5.1.
+cluster Doppler loads the tracker's value at once. An occasion's predictions
+keep the rotation taken at its start (section 6.4), so a write from then
+until its last per-link update is used first by that occasion's end, whose
+step 4 steps the written value for steps 5 and 7; a write during the end has
+the outcome given in section 6.5.1.
 
 9. Memories
 ===========
@@ -953,6 +973,9 @@ Signal                      Width   From       Meaning
 ``occasion_links``          8       loader     transform-side link mask of the occasion, held
 ``occasion_abandon``        1       loader     event, with ``occasion_start``, when the
                                                previous occasion was incomplete
+``start_held``              1       tracker    a start is on its way to the tracker or
+                                               held there; the loader keeps ``dmrs_ready``
+                                               low on it between occasions
 ``readout_active``          1       control    a readout starts within two cycles or is in
                                                progress, to wake the receivers' clocks
 ``readout_valid``           1       control    word present, every second cycle, the word
