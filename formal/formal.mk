@@ -8,6 +8,7 @@ FORMAL       := build/formal
 FORMAL_LIMIT := 3600
 
 DETECTOR_SOURCES := rtl/tap_detector.v
+LOADER_SOURCES   := formal/models.v rtl/clock_gate.v rtl/dmrs_loader.v
 TRACKER_SOURCES  := formal/models.v rtl/clock_gate.v rtl/sram_256x64.v rtl/twiddle_rom.v \
                     rtl/tracker_arithmetic.v rtl/tap_tracker.v
 
@@ -28,12 +29,15 @@ formal_run = ( timeout $(FORMAL_LIMIT) sby -j 1 -f -d $(FORMAL)/$(1)/$(2) formal
 # ----------------------------------------------------------------------
 
 formal-sources:
-	mkdir -p $(FORMAL)/104 $(FORMAL)/26
-	python3 formal/mutate.py 104 $(FORMAL)/104/mutant/tap_detector_mutant.v
-	python3 formal/mutate.py 104_bad $(FORMAL)/104/bad_mutant/tap_detector_mutant.v
+	mkdir -p $(FORMAL)/100 $(FORMAL)/105 $(FORMAL)/26
+	python3 formal/mutate.py 100 $(FORMAL)/100/mutant/dmrs_loader_mutant.v
+	python3 formal/mutate.py 100_bad $(FORMAL)/100/bad_mutant/dmrs_loader_mutant.v
+	python3 formal/mutate.py 105 $(FORMAL)/105/mutant/tap_detector_mutant.v
+	python3 formal/mutate.py 105_bad $(FORMAL)/105/bad_mutant/tap_detector_mutant.v
 	python3 formal/mutate.py 26 $(FORMAL)/26/mutant/tap_tracker_mutant.v
 	python3 formal/mutate.py 26_bad $(FORMAL)/26/bad_mutant/tap_tracker_mutant.v
-	python3 formal/correspond.py --top tap_detector --output $(FORMAL)/104/state.svh $(DETECTOR_SOURCES)
+	python3 formal/correspond.py --top dmrs_loader --output $(FORMAL)/100/state.svh $(LOADER_SOURCES)
+	python3 formal/correspond.py --top tap_detector --output $(FORMAL)/105/state.svh $(DETECTOR_SOURCES)
 	python3 formal/correspond.py --top tap_tracker --include rtl --skip measured_i \
 	    --output $(FORMAL)/26/state.svh $(TRACKER_SOURCES)
 
@@ -43,13 +47,15 @@ formal-sources:
 
 mutant-proofs: formal-sources
 	@status=0; \
-	$(call formal_run,104,prove) || status=1; \
+	$(call formal_run,100,prove) || status=1; \
+	$(call formal_run,105,prove) || status=1; \
 	$(call formal_run,26,prove) || status=1; \
 	exit $$status
 
 # The same proofs on non-equivalent mutants, so this target must fail
 mutant-proofs-bad: formal-sources
 	@status=0; \
-	$(call formal_run,104,bad) || status=1; \
+	$(call formal_run,100,bad) || status=1; \
+	$(call formal_run,105,bad) || status=1; \
 	$(call formal_run,26,bad) || status=1; \
 	exit $$status

@@ -13,13 +13,25 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 # Sign-off's survivors on the frozen RTL, and a non-equivalent mutant of
 # each design for the failing runs
 MUTANTS = {
-    "104": {
+    "100": {
+        "source":   "rtl/dmrs_loader.v",
+        "module":   "dmrs_loader",
+        "original": "wire       active_next     = first_taken ? (mask != 8'd0) :",
+        "mutant":   "wire       active_next     = first_taken ? 1'b1 :",
+    },
+    "100_bad": {
+        "source":   "rtl/dmrs_loader.v",
+        "module":   "dmrs_loader",
+        "original": "link_end    ? (pending_cleared != 8'd0) : active;",
+        "mutant":   "link_end    ? 1'b1 : active;",
+    },
+    "105": {
         "source":   "rtl/tap_detector.v",
         "module":   "tap_detector",
         "original": "assign read_request = searching & ~step[0] & (step <= LAST_READ);",
         "mutant":   "assign read_request = searching & ~1'b0 & (step <= LAST_READ);",
     },
-    "104_bad": {
+    "105_bad": {
         "source":   "rtl/tap_detector.v",
         "module":   "tap_detector",
         "original": "assign read_request = searching & ~step[0] & (step <= LAST_READ);",

@@ -84,6 +84,9 @@ if [ $flow_status -eq 0 ]; then
 
     wait $floorplan_job
     record floorplan $? $logs/floorplan.log
+    # Misses that the open items list, which the floorplan check prints
+    # and does not fail on
+    grep "^MISS" $logs/floorplan.log | sed 's/^/  listed /'
 else
     record floorplan 1 "the flow log"
     record scan 1 "the flow log"

@@ -1,8 +1,8 @@
 // ----------------------------------------------------------------------
-// mutant_104.sv    Detector against mutant 104 on one profile
+// mutant_105.sv    Detector against mutant 105 on one profile
 // ----------------------------------------------------------------------
 
-module mutant_104 (
+module mutant_105 (
     input  wire         clk,
     input  wire         reset,
     input  wire         scan_start,
