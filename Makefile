@@ -410,11 +410,13 @@ flow-check:
 # placement, CHECK_PLAN names the stitcher's plan for its chains.
 CHECK_DESIGN ?= $(RESULTS)/3_place.odb
 CHECK_PLAN   ?=
+# The open items, whose rows list the misses that the check prints as MISS
+CHECK_PENDING ?= signoff/pending
 
 .PHONY: check-floorplan
 check-floorplan:
 	CHECK_DESIGN=$(abspath $(CHECK_DESIGN)) CHECK_SIZE=$(REPORTS)/2_floorplan_size.rpt \
-	    CHECK_PLAN=$(if $(CHECK_PLAN),$(abspath $(CHECK_PLAN))) CHECK_PENDING=$(CURDIR)/signoff/pending \
+	    CHECK_PLAN=$(if $(CHECK_PLAN),$(abspath $(CHECK_PLAN))) CHECK_PENDING=$(abspath $(CHECK_PENDING)) \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
 
 # The chains that the stitcher would build on the global placement,

@@ -280,6 +280,26 @@ else
     unbuilt floorplan_outline "placement with a wider die, logs in $work"
 fi
 
+# The open items without the row that lists the starting utilization as
+# a miss, so that the utilization above the requirements' 54% fails
+unlisted=$work/pending_unlisted
+grep -v '^start-utilization ' "$root/signoff/pending" > "$unlisted"
+if [ -f "$size_report" ]; then
+    expect_fail floorplan_unlisted "open items without the start-utilization row" '^FAIL +utilization +.*at most 54%' 1800 \
+        "${make_check[@]}" check-floorplan CHECK_DESIGN="$snapshot/3_place.odb" CHECK_PENDING="$unlisted"
+else
+    unbuilt floorplan_unlisted "no outline report of the floorplan stage in $work"
+fi
+
+# The starting utilization held to 60% while the open items still list it
+# as a miss, so that the listed item passes and the listing fails
+if [ -f "$size_report" ]; then
+    expect_fail floorplan_listed "a 60% ceiling with the start-utilization row listed" '^FAIL +utilization +.*passes, but signoff/pending lists it' 1800 \
+        "${make_check[@]}" check-floorplan CHECK_DESIGN="$snapshot/3_place.odb" FLOORPLAN_UTILIZATION_MAX=0.60
+else
+    unbuilt floorplan_listed "no outline report of the floorplan stage in $work"
+fi
+
 # The chain plan of the global placement, which CI checks in place of
 # stitched chains, with the last flop of chain 1 moved to the end of chain
 # 0. The snapshot's chain file is that plan, since the stitcher writes the
