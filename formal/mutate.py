@@ -22,8 +22,8 @@ MUTANTS = {
     "100_bad": {
         "source":   "rtl/dmrs_loader.v",
         "module":   "dmrs_loader",
-        "original": "link_end    ? (pending_cleared != 8'd0) : active;",
-        "mutant":   "link_end    ? 1'b1 : active;",
+        "original": "wire       active_next     = first_taken ? (mask != 8'd0) :",
+        "mutant":   "wire       active_next     = first_taken ? 1'b0 :",
     },
     "105": {
         "source":   "rtl/tap_detector.v",

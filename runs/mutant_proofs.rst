@@ -10,8 +10,11 @@ Equivalence proofs of the surviving mutants
 1. What was proved
 ==================
 
-Sign-off's mutant run on the frozen RTL (commit ``1b01538``) leaves two
-survivors, which its own one-minute proof did not decide. Each is proved
+Sign-off's mutant run on the RTL of commit ``5cba93c``, the mended RTL,
+leaves two survivors, 100 and 105, which its own one-minute proof did not
+decide; 105 is the mutant numbered 104 on the RTL of ``1b01538``. Mutant 26,
+a survivor on ``1b01538``, is set aside by sign-off on the mended RTL, and
+its proof is kept. Each is proved
 equivalent here with SymbiYosys by k-induction on a miter. The miter holds
 the RTL module and a mutant copy of it, which ``formal/mutate.py`` writes at
 run time from the repository's file by changing exactly one line (it stops
@@ -24,33 +27,46 @@ mutants are given in the table below.
 =======  ===================================  ==========================================  ===============================
 Mutant   Place                                Change                                      Why it is equivalent
 =======  ===================================  ==========================================  ===============================
-104      ``rtl/tap_detector.v`` line 77       ``read_request`` with ``step[0]`` stuck     the odd step reads the word of
+100      ``rtl/dmrs_loader.v`` line 101       ``mask != 8'd0`` in ``active_next``         the transform mask is not zero
+                                              stuck at 1                                  at ``dmrs_first`` (interface
+                                                                                          document, section 1.1), so the
+                                                                                          term is 1 whenever it is used
+105      ``rtl/tap_detector.v`` line 77       ``read_request`` with ``step[0]`` stuck     the odd step reads the word of
                                               at 0, so the detector also reads in odd     the step before again, and the
                                               steps                                       profile is not written between
-26       ``rtl/tap_tracker.v`` line 532       reset value of ``measured_i`` with bit 1    ``measured_i`` is loaded at the
-         (constant on line 533)               inverted (``14'd2``)                        result of ``OP_GAIN_REAL``
+26       ``rtl/tap_tracker.v`` line 533       reset value of ``measured_i`` with bit 1    ``measured_i`` is loaded at the
+         (constant on line 534)               inverted (``14'd2``)                        result of ``OP_GAIN_REAL``
                                                                                           before any read
 =======  ===================================  ==========================================  ===============================
 
 2. Proof set-up
 ===============
 
-The two proofs differ in scope and start, as the following table shows.
+The proofs differ in scope and start, as the following table shows.
 
-===============  ==========================================  ==========================================
-Item             Mutant 104                                  Mutant 26
-===============  ==========================================  ==========================================
-Scope            ``tap_detector`` with a model of the        ``tap_tracker`` with its SRAMs, twiddle
-                 registers of ``power_profile`` around its   ROM and arithmetic unit
-                 SRAM, one array read by both copies
-Start            reset in the first cycle, every register    every register and SRAM word equal in
-                 equal in both copies but otherwise free     both copies but otherwise free
-Inputs           free, with the assumption below             all free, reset included
-Engine           ``smtbmc z3``                               ``smtbmc --unroll z3``
-Induction depth  12                                          3
-===============  ==========================================  ==========================================
+===============  =============================  ==========================================  ==========================================
+Item             Mutant 100                     Mutant 105                                  Mutant 26
+===============  =============================  ==========================================  ==========================================
+Scope            ``dmrs_loader``                ``tap_detector`` with a model of the        ``tap_tracker`` with its SRAMs, twiddle
+                                                registers of ``power_profile`` around its   ROM and arithmetic unit
+                                                SRAM, one array read by both copies
+Start            reset in the first cycle,      reset in the first cycle, every register    every register and SRAM word equal in
+                 every register equal in both   equal in both copies but otherwise free     both copies but otherwise free
+                 copies
+Inputs           free, with the assumption      free, with the assumption below             all free, reset included
+                 below
+Engine           ``smtbmc z3``                  ``smtbmc z3``                               ``smtbmc --unroll z3``
+Induction depth  5                              12                                          3
+===============  =============================  ==========================================  ==========================================
 
-The proof of mutant 104 assumes that no scan starts and that the readout side
+The proof of mutant 100 assumes the rule of the interface document (section
+1.1) that ``LINK_EN.transform`` is not zero at a transfer that carries
+``dmrs_first``. With a zero mask the mutant keeps ``dmrs_ready`` high while
+the empty occasion's start is on its way to the tracker, so the mutant is not
+equivalent under every input, and no bench run can catch it without breaking
+that rule.
+
+The proof of mutant 105 assumes that no scan starts and that the readout side
 neither reads nor writes the profile while the detector searches. The
 specification (section 5.2) gives the reason: the list is ready at most
 4,352 cycles after the last profile write of an occasion, and the next
@@ -74,27 +90,24 @@ register with the read-before-write behaviour of the simulation model.
 3. Results
 ==========
 
-The proofs ran from the work tree of commit ``25688fd``, whose files of
-both modules are those of ``1b01538``, on one thread each (``sby -j 1``).
-The one-minute load was 0.3 at the start of the run. The command was::
+The proofs of 105 and 26 ran from the work tree of commit ``a6b52f5`` on
+the mended RTL, on one thread each (``sby -j 1``), beside the flow's run
+r21 on 8 threads, with::
 
-   make -f formal/formal.mk mutant-proofs
+   make mutant-proofs
 
-and its verdict lines, with the times that sby reported, are given below.
-
-.. code-block:: text
-
-   PASS  mutant 104 prove (sby exit 0)
-   PASS  mutant 26 prove (sby exit 0)
-
-Of the tracker's 913 s, reading and preparing the model took 190 s, the
-base case 622 s and the induction step 100 s.
+The proof of 100 ran at depth 3 in that command and passed (1 s); its
+depth was then raised to 5 so that its non-equivalent mutant (section 4)
+is caught in the base case, and the proof was run again at depth 5 alone
+(``sby -j 1 -f -d build/formal/100/prove formal/mutant_100.sby prove``).
+The verdicts, with the times that sby reported:
 
 ========  =======  ====================  ===============
 Mutant    Result   Induction depth       Time (sby)
 ========  =======  ====================  ===============
-104       PASS     12                    17 s           
-26        PASS     3                     913 s          
+100       PASS     5                     2 s
+105       PASS     12                    46 s
+26        PASS     3                     823 s
 ========  =======  ====================  ===============
 
 4. Bad inputs
@@ -102,31 +115,35 @@ Mutant    Result   Induction depth       Time (sby)
 
 The same proofs were run on a non-equivalent mutant of each module with::
 
-   make -f formal/formal.mk mutant-proofs-bad
+   make mutant-proofs-bad
 
-For the detector the same line has ``step[0]`` stuck at 1, so the detector
+For the loader the same term is stuck at 0, so a first estimate with a
+held start lowers ``dmrs_ready``; at depth 3 its base case passed and the
+induction failed (UNKNOWN, exit 4, which the target counts as a failure),
+and at depth 5 the base case fails at step 3 on the equality of
+``dmrs_ready`` (``mutant_100.sv`` line 124, 1 s, exit 2). For the detector the same line has ``step[0]`` stuck at 1, so the detector
 never reads the profile. For the tracker the reset value of ``doppler_zero``
-has bit 1 inverted (``rtl/tap_tracker.v`` line 1288), which register readback
+has bit 1 inverted (``rtl/tap_tracker.v`` line 1294), which register readback
 shows at once. Both proofs fail in their base case and the target exits with
 an error.
 
 .. code-block:: text
 
-   FAIL  mutant 104 bad (sby exit 2)
-     failed assertion mutant_104._witness_.check_1822 at mutant_104.sv:148.9-148.51 step 3
+   FAIL  mutant 105 bad (sby exit 2)
+     failed assertion mutant_105._witness_.check_1822 at mutant_105.sv:148.9-148.51 step 3
    FAIL  mutant 26 bad (sby exit 2)
-     failed assertion mutant_26._witness_.check_4477 at state.svh:123.5-123.59 step 1
+     failed assertion mutant_26._witness_.check_4481 at state.svh:123.5-123.59 step 1
 
 The detector's trace fails on the assertion that the mutant reads whenever
 the RTL does (5 s). The tracker's fails on the equality of ``doppler_zero``
-one cycle after a reset (361 s).
+one cycle after a reset (392 s).
 
 5. Notes and limits
 ===================
 
 Earlier proofs of these mutants, made outside the repository, checked a
 property of the RTL alone (the read data of a hand-written second read path
-for 104, and the order of loads and reads of ``measured_i`` for 26). They did
+for 105, then numbered 104, and the order of loads and reads of ``measured_i`` for 26). They did
 not read a mutant copy. The proofs here replace them and are not the same
 proofs, so their depths and times differ.
 
@@ -138,7 +155,8 @@ memories and started from zeros. Its induction failed on the ROM, whose
 content is free in the induction step, and with the ROM mapped it passed
 after 12 minutes.
 
-Only the two modules are proved, each under the conditions of section 2.
-The no-access assumption of mutant 104 rests on the specification's timing
-and is not proved here. Sign-off itself was not rerun, so its table still
-lists both mutants as survivors.
+Only the three modules are proved, each under the conditions of section 2.
+The no-access assumption of mutant 105 rests on the specification's timing,
+and the non-zero mask of mutant 100 on the interface's rule; neither is
+proved here. Sign-off does not read these proofs, so its table still lists
+100 and 105 as survivors.
