@@ -103,9 +103,10 @@ taps tracked only the weakest are left out of the rebuilt channel.
 --------
 
 The requirements estimated about 47,000 standard cells before the units
-were sized. At four lanes the block synthesizes to 92,751 standard cells
-(flat synthesis of the flow, run r17), so the planned size is about 93,000
-cells. Before the revision that added the sidelobe rejection, the tap
+were sized. At four lanes the block synthesizes to 93,062 standard cells
+(flat synthesis of the flow, run r21, RTL of commit ``5cba93c``), so the
+planned size is about 93,000 cells, a miss against the requirements'
+figure that ``signoff/pending`` lists (row ``cell-count``). Before the revision that added the sidelobe rejection, the tap
 ranking and the per-unit reset copies, it was 87,013 (run r15). The table
 below gives the cells of each unit from a synthesis that keeps the units'
 modules (``make synth-units``). It does not optimize across units and so
@@ -793,7 +794,7 @@ over core area, and until run r18 the floorplan script computed the core
 from the synthesized netlist by that formula. Since then the script takes
 the fixed core and die of the table below, and reports the utilization;
 the floorplan check holds the outline to the table and the starting
-utilization to at most 60%. The first full synthesis (four lanes) gave
+utilization to the requirements' 54%. The first full synthesis (four lanes) gave
 12,581.5 um2 of cells and 5,617.9 um2 of macros, for a core of 232.0 x
 145.3 um, and the three-lane trial 9,625.5 um2 for 212.49 x 132.84 um.
 
@@ -803,17 +804,21 @@ outline below. A later RTL change needs a reason from a report, a review or
 a failing test, and keeps this outline. The revision after run r15 was made
 under that rule (a failing bench run, design review rows T2 to T4, the
 reset fan-out on r15's worst path and r15's power breakdown) and frozen
-again at commit ``7bfe837``, and once more after run r16 for the DMRS port
-registers (section 3.1) at commit ``1b01538``. Its cells take 11,586 um2 at
-synthesis (run r17), 6% more, so the same formula gives 57.4% at the start
-on this outline.
+again at commit ``7bfe837``, once more after run r16 for the DMRS port
+registers (section 3.1) at commit ``1b01538``, and after run r20 for three
+faults found by review (commit ``5cba93c``). Its cells take 11,618.5 um2
+in the floorplan stage's report (run r21), which with the SRAMs fills
+56.34% of the core at the start. That misses the requirements' 54%;
+the floorplan check prints it as a miss that ``signoff/pending`` lists
+(row ``start-utilization``). Meeting 54% would need a larger outline, and
+with it a larger die than the goal, or fewer cells.
 
 ===========================  =====================================
 Item                         Value
 ===========================  =====================================
 core                         221.292 x 138.240 um (1.601:1)
 core area                    30,591.4 um2
-starting utilization         54.00%
+starting utilization         54% required; 56.34% (run r21)
 die, with a 2.16 um margin   225.612 x 142.560 um
 die area                     32,163.2 um2
 ===========================  =====================================

@@ -122,3 +122,20 @@ floorplan took 133 s longer than the first's on the same inputs, so it
 still ended 4.1 s over the aim. The spread between the two runs (83 s in
 synthesis alone, single-threaded, with the function checks beside it)
 was not explained, and no further cut was made.
+5. After the release
+====================
+
+The CI run at the landing of ``ff3e716`` passed in 1,048 s, under the aim,
+on the flow and checks described above; the spread against the two runs of
+section 4 was not explained either.
+
+The RTL mend (``5cba93c``) lengthens two bench runs (``registers`` by 72
+accesses across a core reset, ``abandoned`` by two parts of about 23,000
+estimates), which every mutant repeats. One ``.ci/run`` was made on a clean
+checkout of ``a6b52f5`` at lowered thread counts (flow 3, function checks
+2, early run 3), beside run r21's flow on 8 threads and a proof on one: it
+passed its 7 steps in 1,614 s, the mutant group alone taking 1,348 s on 2
+threads. At the usual counts the function checks ran once in the same
+setting beside r21's flow: mutants 562 s, bench 49 s, coverage 56 s on 6
+threads, still shorter than the flow to stitching that CI waits for. CI
+on an idle machine at the usual counts was not timed after the mend.
