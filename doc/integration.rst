@@ -16,9 +16,9 @@ scan. The modem places one instance for each 100 MHz carrier, two in all.
 The die is 225.612 x 142.560 um with the core 2.16 um inside each edge, and
 signals and supplies use M1 to M7, leaving M8 and M9 to the top. Ports and
 registers are defined in the interface document. Every figure below is from
-run r20, the release run: one ``make signoff`` from an empty build folder of
-the frozen RTL (``1b01538``), whose flow files are those of commit
-``cae27ff`` (``runs/r20_release_signoff.rst``).
+run r21: one ``make signoff`` from an empty build folder of the RTL of
+commit ``5cba93c``, with the flow files of commit ``a0e2168``
+(``runs/r21_mended_rtl_signoff.rst``).
 
 ``make views`` writes the hand-off views below into ``build/views``. None
 of them is committed, and each is rebuilt from the checkout.
@@ -79,7 +79,7 @@ along the south and north edges and 0.192 x 0.024 um shapes on M4 along the
 west edge. The table below gives them by edge in placement order, with the
 centre of the first and the last pin of each group measured from the
 lower-left corner (x on the south and north edges, y on the west edge), as
-the LEF of run r20 has them (the same positions as r15's and r19's).
+the LEF of run r21 has them (the same positions as r15's, r19's and r20's).
 
 =====  =====  =========================================  ========  =======  ========
 Edge   Layer  Pins in order                              First um  Last um  Pitch um
@@ -115,7 +115,7 @@ so the LEF of every new run must be compared with this table.
 
 The supply pins are the M7 straps of the block's grid, running from south
 to north with each VSS strap 0.072 um west of its VDD strap. The table below
-gives them as the LEF of run r20 has them.
+gives them as the LEF of run r21 has them.
 
 =====  =====  ========  ========  =====  ==============  =============  ===================
 Rail   Layer  Width um  Pitch um  Count  First centre x  Last centre x  Extent y
@@ -136,12 +136,12 @@ VDD   20 um  5, 25, 45, 65, 85, 105, 125 um   7          147
 VSS   20 um  15, 35, 55, 75, 95, 115, 135 um  7          147
 ====  =====  ===============================  =========  =========
 
-With these feeds the project's IR check of r20 gives a static drop of 2.75
-mV (0.393%) on VDD and 3.15 mV (0.450%) on VSS at 0.7 V, with the full-load
-activity and 2 mW for each SRAM (r20 run record, section 7). Sign-off, which
-feeds the whole length of every M7 pin, gives 0.45% (3.16 mV) on the worse
-rail, and puts the workload's power at 21.653 mW at the typical corner,
-13.920 mW of it in the SRAMs (run r20).
+With these feeds the project's IR check of r21 gives a static drop of 2.75
+mV (0.393%) on VDD and 2.65 mV (0.379%) on VSS at 0.7 V, with the full-load
+activity and 2 mW for each SRAM (r21 run record, section 7). Sign-off, which
+feeds the whole length of every M7 pin, gives 0.28% (1.97 mV) on the worse
+rail, and puts the workload's power at 21.555 mW at the typical corner,
+13.920 mW of it in the SRAMs (run r21).
 
 The top must run M8 straps of each rail across the whole height of the
 block at a pitch of 20 um or less, with vias to every M7 strap of the same
@@ -157,34 +157,34 @@ which the constraints measure on the layout at each corner. The top treats
 each clock pin of the block as a sink whose insertion delay is that mean,
 so that the block's registers and the neighbours' see the same edge on
 average. It does not balance against the latest register. The figures below
-are from the sign-off run of r20 (function and shift mode alike).
+are from the sign-off run of r21 (function and shift mode alike).
 
 =================================================  ========  ========  ========
-Figure (run r20, sign-off)                         SS        TT        FF
+Figure (run r21, sign-off)                         SS        TT        FF
 =================================================  ========  ========  ========
-``clk_core`` mean arrival at the registers         594.5 ps  420.8 ps  324.1 ps
-``clk_reg`` mean arrival at the registers          145.1 ps  104.4 ps  81.4 ps
+``clk_core`` mean arrival at the registers         529.2 ps  383.4 ps  300.0 ps
+``clk_reg`` mean arrival at the registers          148.5 ps  106.5 ps  82.8 ps
 =================================================  ========  ========  ========
 
 Sign-off holds the port registers of both clocks (the 165 ``clk_core``
 registers of the stream and scan ports and the 75 of the register port)
-within 27.1 ps of the mean at worst, against its limit of 50 ps; it gives
+within 24.9 ps of the mean at worst, against its limit of 50 ps; it gives
 that figure over all corners, not one a corner. The project's clock report
-of r20 reads the flops' late arrival at a mean of 634.4 ps (latest 703.6
-ps) at SS and 345.0 ps (latest 386.2 ps) at FF. A top tree balanced at one
+of r21 reads the flops' late arrival at a mean of 566.1 ps (latest 633.3
+ps) at SS and 319.7 ps (latest 354.9 ps) at FF. A top tree balanced at one
 corner is off at the other, which the top carries in its own skew budget.
 
-The Liberty views of r20 carry the clock insertion of the block's STA
-without derates (``clk_core`` from 440.4 to 601.9 ps at SS and from 256.0
-to 377.6 ps at FF, ``clk_reg`` from 119.6 to 137.5 ps and from 68.9 to
-79.3 ps, rising edge). Their input arcs leave out the constraints' 5%
-derate, which the timing model does not apply (6 to 43 ps at SS). Their
+The Liberty views of r21 carry the clock insertion of the block's STA
+without derates (``clk_core`` from 412.0 to 593.5 ps at SS and from 240.2
+to 361.3 ps at FF, ``clk_reg`` from 108.6 to 133.6 ps and from 63.5 to
+77.9 ps, rising edge). Their input arcs leave out the constraints' 5%
+derate, which the timing model does not apply (7 to 42 ps at SS). Their
 one clock-to-output table for each output is made from the latest arrival
 and is up to 76 ps late for hold (the coefficient outputs at SS), so the
 top keeps that margin on paths from the block's outputs; on the
-coefficient outputs, ``dmrs_ready`` and the register port it also lies 9
-to 27 ps above the block's own timing for setup, for a reason not found
-(r20 run record, section 9). The top balances against the table above,
+coefficient outputs, ``dmrs_ready`` and the register port it also lies 6
+to 26 ps above the block's own timing for setup, for a reason not found
+(r21 run record, section 9). The top balances against the table above,
 not against the Liberty's clock values.
 
 6. Port budgets
@@ -216,8 +216,8 @@ must not change before the mean arrival. For an output, the wire, the
 neighbour's setup and its skew must fit within the output budget. Every
 port but ``coef_ready`` is registered at the boundary. ``coef_ready`` drives
 the output register, the skid register and the FIFO pop, and its path to
-``coef_output.fifo_count[1]`` is r20's worst setup path at TT (+202.3 ps)
-and FF (+283.0 ps).
+``coef_output.fifo_count[4]`` is r21's worst setup path at TT (+187.7 ps)
+and FF (+271.8 ps).
 
 The block was timed with a ``BUFx2`` cell driving each input and 10 fF on
 each output. The Liberty views leave the driver to the top and tabulate the
@@ -324,7 +324,7 @@ SRAM chip enable is held off and every clock gate is open. In function mode
 ``scan_en`` must be held low, and each ``scan_out`` is then low: every
 chain reaches its port through an AND with ``scan_en`` and a buffer
 (``scan_out_gate_N``, input A from the chain, then ``scan_out_buffer_N``).
-The chains of run r20 are listed below.
+The chains of run r21 are listed below.
 
 ========  ===============================  =====  =======================================  =========
 Chain     Ports                            Flops  Order from ``scan_in``                   At output
@@ -346,7 +346,7 @@ The chain file is written by the flow's scan stitching and copied by ``make
 views``. Each line gives the chain, the position (``scan_in`` at 0), the
 element, its kind and its clock. Because the order follows the placement,
 the file must come from the same run as the netlist. The project's shift
-simulation passes through every chain of r20's final netlist, but with zero
+simulation passes through every chain of r21's final netlist, but with zero
 delay and one clock, so the latch's polarity and hold on the hops rest on
 sign-off's shift-mode timing. No test patterns
 have been made, and sign-off's fault check does not apply to the block.
@@ -358,7 +358,7 @@ The open items below affect the top. Each is a row of the design review
 (section 3) or of the list of open sign-off items.
 
 ======================================================================  =======================
-Limitation (figures from run r20)                                       Row
+Limitation (figures from run r21)                                       Row
 ======================================================================  =======================
 Residual Dopplers seeded by the host (section 8)                        T1
 Symbol gaps of 256 or more announced by the host (section 8)            T7
@@ -366,12 +366,12 @@ A register reset can cut an access                                      T11
 A link enabled again starts from a zero prediction                      T12
 Every gap of the DMRS pattern at most ``GAP_LIMIT``                     T13
 Liberty arcs without the block's 5% derate, one clock-to-output table   ``views-liberty``
-for setup and hold, and clock-to-output values 9 to 27 ps above the
+for setup and hold, and clock-to-output values 6 to 26 ps above the
 block's timing on some outputs (section 5)
 SRAM timing and power from typical-only views, so every figure that     (estimate)
 rests on them is an estimate
 ======================================================================  =======================
 
-The other open items (the CI time
-and two surviving mutants) concern the project's own checks and do not
-change the views.
+The other open items (two surviving mutants, and the cell count and
+starting utilization against the requirements' figures) do not change the
+views.

@@ -854,22 +854,22 @@ resets and ``scan_en`` are on the west edge, and the scan chain pins on the
 north edge.
 
 The placer has no fences, so the units land where it puts them. The figure
-below shows the placed cells of run r20, the release run, by unit (``make
+below shows the placed cells of run r21 by unit (``make
 unit-picture``), each unnamed cell drawn in the unit that its loads reach.
 
-.. figure:: figures/units_r20.png
+.. figure:: figures/units_r21.png
    :width: 100%
 
-   Placed cells by unit, run r20.
+   Placed cells by unit, run r21.
 
 The SRAMs, the register port and the reset synchronizers landed as
 planned, the output FIFO (``coef_output``, y 3 to 10 um) and the adder
-tree (``lane_sum``, x 171 to 219 um) in the south-east next to the
+tree (``lane_sum``, x 181 to 204 um) in the south-east next to the
 coefficient pins, and the loader and transform control in and around the
-transform channel (x 24 to 38 um and 24 to 74 um, 10th to 90th
+transform channel (x 18 to 38 um and 25 to 74 um, 10th to 90th
 percentile). The butterfly landed along the south edge east of buffer 1
-(x 77 to 138 um, y 5 to 30 um). The four lanes take the east half (x 120
-to 217 um) over most of the core's height rather than the south-east
+(x 75 to 130 um, y 5 to 29 um). The four lanes take the east half (x 133
+to 219 um) over most of the core's height rather than the south-east
 alone, with ``tap_state`` above them beside the tap histories, and the
 twiddle table spread between the butterfly and the lanes; ``tap_tracker``
 holds the centre and ``tap_detector`` the north-west, beside
@@ -877,7 +877,7 @@ holds the centre and ``tap_detector`` the north-west, beside
 because they read ``tap_state`` in the north-east and the adder tree in
 the south-east every cycle, and the placer put them between the two. This
 is accepted without fences, since timing, routing and the port budgets
-closed with it (run r20, ``runs/r20_release_signoff.rst``).
+closed with it (run r21, ``runs/r21_mended_rtl_signoff.rst``).
 
 11.3 Power grid and layers
 --------------------------
@@ -926,21 +926,21 @@ Power is taken at the typical corner from testbench activity replayed on the
 final netlist with its extraction (``make check-power``), in three windows:
 idle (no DMRS, no symbols), partial load (one cluster: two lanes and four
 links) and full load (the ``workload`` run). The table below gives the
-standard-cell power of run r20, the release run, by group (``make
+standard-cell power of run r21 by group (``make
 power-breakdown``), with each group's share of that load's total. The
 clock network holds the clock gates, the tree and its balancing cells and
 the registers' clock pins; combinational power includes the hold, repair,
 port and scan buffers.
 
 ========================  ============  ===============  ============
-Group (run r20)           Idle          Partial          Full
+Group (run r21)           Idle          Partial          Full
 ========================  ============  ===============  ============
-clock network             0.959 mW      3.344 mW         6.447 mW
-registers (data)          0.103 mW      0.804 mW         1.866 mW
-combinational             0.560 mW      3.070 mW         8.051 mW
-standard cells            1.622 mW      7.218 mW         16.361 mW
-share of full load        9.92%         44.12%           100%
-of which leakage          0.312 mW      0.275 mW         0.248 mW
+clock network             0.919 mW      3.314 mW         6.416 mW
+registers (data)          0.109 mW      0.821 mW         1.895 mW
+combinational             0.517 mW      2.980 mW         7.887 mW
+standard cells            1.544 mW      7.113 mW         16.197 mW
+share of full load        9.53%         43.92%           100%
+of which leakage          0.273 mW      0.242 mW         0.218 mW
 SRAM macros (apart)       0.644 mW      3.801 mW         6.694 mW
 ========================  ============  ===============  ============
 
@@ -949,11 +949,11 @@ the windows; it is counted inside each group above. The SRAM figures come
 from their typical-only Liberty and are estimates; the IR drop analysis
 assumes 2 mW for each SRAM (10 mW in all) instead of them. The limits are
 15% of full load at idle and 45% at partial load, on standard cells, and
-r20 meets both. Against r19 (45.13%), the tree builder's delay buffers
-are resized from BUFx8 to BUFx2 and BUFx4: r20's balancing and delay cells
-draw 0.297 mW at idle (r19's tree, on placement parasitics: 0.523 mW), and
-the partial load fell by one point; the free-running ``dmrs_loader``, ``symbol_sequencer`` and
-``reg_bank`` still draw 0.97 mW in every load (run record r20).
+r21 meets both. The tree builder's delay buffers are resized from BUFx8 to
+BUFx2 and BUFx4 (section 11.4), and r21's balancing and delay cells draw
+0.258 mW at idle. The free-running ``dmrs_loader``, ``symbol_sequencer``
+and ``reg_bank`` draw 0.91 mW in every load (run record r21, section 8),
+59% of the idle load.
 
 12. Unit connections
 ====================

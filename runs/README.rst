@@ -90,6 +90,10 @@ r20    ``1b01538``            4           grt ECO       +17.2     0         +6.9
                                                                                                                      13 slow nets split
 r20    ``1b01538``            4           route, swaps  +5.8      0         +1.9      n/a       0       99,929       SIGNOFF PASS; partial
                                                                                                                      power 44.12%; release run
+r21    ``5cba93c``            4           grt ECO       +20.3     0         +10.0     0         n/a     93,062       three RTL faults mended;
+                                                                                                                     8 + 1 slow nets split
+r21    ``5cba93c``            4           route, swaps  +21.8     0         +2.1      n/a       0       99,655       SIGNOFF PASS; partial
+                                                                                                                     power 43.92%
 =====  =====================  ==========  ============  ========  ========  ========  ========  ======  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
@@ -101,10 +105,10 @@ The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r14_eco_signoff.rst``, ``r15_grt_eco_rebuild.rst`` (with
 ``r15_power_breakdown.rst`` and ``r15_views_readback.rst``) and
 ``r16_revised_rtl_grt.rst``, ``r17_frozen_rtl_grt.rst``,
-``r18_frozen_rtl_signoff.rst``, ``r19_fixed_outline_signoff.rst`` and ``r20_release_signoff.rst``; the mutant equivalence proofs are in
+``r18_frozen_rtl_signoff.rst``, ``r19_fixed_outline_signoff.rst``, ``r20_release_signoff.rst`` and ``r21_mended_rtl_signoff.rst``; the mutant equivalence proofs are in
 ``mutant_proofs.rst``. Cells after placement
 leave out taps. ``signoff.csv`` holds the figures of the last whole
-sign-off run, written by ``signoff run --record`` (run r20, the passing ``make signoff`` from an empty build folder). From r08 on, hold is the worse of the two corners, and
+sign-off run, written by ``signoff run --record`` (run r21, the passing ``make signoff`` from an empty build folder). From r08 on, hold is the worse of the two corners, and
 timing at global route uses the global routes' parasitics, and the trial route's row gives sign-off's worst slack over both modes with its routing violations under DRC. The ECO plan's row gives setup after the round's setup repair on the extraction, before its reroute; the ECO reroute's row gives sign-off's slack and its deck's count of V1 enclosure misses in 69 of 345 windows (the detailed router itself ended with none). r13's ECO route and reroute rows give the
 detailed router's violations after the last pass that ended; neither run
 reached a routed layout, so r13 has no layout picture and no sign-off run.
@@ -123,6 +127,8 @@ folder at ``0c1a157``.
 r20's rows are as r18's; r20 was one ``make signoff`` from an empty build
 folder at ``721dfe3``, started again from the tree at ``f65a2a0`` and from
 the ECO round at ``cae27ff`` (record ``r20_release_signoff.rst``, section 1).
+r21's rows are as r18's; r21 was one ``make signoff`` from an empty build
+folder at ``a0e2168``, with the RTL of ``5cba93c``.
 r19t is the trial on r19's placement in a scratch folder (record
 ``r19_fixed_outline_signoff.rst``, section 6), with the tree step's figures
 on placement parasitics and the cells at synthesis.
