@@ -137,5 +137,8 @@ checkout of ``a6b52f5`` at lowered thread counts (flow 3, function checks
 passed its 7 steps in 1,614 s, the mutant group alone taking 1,348 s on 2
 threads. At the usual counts the function checks ran once in the same
 setting beside r21's flow: mutants 562 s, bench 49 s, coverage 56 s on 6
-threads, still shorter than the flow to stitching that CI waits for. CI
-on an idle machine at the usual counts was not timed after the mend.
+threads, still shorter than the flow to stitching that CI waits for.
+
+The CI run at the landing of ``ca41bd7``, the first on a clean checkout at
+the usual counts after the mend, passed in 1,135 s. Its step times were not
+seen here, only the total that the landing reported.

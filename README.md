@@ -118,10 +118,9 @@ Open (each with its row in `signoff/pending`):
 Open elsewhere: the design review's open rows (T1, T7, T11 to T13), which
 the integration notes hand to the host.
 
-Not run on r21: the release bars (`signoff run --release`), and CI on an
-idle machine at its usual thread counts after the RTL mend (one CI run at
-lowered counts beside r21's flow passed 7 of 7 in 1,614 s;
-`runs/ci_timings.rst`, section 5).
+Not run on r21: the release bars (`signoff run --release`). CI at the
+landing of `ca41bd7`, after the RTL mend, passed in 1,135 s
+(`runs/ci_timings.rst`, section 5).
 
 ## Release 1.0
 
