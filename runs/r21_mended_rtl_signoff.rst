@@ -302,12 +302,29 @@ clock, the five floorplan cases (long chain, wider die, open items without
 the ``start-utilization`` row, a 60% ceiling with the row still listed,
 long chain plan), power and IR.
 
-11. Not run
+11. Release run
+===============
+
+``signoff run signoff/muscovite.toml --release`` ran once on this build at
+commit ``5b406bc``, from 23:35 to 00:29 UTC on 11 threads (``--out
+build/signoff_release/muscovite``), its last 43 minutes beside the flow of
+the next run on 8 threads. It gave the same figures as the sign-off above,
+with the record group compared against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 3238 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS muscovite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+12. Not run
 ===========
 
-``signoff run --release`` was not run on r21. CI (``.ci/run``) was run once
-on a clean checkout of ``a6b52f5`` at lowered thread counts beside this
-run's flow (7 of 7 passing, 1,614 s; ``runs/ci_timings.rst``, section 5),
-not on the final commit. ``make -n views`` at the commit that adds this
-record finds every stage current.
+CI (``.ci/run``) was run once on a clean checkout of ``a6b52f5`` at
+lowered thread counts beside this run's flow (7 of 7 passing, 1,614 s;
+``runs/ci_timings.rst``, section 5), not on the final commit; the landing
+run of ``ca41bd7`` passed in 1,135 s. ``make -n views`` at the commit that
+adds this record finds every stage current.
 

@@ -118,17 +118,17 @@ Open (each with its row in `signoff/pending`):
 Open elsewhere: the design review's open rows (T1, T7, T11 to T13), which
 the integration notes hand to the host.
 
-Not run on r21: the release bars (`signoff run --release`). CI at the
-landing of `ca41bd7`, after the RTL mend, passed in 1,135 s
-(`runs/ci_timings.rst`, section 5).
+The release bars (`signoff run --release`) passed on r21's build at commit
+`5b406bc` (r21 record, section 11). CI at the landing of `ca41bd7`, after
+the RTL mend, passed in 1,135 s (`runs/ci_timings.rst`, section 5).
 
 ## Release 1.0
 
 Release 1.0 (commit `4156e6a`) is the layout of run r20, whose RTL
 (`1b01538`) has the three faults that `5cba93c` mends; `signoff run
 --release` passed on it. Run r21 is the layout of the mended RTL. It was
-signed off by `make signoff` (above), and the release bars
-(`signoff run --release`) were not run on it. Item open at Release 1.0 and
+signed off by `make signoff` (above), and `signoff run --release` passed
+on it too. Item open at Release 1.0 and
 closed since: the CI time (`.ci/run` passed in 1,048 s at the landing of
 `ff3e716`; `runs/ci_timings.rst`, section 5).
 
