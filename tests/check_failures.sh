@@ -280,22 +280,29 @@ else
     unbuilt floorplan_outline "placement with a wider die, logs in $work"
 fi
 
-# The open items without the row that lists the starting utilization as
-# a miss, so that the utilization above the requirements' 54% fails
+# The starting utilization held to 50%, below the start of either cell
+# set, with the open items stripped of the row that would list it as a
+# miss
 unlisted=$work/pending_unlisted
 grep -v '^start-utilization ' "$root/signoff/pending" > "$unlisted"
 if [ -f "$size_report" ]; then
-    expect_fail floorplan_unlisted "open items without the start-utilization row" '^FAIL +utilization +.*at most 54%' 1800 \
-        "${make_check[@]}" check-floorplan CHECK_DESIGN="$snapshot/3_place.odb" CHECK_PENDING="$unlisted"
+    expect_fail floorplan_ceiling "a 50% ceiling on the starting utilization" '^FAIL +utilization +.*at most 50%' 1800 \
+        "${make_check[@]}" check-floorplan CHECK_DESIGN="$snapshot/3_place.odb" CHECK_PENDING="$unlisted" \
+        FLOORPLAN_UTILIZATION_MAX=0.50
 else
-    unbuilt floorplan_unlisted "no outline report of the floorplan stage in $work"
+    unbuilt floorplan_ceiling "no outline report of the floorplan stage in $work"
 fi
 
-# The starting utilization held to 60% while the open items still list it
-# as a miss, so that the listed item passes and the listing fails
+# The starting utilization held to 60%, above the start of either cell
+# set, while the open items list it as a miss, so that the listed item
+# passes and the listing fails
+listed=$work/pending_listed
+cp "$unlisted" "$listed"
+echo "start-utilization listed as a miss for this case" >> "$listed"
 if [ -f "$size_report" ]; then
-    expect_fail floorplan_listed "a 60% ceiling with the start-utilization row listed" '^FAIL +utilization +.*passes, but signoff/pending lists it' 1800 \
-        "${make_check[@]}" check-floorplan CHECK_DESIGN="$snapshot/3_place.odb" FLOORPLAN_UTILIZATION_MAX=0.60
+    expect_fail floorplan_listed "a 60% ceiling with a start-utilization row" '^FAIL +utilization +.*passes, but signoff/pending lists it' 1800 \
+        "${make_check[@]}" check-floorplan CHECK_DESIGN="$snapshot/3_place.odb" CHECK_PENDING="$listed" \
+        FLOORPLAN_UTILIZATION_MAX=0.60
 else
     unbuilt floorplan_listed "no outline report of the floorplan stage in $work"
 fi
