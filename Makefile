@@ -32,8 +32,15 @@ NUM_CORES   := 8
 ROUTE_CORES := 14
 
 # The platform overwrites DONT_USE_CELLS from a design configuration, so
-# it is given here. DFFHQx4 has no scan twin.
-DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# it is given here. DFFHQx4 has no scan twin. The platform bars every xp
+# size. CELL_SIZES=small frees all of them but xp33, too weak to drive,
+# which takes the start from 56.3% to 51.3% of the fixed core (run r22).
+# The HB delay cells stay barred, since synthesis otherwise maps buffers
+# to them.
+CELL_SIZES ?= platform
+DONT_USE_platform := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+DONT_USE_small    := *x1p*_ASAP7* *xp33*_ASAP7* HB*_ASAP7* SDF* ICG* DFFHQx4*
+DONT_USE          := $(DONT_USE_$(CELL_SIZES))
 
 ORFS_ARGS   = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
               FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
@@ -67,6 +74,7 @@ CTS_IN     := flow/config_route.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tc
 GRT_IN     := flow/route.mk flow/grt_pre.tcl flow/grt_layers.tcl flow/clock_tree.tcl
 ECO_IN     := flow/eco.tcl flow/grt_layers.tcl flow/clock_tree.tcl
 ROUTE_IN   := flow/route.mk
+FIX_IN     := flow/route_fix.tcl
 SWAP_IN    := flow/eco_extract.tcl flow/vt_swap.tcl flow/clock_slew_typical.tcl
 FINAL_IN   := flow/config_route.mk
 VIEWS_IN   := flow/views.tcl flow/layout_picture.py constraints/muscovite_func_mode.sdc constraints/muscovite_shift.sdc
@@ -85,21 +93,28 @@ CTS_HASH    := $(call hash_of,$(PLACE_HASH),$(CTS_IN))
 GRT_HASH    := $(call hash_of,$(CTS_HASH),$(GRT_IN))
 ECO_HASH    := $(call hash_of,$(GRT_HASH),$(ECO_IN))
 ROUTE_HASH  := $(call hash_of,$(ECO_HASH) $(ROUTE_CORES),$(ROUTE_IN))
-SWAP_HASH   := $(call hash_of,$(ROUTE_HASH) $(CLOCK_SLEW_TARGET),$(SWAP_IN))
+FIX_HASH    := $(call hash_of,$(ROUTE_HASH),$(FIX_IN))
+
+# The fix stage runs only with the small cell set (see the route stage)
+ROUTED_small    := fix.$(FIX_HASH)
+ROUTED_platform := route.$(ROUTE_HASH)
+ROUTED_HASH     := $(if $(filter small,$(CELL_SIZES)),$(FIX_HASH),$(ROUTE_HASH))
+SWAP_HASH   := $(call hash_of,$(ROUTED_HASH) $(CLOCK_SLEW_TARGET),$(SWAP_IN))
 FINAL_HASH  := $(call hash_of,$(SWAP_HASH),$(FINAL_IN))
 VIEWS_HASH  := $(call hash_of,$(FINAL_HASH),$(VIEWS_IN))
 
 # A stage voids its own stamps and those of the stages after it
-LATER_synth     := floorplan global scan place checks cts grt eco route swap final views
-LATER_floorplan := global scan place checks cts grt eco route swap final views
-LATER_global    := scan place checks cts grt eco route swap final views
-LATER_scan      := place checks cts grt eco route swap final views
-LATER_place     := checks cts grt eco route swap final views
+LATER_synth     := floorplan global scan place checks cts grt eco route fix swap final views
+LATER_floorplan := global scan place checks cts grt eco route fix swap final views
+LATER_global    := scan place checks cts grt eco route fix swap final views
+LATER_scan      := place checks cts grt eco route fix swap final views
+LATER_place     := checks cts grt eco route fix swap final views
 LATER_checks    :=
-LATER_cts       := grt eco route swap final views
-LATER_grt       := eco route swap final views
-LATER_eco       := route swap final views
-LATER_route     := swap final views
+LATER_cts       := grt eco route fix swap final views
+LATER_grt       := eco route fix swap final views
+LATER_eco       := route fix swap final views
+LATER_route     := fix swap final views
+LATER_fix       := swap final views
 LATER_swap      := final views
 LATER_final     := views
 LATER_views     :=
@@ -115,6 +130,7 @@ $(if $(wildcard $(RESULTS)/4_cts.odb),,$(shell rm -f $(STAMPS)/cts.*))
 $(if $(wildcard $(RESULTS)/5_1_grt_pre_eco.odb),,$(shell rm -f $(STAMPS)/grt.*))
 $(if $(wildcard $(RESULTS)/5_1_grt.odb),,$(shell rm -f $(STAMPS)/eco.*))
 $(if $(wildcard $(RESULTS)/5_3_fillcell.odb),,$(shell rm -f $(STAMPS)/route.*))
+$(if $(wildcard $(RESULTS)/5_3_fillcell_route.odb),,$(shell rm -f $(STAMPS)/fix.*))
 $(if $(wildcard $(RESULTS)/5_route.odb),,$(shell rm -f $(STAMPS)/swap.*))
 $(if $(wildcard $(RESULTS)/6_final.gds),,$(shell rm -f $(STAMPS)/final.*))
 $(if $(wildcard $(VIEWS)/muscovite.lef),,$(shell rm -f $(STAMPS)/views.*))
@@ -136,7 +152,7 @@ $(WORK_HOME)/views/%_fast.lib: $(MEMORY_LIBS)/%.lib
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan global scan place cts grt eco route swap final views
+.PHONY: synth floorplan global scan place cts grt eco route fix swap final views
 synth:     $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOOR_HASH)
 global:    $(STAMPS)/global.$(GLOBAL_HASH)
@@ -146,6 +162,7 @@ cts:       $(STAMPS)/cts.$(CTS_HASH)
 grt:       $(STAMPS)/grt.$(GRT_HASH)
 eco:       $(STAMPS)/eco.$(ECO_HASH)
 route:     $(STAMPS)/route.$(ROUTE_HASH)
+fix:       $(STAMPS)/fix.$(FIX_HASH)
 swap:      $(STAMPS)/swap.$(SWAP_HASH)
 final:     $(STAMPS)/final.$(FINAL_HASH)
 views:     $(STAMPS)/views.$(VIEWS_HASH)
@@ -218,7 +235,17 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/grt.$(GRT_HASH) | $(FAST_VIEWS)
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/eco.$(ECO_HASH) | $(FAST_VIEWS)
 	$(call void_from,route)
 	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_3_fillcell_route.odb
 	@echo "$(ROUTE_IN)" > $@
+
+# With the small cell set, abutting xp pins can leave M1 markers that the
+# router does not clear. The cells at each marker are moved a site apart
+# and their nets routed again (flow/route_fix.tcl), over 5_3_fillcell.odb.
+$(STAMPS)/fix.$(FIX_HASH): $(STAMPS)/route.$(ROUTE_HASH) | $(FAST_VIEWS)
+	$(call void_from,fix)
+	FIX_INPUT=5_3_fillcell_route.odb FIX_OUTPUT=5_3_fillcell.odb FIX_MARKERS=$(REPORTS)/5_route_drc.rpt \
+	    $(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_3_route_fix
+	@echo "$(FIX_IN)" > $@
 
 # Threshold-voltage swaps mend what the route leaves, with no change of
 # footprint or wire. The extraction comes from a session of its own, since
@@ -229,7 +256,7 @@ typical_slew = SLEW_DB=$(RESULTS)/$(1) SLEW_SDC=$(RESULTS)/5_route.sdc SLEW_SPEF
                SLEW_LIBS="$(call corner_libs,TT)" SLEW_RC=$(RC_FILE) SLEW_TARGET=$(CLOCK_SLEW_TARGET) SLEW_LIMIT=60.0 \
                SLEW_LIST=$(RESULTS)/$(2) SLEW_STRICT=$(3) $(OPENROAD_RUN) flow/clock_slew_typical.tcl 2>&1 | tee $(LOGS)/$(4).log
 
-$(STAMPS)/swap.$(SWAP_HASH): $(STAMPS)/route.$(ROUTE_HASH) | $(FAST_VIEWS)
+$(STAMPS)/swap.$(SWAP_HASH): $(STAMPS)/$(ROUTED_$(CELL_SIZES)) | $(FAST_VIEWS)
 	$(call void_from,swap)
 	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(call typical_slew,5_3_fillcell.odb,5_4_clock_typical.txt,0,5_4_clock_typical)

@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------
+# route_fix.tcl    Cells at the router's last M1 markers moved apart
+# ----------------------------------------------------------------------
+
+# The small xp cells can abut with their pins closer on M1 than the router
+# clears (run r22: a MAJIxp5 output 26 nm from a NAND5xp2 output, left
+# after 30 passes). The right cell of each such pair moves one site away,
+# or the left one if the right side is taken, every other cell stays, and
+# only the nets of the moved cells are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design $::env(FIX_INPUT) 5_route.sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set site  [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Markers between two nets on M1
+set markers {}
+set nets    {}
+set report  [open $::env(FIX_MARKERS)]
+foreach line [split [read $report] "\n"] {
+    if {[regexp {srcs:\s+(.*)$} $line -> sources]} {
+        set nets [lmap source $sources {
+            if {![regexp {^net:(.+)$} $source -> name]} continue
+            set name
+        }]
+    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line \
+                   -> x0 y0 x1 y1 layer]} {
+        if {$layer eq "M1" && [llength $nets] == 2} {
+            lappend markers [list $nets {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+        }
+    }
+}
+close $report
+utl::info FLW 990 "[llength $markers] M1 markers between two nets"
+
+proc cell_at {net_name x0 y0 x1 y1} {
+    foreach iterm [[$::block findNet $net_name] getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc free_at {inst x} {
+    set box   [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    foreach other [$::block getInsts] {
+        set other_box [$other getBBox]
+        if {$other eq $inst || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
+        if {[$other_box xMin] < $x + $width && [$other_box xMax] > $x} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# ----------------------------------------------------------------------
+# Moves
+# ----------------------------------------------------------------------
+
+remove_fillers
+
+set moved {}
+foreach marker $markers {
+    lassign $marker pair x0 y0 x1 y1
+    set cells [lmap name $pair {
+        set inst [cell_at $name $x0 $y0 $x1 $y1]
+        if {$inst eq ""} continue
+        set inst
+    }]
+    if {[llength $cells] != 2} {
+        utl::error FLW 991 "no pair of cells at the marker of [join $pair { and }]"
+    }
+    lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $cells] left right
+    if {[free_at $right [expr {[[$right getBBox] xMin] + $site}]]} {
+        set inst $right
+        set step $site
+    } elseif {[free_at $left [expr {[[$left getBBox] xMin] - $site}]]} {
+        set inst $left
+        set step [expr {-$site}]
+    } else {
+        utl::error FLW 992 "no free site beside [$left getName] and [$right getName]"
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $step}] $y
+    lappend moved $inst
+    utl::info FLW 993 "[$inst getName] ([[$inst getMaster] getName]) moved [expr {$step / double($dbu)}] um, beside [[expr {$inst eq $left ? $right : $left}] getName]"
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Routes of the moved cells' nets
+# ----------------------------------------------------------------------
+
+if {[llength $moved] > 0} {
+    global_route -start_incremental
+    foreach inst $moved {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            utl::info FLW 994 "net [$net getName] routed again"
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_fix_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze_fix.log -droute_end_iter 30 -verbose 1
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/$::env(FIX_OUTPUT)
