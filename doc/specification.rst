@@ -810,8 +810,13 @@ faults found by review (commit ``5cba93c``). Its cells take 11,618.5 um2
 in the floorplan stage's report (run r21), which with the SRAMs fills
 56.34% of the core at the start. That misses the requirements' 54%;
 the floorplan check prints it as a miss that ``signoff/pending`` lists
-(row ``start-utilization``). Meeting 54% would need a larger outline, and
-with it a larger die than the goal, or fewer cells.
+(row ``start-utilization``). Synthesis with the platform's small xp cell
+sizes, all but the weakest (xp33), takes the same RTL to 10,062.0 um2 and
+51.26% (run r22, ``make signoff CELL_SIZES=small``) for 5,136 more cells.
+That layout is not signed off: its detailed route ended with one M1
+spacing violation between the output pins of two abutting xp cells, and
+the fix stage that moves such cells apart stopped in its first run
+(``runs/r22_small_cells.rst``).
 
 ===========================  =====================================
 Item                         Value

@@ -94,6 +94,12 @@ r21    ``5cba93c``            4           grt ECO       +20.3     0         +10.
                                                                                                                      8 + 1 slow nets split
 r21    ``5cba93c``            4           route, swaps  +21.8     0         +2.1      n/a       0       99,655       SIGNOFF PASS; partial
                                                                                                                      power 43.92%
+r22    ``5cba93c``            4           grt ECO       +18.2     0         +8.9      0         n/a     98,198       xp sizes but xp33; start
+                                                                                                                     51.26%
+r22    ``5cba93c``            4           route         n/a       n/a       n/a       n/a       1       n/a          M1 spacing of two abutting
+                                                                                                                     xp outputs; fix stage
+r22    ``5cba93c``            4           route fix     n/a       n/a       n/a       n/a       1,943   n/a          DRT-1231 in the first
+                                                                                                                     pass; stage unfinished
 =====  =====================  ==========  ============  ========  ========  ========  ========  ======  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
@@ -105,7 +111,7 @@ The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r14_eco_signoff.rst``, ``r15_grt_eco_rebuild.rst`` (with
 ``r15_power_breakdown.rst`` and ``r15_views_readback.rst``) and
 ``r16_revised_rtl_grt.rst``, ``r17_frozen_rtl_grt.rst``,
-``r18_frozen_rtl_signoff.rst``, ``r19_fixed_outline_signoff.rst``, ``r20_release_signoff.rst`` and ``r21_mended_rtl_signoff.rst``; the mutant equivalence proofs are in
+``r18_frozen_rtl_signoff.rst``, ``r19_fixed_outline_signoff.rst``, ``r20_release_signoff.rst``, ``r21_mended_rtl_signoff.rst`` and ``r22_small_cells.rst``; the mutant equivalence proofs are in
 ``mutant_proofs.rst``. Cells after placement
 leave out taps. ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (run r21, the passing ``make signoff`` from an empty build folder). From r08 on, hold is the worse of the two corners, and
@@ -129,6 +135,11 @@ folder at ``721dfe3``, started again from the tree at ``f65a2a0`` and from
 the ECO round at ``cae27ff`` (record ``r20_release_signoff.rst``, section 1).
 r21's rows are as r18's; r21 was one ``make signoff`` from an empty build
 folder at ``a0e2168``, with the RTL of ``5cba93c``.
+r22's first row is as r18's; its second gives the detailed router's
+violations after its last pass, and its third the fix stage's router at
+90% of its first pass, when it stopped. r22 was ``make signoff`` from an empty
+build folder at ``845c967`` with the small cell sizes, stopped after the
+route stage for the fix stage that its one violation called for.
 r19t is the trial on r19's placement in a scratch folder (record
 ``r19_fixed_outline_signoff.rst``, section 6), with the tree step's figures
 on placement parasitics and the cells at synthesis.

@@ -27,7 +27,7 @@ register port on the west edge and the scan ports on the north edge.
 **The block is signed off.** Run r21 built the RTL of commit `5cba93c`,
 which mends three faults of the RTL laid out as r20, by one `make signoff`
 from an empty build folder at commit `a0e2168`; no later commit changes a
-stage input. Sign-off gave SIGNOFF PASS (28 groups passed, 6 not
+stage input of that build (`make -n views` finds every stage current). Sign-off gave SIGNOFF PASS (28 groups passed, 6 not
 applicable), and every project check passed. Release 1.0 (below) is the
 earlier layout r20.
 
@@ -48,7 +48,7 @@ requirements give a figure that a locked limit does not, both are shown.
 | Start latency | <= 16 cycles | 13 | r21 sign-off, bench `workload` |
 | Bit-exact against the model | every coefficient | 16 bench and 24 gatesim items pass; coverage 6 of 6; mutants pass with two survivors proved equivalent | r21 sign-off; `make mutant-proofs` |
 | Cells | requirements: about 47,000; locked ceiling 174,000 | 93,062 at synthesis, 99,655 placed after routing; the plan's correction is about 93,000 at four lanes (specification, section 11.1). **Miss** against the requirements' figure (`cell-count`) | r21 sign-off |
-| Starting utilization | requirements: 54%, on the outline fixed at RTL freeze | 56.34% on that outline. **Miss** (`start-utilization`) | r21, `make check-floorplan` |
+| Starting utilization | requirements: 54%, on the outline fixed at RTL freeze | 56.34% on that outline. **Miss** (`start-utilization`); 51.26% with the small cell sizes (r22, not signed off) | r21, `make check-floorplan`; r22 |
 | Outline | die 225.612 x 142.560 um, at most 32,164 um2 | 225.612 x 142.560 um, 32,163 um2 | r21 sign-off |
 | Clock gating | >= 90% of flops | 98.73% | `make check-gating`, r21 |
 | SLVT share | <= 28% of cells | 14.40% | `make check-vt`, r21 |
@@ -106,14 +106,28 @@ Closed:
 Open (each with its row in `signoff/pending`):
 - the cell count and the starting utilization miss the requirements'
   figures (about 47,000 cells, 54%): the RTL revised after the outline was
-  fixed has about twice the planned cells, and meeting 54% would need a
-  larger outline or fewer cells (`cell-count`, `start-utilization`);
+  fixed has about twice the planned cells (`cell-count`,
+  `start-utilization`). With the platform's small xp cell sizes
+  (`make signoff CELL_SIZES=small`, run r22) the same RTL starts at
+  51.26%, within 54%, for 98,198 cells; that layout is not signed off
+  (below);
 - the Liberty views leave out the constraints' 5% derate, carry one
   clock-to-output table for setup and hold, and read 6 to 26 ps above the
   block's own timing on some outputs, for a reason not found
   (`views-liberty`);
 - sign-off lists two mutants as survivors, which `make mutant-proofs`
   proves equivalent (`mutant-survivors`);
+
+In progress: run r22, the RTL of r21 with the small cell sizes, through
+the ECO round at +18.2 ps of setup and +8.9 ps of hold on the global
+routes, and through detailed routing with one M1 spacing violation left
+between the output pins of two abutting xp cells. The new fix stage
+(`make fix CELL_SIZES=small`) moves such cells a site apart and routes
+their nets again. Its first run moved the cell, but its detailed route
+swept the whole layout and stopped after 37 minutes on a pin without an
+access point on a net it had not touched (DRT-1231), so the stage has not
+yet been seen to work. The swap, final and views stages and sign-off have
+not been run on r22 (`runs/r22_small_cells.rst`).
 
 Open elsewhere: the design review's open rows (T1, T7, T11 to T13), which
 the integration notes hand to the host.
@@ -154,6 +168,7 @@ checkout. `build/` is a link to a folder outside the checkout, for example
 |---|---|
 | `make test` | CI (`tests/ci.sh`): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to the stitched global placement with its checks, and `signoff run --early` |
 | `make signoff` | rebuilds the block to GDS and views (each stage reruns only when its inputs' content changed), then runs `signoff run signoff/muscovite.toml` and the project's checks side by side |
+| `make signoff CELL_SIZES=small` | the same with the platform's xp cell sizes but xp33, and a fix stage after detailed routing for the M1 markers that abutting xp pins leave; run it in a build folder of its own and give `CELL_SIZES` to every make call there, since the stage hashes differ |
 | `make xprop`, `check-gating`, `check-vt`, `check-power`, `check-ir`, `check-scan`, `check-views`, `report-clock` | the project's own checks and the clock report |
 | `make check-floorplan` | the placed design against the outline, the requirements' 54% starting utilization, the macro places and the scan plan; a miss that `signoff/pending` lists prints MISS and does not fail it |
 | `make power-breakdown`, `synth-units`, `unit-picture` | power by group and unit, cells by unit, the placement picture by unit |
