@@ -142,3 +142,7 @@ threads, still shorter than the flow to stitching that CI waits for.
 The CI run at the landing of ``ca41bd7``, the first on a clean checkout at
 the usual counts after the mend, passed in 1,135 s. Its step times were not
 seen here, only the total that the landing reported.
+
+``.ci/run`` on a clean checkout of ``0321bd5``, which adds the
+``CELL_SIZES`` switch and the fix stage (neither used by CI), passed its 7
+steps in 1,158 s on an idle machine at the usual counts.
