@@ -93,7 +93,7 @@ r20    ``1b01538``            4           route, swaps  +5.8      0         +1.9
 r21    ``5cba93c``            4           grt ECO       +20.3     0         +10.0     0         n/a     93,062       three RTL faults mended;
                                                                                                                      8 + 1 slow nets split
 r21    ``5cba93c``            4           route, swaps  +21.8     0         +2.1      n/a       0       99,655       SIGNOFF PASS; partial
-                                                                                                                     power 43.92%
+                                                                                                                     power 43.92%; release run
 r22    ``5cba93c``            4           grt ECO       +18.2     0         +8.9      0         n/a     98,198       xp sizes but xp33; start
                                                                                                                      51.26%
 r22    ``5cba93c``            4           route         n/a       n/a       n/a       n/a       1       n/a          M1 spacing of two abutting

@@ -161,6 +161,16 @@ MAJIxp5's pin ends 17 nm inside its right edge and the NAND5xp2's starts
 9 nm inside its left edge, so the two pins stand 26 nm apart on M1. The
 router, which moves no cell, left that marker through all its passes.
 
+The picture below is the routed database of the route stage with its
+cells coloured by unit (``make unit-picture``, from
+``5_3_fillcell_route.odb``, since r22 has no final stage and so no GDS or
+layout picture). The marker lies in the power profile's logic west of the
+profile SRAM, near the north edge.
+
+.. figure:: ../doc/figures/units_r22.png
+
+   Routed cells of run r22 by unit, north up.
+
 6. Route fix stage
 ==================
 

@@ -80,7 +80,11 @@ every figure that involves an SRAM is an estimate.
 ## Status
 
 The figures in this README come from run r21, built at commit `a0e2168`
-(the RTL of `5cba93c`), and the text is that of the commit that holds it.
+(the RTL of `5cba93c`), except those marked r22, which come from run r22,
+built at commit `845c967` with `CELL_SIZES=small`'s list of the same RTL
+up to its route stage (`runs/r22_small_cells.rst`, with its routed cells
+by unit in `doc/figures/units_r22.png`). The text is that of the commit
+that holds it.
 
 Closed:
 - specification, interface, design review and integration notes;
@@ -98,7 +102,7 @@ Closed:
 - the flow from synthesis to hand-off views on the fixed outline, with the
   ECO round on the global routes and threshold swaps on the routed layout;
 - sign-off of run r21 (SIGNOFF PASS) with every project check passing,
-  partial-load power among them;
+  partial-load power among them, and the release bars on it;
 - the hand-off views of r21 read back as the top level reads them (`make
   check-views`, r21 record section 9);
 - the project's own checks, each seen to fail on a bad input.
