@@ -54,9 +54,8 @@ gap beyond ``GAP_LIMIT`` restarts the Doppler estimate.
 
 ``dmrs_ready`` is low while the core is in reset and while neither transform
 buffer is free. After the transfer of a link's last estimate it is low for 7
-or 8 cycles, or until a transform buffer is free if that is later: 8 when the
-estimates came at one a cycle, 7 when gaps in the stream put the last
-estimate on the other cycle of the loader's pair average. A full buffer that
+or 8 cycles, or until a transform buffer is free if that is later. Either
+count can occur at any rate of the stream. A full buffer that
 the transform then takes adds no low cycles. After the last link of an
 occasion it also stays low while the tracker still holds that occasion's
 start (block specification, section 6.5.1), so the next ``dmrs_first`` is
