@@ -97,21 +97,69 @@ check_placement -verbose
 # Routes of the moved cells' nets
 # ----------------------------------------------------------------------
 
-if {[llength $moved] > 0} {
+# Global routes of the given nets again, their detailed wires destroyed
+proc route_again {nets} {
     global_route -start_incremental
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        utl::info FLW 994 "net [$net getName] routed again"
+    }
+    global_route -end_incremental
+}
+
+# The router can stop with DRT-1231 on a pin without an access point, on
+# a net that no move touched (run r22: a scan flop's SE, 80 um away from
+# the moved cell). The nets on such pins lose their wires too and the
+# router runs again, up to four times in all.
+set drc_report $::env(REPORTS_DIR)/5_3_route_fix_drc.rpt
+if {[llength $moved] > 0} {
+    set nets {}
     foreach inst $moved {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            utl::info FLW 994 "net [$net getName] routed again"
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $nets} continue
+            lappend nets $net
         }
     }
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_fix_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/maze_fix.log -droute_end_iter 30 -verbose 1
+    route_again $nets
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_fix.log \
+                -droute_end_iter 30 -verbose 1
+        } result]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {$result ne "DRT-1231" || [llength $pins] == 0 || $attempt == 4} {
+            utl::error FLW 995 "detailed routing stopped in attempt $attempt: $result"
+        }
+        set nets {}
+        foreach {line pin} $pins {
+            if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]
+                || [set inst [$block findInst $inst_name]] eq "NULL"
+                || [set iterm [$inst findITerm $term_name]] eq "NULL"
+                || [set net [$iterm getNet]] eq "NULL"} {
+                utl::error FLW 996 "no net on pin $pin of DRT-1231"
+            }
+            utl::info FLW 997 "attempt $attempt: no access point at $pin, net [$net getName]"
+            if {$net ni $nets} {
+                lappend nets $net
+            }
+        }
+        route_again $nets
+    }
+
+    # The route must end clean
+    set report [open $drc_report]
+    set markers [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    if {$markers > 0} {
+        utl::error FLW 998 "$markers markers left after attempt $attempt (5_3_route_fix_drc.rpt)"
+    }
+    utl::info FLW 999 "routed clean in attempt $attempt"
 }
 
 filler_placement $::env(FILL_CELLS)
