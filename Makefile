@@ -73,7 +73,7 @@ CHECK_IN   := flow/flow_check.tcl scripts/check_floorplan.tcl constraints/muscov
 CTS_IN     := flow/config_route.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl
 GRT_IN     := flow/route.mk flow/grt_pre.tcl flow/grt_layers.tcl flow/clock_tree.tcl
 ECO_IN     := flow/eco.tcl flow/grt_layers.tcl flow/clock_tree.tcl
-ROUTE_IN   := flow/route.mk
+ROUTE_IN   := flow/route.mk $(if $(filter small,$(CELL_SIZES)),flow/route_spread.tcl)
 FIX_IN     := flow/route_fix.tcl
 SWAP_IN    := flow/eco_extract.tcl flow/vt_swap.tcl flow/clock_slew_typical.tcl
 FINAL_IN   := flow/config_route.mk
@@ -232,15 +232,20 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/grt.$(GRT_HASH) | $(FAST_VIEWS)
 	    $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_1_eco2
 	@echo "$(ECO_IN)" > $@
 
+# With the small cell set, abutting cells whose M1 pins stand too close
+# for a via's landing are moved apart first (flow/route_spread.tcl)
+ROUTE_PRE_small := PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_spread.tcl
+
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/eco.$(ECO_HASH) | $(FAST_VIEWS)
 	$(call void_from,route)
-	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(ROUTE_PRE_$(CELL_SIZES)) $(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_3_fillcell_route.odb
 	@echo "$(ROUTE_IN)" > $@
 
-# With the small cell set, abutting xp pins can leave M1 markers that the
-# router does not clear. The cells at each marker are moved a site apart
-# and their nets routed again (flow/route_fix.tcl), over 5_3_fillcell.odb.
+# With the small cell set, any M1 marker between two nets that the router
+# leaves has its cells moved a site apart and their nets routed again
+# (flow/route_fix.tcl), over 5_3_fillcell.odb. With none it places the
+# fill again only.
 $(STAMPS)/fix.$(FIX_HASH): $(STAMPS)/route.$(ROUTE_HASH) | $(FAST_VIEWS)
 	$(call void_from,fix)
 	FIX_INPUT=5_3_fillcell_route.odb FIX_OUTPUT=5_3_fillcell.odb FIX_MARKERS=$(REPORTS)/5_route_drc.rpt \

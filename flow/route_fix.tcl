@@ -64,6 +64,7 @@ proc free_at {inst x} {
 # ----------------------------------------------------------------------
 
 remove_fillers
+global_route -start_incremental
 
 set moved {}
 foreach marker $markers {
@@ -97,16 +98,14 @@ check_placement -verbose
 # Routes of the moved cells' nets
 # ----------------------------------------------------------------------
 
-# Global routes of the given nets again, their detailed wires destroyed
+# Detailed wires of the given nets destroyed, global routes kept
 proc route_again {nets} {
-    global_route -start_incremental
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         utl::info FLW 994 "net [$net getName] routed again"
     }
-    global_route -end_incremental
 }
 
 # The router can stop with DRT-1231 on a pin without an access point, on
@@ -114,7 +113,9 @@ proc route_again {nets} {
 # the moved cell). The nets on such pins lose their wires too and the
 # router runs again, up to four times in all.
 set drc_report $::env(REPORTS_DIR)/5_3_route_fix_drc.rpt
-if {[llength $moved] > 0} {
+if {[llength $moved] == 0} {
+    global_route -end_incremental
+} else {
     set nets {}
     foreach inst $moved {
         foreach iterm [$inst getITerms] {
@@ -124,6 +125,7 @@ if {[llength $moved] > 0} {
         }
     }
     route_again $nets
+    global_route -end_incremental
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {
