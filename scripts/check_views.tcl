@@ -750,6 +750,17 @@ proc check_timing {} {
     # Parasitics ahead of the constraints, so that the mean arrival that
     # the port budgets refer to is taken on the extracted clock tree
     read_spef $env(VIEWS_DIR)/muscovite_$corner.spef
+    # The model SDC has no output load, so the function SDC's is set, and
+    # ahead of the constraints: the timer keeps the parasitics that it has
+    # reduced once, so a load set after the first timing update (here the
+    # constraints' mean arrival) does not reach the delays of nets with SPEF
+    set handle [open $env(VIEWS_DIR)/muscovite.sdc]
+    set function_sdc [read $handle]
+    close $handle
+    if {![regexp -line {^\s*set_load\s+([\d.]+)\s+\[all_outputs\]} $function_sdc -> load]} {
+        error "no set_load on the outputs in $env(VIEWS_DIR)/muscovite.sdc"
+    }
+    set_load $load [all_outputs]
     set ::clock_tree_built 1
     read_sdc $env(VIEWS_DIR)/muscovite_model.sdc
 

@@ -11,6 +11,9 @@ import sys
 SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF"}
 LIMIT_PS = 5.0
 
+# An output pin of at least this capacitance (fF) carries a port wire
+WIRE_FF = 1.0
+
 # Reasons a Liberty figure or a slack can differ, by code
 REASONS = {
     "P": "the view was not timed with this SPEF: its clock insertion differs from the STA's (see above)",
@@ -20,6 +23,8 @@ REASONS = {
     "M": "the Liberty has one clock-to-output table, made from the latest arrival, which the top also uses for hold",
     "R": "sign-off drives every input, clk_core and clk_reg too, through the set_driving_cell of the function SDC, "
          "which the model SDC leaves out",
+    "W": "the Liberty's load tables lump the port net's own capacitance (the pin's capacitance) at its driver, "
+         "while the block's STA puts the load behind the net's resistance, so the Liberty reads early",
     "?": "not explained by the causes above",
     "*": "sign-off's worst path to that endpoint starts at another pin, so its slack is a bound only",
 }
@@ -105,7 +110,9 @@ def table_value(body, kind, load):
 
 
 def read_liberty(path, load):
-    """Arcs by pin: {pin: [(related pin, timing type, {edge: value})]}."""
+    """Arcs by pin: {pin: [(related pin, timing type, {edge: value})]}, and
+    each pin's capacitance. A delay table is read at the load plus the
+    pin's own capacitance, which the timer at the level above adds."""
     try:
         with open(path) as handle:
             tokens = tokens_of(handle.read())
@@ -119,6 +126,7 @@ def read_liberty(path, load):
         raise Unreadable("%s: %d cells, one expected" % (path, len(cells)))
 
     arcs = {}
+    capacitances = {}
 
     def visit(statements):
         for name, arguments, body in statements:
@@ -126,6 +134,8 @@ def read_liberty(path, load):
                 visit(body)
             elif name == "pin":
                 pin_arcs = arcs.setdefault(arguments[0], [])
+                capacitance = [float(value) for entry, _, value in body if entry == "capacitance"]
+                capacitances[arguments[0]] = capacitance[0] if capacitance else 0.0
                 for entry, _, timing in body:
                     if entry != "timing":
                         continue
@@ -136,7 +146,7 @@ def read_liberty(path, load):
                         if kind.startswith(("setup", "hold")):
                             value = table_value(timing, edge + "_constraint", load)
                         else:
-                            value = table_value(timing, "cell_" + edge, load)
+                            value = table_value(timing, "cell_" + edge, load + capacitances[arguments[0]])
                         if value is not None:
                             values[edge] = value
                     pin_arcs.append((fields.get("related_pin", ""), kind, values))
@@ -145,7 +155,7 @@ def read_liberty(path, load):
         visit(cells[0])
     except (ValueError, ZeroDivisionError, Unreadable) as error:
         raise Unreadable("%s: %s" % (path, error))
-    return arcs
+    return arcs, capacitances
 
 
 # ----------------------------------------------------------------------
@@ -241,7 +251,7 @@ def liberty_value(arcs, port, arc, clock):
     return min(every) if arc == "output min" else max(every)
 
 
-def compare(arcs, figures, signoff, driving_cell, other_parasitics):
+def compare(arcs, capacitances, figures, signoff, driving_cell, other_parasitics):
     """Rows of the table by port group, and the arcs that are missing."""
     missing = []
     groups = {}
@@ -251,9 +261,19 @@ def compare(arcs, figures, signoff, driving_cell, other_parasitics):
             missing.append("%s %s %s" % (port, LIBERTY_TYPES[arc], clock))
             continue
         underated = figures["underated"].get((port, arc, clock), (value,))[0]
+        deviation = library - underated
+        # The one clock-to-output table per edge holds that edge's latest
+        # arrival, so its earlier edge can lie anywhere up to the same
+        # bit's latest arrival
+        if arc == "output min":
+            latest = figures["underated"].get((port, "output max", clock), (underated,))[0]
+            deviation = max(library - latest, 0.0) + min(library - underated, 0.0)
         group = groups.setdefault((bus_of(port), arc, clock), {
-            "bits": 0, "library": [], "sta": [], "underated": [], "worst": None, "memory": False})
+            "bits": 0, "library": [], "sta": [], "underated": [], "worst": None, "memory": False,
+            "deviation": None})
         group["bits"] += 1
+        if group["deviation"] is None or abs(deviation) > abs(group["deviation"][0]):
+            group["deviation"] = (deviation, capacitances.get(port, 0.0))
         group["library"].append(library)
         group["sta"].append(value)
         group["underated"].append(underated)
@@ -271,18 +291,20 @@ def compare(arcs, figures, signoff, driving_cell, other_parasitics):
         side = "min" if arc in ("hold", "output min") else "max"
         closed, start = signoff.get((endpoint, side), (None, None))
         comparable = closed is not None and (arc.startswith("output") or start == port)
-        # The one clock-to-output table is judged against the latest arrival
-        judged = underated
-        if arc == "output min" and (bus, "output max", clock) in groups:
-            judged = max(groups[(bus, "output max", clock)]["underated"])
+        deviation, capacitance = group["deviation"]
         reasons = []
         if arc == "bound":
             reasons.append("N")
         elif abs(library - sta) > LIMIT_PS:
             if abs(sta - underated) > 1.0:
                 reasons.append("D")
-            if abs(library - judged) > LIMIT_PS:
-                reasons.append("P" if other_parasitics else "?")
+            if abs(deviation) > LIMIT_PS:
+                if other_parasitics:
+                    reasons.append("P")
+                elif arc.startswith("output") and deviation < 0 and capacitance >= WIRE_FF:
+                    reasons.append("W")
+                else:
+                    reasons.append("?")
             if arc == "output min":
                 reasons.append("M")
         cross = []
@@ -340,9 +362,13 @@ def main():
     except OSError as error:
         print("FAIL  e-read     %s" % error)
         return 1
-    load = re.search(r"^\s*set_load\s+([\d.]+)\s+\[all_outputs\]", model_sdc, re.M)
+    # write_timing_model folds an output load of the SDC into every table
+    if re.search(r"^\s*set_load\s", model_sdc, re.M):
+        print("FAIL  e-load     the model SDC sets output loads, which the Liberty tables then carry")
+        return 1
+    load = re.search(r"^\s*set_load\s+([\d.]+)\s+\[all_outputs\]", function_sdc, re.M)
     if not load:
-        print("FAIL  e-read     no set_load on the outputs in the model SDC")
+        print("FAIL  e-read     no set_load on the outputs in the function SDC")
         return 1
     load = float(load.group(1))
     driving_cell = "set_driving_cell" in function_sdc and "set_driving_cell" not in model_sdc
@@ -350,7 +376,7 @@ def main():
     for corner in arguments.corners:
         name = SIGNOFF_CORNERS[corner]
         try:
-            arcs = read_liberty(os.path.join(arguments.views, "muscovite_%s.lib" % corner), load)
+            arcs, capacitances = read_liberty(os.path.join(arguments.views, "muscovite_%s.lib" % corner), load)
             figures, latency = read_ports(os.path.join(arguments.work, "ports_%s.tsv" % corner))
             signoff = read_signoff(os.path.join(arguments.signoff, "timing", "func", name, "sta.tsv"))
         except Unreadable as error:
@@ -358,7 +384,7 @@ def main():
             failures.append(corner)
             continue
 
-        rows, missing = compare(arcs, figures, signoff, driving_cell, not timed_view(arcs, latency))
+        rows, missing = compare(arcs, capacitances, figures, signoff, driving_cell, not timed_view(arcs, latency))
 
         if missing:
             print("FAIL  e-arcs     %s: %d port arcs missing from the Liberty: %s" % (
@@ -374,7 +400,8 @@ def main():
             print("NOTE  e-untimed  %s: %s have no timed path in function mode and no arc" % (corner, ", ".join(silent)))
 
         print()
-        print("Clock insertion at %s (%s), load %.1f fF on the outputs:" % (corner, name, load))
+        print("Clock insertion at %s (%s), load %.1f fF on the outputs, plus each output pin's own capacitance"
+              " in the Liberty:" % (corner, name, load))
         for line in insertion_lines(arcs, latency):
             print("  " + line)
         print()
@@ -405,7 +432,7 @@ def main():
 
     if used:
         print("Flags:")
-        for code in "PDNMR?*":
+        for code in "PDNMWR?*":
             if code in used:
                 print("  %s  %s" % (code, REASONS[code]))
     return 1 if failures else 0
