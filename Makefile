@@ -276,15 +276,15 @@ $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/swap.$(SWAP_HASH) | $(FAST_VIEWS)
 	@echo "$(FINAL_IN)" > $@
 
 # Each corner's timing view comes from a session with only that corner
-# loaded, and from constraints without the input driver, which the level
-# above gives again. Arguments: build folder, its results, views folder.
+# loaded, and from constraints without the input driver and output load
+# (muscovite_model.sdc, written by flow/views.tcl), which the level above
+# gives again. Arguments: build folder, its results, views folder.
 define write_views
 	mkdir -p $(3)
 	cat constraints/muscovite_func.sdc constraints/muscovite_func_mode.sdc > $(3)/muscovite.sdc
 	cp constraints/muscovite_shift.sdc $(3)/muscovite_shift.sdc
-	grep -v set_driving_cell $(3)/muscovite.sdc > $(3)/muscovite_model.sdc
 	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(3) VIEW_SDC=$(3)/muscovite_model.sdc \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(3) VIEW_SDC=$(3)/muscovite.sdc \
 	        $(ORFS_LATE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	        RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done

@@ -5,7 +5,7 @@
 # Run through the flow's environment (make views), once for each corner:
 #   VIEW_CORNER   slow or fast
 #   VIEW_DIR      folder of the views
-#   VIEW_SDC      function constraints without set_driving_cell
+#   VIEW_SDC      function constraints
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -20,9 +20,24 @@ foreach library $libraries {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+# The model's constraints leave out the input drivers and output loads,
+# which the level above gives again. write_timing_model folds both into
+# its arcs: with the function SDC's 10 fF in place, every clock-to-output
+# table of r21's views stood 10 fF of load late.
+set model_sdc $dir/muscovite_model.sdc
+set input  [open $::env(VIEW_SDC)]
+set output [open $model_sdc w]
+foreach line [split [read $input] "\n"] {
+    if {![regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
+        puts $output $line
+    }
+}
+close $input
+close $output
+
 # The tree is built, so the port budgets count from its mean arrival
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
+read_sdc $model_sdc
 
 # The extraction is written and read back, since the timer does not time
 # with it otherwise: r15's views were written without parasitics, and their
