@@ -35,7 +35,7 @@ netlist             ``muscovite.v``                final Verilog netlist without
 SPEF SS and FF      ``muscovite_slow.spef``,       extracted parasitics
                     ``muscovite_fast.spef``
 SDC, function mode  ``muscovite.sdc``              function constraints, ``scan_en`` held low
-SDC, timing models  ``muscovite_model.sdc``        the same without the input driver
+SDC, timing models  ``muscovite_model.sdc``        the same without input driver and output load
 SDC, shift mode     ``muscovite_shift.sdc``        shift constraints at 100 MHz
 scan chain order    ``muscovite_scan_chains.txt``  each chain from ``scan_in`` to ``scan_out``
 layout picture      ``muscovite_layout.png``       the layout as the final report draws it
@@ -177,14 +177,17 @@ corner is off at the other, which the top carries in its own skew budget.
 The Liberty views of r21 carry the clock insertion of the block's STA
 without derates (``clk_core`` from 412.0 to 593.5 ps at SS and from 240.2
 to 361.3 ps at FF, ``clk_reg`` from 108.6 to 133.6 ps and from 63.5 to
-77.9 ps, rising edge). Their input arcs leave out the constraints' 5%
-derate, which the timing model does not apply (7 to 42 ps at SS). Their
-one clock-to-output table for each output is made from the latest arrival
-and is up to 76 ps late for hold (the coefficient outputs at SS), so the
-top keeps that margin on paths from the block's outputs; on the
-coefficient outputs, ``dmrs_ready`` and the register port it also lies 6
-to 26 ps above the block's own timing for setup, for a reason not found
-(r21 run record, section 9). The top balances against the table above,
+77.9 ps, rising edge). Their arcs leave out the constraints' 5% derate,
+which the timing model does not apply: input arcs by 6.5 to 42.4 ps and
+clock-to-output tables by 13.6 to 44.4 ps at SS, both on the optimistic
+side for setup. Each output has one table per edge, made from the latest
+arrival, which is up to 64.2 ps late for hold at SS and 31.1 ps at FF
+(the coefficient outputs), so the top keeps that margin on paths from the
+block's outputs. The tables hold the output pin's capacitance as the
+port net's own, so the top reads them at its load plus that capacitance,
+as OpenSTA does. ``dmrs_ready``'s port net carries 7.5 fF, and its table
+reads 9.9 ps early at SS and 14.5 ps at FF against the block's timing
+(r21 run record, section 13). The top balances against the table above,
 not against the Liberty's clock values.
 
 6. Port budgets
@@ -220,7 +223,7 @@ the output register, the skid register and the FIFO pop, and its path to
 and FF (+271.8 ps).
 
 The block was timed with a ``BUFx2`` cell driving each input and 10 fF on
-each output. The Liberty views leave the driver to the top and tabulate the
+each output. The Liberty views leave the driver and the load to the top and tabulate the
 outputs up to 92.16 fF. Sign-off holds ``scan_en`` at 0 in function mode
 and at 1 in shift mode, so no mode times a transition of ``scan_en`` and no
 capture at speed is timed; in shift mode every data port has 2.0 ns of the
@@ -366,8 +369,8 @@ A register reset can cut an access                                      T11
 A link enabled again starts from a zero prediction                      T12
 Every gap of the DMRS pattern at most ``GAP_LIMIT``                     T13
 Liberty arcs without the block's 5% derate, one clock-to-output table   ``views-liberty``
-for setup and hold, and clock-to-output values 6 to 26 ps above the
-block's timing on some outputs (section 5)
+per edge for setup and hold, and ``dmrs_ready`` up to 14.5 ps early
+(section 5)
 SRAM timing and power from typical-only views, so every figure that     (estimate)
 rests on them is an estimate
 ======================================================================  =======================

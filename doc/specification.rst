@@ -812,11 +812,14 @@ in the floorplan stage's report (run r21), which with the SRAMs fills
 the floorplan check prints it as a miss that ``signoff/pending`` lists
 (row ``start-utilization``). Synthesis with the platform's small xp cell
 sizes, all but the weakest (xp33), takes the same RTL to 10,062.0 um2 and
-51.26% (run r22, ``make signoff CELL_SIZES=small``) for 5,136 more cells.
-That layout is not signed off: its detailed route ended with one M1
-spacing violation between the output pins of two abutting xp cells, and
-the fix stage that moves such cells apart stopped in its first run
-(``runs/r22_small_cells.rst``).
+51.26% (runs r22 and r23, ``make signoff CELL_SIZES=small``) for 5,136
+more cells. Abutting xp cells can face M1 pins of two nets closer than the
+M1 spacing plus half a via landing (27 nm), which the router cannot clear,
+so with these sizes one cell of each such pair is moved a site away
+before detailed routing. That layout (run r23) routed clean and passes
+every project check, but it is not signed off: one placement buffer drives
+112 loads at 326 ps of slew at SS against the Liberty's 320 ps
+(``runs/r23_small_cells_signoff.rst``).
 
 ===========================  =====================================
 Item                         Value

@@ -100,6 +100,9 @@ r22    ``5cba93c``            4           route         n/a       n/a       n/a 
                                                                                                                      xp outputs; fix stage
 r22    ``5cba93c``            4           route fix     n/a       n/a       n/a       n/a       1,943   n/a          DRT-1231 in the first
                                                                                                                      pass; stage unfinished
+r23    ``5cba93c``            4           route, swaps  +3.2      0         +2.3      n/a       0       105,706      close pins moved first;
+                                                                                                                     SIGNOFF FAIL on one net's
+                                                                                                                     slew; partial 44.85%
 =====  =====================  ==========  ============  ========  ========  ========  ========  ======  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
@@ -111,7 +114,7 @@ The records are ``r01_first_synthesis.rst`` (r01, r02),
 ``r14_eco_signoff.rst``, ``r15_grt_eco_rebuild.rst`` (with
 ``r15_power_breakdown.rst`` and ``r15_views_readback.rst``) and
 ``r16_revised_rtl_grt.rst``, ``r17_frozen_rtl_grt.rst``,
-``r18_frozen_rtl_signoff.rst``, ``r19_fixed_outline_signoff.rst``, ``r20_release_signoff.rst``, ``r21_mended_rtl_signoff.rst`` and ``r22_small_cells.rst``; the mutant equivalence proofs are in
+``r18_frozen_rtl_signoff.rst``, ``r19_fixed_outline_signoff.rst``, ``r20_release_signoff.rst``, ``r21_mended_rtl_signoff.rst``, ``r22_small_cells.rst`` and ``r23_small_cells_signoff.rst``; the mutant equivalence proofs are in
 ``mutant_proofs.rst``. Cells after placement
 leave out taps. ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (run r21, the passing ``make signoff`` from an empty build folder). From r08 on, hold is the worse of the two corners, and
@@ -140,6 +143,8 @@ violations after its last pass, and its third the fix stage's router at
 90% of its first pass, when it stopped. r22 was ``make signoff`` from an empty
 build folder at ``845c967`` with the small cell sizes, stopped after the
 route stage for the fix stage that its one violation called for.
+r23's row is as r18's second; r23 was ``make signoff CELL_SIZES=small`` at
+``b01a3c5`` in r22's build folder, from the detailed route on.
 r19t is the trial on r19's placement in a scratch folder (record
 ``r19_fixed_outline_signoff.rst``, section 6), with the tree step's figures
 on placement parasitics and the cells at synthesis.

@@ -328,3 +328,47 @@ lowered thread counts beside this run's flow (7 of 7 passing, 1,614 s;
 run of ``ca41bd7`` passed in 1,135 s. ``make -n views`` at the commit that
 adds this record finds every stage current.
 
+
+13. Views written again
+=======================
+
+The Liberty views of section 9 were written from a model SDC that kept the
+function SDC's ``set_load 10 [all_outputs]``, and write_timing_model folds
+that load into every clock-to-output table: read at an external load C, a
+table gave the block's delay at C + 10 fF (``dmrs_ready`` 35 ps late with
+no load at SS). This was the cause of the ``?`` flag of section 9. At
+commit ``4eea91a`` the views stage writes the model SDC without output
+loads, and this build's views stage was run again (``make views``, 10:00
+UTC on 25 December, 8 threads, 5 minutes); no other stage ran. The
+netlist, LEF and both SPEF files came out the same as before, apart from
+the SPEF date line, so the project checks of section 7 read the same
+inputs.
+
+``make check-views`` then passed every item. It now reads each output's
+table at the 10 fF load plus the pin's own capacitance, as the timer at the
+level above does, and judges each bit against its own arrivals. At SS:
+
+- Every input arc equals the STA without derates and differs from it with
+  them by 6.5 to 42.4 ps (flag ``D``).
+- Every clock-to-output table is within 5 ps of the STA without derates
+  for setup, but ``dmrs_ready``, and 13.6 to 44.4 ps early against the
+  STA with derates (``D``). ``dmrs_ready`` reads 9.9 ps early without
+  derates at SS and 14.5 ps at FF: its port net carries 7.5 fF, which the
+  model lumps at the driver while the STA puts the load behind the net's
+  resistance (flag ``W``).
+- For hold, the one table per edge, made from the latest arrival, lies
+  19.4 to 64.2 ps above the derated minimum at SS and 9.6 to 31.1 ps at FF
+  (flags ``M`` and ``D``).
+
+No ``?`` flag is left. These figures replace those of section 9 in
+``signoff/pending`` (row ``views-liberty``).
+
+The same look found the port nets long in places. A probe of the final
+database (the farthest cell pin on each port net, Manhattan distance from
+the port's pin) gave 41 of 198 signal ports with a pin over 20 um away:
+``dmrs_first`` 93.3 um, ``dmrs_ready`` 92.7 um and ``dmrs_valid`` 91.4 um
+to their port buffers, some coefficient outputs and ``reg_wdata`` bits 31
+to 42 um. The port buffers sit by the port registers rather than by the
+pins, so the level above sees up to 9.1 fF on an input pin (``dmrs_valid``)
+and 7.9 fF on an output pin. Port timing closes with these nets, and the
+flow was not changed for it.

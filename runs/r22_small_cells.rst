@@ -232,3 +232,6 @@ required); the committed form ran on r21's placement (``ec479c8``).
 The build folder of r22 is kept apart from r21's. Continuing it takes
 ``make signoff CELL_SIZES=small`` with ``build`` linked to that folder,
 which starts from the fix stage.
+
+Run r23 continued this build folder from the detailed route on
+(``r23_small_cells_signoff.rst``).

@@ -26,7 +26,9 @@ register port on the west edge and the scan ports on the north edge.
 
 **The block is signed off.** Run r21 built the RTL of commit `5cba93c`,
 which mends three faults of the RTL laid out as r20, by one `make signoff`
-from an empty build folder at commit `a0e2168`; no later commit changes a
+from an empty build folder at commit `a0e2168`. Its views stage was run
+again at commit `4eea91a`, whose timing models leave out the output load,
+and came out the same but for the Liberty tables; no later commit changes a
 stage input of that build (`make -n views` finds every stage current). Sign-off gave SIGNOFF PASS (28 groups passed, 6 not
 applicable), and every project check passed. Release 1.0 (below) is the
 earlier layout r20.
@@ -48,7 +50,7 @@ requirements give a figure that a locked limit does not, both are shown.
 | Start latency | <= 16 cycles | 13 | r21 sign-off, bench `workload` |
 | Bit-exact against the model | every coefficient | 16 bench and 24 gatesim items pass; coverage 6 of 6; mutants pass with two survivors proved equivalent | r21 sign-off; `make mutant-proofs` |
 | Cells | requirements: about 47,000; locked ceiling 174,000 | 93,062 at synthesis, 99,655 placed after routing; the plan's correction is about 93,000 at four lanes (specification, section 11.1). **Miss** against the requirements' figure (`cell-count`) | r21 sign-off |
-| Starting utilization | requirements: 54%, on the outline fixed at RTL freeze | 56.34% on that outline. **Miss** (`start-utilization`); 51.26% with the small cell sizes (r22, not signed off) | r21, `make check-floorplan`; r22 |
+| Starting utilization | requirements: 54%, on the outline fixed at RTL freeze | 56.34% on that outline. **Miss** (`start-utilization`); 51.26% with the small cell sizes (r23: routed clean, sign-off fails on one net's slew) | r21, `make check-floorplan`; r23 |
 | Outline | die 225.612 x 142.560 um, at most 32,164 um2 | 225.612 x 142.560 um, 32,163 um2 | r21 sign-off |
 | Clock gating | >= 90% of flops | 98.73% | `make check-gating`, r21 |
 | SLVT share | <= 28% of cells | 14.40% | `make check-vt`, r21 |
@@ -80,11 +82,12 @@ every figure that involves an SRAM is an estimate.
 ## Status
 
 The figures in this README come from run r21, built at commit `a0e2168`
-(the RTL of `5cba93c`), except those marked r22, which come from run r22,
-built at commit `845c967` with `CELL_SIZES=small`'s list of the same RTL
-up to its route stage (`runs/r22_small_cells.rst`, with its routed cells
-by unit in `doc/figures/units_r22.png`). The text is that of the commit
-that holds it.
+(the RTL of `5cba93c`, views written again at `4eea91a`), except those
+marked r23, which come from run r23: r22's build of the same RTL with
+`CELL_SIZES=small` (commit `845c967`) up to its ECO round, routed again
+and run through sign-off, which it fails, at commit `b01a3c5` (`runs/r23_small_cells_signoff.rst`,
+with its layout in `doc/figures/layout_r23.png`). The text is that of the
+commit that holds it.
 
 Closed:
 - specification, interface, design review and integration notes;
@@ -104,7 +107,7 @@ Closed:
 - sign-off of run r21 (SIGNOFF PASS) with every project check passing,
   partial-load power among them, and the release bars on it;
 - the hand-off views of r21 read back as the top level reads them (`make
-  check-views`, r21 record section 9);
+  check-views`, r21 record sections 9 and 13);
 - the project's own checks, each seen to fail on a bad input.
 
 Open (each with its row in `signoff/pending`):
@@ -112,26 +115,30 @@ Open (each with its row in `signoff/pending`):
   figures (about 47,000 cells, 54%): the RTL revised after the outline was
   fixed has about twice the planned cells (`cell-count`,
   `start-utilization`). With the platform's small xp cell sizes
-  (`make signoff CELL_SIZES=small`, run r22) the same RTL starts at
+  (`make signoff CELL_SIZES=small`, run r23) the same RTL starts at
   51.26%, within 54%, for 98,198 cells; that layout is not signed off
   (below);
-- the Liberty views leave out the constraints' 5% derate, carry one
-  clock-to-output table for setup and hold, and read 6 to 26 ps above the
-  block's own timing on some outputs, for a reason not found
-  (`views-liberty`);
+- the Liberty views leave out the constraints' 5% derate and carry one
+  clock-to-output table per edge for setup and hold, and `dmrs_ready`'s
+  table reads up to 14.5 ps early, since the model lumps its 7.5 fF port
+  net at the driver (`views-liberty`);
 - sign-off lists two mutants as survivors, which `make mutant-proofs`
-  proves equivalent (`mutant-survivors`);
+  proves equivalent (`mutant-survivors`).
 
-In progress: run r22, the RTL of r21 with the small cell sizes, through
-the ECO round at +18.2 ps of setup and +8.9 ps of hold on the global
-routes, and through detailed routing with one M1 spacing violation left
-between the output pins of two abutting xp cells. The new fix stage
-(`make fix CELL_SIZES=small`) moves such cells a site apart and routes
-their nets again. Its first run moved the cell, but its detailed route
-swept the whole layout and stopped after 37 minutes on a pin without an
-access point on a net it had not touched (DRT-1231), so the stage has not
-yet been seen to work. The swap, final and views stages and sign-off have
-not been run on r22 (`runs/r22_small_cells.rst`).
+Run r23, the small cell sizes: the close M1 pins of abutting xp cells that
+left r22's one routing violation are now moved apart before detailed
+routing (`flow/route_spread.tcl`, one pair in 47,636), and r23 routed
+clean in six passes. Every project check passes on it (partial-load power
+44.85%, within 45% by 0.15 points), and sign-off passed every group but
+electrical: one placement buffer (BUFx10) drives 112 loads at 326 ps of
+slew at SS and 347 ps at FF, against 320 ps. Setup at SS is +3.2 ps, hold
++2.3 ps at FF. The net needs a split or a larger driver and a route over
+the kept wires, which was not run (`runs/r23_small_cells_signoff.rst`).
+
+Noticed and not changed: 41 of r21's 198 signal ports have a cell pin over
+20 um from the port's pin, up to 93 um for `dmrs_first`, `dmrs_ready` and
+`dmrs_valid`, since the port buffers sit by the port registers (r21 run
+record, section 13).
 
 Open elsewhere: the design review's open rows (T1, T7, T11 to T13), which
 the integration notes hand to the host.
