@@ -146,3 +146,8 @@ seen here, only the total that the landing reported.
 ``.ci/run`` on a clean checkout of ``0321bd5``, which adds the
 ``CELL_SIZES`` switch and the fix stage (neither used by CI), passed its 7
 steps in 1,158 s on an idle machine at the usual counts.
+
+The CI run at the landing of ``70aafe4`` passed in 1,012 s. ``.ci/run``
+on a clean checkout of ``78f7ed7``, which adds the close-pin step before
+detailed routing and the new views and view checks (none used by CI),
+passed its 7 steps in 1,023 s on an idle machine at the usual counts.
