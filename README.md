@@ -144,8 +144,8 @@ Open elsewhere: the design review's open rows (T1, T7, T11 to T13), which
 the integration notes hand to the host.
 
 The release bars (`signoff run --release`) passed on r21's build at commit
-`5b406bc` (r21 record, section 11). CI at the landing of `ca41bd7`, after
-the RTL mend, passed in 1,135 s (`runs/ci_timings.rst`, section 5).
+`5b406bc` (r21 record, section 11). CI on a clean checkout of `78f7ed7` passed in 1,023 s, 7 of 7
+(`runs/ci_timings.rst`, section 5).
 
 ## Release 1.0
 
