@@ -103,6 +103,8 @@ r22    ``5cba93c``            4           route fix     n/a       n/a       n/a 
 r23    ``5cba93c``            4           route, swaps  +3.2      0         +2.3      n/a       0       105,706      close pins moved first;
                                                                                                                      SIGNOFF FAIL on one net's
                                                                                                                      slew; partial 44.85%
+r21v   ``5cba93c``            4           views         n/a       n/a       n/a       n/a       n/a     n/a          r21's views without the
+                                                                                                                     output load; no '?' left
 =====  =====================  ==========  ============  ========  ========  ========  ========  ======  ===========  ===========================
 
 The records are ``r01_first_synthesis.rst`` (r01, r02),
@@ -145,6 +147,8 @@ build folder at ``845c967`` with the small cell sizes, stopped after the
 route stage for the fix stage that its one violation called for.
 r23's row is as r18's second; r23 was ``make signoff CELL_SIZES=small`` at
 ``b01a3c5`` in r22's build folder, from the detailed route on.
+r21v is r21's views stage run again at ``4eea91a`` with ``make
+check-views`` after it (r21 record, section 13).
 r19t is the trial on r19's placement in a scratch folder (record
 ``r19_fixed_outline_signoff.rst``, section 6), with the tree step's figures
 on placement parasitics and the cells at synthesis.

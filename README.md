@@ -179,7 +179,7 @@ checkout. `build/` is a link to a folder outside the checkout, for example
 |---|---|
 | `make test` | CI (`tests/ci.sh`): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to the stitched global placement with its checks, and `signoff run --early` |
 | `make signoff` | rebuilds the block to GDS and views (each stage reruns only when its inputs' content changed), then runs `signoff run signoff/muscovite.toml` and the project's checks side by side |
-| `make signoff CELL_SIZES=small` | the same with the platform's xp cell sizes but xp33, and a fix stage after detailed routing for the M1 markers that abutting xp pins leave; run it in a build folder of its own and give `CELL_SIZES` to every make call there, since the stage hashes differ |
+| `make signoff CELL_SIZES=small` | the same with the platform's xp cell sizes but xp33: abutting cells with M1 pins under 27 nm apart are moved a site apart before detailed routing, and a fix stage after it handles any M1 marker left; run it in a build folder of its own and give `CELL_SIZES` to every make call there, since the stage hashes differ |
 | `make xprop`, `check-gating`, `check-vt`, `check-power`, `check-ir`, `check-scan`, `check-views`, `report-clock` | the project's own checks and the clock report |
 | `make check-floorplan` | the placed design against the outline, the requirements' 54% starting utilization, the macro places and the scan plan; a miss that `signoff/pending` lists prints MISS and does not fail it |
 | `make power-breakdown`, `synth-units`, `unit-picture` | power by group and unit, cells by unit, the placement picture by unit |
